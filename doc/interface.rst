@@ -86,10 +86,11 @@ handle       23:0     packet buffer handle, carried unchanged
 reset, while the port initialises after reset (section 6.4), while memory
 BIST is started (section 7), and whenever the port can not take a packet.
 A word offered while ``enqP_ready`` is low is not taken, and the source
-must hold it. Each port sustains two enqueues in every three cycles for
-every traffic pattern whose flows spread over the counter banks (section
-5.2). The worst pattern, every packet on a different word of one counter
-bank, still gets one enqueue in every two cycles.
+must hold it. With the aging interval 0 or at least 3, each port sustains
+two enqueues in every three cycles for every traffic pattern whose flows
+spread over the counter banks (section 5.2). The worst pattern, every
+packet on a different word of one counter bank, still gets one enqueue in
+every two cycles.
 
 3.2 Dequeue
 -----------
@@ -153,10 +154,10 @@ The address map is given below.
 Address        Block          Registers
 ============== ============== ===========================================
 0x0000-0x000B  top            section 4.3
-0x0100-0x0147  port 0         section 4.2, offset from the base
-0x0200-0x0247  port 1         section 4.2
-0x0300-0x0347  port 2         section 4.2
-0x0400-0x0447  port 3         section 4.2
+0x0100-0x0143  port 0         section 4.2, offset from the base
+0x0200-0x0243  port 1         section 4.2
+0x0300-0x0343  port 2         section 4.2
+0x0400-0x0443  port 3         section 4.2
 ============== ============== ===========================================
 
 4.2 Port registers
@@ -284,7 +285,7 @@ its port, whose order against earlier packets of the flow is free.
 
 A port takes a packet only while its occupancy is below the pool's free
 count times 2^s (OCC_SCALE). With every port stalled for credit and s = 0,
-each port then holds at most 409 descriptors and the others still find
+each port then holds about 409 descriptors (2,048 / 5) and the others still find
 free ones. Occupancy counts descriptors from the enqueue transfer to the pick.
 
 6 Resets
@@ -366,7 +367,9 @@ sets its done bit when it finishes and its fail bit if any read differed.
 Each engine takes 2,600 cycles at most. Clearing start clears done and
 fail, releases the scheduler, and the ports initialise (section 6.4). A
 run takes the macros' contents, so software must restore the credit
-count afterwards (section 3.3).
+count afterwards (section 3.3). A core reset during a run stops the
+engines and clears done and fail. If start is still set when the reset
+ends, the run begins again.
 
 8 Where requests meet
 =====================
@@ -473,7 +476,7 @@ offered in that cycle is taken. A request stays offered, unchanged, until
 it is taken. The top allocates IDs to a port's queue of four: it counts
 the IDs it has sent and not seen taken, and sends while that count is
 below four. ``pool_nrsp_valid`` comes in the cycle that the data is ready,
-at least two cycles after the read is taken; the port must always take
+at least one cycle after the read is taken. The port must always take
 it.
 
 The top serves the requests under the rules below.
