@@ -295,9 +295,11 @@ free ones. Occupancy counts descriptors from the enqueue transfer to the pick.
 --------------
 
 ``rst_n`` is asserted asynchronously and released synchronously inside
-the design. While it is asserted, and until the ports have initialised
-after it (section 6.4), every enqueue ready and every ``deqP_valid`` is
-low. The reset empties
+the design. It reaches the logic of the streams through a synchroniser and
+a distribution pipeline, so from the fourth cycle after it is asserted,
+and until the ports have initialised after its release (section 6.4),
+every enqueue ready and every ``deqP_valid`` is low. A word taken in the
+first three cycles is lost with the reset. The reset empties
 every queue, frees every descriptor, clears the counters and credit, and
 sets every register to its reset value. Packets in flight are lost.
 
@@ -360,8 +362,8 @@ Data shift least significant bit first.
 
 Setting start runs March C- on every word and bit of all 32 macros, in
 five engines: one in the top for its 16 macros and one in each port for
-its four. While start is set every enqueue ready and every ``deqP_valid``
-is low and the scheduler is held in reset: queues, pool, counters and
+its four. From the eighth cycle after start is set, and while it stays set,
+every enqueue ready and every ``deqP_valid`` is low and the scheduler is held in reset: queues, pool, counters and
 credit as after ``rst_n``, the writable port registers aside. An engine
 sets its done bit when it finishes and its fail bit if any read differed.
 Each engine takes 2,600 cycles at most. Clearing start clears done and
