@@ -1,0 +1,81 @@
+# ============================================================================
+# synth.mk   Synthesis and equivalence with gatesyn and eqcheck
+# ============================================================================
+
+GATESYN       ?= gatesyn
+EQCHECK       ?= eqcheck
+SYNTH_THREADS ?= 4
+
+comma := ,
+space := $(subst ,, )
+
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS  := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*) \
+                     $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+PORT_SYNTH_DIR := $(dir $(PORT_NETLIST))
+TOP_SYNTH_DIR  := $(dir $(TOP_NETLIST))
+
+$(PORT_NETLIST): tools/synth.tcl designs/egs_port.json constraints/egs_port_func.sdc $(PORT_RTL)
+	rm -rf $(PORT_SYNTH_DIR) && mkdir -p $(PORT_SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl -top egs_port -sdc constraints/egs_port_func.sdc -out $(PORT_SYNTH_DIR) \
+	  -threads $(SYNTH_THREADS) -reset rst_n $(PORT_RTL) > $(PORT_SYNTH_DIR)synth.log 2>&1 \
+	  || { tail -n 30 $(PORT_SYNTH_DIR)synth.log; exit 1; }
+	cat $(PORT_SYNTH_DIR)summary.txt
+
+# The partition is a black box here. Its slow Liberty from the flow times
+# the boundary once it exists; until then synthesis guesses its pins.
+$(TOP_NETLIST): tools/synth.tcl design.json constraints/egs_top_func.sdc $(TOP_RTL)
+	rm -rf $(TOP_SYNTH_DIR) && mkdir -p $(TOP_SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl -top egs_top -sdc constraints/egs_top_func.sdc -out $(TOP_SYNTH_DIR) \
+	  -threads $(SYNTH_THREADS) -reset rst_n -reset hresetn -reset trst_n -box egs_port \
+	  $(addprefix -box_lib ,$(wildcard $(PORT_SLOW_LIB))) $(TOP_RTL) > $(TOP_SYNTH_DIR)synth.log 2>&1 \
+	  || { tail -n 30 $(TOP_SYNTH_DIR)synth.log; exit 1; }
+	cat $(TOP_SYNTH_DIR)summary.txt
+
+synth-port: $(PORT_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# ============================================================================
+# Equivalence of the partition
+# ============================================================================
+
+# eqcheck refuses paths through the build link and inputs in its own
+# folder, so it runs in the real folder with its inputs in in/. Scan outputs
+# are compared in neither design, because stitching rewires them.
+EQUIV_NETLIST ?= $(PORT_NETLIST)
+EQUIV_DIR     := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/equiv/egs_port
+
+equiv-port: $(PORT_NETLIST) $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top egs_port $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found \
+	  $(PORT_RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(PORT_SYNTH_DIR)stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'egs_port'"; \
+	  echo "verilog_design2_top: 'egs_port'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; \
+	} > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
+
+eqcheck-port: equiv-port
+
+.PHONY: synth-port synth-top equiv-port eqcheck-port
