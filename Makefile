@@ -1,0 +1,139 @@
+# ============================================================================
+# Makefile   Karst-EGS build, checks and sign-off
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD     := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+json_list = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))$(2)))")
+
+TOP_RTL      := $(call json_list,design.json,['files'])
+PORT_RTL     := $(call json_list,designs/egs_port.json,['files'])
+BENCH_FILES  := $(call json_list,design.json,['bench']['files'])
+MACRO_MODELS := $(wildcard tb/macros/*.sv)
+
+# ============================================================================
+# Results shared with the flow
+# ============================================================================
+
+PORT_NETLIST := $(BUILD)/synth/egs_port/egs_port.v
+TOP_NETLIST  := $(BUILD)/synth/egs_top/egs_top.v
+
+-include flow/flow.mk
+
+# The partition's slow view, placed layout and placed netlist are named by
+# the flow. Until it names them, the early run takes the netlist.
+PORT_SLOW_LIB   ?= $(BUILD)/egs_port/views/egs_port_slow.lib
+PORT_EARLY_FROM := $(or $(PORT_PLACED_DEF),$(PORT_NETLIST))
+
+include tools/synth.mk
+
+# ============================================================================
+# RTL
+# ============================================================================
+
+# The clock gate wrapper holds a kit cell, whose model is read as a library
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LINT_DIR  := $(BUILD)/lint
+LINT      := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SPECIFYIGN \
+             --timescale 1ns/1ps $(LINT_DIR)/kit.vlt -v $(KIT_CELLS)
+
+rtl-lint:
+	mkdir -p $(LINT_DIR)
+	printf '`verilator_config\nlint_off -file "%s"\n' $(KIT_CELLS) > $(LINT_DIR)/kit.vlt
+	$(LINT) --top-module egs_port $(PORT_RTL) $(MACRO_MODELS)
+	$(LINT) --top-module egs_top $(TOP_RTL) $(MACRO_MODELS)
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+# Each run of the sign-off bench, built the way sign-off builds it
+BENCH_DIR := $(BUILD)/bench-verilator
+
+bench:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module egs_tb \
+	  -Mdir $(BENCH_DIR)/obj -o egs_tb $(TOP_RTL) $(MACRO_MODELS) $(BENCH_FILES) -v $(KIT_CELLS) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+	failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \
+	  $(BENCH_DIR)/obj/egs_tb $$plusargs +period_ns=1.12 > $(BENCH_DIR)/$$name.log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $(BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name (see $(BENCH_DIR)/$$name.log)"; failed=1; \
+	  fi; \
+	done < <(python3 -c "import json; print(*json.load(open('design.json'))['bench']['plusargs'], sep='\n')"); \
+	exit $$failed
+
+# ============================================================================
+# Sign-off in CI
+# ============================================================================
+
+check-port:
+	signoff run signoff/egs_port.toml --only lock,design,bench --out $(BUILD)/signoff-port-check
+
+check-top:
+	signoff run signoff/egs_top.toml --only lock,design,bench --out $(BUILD)/signoff-top-check
+
+SIGNOFF_JOBS ?= 4
+
+mutants-port:
+	signoff run signoff/egs_port.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-port-mutants
+
+mutants-top:
+	signoff run signoff/egs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-top-mutants
+
+# The partition is judged on its placed layout, the top on its netlist
+early-port: $(PORT_EARLY_FROM)
+	signoff run signoff/egs_port.toml --early $(PORT_EARLY_FROM) --out $(BUILD)/signoff-port-early
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/egs_top.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff-top-early
+
+signoff-early: early-port early-top
+
+equiv-placed-port: $(PORT_PLACED_NETLIST)
+	@test -n "$(PORT_PLACED_NETLIST)" || { echo "$@: the flow names no placed netlist" >&2; exit 1; }
+	$(MAKE) equiv-port EQUIV_NETLIST=$(PORT_PLACED_NETLIST)
+
+ci:
+	bash .ci/steps
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+
+# Both levels from a clean tree to GDS, then the command on each and the
+# project's own checks
+signoff: signoff-port signoff-top check-floorplan
+
+signoff-port: final-port
+	signoff run signoff/egs_port.toml --out $(BUILD)/signoff/egs_port
+
+signoff-top: signoff-port final-top
+	signoff run signoff/egs_top.toml --out $(BUILD)/signoff/egs_top
+
+# ============================================================================
+# Help
+# ============================================================================
+
+help:
+	@echo "rtl-lint       lint the RTL of both levels"
+	@echo "bench          build the testbench and run each of its runs"
+	@echo "synth-port     synthesise the port partition"
+	@echo "synth-top      synthesise the top with the partition as a black box"
+	@echo "equiv-port     prove the partition's netlist equal to its RTL"
+	@echo "signoff-early  constraints of both levels before routing"
+	@echo "ci             the steps that CI runs"
+	@echo "signoff        both levels to GDS and their sign-off"
+
+.PHONY: help rtl-lint bench check-port check-top mutants-port mutants-top early-port early-top \
+        signoff-early equiv-placed-port ci signoff signoff-port signoff-top
