@@ -1,0 +1,75 @@
+# ============================================================================
+# flow/egs_port/config.mk   Layout settings of the port partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME          = egs_port
+export PLATFORM             = asap7
+export SDC_FILE             = $(FLOW_SDC)
+export FLOW_SCRIPTS         = $(FLOW_ROOT)/flow/scripts
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT         = RVT LVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilisation counts standard cells after the scan swap, taps and macros.
+export CORE_UTILIZATION     = 54
+export CORE_ASPECT_RATIO    = 1.2
+export CORE_MARGIN          = 1.08
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/port_floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/port_macros.tcl
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 2.16
+export PDN_TCL              = $(FLOW_SCRIPTS)/port_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Pins and scan
+# ----------------------------------------------------------------------------
+
+export PIN_SIDES            = * right
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/port_pins.tcl
+export SCAN_CHAINS          = clk:0-6
+export SCAN_MAX_LENGTH      = 1200
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.62
+export TNS_END_PERCENT      = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Repair waits for the tree, so that port budgets follow the clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL         = $(FLOW_SCRIPTS)/cts_post.tcl
+export HOLD_SLACK_MARGIN    = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6

@@ -1,0 +1,94 @@
+# ============================================================================
+# flow/egs_top/config.mk   Layout settings of the shared top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME          = egs_top
+export PLATFORM             = asap7
+export SDC_FILE             = $(FLOW_SDC)
+export FLOW_SCRIPTS         = $(FLOW_ROOT)/flow/scripts
+export PORT_VIEWS           = $(FLOW_ROOT)/build/egs_port/results/asap7/egs_port/base
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT         = RVT LVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                              $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                              $(PORT_VIEWS)/egs_port.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/egs_port_slow.lib
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/egs_port_fast.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilisation counts the top's cells after the scan swap, taps and SRAMs
+# against the core less the four partitions.
+export CORE_UTILIZATION     = 52
+export CORE_MARGIN          = 1.08
+export BUMP_PITCH           = 48
+export BUMP_OFFSET          = 24
+export CORRIDOR_HEIGHT      = 43.2
+export LANE_WIDTH           = 10.8
+export SIDE_CHANNEL         = 6.48
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 2.16
+export PDN_TCL              = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Pins and scan
+# ----------------------------------------------------------------------------
+
+export PIN_SIDES            = enq* left deq* right * top
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export SCAN_CHAINS          = clk:28-31 hclk:32-32
+export SCAN_MAX_LENGTH      = 1200
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Drop estimate
+# ----------------------------------------------------------------------------
+
+# Peak power from the plan, with each bank at its Liberty figure
+export IR_TOTAL_MW          = 150
+export IR_SRAM_MW           = 2.4
+export IR_VOLTS             = 0.70
+export IR_PORT_UTILIZATION  = 54
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.60
+export TNS_END_PERCENT      = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Repair waits for the tree, so that port budgets follow the clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL         = $(FLOW_SCRIPTS)/cts_post.tcl
+export HOLD_SLACK_MARGIN    = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7

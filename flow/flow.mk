@@ -1,0 +1,245 @@
+# ============================================================================
+# flow/flow.mk   Layout flow targets of the partition and the top
+# ============================================================================
+
+ifndef PNR_EXE
+include tools/flow.mk
+endif
+
+FLOW_ROOT     := $(CURDIR)
+FLOW_CORES    ?= 8
+PORT_SDC      ?= constraints/egs_port_func.sdc
+TOP_SDC       ?= constraints/egs_top_func.sdc
+
+# The platform's config.mk sets these after the design's, so they are given
+# on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_TRACKS    = $(FLOW_ROOT)/flow/scripts/tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Stock flow of one level
+# ----------------------------------------------------------------------------
+
+flow_results   = build/$(1)/results/asap7/$(1)/base
+flow_stamps    = build/$(1)/stamps
+
+flow_make      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+                   WORK_HOME=$(FLOW_ROOT)/build/$(1) \
+                   FLOW_ROOT=$(FLOW_ROOT) \
+                   FLOW_SDC=$(abspath $($(1)_SDC)) \
+                   NUM_CORES=$(FLOW_CORES) \
+                   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+                   MAKE_TRACKS=$(FLOW_TRACKS) \
+                   $(ORFS_TOOL_ARGS)
+
+# A stage key is the hash of its inputs' content. It is rewritten only when
+# that changes, so make redoes a stage on new content and never on a date.
+define stage_key
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).files
+	@sha256sum < $(1).files > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# ----------------------------------------------------------------------------
+# Level inputs
+# ----------------------------------------------------------------------------
+
+egs_port_NETLIST   = $(PORT_NETLIST)
+egs_port_SDC       = $(PORT_SDC)
+egs_port_SCRIPTS   = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl \
+                     flow/scripts/port_floorplan.tcl flow/scripts/port_macros.tcl \
+                     flow/scripts/port_pdn.tcl
+egs_port_PLACING   = flow/scripts/port_pins.tcl flow/scripts/scan_stitch.tcl
+egs_port_CLOCKING  = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+egs_port_BLOCKS    =
+
+egs_top_NETLIST    = $(TOP_NETLIST)
+egs_top_SDC        = $(TOP_SDC)
+egs_top_SCRIPTS    = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl \
+                     flow/scripts/top_floorplan.tcl flow/scripts/top_macros.tcl \
+                     flow/scripts/top_pdn.tcl
+egs_top_PLACING    = flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
+egs_top_CLOCKING   = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+egs_top_BLOCKS     = $(call flow_stamps,egs_port)/abstract.key
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+define level_rules
+
+$(call flow_stamps,$(1))/floorplan.key: $($(1)_NETLIST) $($(1)_SDC) $($(1)_BLOCKS) flow-force
+	@mkdir -p $(call flow_stamps,$(1))
+	@echo '$(call flow_make,$(1))' > $(call flow_stamps,$(1))/command
+	$$(call stage_key,$$@,$($(1)_NETLIST) $($(1)_SDC) $($(1)_BLOCKS) flow/$(1)/config.mk $($(1)_SCRIPTS) $(call flow_stamps,$(1))/command)
+
+$(call flow_stamps,$(1))/place.key: $(call flow_stamps,$(1))/floorplan.key flow-force
+	$$(call stage_key,$$@,$$< $($(1)_PLACING))
+
+$(call flow_stamps,$(1))/floorplan.done: $(call flow_stamps,$(1))/floorplan.key | $($(1)_BLOCKS:.key=.done)
+	mkdir -p $(call flow_results,$(1))
+	cp $($(1)_NETLIST) $(call flow_results,$(1))/1_2_yosys.v
+	cp $($(1)_SDC) $(call flow_results,$(1))/1_2_yosys.sdc
+	$(call flow_make,$(1)) do-1_synth do-floorplan
+	touch $$@
+
+$(call flow_stamps,$(1))/place.done: $(call flow_stamps,$(1))/place.key $(call flow_stamps,$(1))/floorplan.done
+	$(call flow_make,$(1)) do-place
+	touch $$@
+
+$(call flow_stamps,$(1))/cts.key: $(call flow_stamps,$(1))/place.key flow-force
+	$$(call stage_key,$$@,$$< $($(1)_CLOCKING))
+
+$(call flow_stamps,$(1))/cts.done: $(call flow_stamps,$(1))/cts.key $(call flow_stamps,$(1))/place.done
+	$(call flow_make,$(1)) do-cts
+	touch $$@
+
+$(call flow_stamps,$(1))/route.key: $(call flow_stamps,$(1))/cts.key flow-force
+	$$(call stage_key,$$@,$$<)
+
+$(call flow_stamps,$(1))/grt.done: $(call flow_stamps,$(1))/route.key $(call flow_stamps,$(1))/cts.done
+	$(call flow_make,$(1)) do-5_1_grt
+	touch $$@
+
+$(call flow_stamps,$(1))/final.done: $(call flow_stamps,$(1))/route.key $(call flow_stamps,$(1))/grt.done
+	$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	touch $$@
+
+# DEF and netlist of a stage, for sign-off's early run, equivalence and pictures
+$(call flow_results,$(1))/%.def: $(call flow_stamps,$(1))/place.done
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$$* VIEW_STAGE=$$*
+
+$(call flow_results,$(1))/%.v: $(call flow_results,$(1))/%.def
+	@test -f $$@
+
+runs/$(1)-placed.png: $(call flow_results,$(1))/3_place.def
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1)) OPENROAD_EXE=$$(PICTURE_EXE) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  VIEW_STAGE=3_place PICTURE_FILE=$(FLOW_ROOT)/$$@ PICTURE_WIDTH=$$(PICTURE_WIDTH)
+	convert $$@ -colors 16 $$@
+
+.PHONY: clean-$(1)
+clean-$(1):
+	rm -rf build/$(1)
+
+endef
+
+$(eval $(call level_rules,egs_port))
+$(eval $(call level_rules,egs_top))
+
+# ----------------------------------------------------------------------------
+# Partition abstract for the top
+# ----------------------------------------------------------------------------
+
+PORT_ABSTRACT_SOURCE ?= 3_place
+
+$(call flow_stamps,egs_port)/abstract.key: $(call flow_stamps,egs_port)/place.key flow-force
+	$(call stage_key,$@,$< flow/scripts/abstract.tcl)
+
+# One corner a session, so that each view has its own corner's delays.
+$(call flow_stamps,egs_port)/abstract.done: $(call flow_stamps,egs_port)/abstract.key $(call flow_stamps,egs_port)/place.done
+	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNERS=slow
+	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNERS=fast
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Results that other targets read
+# ----------------------------------------------------------------------------
+
+PORT_SLOW_LIB       := $(call flow_results,egs_port)/egs_port_slow.lib
+PORT_PLACED_DEF     := $(call flow_results,egs_port)/3_place.def
+PORT_PLACED_NETLIST := $(call flow_results,egs_port)/3_place.v
+
+$(PORT_SLOW_LIB): $(call flow_stamps,egs_port)/abstract.done
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan-port place-port floorplan-top place-top abstract-port
+.PHONY: cts-port grt-port final-port final-top paths-port paths-top pictures
+.PHONY: check-floorplan check-floorplan-top check-cases ir-top
+
+floorplan-port: $(call flow_stamps,egs_port)/floorplan.done
+
+place-port: $(call flow_stamps,egs_port)/place.done
+	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/checks/placement.tcl \
+	  RUN_LOG_NAME_STEM=check_placement
+
+abstract-port: $(call flow_stamps,egs_port)/abstract.done
+
+floorplan-top: $(call flow_stamps,egs_top)/floorplan.done
+
+place-top: $(call flow_stamps,egs_top)/place.done
+	$(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/checks/placement.tcl \
+	  RUN_LOG_NAME_STEM=check_placement
+
+cts-port: $(call flow_stamps,egs_port)/cts.done
+
+grt-port: $(call flow_stamps,egs_port)/grt.done
+
+final-port: $(call flow_stamps,egs_port)/final.done
+
+final-top: $(call flow_stamps,egs_top)/final.done
+
+# Failing setup paths after placement, grouped by unit, at the slow corner
+paths-port: $(call flow_stamps,egs_port)/place.done
+	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/paths_by_unit.tcl \
+	  RUN_LOG_NAME_STEM=paths PATHS_STAGE=3_place CORNERS=slow
+
+paths-top: $(call flow_stamps,egs_top)/place.done
+	$(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/paths_by_unit.tcl \
+	  RUN_LOG_NAME_STEM=paths PATHS_STAGE=3_place CORNERS=slow
+
+# Placed pictures, drawn by OpenROAD from the DEF because the router's
+# database is not readable there, and cut to 16 colours to stay small
+PICTURE_EXE   ?= openroad
+PICTURE_WIDTH ?= 500
+
+pictures: runs/egs_port-placed.png runs/egs_top-placed.png
+
+# Static drop of the placed top, fed at points under its bump pads
+ir-top: $(call flow_stamps,egs_top)/place.done
+	$(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/top_ir.tcl \
+	  RUN_LOG_NAME_STEM=ir IR_STAGE=3_place CORNERS=slow
+
+check-floorplan: $(call flow_stamps,egs_port)/place.done
+	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-top: $(call flow_stamps,egs_top)/place.done
+	$(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan
+
+# ----------------------------------------------------------------------------
+# Failing cases of the checks
+# ----------------------------------------------------------------------------
+
+# Each check must fail on its damaged copy of the placed partition and
+# report every failure that the case lists.
+define check_case
+	@mkdir -p build/egs_port/cases
+	@if $(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/checks/$(1).tcl \
+	    RUN_LOG_NAME_STEM=case_$(1) CHECK_DAMAGE=$(FLOW_ROOT)/tests/cases/$(1)_damage.tcl \
+	    > build/egs_port/cases/$(1).log 2>&1; then \
+	  echo "FAIL  $(1) check passed its damaged case"; exit 1; \
+	fi
+	@grep -v '^#\|^$$' tests/cases/$(1)_damage.expected | while read -r line; do \
+	  if ! grep -qF "$$line" build/egs_port/cases/$(1).log; then \
+	    echo "FAIL  $(1) case did not report '$$line'"; exit 1; \
+	  fi; \
+	done && \
+	echo "PASS  $(1) check fails on tests/cases/$(1)_damage.tcl"
+endef
+
+check-cases: $(call flow_stamps,egs_port)/place.done
+	$(call check_case,placement)
+	$(call check_case,floorplan)

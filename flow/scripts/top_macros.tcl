@@ -1,0 +1,104 @@
+# ============================================================================
+# top_macros.tcl   Partitions in the quadrants, pool banks in the spine
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr { [$core xMin] / double($dbu) }]
+set core_y0 [expr { [$core yMin] / double($dbu) }]
+set core_x1 [expr { [$core xMax] / double($dbu) }]
+set core_y1 [expr { [$core yMax] / double($dbu) }]
+
+proc size_um { inst } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]
+}
+
+proc place { inst x y orient } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  utl::info FLW 932 [format "%s at (%.3f %.3f) %s" [$inst getName] \
+    [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] [$inst getOrient]]
+}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Each copy is mirrored so that its pin edge faces the spine and its
+# corridor end faces the corridor. place_macro moves a block by up to one
+# track to put its pins on the top's tracks, so each copy starts 0.192 um
+# (three M6 and four M4 tracks) inside the core corner.
+set snap 0.192
+set quadrants {
+  u_port0 {west north R0}
+  u_port1 {east north MY}
+  u_port2 {west south MX}
+  u_port3 {east south R180}
+}
+dict for {name quadrant} $quadrants {
+  lassign $quadrant side half orient
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 933 "partition $name not found"
+  }
+  lassign [size_um $inst] width height
+  set x [expr { $side eq "west" ? $core_x0 + $snap : $core_x1 - $width - $snap }]
+  set y [expr { $half eq "south" ? $core_y0 + $snap : $core_y1 - $height - $snap }]
+  place $inst $x $y $orient
+}
+lassign [size_um [$block findInst u_port0]] port_width port_height
+
+# ----------------------------------------------------------------------------
+# Pool banks
+# ----------------------------------------------------------------------------
+
+# Bank b lies in the north half for b < 4, on the west side for b mod 4 < 2,
+# and next to the corridor for even b. Its descriptor and next macros sit
+# side by side with their pins toward the crossbar lane in the middle.
+set banks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank] } {
+    continue
+  }
+  if { $master eq "fakeram_256x64" } {
+    dict set banks $bank descriptor $inst
+  } elseif { $master eq "fakeram7_256x32" } {
+    dict set banks $bank next $inst
+  }
+}
+if { [dict size $banks] != 8 } {
+  utl::error FLW 934 "expected 8 pool banks, found [dict size $banks]"
+}
+
+set spine_x0 [expr { $core_x0 + $port_width + $::env(SIDE_CHANNEL) }]
+set spine_x1 [expr { $core_x1 - $port_width - $::env(SIDE_CHANNEL) }]
+set corridor_y0 [expr { $core_y0 + $port_height }]
+set corridor_y1 [expr { $core_y1 - $port_height }]
+set channel 4.32
+set row_gap 1.08
+
+dict for {bank macros} $banks {
+  set descriptor [dict get $macros descriptor]
+  set next [dict get $macros next]
+  lassign [size_um $descriptor] descriptor_width macro_height
+  lassign [size_um $next] next_width
+  set row [expr { $bank % 2 }]
+  if { $bank < 4 } {
+    set y [expr { $corridor_y1 + $row * ($macro_height + $row_gap) }]
+  } else {
+    set y [expr { $corridor_y0 - $macro_height - $row * ($macro_height + $row_gap) }]
+  }
+  if { ($bank % 4) < 2 } {
+    place $descriptor $spine_x0 $y MY
+    place $next [expr { $spine_x0 + $descriptor_width + $channel }] $y MY
+  } else {
+    place $descriptor [expr { $spine_x1 - $descriptor_width }] $y R0
+    place $next [expr { $spine_x1 - $descriptor_width - $channel - $next_width }] $y R0
+  }
+}

@@ -1,0 +1,75 @@
+# ============================================================================
+# top_pdn.tcl   Top power grid from the rails to the bump straps
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Bump straps
+# ----------------------------------------------------------------------------
+
+# Bumps lie on a checkerboard at BUMP_PITCH, the first BUMP_OFFSET from the
+# die's lower-left corner. Every bump line holds both nets, so each gets a
+# VDD and a VSS strap, 3.2 um either side of its centre and both under the
+# 16 um pad. A pad feeds only its own net's strap.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pitch $::env(BUMP_PITCH)
+set strap_width 1.6
+set strap_spacing [expr { 2 * 3.2 - $strap_width }]
+set first_center [expr { $::env(BUMP_OFFSET) - 3.2 }]
+set offset_x [expr { $first_center - [$core xMin] / double($dbu) }]
+set offset_y [expr { $first_center - [$core yMin] / double($dbu) }]
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+
+# M5 and M6 straps feed the top's own cells in the spine and the corridor.
+# M7 runs over everything and meets the partitions' M6 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
+  -pitch $pitch -offset $offset_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+  -pitch $pitch -offset $offset_x -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default V6 and V8 arrays break the cut spacing of the kit's rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Pool banks
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeram7_256x32} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# The partitions bring their own grid up to M6 pins. The top's M7 straps
+# cross them and join those pins by V6 alone.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells {egs_port}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,7 @@
+run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisation_pct
+001,egs_port,place,27533,-0.046,-0.424,,0.099,,15284,53.7
+001,egs_port,place,26974,-0.063,-0.420,,0.100,,14868,54.1
+003,egs_top,place,29089,-0.068,-0.194,,0.099,,112896,
+003,egs_top,place,21370,-0.165,-0.927,,0.100,,112896,26.2
+005,egs_port,cts,26974,-0.015,,0.020,,,14868,56.3
+005,egs_port,grt,26974,0.003,0.000,,0,,14868,
