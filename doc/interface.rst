@@ -308,8 +308,10 @@ sets every register to its reset value. Packets in flight are lost.
 
 ``hresetn`` resets the AHB-Lite slave and the clock crossing. Traffic on
 the streams goes on. A transfer in progress when ``hresetn`` is asserted
-is abandoned; a write may or may not have taken effect. The first
-transfer after ``hresetn`` is released is answered normally.
+is abandoned; a write may or may not have taken effect.
+``ahb_hreadyout`` is high during the reset. A transfer may start in the
+first ``hclk`` cycle after ``hresetn`` is released, and it is answered
+normally.
 
 6.3 Access during core reset
 ----------------------------
@@ -317,8 +319,11 @@ transfer after ``hresetn`` is released is answered normally.
 While the core is in reset, as seen from ``hclk`` after synchronisation,
 every legal transfer gets an ERROR response and a write is dropped. A
 transfer in progress when ``rst_n`` is asserted ends with ERROR, or with
-OKAY if it completed before the reset reached the bridge. The first
-transfer taken after the core has left reset is answered normally.
+OKAY if it completed before the reset reached the bridge. The ERROR
+answers last until ``hclk`` sees the core leave reset, about 3 ``clk``
+and 2 ``hclk`` cycles after ``rst_n`` is released. The first transfer
+after that is answered normally, after about 10 more ``hclk`` cycles of
+wait states while the two halves of the bridge clear.
 
 6.4 Initialisation
 ------------------
