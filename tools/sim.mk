@@ -1,0 +1,158 @@
+# ============================================================================
+# sim.mk   Scan shift and reset simulations with poppy
+# ============================================================================
+
+POPPY       ?= poppy
+SIM_THREADS ?= 4
+SIM_DIR     := $(BUILD)/checks
+
+# ----------------------------------------------------------------------------
+# Simulator and cell models
+# ----------------------------------------------------------------------------
+
+# Netlists run without delays, so the kit's specify blocks are dropped.
+SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify
+
+KIT_MODEL_DIR  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS     := $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v)) $(KIT_MODEL_DIR)/empty.v
+FLAVOUR_MODELS := $(SIM_DIR)/cells/flavours.v
+SIM_CELLS       = $(addprefix -v ,$(KIT_MODELS) $(FLAVOUR_MODELS))
+
+$(FLAVOUR_MODELS): checks/scan_shift/flavour_cells.tcl
+	mkdir -p $(dir $@)
+	tclsh $< $@ $(KIT_MODELS)
+
+# The case files list the lines that a failing run must print
+define expect_lines
+	@grep -v '^#\|^$$' $(1) | while read -r line; do \
+	  if ! grep -qF -- "$$line" $(2); then \
+	    echo "FAIL  $(2) does not report '$$line'"; exit 1; \
+	  fi; \
+	done
+endef
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_BENCH         := rtl/egs_pkg.sv checks/scan_shift/scan_shift_chains.sv
+SCAN_PORT_NETLIST  ?= $(PORT_PLACED_NETLIST)
+SCAN_TOP_NETLIST   ?= $(call flow_results,egs_top)/3_place.v
+
+# Bench $(1), design $(2), netlists $(3), log $(4). A run passes only with a
+# zero exit and the bench's own PASS line, so a crash never passes.
+scan_shift = flops=$$(tclsh checks/scan_shift/scan_flops.tcl $(2) $(3)) && \
+  $(SIM) --top $(1) $(SCAN_BENCH) checks/scan_shift/$(1).sv $(3) $(MACRO_MODELS) $(SIM_CELLS) \
+    +scan_flops=$$flops > $(4) 2>&1 && \
+  grep -q '^SCAN SHIFT PASS' $(4)
+
+define scan_report
+	@if $(call scan_shift,$(1),$(2),$(3),$(4)); then \
+	  grep -E '^chain|^SCAN SHIFT' $(4); \
+	else \
+	  grep -E '^ERROR|^chain' $(4) | sed 's/^ERROR: [^ ]* /  /' || tail -n 30 $(4); \
+	  echo "SCAN SHIFT FAIL  see $(4)"; exit 1; \
+	fi
+endef
+
+check-scan-port: $(SCAN_PORT_NETLIST) $(FLAVOUR_MODELS)
+	@mkdir -p $(SIM_DIR)/scan_port
+	$(call scan_report,scan_shift_port_tb,egs_port,$(SCAN_PORT_NETLIST),$(SIM_DIR)/scan_port/sim.log)
+
+check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_PORT_NETLIST) $(FLAVOUR_MODELS)
+	@mkdir -p $(SIM_DIR)/scan_top
+	$(call scan_report,scan_shift_top_tb,egs_top,$(SCAN_TOP_NETLIST) $(SCAN_PORT_NETLIST),$(SIM_DIR)/scan_top/sim.log)
+
+# ----------------------------------------------------------------------------
+# Scan failing cases
+# ----------------------------------------------------------------------------
+
+# Fault $(1) in a copy of netlist $(2), simulated as $(3) with the partition
+# netlists $(4), must fail with the lines of tests/cases/scan_$(1).expected
+define scan_case
+	@mkdir -p $(SIM_DIR)/cases
+	tclsh tests/cases/scan_damage.tcl $(1) $(2) $(SIM_DIR)/cases/scan_$(1).v
+	@if $(call scan_shift,$(3),$(if $(4),egs_top,egs_port),$(SIM_DIR)/cases/scan_$(1).v $(4),$(SIM_DIR)/cases/scan_$(1).log); then \
+	  echo "FAIL  scan shift passed the $(1) case"; exit 1; \
+	fi
+	@grep '^ERROR' $(SIM_DIR)/cases/scan_$(1).log | sed 's/^ERROR: [^ ]* /  /'
+	$(call expect_lines,tests/cases/scan_$(1).expected,$(SIM_DIR)/cases/scan_$(1).log)
+	@echo "PASS  scan shift fails on the $(1) case"
+endef
+
+check-scan-cases: $(SCAN_PORT_NETLIST) $(FLAVOUR_MODELS)
+	$(call scan_case,cut,$(SCAN_PORT_NETLIST),scan_shift_port_tb,)
+	$(call scan_case,swap,$(SCAN_PORT_NETLIST),scan_shift_port_tb,)
+
+check-scan-cases-top: $(SCAN_TOP_NETLIST) $(SCAN_PORT_NETLIST) $(FLAVOUR_MODELS)
+	$(call scan_case,mixed,$(SCAN_TOP_NETLIST),scan_shift_top_tb,$(SCAN_PORT_NETLIST))
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+RESET_BENCH  := checks/reset_sim/reset_sim_tb.sv
+RESET_STARTS ?= unknown 1 random:1 random:2
+
+# Sources $(1), start options $(2), log $(3). The RTL's own assertions are
+# dropped, because they fire on unknown state in the first cycles before
+# the reset arrives, and the bench runs judge them.
+reset_sim = $(SIM) --no-assert $(2) --top reset_sim_tb $(1) $(RESET_BENCH) $(MACRO_MODELS) $(SIM_CELLS) \
+    > $(3) 2>&1 && \
+  grep -q '^RESET SIM PASS' $(3)
+
+# Sources $(1), work folder $(2), starts $(3), title $(4). The start
+# "unknown" runs in four states, every other start runs the top in two
+# states from that value. Every run must pass and trace the same outputs
+# after the release.
+reset_runs = rm -rf $(2) && mkdir -p $(2) && failed=0; \
+  for start in $(3); do \
+    options=$$([ $$start = unknown ] || echo "--two-state=$$start --two-state-module egs_top"); \
+    log=$(2)/start_$${start/:/_}.log; \
+    if $(call reset_sim,$(1),$$options,$$log); then \
+      echo "pass  start $$start  $$(grep '^TRACE' $$log)"; \
+    else \
+      echo "FAIL  start $$start  see $$log"; \
+      grep '^ERROR' $$log | sed 's/^ERROR: [^ ]* /  /' || tail -n 30 $$log; \
+      failed=1; \
+    fi; \
+  done; \
+  if [ $$failed -eq 0 ] && [ $$(cat $(2)/start_*.log | grep '^TRACE' | sort -u | wc -l) -ne 1 ]; then \
+    echo "FAIL  the outputs after the release differ between start states"; failed=1; \
+  fi; \
+  if [ $$failed -eq 0 ]; then echo "RESET SIM PASS  $(4)"; else echo "RESET SIM FAIL"; fi; \
+  [ $$failed -eq 0 ]
+
+check-reset: $(FLAVOUR_MODELS)
+	@$(call reset_runs,$(TOP_RTL),$(SIM_DIR)/reset_rtl,$(RESET_STARTS),RTL from every start)
+
+check-reset-netlist: $(TOP_NETLIST) $(PORT_NETLIST) $(FLAVOUR_MODELS)
+	@$(call reset_runs,rtl/egs_pkg.sv $(TOP_NETLIST) $(PORT_NETLIST),$(SIM_DIR)/reset_netlist,$(RESET_STARTS),netlists from every start)
+
+# ----------------------------------------------------------------------------
+# Reset failing cases
+# ----------------------------------------------------------------------------
+
+# Patch $(1) on a copy of the RTL, run from starts $(2), must fail with the
+# lines of tests/cases/$(1).expected
+define reset_case
+	@rm -rf $(SIM_DIR)/cases/$(1) && mkdir -p $(SIM_DIR)/cases/$(1)/rtl
+	@cp $(TOP_RTL) $(SIM_DIR)/cases/$(1)/rtl/
+	patch -s -p1 -d $(SIM_DIR)/cases/$(1) < tests/cases/$(1).patch
+	@if ( $(call reset_runs,$(addprefix $(SIM_DIR)/cases/$(1)/,$(TOP_RTL)),$(SIM_DIR)/cases/$(1)/runs,$(2),) ) \
+	    > $(SIM_DIR)/cases/$(1).log; then \
+	  echo "FAIL  reset simulation passed tests/cases/$(1).patch"; exit 1; \
+	fi
+	@grep -E 'FAIL' $(SIM_DIR)/cases/$(1).log
+	$(call expect_lines,tests/cases/$(1).expected,$(SIM_DIR)/cases/$(1).log)
+	@echo "PASS  reset simulation fails on tests/cases/$(1).patch"
+endef
+
+# The second case runs in two states only, to show that a start state seen
+# at the outputs is caught without the four-state run.
+check-reset-cases: $(FLAVOUR_MODELS)
+	$(call reset_case,reset_unreset_register,unknown)
+	$(call reset_case,reset_unreset_tdo,0 1)
+
+.PHONY: check-scan-port check-scan-top check-scan-cases check-scan-cases-top
+.PHONY: check-reset check-reset-netlist check-reset-cases
