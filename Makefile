@@ -32,6 +32,7 @@ PORT_SLOW_LIB   ?= $(BUILD)/egs_port/views/egs_port_slow.lib
 PORT_EARLY_FROM := $(or $(PORT_PLACED_DEF),$(PORT_NETLIST))
 
 include tools/synth.mk
+include tools/sim.mk
 
 # ============================================================================
 # RTL
@@ -108,6 +109,22 @@ ci:
 	bash .ci/steps
 
 # ============================================================================
+# SLVT share
+# ============================================================================
+
+SLVT_INPUTS ?= $(PORT_PLACED_NETLIST) $(call flow_results,egs_top)/3_place.v
+
+check-slvt: $(SLVT_INPUTS)
+	tclsh checks/slvt_share.tcl $(SLVT_INPUTS)
+
+check-slvt-cases:
+	@mkdir -p $(BUILD)/checks/cases
+	! tclsh checks/slvt_share.tcl tests/cases/slvt_over.v > $(BUILD)/checks/cases/slvt_over.log
+	$(call expect_lines,tests/cases/slvt_over.expected,$(BUILD)/checks/cases/slvt_over.log)
+	@cat $(BUILD)/checks/cases/slvt_over.log
+
+
+# ============================================================================
 # Full sign-off
 # ============================================================================
 
@@ -136,4 +153,5 @@ help:
 	@echo "signoff        both levels to GDS and their sign-off"
 
 .PHONY: help rtl-lint bench check-port check-top mutants-port mutants-top early-port early-top \
-        signoff-early equiv-placed-port ci signoff signoff-port signoff-top
+        signoff-early equiv-placed-port ci signoff signoff-port signoff-top \
+        check-slvt check-slvt-cases
