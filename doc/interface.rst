@@ -286,7 +286,9 @@ its port, whose order against earlier packets of the flow is free.
 A port takes a packet only while its occupancy is below the pool's free
 count times 2^s (OCC_SCALE). With every port stalled for credit and s = 0,
 each port then holds about 409 descriptors (2,048 / 5) and the others still find
-free ones. Occupancy counts descriptors from the enqueue transfer to the pick.
+free ones. Occupancy counts descriptors from the packet's take at the head of the
+ingress buffer to the cycle after its pick, and the 409 holds when the
+ports fill in step.
 
 6 Resets
 ========
