@@ -66,7 +66,7 @@ bench:
 	while read -r plusargs; do \
 	  name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \
 	  $(BENCH_DIR)/obj/egs_tb $$plusargs +period_ns=1.12 > $(BENCH_DIR)/$$name.log 2>&1 || true; \
-	  if [ "$$(tail -n 1 $(BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "pass  $$name"; \
 	  else \
 	    echo "FAIL  $$name (see $(BENCH_DIR)/$$name.log)"; failed=1; \

@@ -284,11 +284,13 @@ its port, whose order against earlier packets of the flow is free.
 ----------------
 
 A port takes a packet only while its occupancy is below the pool's free
-count times 2^s (OCC_SCALE). With every port stalled for credit and s = 0,
-each port then holds about 409 descriptors (2,048 / 5) and the others still find
-free ones. Occupancy counts descriptors from the packet's take at the head of the
-ingress buffer to the cycle after its pick, and the 409 holds when the
-ports fill in step.
+count times 2^s (OCC_SCALE). Occupancy counts descriptors from the
+packet's take at the head of the ingress buffer to the cycle after its
+pick. With every port stalled for credit and s = 0, each port settles
+near 2,048 / 5 = 409 descriptors, and the others still find free ones.
+Because the free count reaches the ports through registers while all of
+them take packets, and up to four packets wait in a port's ingress, a
+stalled port holds at most 441 descriptors (409 + 32).
 
 6 Resets
 ========
