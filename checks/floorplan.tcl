@@ -358,12 +358,18 @@ run_item orientation {
       lappend problems "[$macro getName] has no connected signal pins"
       continue
     }
-    set center_x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
-    set center_y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
-    set normal_x [expr { $pin_x / $pin_count - $center_x }]
-    set normal_y [expr { $pin_y / $pin_count - $center_y }]
-    set toward_x [expr { $cell_x / $cell_count - $center_x }]
-    set toward_y [expr { $cell_y / $cell_count - $center_y }]
+    # The pin edge is the one nearest the pins' centroid. Pins that bunch at
+    # one end of an edge must not tilt its normal.
+    set pin_x [expr { $pin_x / $pin_count }]
+    set pin_y [expr { $pin_y / $pin_count }]
+    set edges [list \
+      [list [expr { $pin_x - [$box xMin] }] -1 0] \
+      [list [expr { [$box xMax] - $pin_x }] 1 0] \
+      [list [expr { $pin_y - [$box yMin] }] 0 -1] \
+      [list [expr { [$box yMax] - $pin_y }] 0 1]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance normal_x normal_y
+    set toward_x [expr { $cell_x / $cell_count - $pin_x }]
+    set toward_y [expr { $cell_y / $cell_count - $pin_y }]
     if { $normal_x * $toward_x + $normal_y * $toward_y <= 0 } {
       lappend problems "[$macro getName] ([$macro getOrient]) turns its pins away from its logic"
     }

@@ -56,6 +56,7 @@ egs_port_SCRIPTS   = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scrip
                      flow/scripts/port_pdn.tcl
 egs_port_PLACING   = flow/scripts/port_pins.tcl flow/scripts/scan_stitch.tcl
 egs_port_CLOCKING  = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+egs_port_FINISHING = flow/scripts/final_corners.tcl
 egs_port_BLOCKS    =
 
 egs_top_NETLIST    = $(TOP_NETLIST)
@@ -65,7 +66,20 @@ egs_top_SCRIPTS    = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scrip
                      flow/scripts/top_pdn.tcl
 egs_top_PLACING    = flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
 egs_top_CLOCKING   = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+egs_top_FINISHING  = flow/scripts/final_corners.tcl flow/scripts/upper_layers.tcl
 egs_top_BLOCKS     = $(call flow_stamps,egs_port)/abstract.key
+
+# Layout pictures, drawn by OpenROAD from the DEF because the router's
+# database is not readable there, and cut to 16 colours to stay small
+PICTURE_EXE   ?= openroad
+PICTURE_WIDTH ?= 500
+
+define picture
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1)) OPENROAD_EXE=$(PICTURE_EXE) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_$(2) \
+	  VIEW_STAGE=$(2) PICTURE_FILE=$(FLOW_ROOT)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH)
+	convert $@ -colors 16 $@
+endef
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -73,9 +87,11 @@ egs_top_BLOCKS     = $(call flow_stamps,egs_port)/abstract.key
 
 define level_rules
 
+# The thread count is left out of the stamped command, because it does not
+# change what a stage builds and would otherwise redo every stage.
 $(call flow_stamps,$(1))/floorplan.key: $($(1)_NETLIST) $($(1)_SDC) $($(1)_BLOCKS) flow-force
 	@mkdir -p $(call flow_stamps,$(1))
-	@echo '$(call flow_make,$(1))' > $(call flow_stamps,$(1))/command
+	@echo '$(subst NUM_CORES=$(FLOW_CORES),,$(call flow_make,$(1)))' > $(call flow_stamps,$(1))/command
 	$$(call stage_key,$$@,$($(1)_NETLIST) $($(1)_SDC) $($(1)_BLOCKS) flow/$(1)/config.mk $($(1)_SCRIPTS) $(call flow_stamps,$(1))/command)
 
 $(call flow_stamps,$(1))/place.key: $(call flow_stamps,$(1))/floorplan.key flow-force
@@ -100,14 +116,14 @@ $(call flow_stamps,$(1))/cts.done: $(call flow_stamps,$(1))/cts.key $(call flow_
 	touch $$@
 
 $(call flow_stamps,$(1))/route.key: $(call flow_stamps,$(1))/cts.key flow-force
-	$$(call stage_key,$$@,$$<)
+	$$(call stage_key,$$@,$$< $($(1)_FINISHING))
 
 $(call flow_stamps,$(1))/grt.done: $(call flow_stamps,$(1))/route.key $(call flow_stamps,$(1))/cts.done
 	$(call flow_make,$(1)) do-5_1_grt
 	touch $$@
 
 $(call flow_stamps,$(1))/final.done: $(call flow_stamps,$(1))/route.key $(call flow_stamps,$(1))/grt.done
-	$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $$@
 
 # DEF and netlist of a stage, for sign-off's early run, equivalence and pictures
@@ -119,10 +135,10 @@ $(call flow_results,$(1))/%.v: $(call flow_results,$(1))/%.def
 	@test -f $$@
 
 runs/$(1)-placed.png: $(call flow_results,$(1))/3_place.def
-	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1)) OPENROAD_EXE=$$(PICTURE_EXE) run \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
-	  VIEW_STAGE=3_place PICTURE_FILE=$(FLOW_ROOT)/$$@ PICTURE_WIDTH=$$(PICTURE_WIDTH)
-	convert $$@ -colors 16 $$@
+	$$(call picture,$(1),3_place)
+
+runs/$(1)-routed.png: $(call flow_stamps,$(1))/final.done
+	$$(call picture,$(1),6_final)
 
 .PHONY: clean-$(1)
 clean-$(1):
@@ -137,17 +153,22 @@ $(eval $(call level_rules,egs_top))
 # Partition abstract for the top
 # ----------------------------------------------------------------------------
 
-PORT_ABSTRACT_SOURCE ?= 3_place
+# The routed partition gives the views by default. PORT_ABSTRACT_SOURCE=3_place
+# lets the top start from the placed one, whose clock is still ideal.
+PORT_ABSTRACT_SOURCE ?= 6_final
+PORT_ABSTRACT_AFTER   = $(if $(filter 3_place,$(PORT_ABSTRACT_SOURCE)),place,final)
+PORT_ABSTRACT_CORNERS = slow fast typical
 
-$(call flow_stamps,egs_port)/abstract.key: $(call flow_stamps,egs_port)/place.key flow-force
-	$(call stage_key,$@,$< flow/scripts/abstract.tcl)
+$(call flow_stamps,egs_port)/abstract.key: $(call flow_stamps,egs_port)/route.key flow-force
+	@echo $(PORT_ABSTRACT_SOURCE) > $(call flow_stamps,egs_port)/abstract.source
+	$(call stage_key,$@,$< $(call flow_stamps,egs_port)/abstract.source flow/scripts/abstract.tcl)
 
 # One corner a session, so that each view has its own corner's delays.
-$(call flow_stamps,egs_port)/abstract.done: $(call flow_stamps,egs_port)/abstract.key $(call flow_stamps,egs_port)/place.done
-	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNERS=slow
-	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNERS=fast
+$(call flow_stamps,egs_port)/abstract.done: $(call flow_stamps,egs_port)/abstract.key \
+                                            $(call flow_stamps,egs_port)/$(PORT_ABSTRACT_AFTER).done
+	$(foreach corner,$(PORT_ABSTRACT_CORNERS),\
+	  $(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNERS=$(corner) &&) true
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -165,8 +186,8 @@ $(PORT_SLOW_LIB): $(call flow_stamps,egs_port)/abstract.done
 # ----------------------------------------------------------------------------
 
 .PHONY: floorplan-port place-port floorplan-top place-top abstract-port
-.PHONY: cts-port grt-port final-port final-top paths-port paths-top pictures
-.PHONY: check-floorplan check-floorplan-top check-cases ir-top
+.PHONY: cts-port grt-port final-port cts-top grt-top final-top paths-port paths-top pictures
+.PHONY: check-floorplan check-floorplan-top check-cases ir-top clocks-top
 
 floorplan-port: $(call flow_stamps,egs_port)/floorplan.done
 
@@ -188,23 +209,33 @@ grt-port: $(call flow_stamps,egs_port)/grt.done
 
 final-port: $(call flow_stamps,egs_port)/final.done
 
+cts-top: $(call flow_stamps,egs_top)/cts.done
+
+grt-top: $(call flow_stamps,egs_top)/grt.done
+
 final-top: $(call flow_stamps,egs_top)/final.done
 
-# Failing setup paths after placement, grouped by unit, at the slow corner
+# Setup paths of a saved stage (placement by default) below a slack in ps
+# (0 by default), grouped by unit, at the slow corner
+PATHS_STAGE ?= 3_place
+PATHS_SLACK ?= 0
+
 paths-port: $(call flow_stamps,egs_port)/place.done
 	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/paths_by_unit.tcl \
-	  RUN_LOG_NAME_STEM=paths PATHS_STAGE=3_place CORNERS=slow
+	  RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) PATHS_STAGE=$(PATHS_STAGE) PATHS_SLACK=$(PATHS_SLACK) CORNERS=slow
 
 paths-top: $(call flow_stamps,egs_top)/place.done
 	$(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/paths_by_unit.tcl \
-	  RUN_LOG_NAME_STEM=paths PATHS_STAGE=3_place CORNERS=slow
+	  RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) PATHS_STAGE=$(PATHS_STAGE) PATHS_SLACK=$(PATHS_SLACK) CORNERS=slow
 
-# Placed pictures, drawn by OpenROAD from the DEF because the router's
-# database is not readable there, and cut to 16 colours to stay small
-PICTURE_EXE   ?= openroad
-PICTURE_WIDTH ?= 500
+pictures: runs/egs_port-placed.png runs/egs_port-routed.png runs/egs_top-placed.png
 
-pictures: runs/egs_port-placed.png runs/egs_top-placed.png
+# Clock arrival at the top's flops, SRAMs and partition flops behind the
+# tree, one corner a session
+clocks-top: $(call flow_stamps,egs_top)/cts.done
+	$(foreach corner,slow fast,\
+	  $(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/clock_balance.tcl \
+	    RUN_LOG_NAME_STEM=clock_balance_$(corner) BALANCE_STAGE=4_cts CORNERS=$(corner) &&) true
 
 # Static drop of the placed top, fed at points under its bump pads
 ir-top: $(call flow_stamps,egs_top)/place.done

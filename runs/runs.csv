@@ -5,3 +5,9 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 003,egs_top,place,21370,-0.165,-0.927,,0.100,,112896,26.2
 005,egs_port,cts,26974,-0.015,,0.020,,,14868,56.3
 005,egs_port,grt,26974,0.003,0.000,,0,,14868,
+006,egs_port,route,26970,0.013,0.000,0.015,0,0,14868,56.6
+006,egs_port,route,26970,0.020,0.000,0.015,0,0,14868,56.4
+007,egs_top,place,23071,-0.192,-13.406,0.016,0.099,,91498,45.5
+008,egs_port,route,26989,0.026,0.000,0.015,0,0,14868,56.4
+008,egs_top,cts,23071,0.040,0.000,0.020,,,91498,
+008,egs_top,grt,23071,0.019,0.000,0.020,316,,91498,

@@ -22,6 +22,7 @@ export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -73,3 +74,9 @@ export HOLD_SLACK_MARGIN    = 20
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl

@@ -37,7 +37,8 @@ export CORE_UTILIZATION     = 52
 export CORE_MARGIN          = 1.08
 export BUMP_PITCH           = 48
 export BUMP_OFFSET          = 24
-export CORRIDOR_HEIGHT      = 43.2
+export BUMP_PAD             = 16
+export CORRIDOR_TRACK_SHARE = 0.5
 export LANE_WIDTH           = 10.8
 export SIDE_CHANNEL         = 6.48
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/top_floorplan.tcl
@@ -92,3 +93,10 @@ export HOLD_SLACK_MARGIN    = 20
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/upper_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl

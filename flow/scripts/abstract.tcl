@@ -19,12 +19,30 @@ close $source
 close $views
 
 load_design $stage.odb ${stage}_views.sdc
-estimate_parasitics -placement
+
+# The stage holds scan_en at 0, which would leave its arcs out of the view.
+# The top's modes set scan_en by case analysis themselves.
+unset_case_analysis [get_ports scan_en]
+
+# Parasitics of the stage
+set spef $::env(RESULTS_DIR)/$stage.spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Behind the tree the clock is propagated, so the model carries the
+# partition's own insertion delay for the top's tree to balance.
+if { [string index $stage 0] >= 4 } {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
 # The abstract writer gives no SYMMETRY, which would bar the mirrored copies
 # in the top. Every row cell mirrors in x and y, so the block does too.
 if { $corner eq "slow" } {

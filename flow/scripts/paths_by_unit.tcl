@@ -3,11 +3,20 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(PATHS_STAGE).odb $::env(PATHS_STAGE).sdc
+set stage $::env(PATHS_STAGE)
+load_design $stage.odb $stage.sdc
+
+# Behind the tree the stage's SDC leaves scan_en free for hold repair. The
+# functional SDC is read again, with the clocks propagated.
+if { [string index $stage 0] >= 4 } {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 set summary $::env(REPORTS_DIR)/$::env(PATHS_STAGE)_paths.txt
-report_checks -path_delay max -group_path_count 5000 -slack_max 0 -format summary > $summary
+report_checks -path_delay max -group_path_count 5000 -slack_max $::env(PATHS_SLACK) -format summary > $summary
 
 # A unit is the first two levels of an instance name, or a port's name
 # without its bit.
@@ -31,7 +40,7 @@ foreach line [split [read $handle] "\n"] {
   }
   set key [list [unit_of $start $start_kind] [unit_of $end $end_kind]]
   if { ![dict exists $groups $key] } {
-    dict set groups $key [list 0 0.0 $start $end]
+    dict set groups $key [list 0 $slack $start $end]
   }
   lassign [dict get $groups $key] count worst first_start first_end
   if { $slack < $worst } {

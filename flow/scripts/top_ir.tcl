@@ -13,14 +13,7 @@ set die_height [expr { [$die dy] / double($dbu) }]
 set out $::env(REPORTS_DIR)/ir
 file mkdir $out
 
-# ----------------------------------------------------------------------------
-# Layer resistance
-# ----------------------------------------------------------------------------
-
-# The platform gives M8 and M9 no resistance, which stops the analysis.
-# These are the extraction rules' figures, in the units of setRC.tcl.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+source $::env(FLOW_SCRIPTS)/upper_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Feed points
@@ -31,8 +24,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set pitch $::env(BUMP_PITCH)
 set offset $::env(BUMP_OFFSET)
 set points [dict create VDD {} VSS {}]
-for { set column 0 } { $offset + $column * $pitch < $die_width } { incr column } {
-  for { set row 0 } { $offset + $row * $pitch < $die_height } { incr row } {
+set pad_half [expr { $::env(BUMP_PAD) / 2.0 }]
+for { set column 0 } { $offset + $column * $pitch + $pad_half <= $die_width } { incr column } {
+  for { set row 0 } { $offset + $row * $pitch + $pad_half <= $die_height } { incr row } {
     set net [expr { ($column + $row) % 2 == 0 ? "VDD" : "VSS" }]
     set x [expr { $offset + $column * $pitch + ($net eq "VDD" ? -3.2 : 3.2) }]
     set y [expr { $offset + $row * $pitch }]

@@ -82,17 +82,38 @@ set corridor_y0 [expr { $core_y0 + $port_height }]
 set corridor_y1 [expr { $core_y1 - $port_height }]
 set channel 4.32
 set row_gap 1.08
+set macro_height [lindex [size_um [dict get $banks 0 descriptor]] 1]
+
+# Each pair of banks is centred on two neighbouring bump rows where the
+# half of the spine has room, so that a bank draws its current from the
+# bumps straight above it. Otherwise the pair is stacked at the corridor.
+set pitch $::env(BUMP_PITCH)
+set offset $::env(BUMP_OFFSET)
+set half [expr { $macro_height / 2 }]
+set row_north [expr { int(ceil(($corridor_y1 + $half - $offset) / $pitch)) }]
+set north [list [expr { $offset + $row_north * $pitch - $half }] \
+                [expr { $offset + ($row_north + 1) * $pitch - $half }]]
+if { [lindex $north 1] + $macro_height > $core_y1 } {
+  set north [list $corridor_y1 [expr { $corridor_y1 + $macro_height + $row_gap }]]
+}
+set row_south [expr { int(floor(($corridor_y0 - $half - $offset) / $pitch)) }]
+set south [list [expr { $offset + $row_south * $pitch - $half }] \
+                [expr { $offset + ($row_south - 1) * $pitch - $half }]]
+if { [lindex $south 1] < $core_y0 } {
+  set south [list [expr { $corridor_y0 - $macro_height }] \
+                  [expr { $corridor_y0 - 2 * $macro_height - $row_gap }]]
+}
 
 dict for {bank macros} $banks {
   set descriptor [dict get $macros descriptor]
   set next [dict get $macros next]
-  lassign [size_um $descriptor] descriptor_width macro_height
+  lassign [size_um $descriptor] descriptor_width
   lassign [size_um $next] next_width
   set row [expr { $bank % 2 }]
   if { $bank < 4 } {
-    set y [expr { $corridor_y1 + $row * ($macro_height + $row_gap) }]
+    set y [lindex $north $row]
   } else {
-    set y [expr { $corridor_y0 - $macro_height - $row * ($macro_height + $row_gap) }]
+    set y [lindex $south $row]
   }
   if { ($bank % 4) < 2 } {
     place $descriptor $spine_x0 $y MY
