@@ -59,8 +59,8 @@ jtag_tdi           in    1      tck     test data in
 jtag_tdo           out   1      tck     test data out, changes on the falling edge
 scan_en            in    1      --      scan shift enable, 0 in functional use
 test_mode          in    1      --      test mode, 0 in functional use
-scan_in            in    33     --      scan chain inputs (section 9)
-scan_out           out   33     --      scan chain outputs (section 9)
+scan_in            in    34     --      scan chain inputs (section 9)
+scan_out           out   34     --      scan chain outputs (section 9)
 ================== ===== ====== ======= ==================================================
 
 In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
@@ -416,7 +416,7 @@ BIST start with traffic present      ports close at once; packets in flight are 
 Scan shifts on the rising edge of ``clk`` and ``hclk`` with ``scan_en``
 and ``test_mode`` high. Chains never mix clocks. ``scan_in[P*7+c]`` and
 ``scan_out[P*7+c]`` are chain ``c`` of port ``P`` (c = 0..6), bits 28 to
-31 are the top's ``clk`` chains, and bit 32 is the top's ``hclk`` chain.
+32 are the top's ``clk`` chains, and bit 33 is the top's ``hclk`` chain.
 Each chain holds at most 1,200 flops. The scan flops have only an inverted
 output, so each flop inverts the bit it passes on. The TAP, the reset
 synchronisers' first two stages and the flops of the asynchronous JTAG

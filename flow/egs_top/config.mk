@@ -56,7 +56,7 @@ export PIN_SIDES            = enq* left deq* right * top
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
-export SCAN_CHAINS          = clk:28-31 hclk:32-32
+export SCAN_CHAINS          = clk:28-32 hclk:33-33
 export SCAN_MAX_LENGTH      = 1200
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
