@@ -21,7 +21,7 @@ All signals are active high unless the name ends in ``_n``. Every stream
 signal of the core is sampled on the rising edge of ``clk``. A transfer on
 a valid/ready stream happens in a cycle in which both are high. A cycle is
 one period of ``clk`` (1.12 ns). ``BUCKETS`` is the number of buckets in
-each level (8 in this design, 4 to 12 accepted). ``D`` is the number of
+each level (6 in this design, 4 to 12 accepted). ``D`` is the number of
 descriptors in the pool (2,048).
 
 2 Top ports
