@@ -66,7 +66,8 @@
       "+test=backlog",
       "+test=counter_bank",
       "+test=order",
-      "+test=registers"
+      "+test=registers",
+      "+test=calendar"
     ]
   },
   "spec": "doc/interface.rst",
