@@ -22,9 +22,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.12, "target_ns": 1.12}
+    {
+      "port": "clk",
+      "period_ns": 1.12,
+      "target_ns": 1.12
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "egs_tb",
     "files": [
@@ -65,17 +73,36 @@
       "+test=backlog",
       "+test=counter_bank",
       "+test=order",
-      "+test=registers"
+      "+test=registers",
+      "+test=calendar"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/egs_model.sv",
   "macros": [
-    {"name": "fakeram_256x64",  "model": ["tb/macros/fakeram_256x64.sv"]},
-    {"name": "fakeram7_256x32", "model": ["tb/macros/fakeram7_256x32.sv"]}
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "tb/macros/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": [
+        "tb/macros/fakeram7_256x32.sv"
+      ]
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/egs_port/config.mk", "sdc": ["constraints/egs_port_func.sdc"]},
+  "flow": {
+    "config": "flow/egs_port/config.mk",
+    "sdc": [
+      "constraints/egs_port_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
