@@ -22,6 +22,8 @@ export CORNERS              = slow fast
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                               $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                               $(PORT_VIEWS)/egs_port.lef
+# The partition's routed layout goes into the top's GDS
+export ADDITIONAL_GDS       = $(PORT_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                               $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/egs_port_slow.lib
@@ -91,6 +93,11 @@ export HOLD_SLACK_MARGIN    = 20
 # Routing
 # ----------------------------------------------------------------------------
 
+# The repair after global routing buffered 9,599 of 45,599 nets for slew
+# margins that no limit asks for, and the rerouted design overflowed by
+# 46,434 tracks against 191 before it (run 009). Timing is repaired after the
+# clock tree, and the final corners report what routing leaves.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 
