@@ -228,7 +228,7 @@ paths-top: $(call flow_stamps,egs_top)/place.done
 	$(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/paths_by_unit.tcl \
 	  RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) PATHS_STAGE=$(PATHS_STAGE) PATHS_SLACK=$(PATHS_SLACK) CORNERS=slow
 
-pictures: runs/egs_port-placed.png runs/egs_port-routed.png runs/egs_top-placed.png
+pictures: runs/egs_port-placed.png runs/egs_port-routed.png runs/egs_top-placed.png runs/egs_top-routed.png
 
 # Clock arrival at the top's flops, SRAMs and partition flops behind the
 # tree, one corner a session

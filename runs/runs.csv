@@ -11,3 +11,5 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 008,egs_port,route,26989,0.026,0.000,0.015,0,0,14868,56.4
 008,egs_top,cts,23071,0.040,0.000,0.020,,,91498,
 008,egs_top,grt,23071,0.019,0.000,0.020,316,,91498,
+009,egs_port,route,22531,0.021,0.000,0.011,0,0,13151,53.8
+009,egs_top,route,24252,0.009,0.000,0.011,0,0,82772,44.2
