@@ -30,7 +30,7 @@ The findings of the review are listed below.
 |                  |                                                |          | each allocation is chosen pseudo-randomly    |                                  |
 |                  |                                                |          | (S5).                                        |                                  |
 +------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
-| R2 Pop and       | A bucket holds X in sub-list 0 and Y in        | high     | Merge rule. Z becomes head and tail, and     | ``+test=directed``, assertions   |
+| R2 Pop and       | A bucket holds X in sub-list 0 and Y in        | high     | Merge rule. Z becomes head and tail, and     | ``+test=order``   , assertions   |
 | append on a      | sub-list 1, and both turns point at sub-list   |          | neither the link write nor the read is sent. | that each handle leaves once,    |
 | one-entry        | 0. In one cycle X is popped and Z appended to  |          | The free lists follow the same rule.         | that allocated equals queued     |
 | sub-list         | sub-list 0. The link write next[X] = Z and the |          |                                              | plus in flight, and that no      |
@@ -40,7 +40,7 @@ The findings of the review are listed below.
 +------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
 | R3 Dequeue order | Port 0 picks X in bank 3 and then Y in bank 5. | high     | The output queue entry is reserved at the    | east order against the reference |
 | across banks     | Bank 3 is busy with other ports, so Y returns  |          | pick, and descriptors leave in pick order.   | model's pick order in all runs,  |
-|                  | first and leaves east ahead of X, against      |          |                                              | ``+test=directed`` with          |
+|                  | first and leaves east ahead of X, against      |          |                                              | ``+test=order``    with          |
 |                  | bucket and flow order.                         |          |                                              | descriptors crowded on few banks |
 +------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
 | R4 Empty-port    | Port 0 is empty and ports 1 to 3 run at full   | high     | The west slice feeds the ingress directly,   | ``+test=latency``, sign-off      |
@@ -49,7 +49,7 @@ The findings of the review are listed below.
 |                  | ``deq0_valid`` rises in cycle 15. A separate   |          | goes first. Nominal 11 cycles, worst 14.     |                                  |
 |                  | rotation cycle adds one more.                  |          |                                              |                                  |
 +------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
-| R5 Flow order    | The head bucket empties in cycle c. In c+1 the | medium   | The bucket is taken from the head of the     | ``+test=directed``, per-flow     |
+| R5 Flow order    | The head bucket empties in cycle c. In c+1 the | medium   | The bucket is taken from the head of the     | ``+test=order``   , per-flow     |
 | across rotation  | head moves while packet A of flow F is         |          | append cycle, and an append counts as        | order check of the reference     |
 | and aging        | appended to the old head bucket, now last in   |          | non-empty for rotation (made exact by S1).   | model in all runs                |
 |                  | the calendar, and F's next packet B leaves     |          | Order across an aging decay or a threshold,  |                                  |
@@ -104,7 +104,7 @@ A second reading of the plan found the cases listed below.
 +------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
 | Finding          | Failing case                                   | Severity | Fix, or reason for none                      | Covered by                       |
 +==================+================================================+==========+==============================================+==================================+
-| S1 Append in a   | Head 0 drains, buckets 1 to 4 are empty and    | high     | An append takes its bucket from the head as  | ``+test=directed``               |
+| S1 Append in a   | Head 0 drains, buckets 1 to 4 are empty and    | high     | An append takes its bucket from the head as  | ``+test=order``                  |
 | rotation cycle   | bucket 5 holds packets. Packet B1 of flow F is |          | updated by the rotation of the same cycle    |                                  |
 |                  | appended with the old head at offset 2, into   |          | (Karst-EGS Interface, section 5.4).          |                                  |
 |                  | bucket 2, in the cycle that the head moves to  |          |                                              |                                  |
@@ -120,7 +120,7 @@ A second reading of the plan found the cases listed below.
 +------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
 | S3 Free list     | No rule ordered the free list's accesses to a  | high     | An ID is handed to a port only after every   | ``+test=workload``,              |
 | against the new  | next entry before the new owner's link write   |          | free-list write and read of its next entry   | ``+test=credit``,                |
-| owner            | to the same entry. A freed ID handed out at    |          | has been served (Karst-EGS Interface,        | ``+test=directed``, with the     |
+| owner            | to the same entry. A freed ID handed out at    |          | has been served (Karst-EGS Interface,        | ``+test=order``   , with the     |
 |                  | once can have its new link overwritten by a    |          | section 10.2).                               | pool's assertions                |
 |                  | queued free-list write, which cuts the         |          |                                              |                                  |
 |                  | sub-list.                                      |          |                                              |                                  |

@@ -72,7 +72,7 @@ the findings of Karst-EGS Design Review.
 | ``+test=backlog``   | One backlogged bucket on each port, all ports in | Each port dequeues at least 666 descriptors in   | R1, S5     |
 |                     | step.                                            | 1,000 cycles.                                    |            |
 +---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=directed``  | The cases of Karst-EGS Interface, section 8, one | Scoreboard in full, with the order left free     | R2, R3,    |
+| ``+test=order``     | The cases of Karst-EGS Interface, section 8, one | Scoreboard in full, with the order left free     | R2, R3,    |
 |                     | at a time: pop and append on a one-entry         | where the interface says so.                     | R5, S1, S3 |
 |                     | sub-list, append in a rotation cycle, aging      |                                                  |            |
 |                     | decay and threshold writes on a live flow,       |                                                  |            |
