@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Options, then the RTL files
-set settings [dict create -threads 1 -reset {} -box {} -box_lib {}]
+set settings [dict create -threads 1 -reset {} -box {}]
 while {[string match -* [lindex $argv 0]]} {
   set argv [lassign $argv key value]
   dict lappend settings $key $value
@@ -29,9 +29,6 @@ foreach vt {RVT LVT} {
 # Macros come last because the first library sets the time unit
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
-foreach box_lib [dict get $settings -box_lib] {
-  read_liberty $box_lib
-}
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
