@@ -16,12 +16,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # ----------------------------------------------------------------------------
 
-# Straps at 8.64 um, against the platform's 5.4, leave more M5 and M6
-# tracks over the bucket muxes. The top reaches the M6 straps from M7.
+# M6 straps at 8.64 um, against the platform's 5.4, leave more tracks over
+# the bucket muxes. M5 straps at 4.32 um put one beside the banks' pin edge,
+# where the rails at 8.64 um dropped 0.80% under the SRAM clock buffers
+# (limit 0.5%). The top reaches the M6 straps from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 2.16
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
