@@ -123,3 +123,28 @@ dict for {bank macros} $banks {
     place $next [expr { $spine_x1 - $descriptor_width - $channel - $next_width }] $y R0
   }
 }
+
+# ----------------------------------------------------------------------------
+# East output registers
+# ----------------------------------------------------------------------------
+
+# The dequeue outputs have 390 ps inside the top against a 730 ps budget
+# outside it. Left to the placer, some of their registers stayed in the
+# spine, 150 um from the east pins, and missed by up to 131 ps. A region
+# at the corridor's east end holds them next to their pins, so the long
+# wire falls in the full-cycle path from the banks instead.
+set region_width 16.0
+set region [odb::dbRegion_create $block east_outputs]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr { round(($core_x1 - $region_width) * $dbu) }] \
+  [expr { round($corridor_y0 * $dbu) }] [expr { round($core_x1 * $dbu) }] [expr { round($corridor_y1 * $dbu) }]
+set group [odb::dbGroup_create $region east_outputs]
+set members 0
+foreach inst [$block getInsts] {
+  if { [regexp {^u_pool\.g_port\\?\[\d\\?\]\.u_east\.deq_(data|valid)_q} [$inst getName]] } {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 933 [format "%d dequeue output registers held in %.1f x %.1f um at the corridor's east end" \
+  $members $region_width [expr { $corridor_y1 - $corridor_y0 }]]
