@@ -87,6 +87,52 @@ check-scan-cases: $(SCAN_PORT_NETLIST) $(FLAVOUR_MODELS)
 check-scan-cases-top: $(SCAN_TOP_NETLIST) $(SCAN_PORT_NETLIST) $(FLAVOUR_MODELS)
 	$(call scan_case,mixed,$(SCAN_TOP_NETLIST),scan_shift_top_tb,$(SCAN_PORT_NETLIST))
 
+# ----------------------------------------------------------------------------
+# Scan shift on the routed netlists
+# ----------------------------------------------------------------------------
+
+PORT_FINAL_NETLIST ?= $(call flow_results,egs_port)/6_final.v
+TOP_FINAL_NETLIST  ?= $(call flow_results,egs_top)/6_final.v
+
+# The routed netlists follow the flow's final stamps. A missing one fails
+# the run.
+need_netlists = for netlist in $(1); do \
+    [ -s $$netlist ] || { echo "FAIL  $$netlist is missing"; exit 1; }; \
+  done
+
+check-scan-port-final: $(call flow_stamps,egs_port)/final.done $(FLAVOUR_MODELS)
+	@$(call need_netlists,$(PORT_FINAL_NETLIST))
+	@mkdir -p $(SIM_DIR)/scan_port_final
+	$(call scan_report,scan_shift_port_tb,egs_port,$(PORT_FINAL_NETLIST),$(SIM_DIR)/scan_port_final/sim.log)
+
+# The top's netlist holds the partitions as instances of egs_port, which
+# the partition's own routed netlist defines
+check-scan-top-final: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done $(FLAVOUR_MODELS)
+	@$(call need_netlists,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST))
+	@mkdir -p $(SIM_DIR)/scan_top_final
+	$(call scan_report,scan_shift_top_tb,egs_top,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST),$(SIM_DIR)/scan_top_final/sim.log)
+
+# A chain cut in a copy of the routed partition must fail under the routed
+# top once in each partition instance, and print the lines of
+# tests/cases/scan_final_port_cut.expected
+SCAN_FINAL_CASE := $(SIM_DIR)/cases_final/scan_port_cut
+
+check-scan-cases-final: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done $(FLAVOUR_MODELS)
+	@$(call need_netlists,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST))
+	@mkdir -p $(dir $(SCAN_FINAL_CASE))
+	tclsh tests/cases/scan_damage.tcl cut $(PORT_FINAL_NETLIST) $(SCAN_FINAL_CASE).v
+	@if $(call scan_shift,scan_shift_top_tb,egs_top,$(TOP_FINAL_NETLIST) $(SCAN_FINAL_CASE).v,$(SCAN_FINAL_CASE).log); then \
+	  echo "FAIL  scan shift passed the routed partition with a cut chain"; exit 1; \
+	fi
+	@grep '^ERROR' $(SCAN_FINAL_CASE).log | sed 's/^ERROR: [^ ]* /  /'
+	$(call expect_lines,tests/cases/scan_final_port_cut.expected,$(SCAN_FINAL_CASE).log)
+	@instances=$$(grep -cE '^\s*egs_port\s' $(TOP_FINAL_NETLIST) || true); \
+	cut_chains=$$(grep -c '^ERROR.*(clk): output unknown' $(SCAN_FINAL_CASE).log || true); \
+	if [ "$$cut_chains" -ne "$$instances" ] || [ "$$instances" -eq 0 ]; then \
+	  echo "FAIL  the cut shows in $$cut_chains chains, not once in each of $$instances partitions"; exit 1; \
+	fi
+	@echo "PASS  scan shift fails on the routed partition with a cut chain"
+
 # ============================================================================
 # Four-state reset
 # ============================================================================
@@ -129,6 +175,10 @@ check-reset: $(FLAVOUR_MODELS)
 check-reset-netlist: $(TOP_NETLIST) $(PORT_NETLIST) $(FLAVOUR_MODELS)
 	@$(call reset_runs,rtl/egs_pkg.sv $(TOP_NETLIST) $(PORT_NETLIST),$(SIM_DIR)/reset_netlist,$(RESET_STARTS),netlists from every start)
 
+check-reset-final: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done $(FLAVOUR_MODELS)
+	@$(call need_netlists,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST))
+	@$(call reset_runs,rtl/egs_pkg.sv $(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST),$(SIM_DIR)/reset_final,$(RESET_STARTS),routed netlists from every start)
+
 # ----------------------------------------------------------------------------
 # Reset failing cases
 # ----------------------------------------------------------------------------
@@ -154,5 +204,23 @@ check-reset-cases: $(FLAVOUR_MODELS)
 	$(call reset_case,reset_unreset_register,unknown)
 	$(call reset_case,reset_unreset_tdo,0 1)
 
+# The reset input of a copy of the routed partition is left open, and the
+# copy runs under the routed top in four states. The run must fail with the
+# lines of tests/cases/reset_final_open_input.expected.
+RESET_FINAL_CASE := $(SIM_DIR)/cases_final/reset_open_input
+
+check-reset-cases-final: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done $(FLAVOUR_MODELS)
+	@$(call need_netlists,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST))
+	@rm -rf $(RESET_FINAL_CASE) && mkdir -p $(RESET_FINAL_CASE)
+	tclsh tests/cases/reset_final_damage.tcl rst_n $(PORT_FINAL_NETLIST) $(RESET_FINAL_CASE)/egs_port.v
+	@if ( $(call reset_runs,rtl/egs_pkg.sv $(TOP_FINAL_NETLIST) $(RESET_FINAL_CASE)/egs_port.v,$(RESET_FINAL_CASE)/runs,unknown,) ) \
+	    > $(RESET_FINAL_CASE).log; then \
+	  echo "FAIL  reset simulation passed the routed partition with its reset input open"; exit 1; \
+	fi
+	@grep -E 'FAIL' $(RESET_FINAL_CASE).log
+	$(call expect_lines,tests/cases/reset_final_open_input.expected,$(RESET_FINAL_CASE).log)
+	@echo "PASS  reset simulation fails on the routed partition with its reset input open"
+
 .PHONY: check-scan-port check-scan-top check-scan-cases check-scan-cases-top
-.PHONY: check-reset check-reset-netlist check-reset-cases
+.PHONY: check-scan-port-final check-scan-top-final check-scan-cases-final
+.PHONY: check-reset check-reset-netlist check-reset-cases check-reset-final check-reset-cases-final
