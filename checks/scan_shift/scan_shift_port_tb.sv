@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_port_tb.sv   Scan shift testbench of the placed partition
+// scan_shift_port_tb.sv   Scan shift testbench of the partition netlist
 // ============================================================================
 
 `timescale 1ns/1ps

@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_top_tb.sv   Scan shift testbench of the placed top
+// scan_shift_top_tb.sv   Scan shift testbench of the top netlist
 // ============================================================================
 
 `timescale 1ns/1ps
