@@ -85,16 +85,17 @@ set_input_delay  {*}$test_edge -min 0    $test_inputs
 set_output_delay {*}$test_edge -max 8000 $test_outputs
 set_output_delay {*}$test_edge -min 0    $test_outputs
 
-# North edge, scan at 40% of each chain's clock. The enable and chains 0 to
-# 31 run on clk, chain 32 on hclk.
+# North edge, scan at 40% of each chain's clock. The enable and
+# every chain but the last run on clk, the last (33) on hclk.
 set core_scan_inputs  [get_ports scan_en]
 set core_scan_outputs {}
-for {set chain 0} {$chain < 32} {incr chain} {
+set host_chain [expr { [llength [get_ports scan_in*]] - 1 }]
+for {set chain 0} {$chain < $host_chain} {incr chain} {
   lappend core_scan_inputs  [get_ports scan_in\[$chain\]]
   lappend core_scan_outputs [get_ports scan_out\[$chain\]]
 }
-set host_scan_inputs  [get_ports {scan_in[32]}]
-set host_scan_outputs [get_ports {scan_out[32]}]
+set host_scan_inputs  [get_ports scan_in\[$host_chain\]]
+set host_scan_outputs [get_ports scan_out\[$host_chain\]]
 set_input_delay  {*}$core_edge -max 448 $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0   $core_scan_inputs
 set_output_delay {*}$core_edge -max 448 $core_scan_outputs
