@@ -41,52 +41,59 @@ because sign-off repeats them for netlists and mutants.
 The runs are listed below with what each covers. The last column names
 the findings of Karst-EGS Design Review.
 
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| Run                 | Stimulus                                         | Checks                                           | Covers     |
-+=====================+==================================================+==================================================+============+
-| ``+test=workload``  | Each port is offered an enqueue in two of three  | Scoreboard in full. Prints the slowest port's    | R1, R3,    |
-|                     | cycles, with minimum frames and flows that cross | enqueue and dequeue rates over a steady window.  | R5, S3     |
-|                     | levels. Credits return promptly.                 | Its activity is the power workload.              |            |
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=latency``   | One port receives isolated packets with credit   | Each packet raises ``deqP_valid`` at most 14     | R4, S4     |
-|                     | in hand while the other three run the workload.  | cycles after its west transfer. Prints the       |            |
-|                     | At least 1,000 packets.                          | maximum.                                         |            |
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=resets``    | Each reset alone in mid-traffic. ``hresetn``     | No transfer is taken while the logic behind the  | R8, S2     |
-|                     | between bridge request and acknowledge,          | port is in reset or initialising. Accesses get   |            |
-|                     | ``rst_n`` with an access pending, ``trst_n``     | ERROR during a core reset, and the first access  |            |
-|                     | with ``tck`` stopped. An enqueue offer, an       | afterwards is answered normally. The credit      |            |
-|                     | AHB-Lite access and a JTAG access in the first   | count is 0 with return disabled until CREDIT is  |            |
-|                     | cycle after each reset ends.                     | written.                                         |            |
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=bist``      | BIST started over JTAG in mid-traffic, then      | The ports close at once. Done is set within      | R7, S2, S6 |
-|                     | cleared, CREDIT written again and traffic        | 2,600 cycles and fail stays clear. Traffic after |            |
-|                     | resumed. A second run ended by ``trst_n`` with   | the run passes the scoreboard.                   |            |
-|                     | ``tck`` held still.                              |                                                  |            |
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=credit``    | Full offered load with credits withheld on two   | The ports with credit keep at least 666          | R6, S3, S5 |
-|                     | and then three ports, at OCC_SCALE 0 and above.  | descriptors in 1,000 cycles. Stalled ports stop  |            |
-|                     | Credits offered while return is disabled, and    | near 2,048 / 5. The count saturates at 255 and   |            |
-|                     | more than 255 credits.                           | drops credits while disabled.                    |            |
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=backlog``   | One backlogged bucket on each port, all ports in | Each port dequeues at least 666 descriptors in   | R1, S5     |
-|                     | step.                                            | 1,000 cycles.                                    |            |
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=order``     | The cases of Karst-EGS Interface, section 8, one | Scoreboard in full, with the order left free     | R2, R3,    |
-|                     | at a time: pop and append on a one-entry         | where the interface says so.                     | R5, S1, S3 |
-|                     | sub-list, append in a rotation cycle, aging      |                                                  |            |
-|                     | decay and threshold writes on a live flow,       |                                                  |            |
-|                     | descriptors crowded on few banks, back-to-back   |                                                  |            |
-|                     | packets of one flow.                             |                                                  |            |
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=registers`` | All registers of the top and of each port over   | Reset values, read and write, writes to          |            |
-|                     | AHB-Lite, and each TAP instruction.              | read-only registers ignored, ERROR for a wrong   |            |
-|                     |                                                  | size, a misaligned address or an address outside |            |
-|                     |                                                  | the map, zero-wait OKAY for IDLE and BUSY.       |            |
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=bankworst`` | All packets on different words of one counter    | At least 500 enqueues in 1,000 cycles and no     |            |
-|                     | bank.                                            | packet lost.                                     |            |
-+---------------------+--------------------------------------------------+--------------------------------------------------+------------+
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| Run                    | Stimulus                                         | Checks                                           | Covers     |
++========================+==================================================+==================================================+============+
+| ``+test=workload``     | Each port is offered an enqueue in two of three  | Scoreboard in full. Prints the slowest port's    | R1, R3,    |
+|                        | cycles, with minimum frames and flows that cross | enqueue and dequeue rates over a steady window.  | R5, S3     |
+|                        | levels. Credits return promptly.                 | Its activity is the power workload.              |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=latency``      | One port receives isolated packets with credit   | Each packet raises ``deqP_valid`` at most 14     | R4, S4     |
+|                        | in hand while the other three run the workload.  | cycles after its west transfer. Prints the       |            |
+|                        | At least 1,000 packets.                          | maximum.                                         |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=resets``       | Each reset alone in mid-traffic. ``hresetn``     | No transfer is taken while the logic behind the  | R8, S2     |
+|                        | between bridge request and acknowledge,          | port is in reset or initialising. Accesses get   |            |
+|                        | ``rst_n`` with an access pending, ``trst_n``     | ERROR during a core reset, and the first access  |            |
+|                        | with ``tck`` stopped. An enqueue offer, an       | afterwards is answered normally. The credit      |            |
+|                        | AHB-Lite access and a JTAG access in the first   | count is 0 with return disabled until CREDIT is  |            |
+|                        | cycle after each reset ends.                     | written.                                         |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=bist``         | BIST started over JTAG in mid-traffic, then      | The ports close at once. Done is set within      | R7, S2, S6 |
+|                        | cleared, CREDIT written again and traffic        | 2,600 cycles and fail stays clear. Traffic after |            |
+|                        | resumed. A second run ended by ``trst_n`` with   | the run passes the scoreboard.                   |            |
+|                        | ``tck`` held still.                              |                                                  |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=stalls``       | Full offered load with credits withheld on two   | The ports with credit keep at least 666          | R6, S3, S5 |
+|                        | and then three ports, at OCC_SCALE 0 and above.  | descriptors in 1,000 cycles. Stalled ports stop  |            |
+|                        | Credits offered while return is disabled, and    | near 2,048 / 5. The count saturates at 255 and   |            |
+|                        | more than 255 credits.                           | drops credits while disabled.                    |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=backlog``      | One backlogged bucket on each port, all ports in | Each port dequeues at least 666 descriptors in   | R1, S5     |
+|                        | step.                                            | 1,000 cycles.                                    |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=order``        | The cases of Karst-EGS Interface, section 8, one | Scoreboard in full, with the order left free     | R2, R3,    |
+|                        | at a time: pop and append on a one-entry         | where the interface says so.                     | R5, S1, S3 |
+|                        | sub-list, append in a rotation cycle, aging      |                                                  |            |
+|                        | decay and threshold writes on a live flow,       |                                                  |            |
+|                        | descriptors crowded on few banks, back-to-back   |                                                  |            |
+|                        | packets of one flow.                             |                                                  |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=registers``    | All registers of the top and of each port over   | Reset values, read and write, writes to          |            |
+|                        | AHB-Lite, and each TAP instruction.              | read-only registers ignored, ERROR for a wrong   |            |
+|                        |                                                  | size, a misaligned address or an address outside |            |
+|                        |                                                  | the map, zero-wait OKAY for IDLE and BUSY.       |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=counter_bank`` | All packets on different words of one counter    | At least 500 enqueues in 1,000 cycles and no     |            |
+|                        | bank.                                            | packet lost.                                     |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=calendar``     | Every level and bucket filled, then rotations    | Scoreboard in full. Each level serves its        | R2, R5, S2 |
+|                        | from every head. Threshold writes on counts with | buckets in rotation order, every threshold edge  |            |
+|                        | low bits set, aging down to zero, aging          | selects the level the interface gives, and the   |            |
+|                        | intervals of 1 and 3, a core reset with every    | credit count stays 0 until CREDIT is written.    |            |
+|                        | bucket full, and credits returned before the     |                                                  |            |
+|                        | first CREDIT write.                              |                                                  |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 
 3 Figures
 =========
@@ -142,8 +149,8 @@ pass counts, and a script that can not run fails.
 |                        | ending on a synchroniser's first stage), against Karst-EGS     |                |
 |                        | Specification, sections 7.1 and 8.                             |                |
 +------------------------+----------------------------------------------------------------+----------------+
-| Shift simulation       | Shifts a pattern through each of the 33 chains of the scan     | make signoff   |
-|                        | netlist with ``scan_en`` and ``test_mode`` high, and compares  |                |
+| Shift simulation       | Shifts a pattern through each of the 34 chains of the routed   | make signoff   |
+|                        | netlists with ``scan_en`` and ``test_mode`` high, and compares |                |
 |                        | it at ``scan_out`` allowing for one inversion a flop.          |                |
 +------------------------+----------------------------------------------------------------+----------------+
 | Reset simulation       | A short four-state simulation of the final netlist with        | make signoff   |
