@@ -33,6 +33,7 @@ PORT_EARLY_FROM := $(or $(PORT_PLACED_DEF),$(PORT_NETLIST))
 
 include tools/synth.mk
 include tools/sim.mk
+include checks/checks.mk
 
 # ============================================================================
 # RTL
@@ -112,9 +113,9 @@ ci:
 # SLVT share
 # ============================================================================
 
-SLVT_INPUTS ?= $(PORT_PLACED_NETLIST) $(call flow_results,egs_top)/3_place.v
+SLVT_INPUTS ?= $(call flow_results,egs_port)/6_final.v $(call flow_results,egs_top)/6_final.v
 
-check-slvt: $(SLVT_INPUTS)
+check-slvt: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done
 	tclsh checks/slvt_share.tcl $(SLVT_INPUTS)
 
 check-slvt-cases:

@@ -1,0 +1,88 @@
+# ============================================================================
+# checks.mk   Flat timing and clock levels across the hierarchy
+# ============================================================================
+
+# Sign-off times the top through the partition's Liberty view. These checks
+# link both levels' final netlists flat, with each level's extraction from
+# its sign-off run, one session for each corner.
+
+ifndef PNR_EXE
+include tools/flow.mk
+endif
+
+FLAT_TOP_DIR    ?= $(BUILD)/signoff/egs_top
+FLAT_PORT_DIR   ?= $(BUILD)/signoff/egs_port
+FLAT_DIR        := $(BUILD)/checks/flat
+FLAT_CORNERS    ?= slow fast
+FLAT_MODES      ?= func=constraints/egs_top_func.sdc bist=constraints/egs_top_bist.sdc \
+                   shift=constraints/egs_top_shift.sdc
+FLAT_CLOCK_MODE ?= func=constraints/egs_top_func.sdc
+FLAT_INSTANCES  ?= u_port0 u_port1 u_port2 u_port3
+FLAT_CLOCKS     ?= clk hclk
+FLAT_LIB_DIR    ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The environment of one session: $(1) corner, $(2) modes as NAME=SDC,
+# $(3) output folder, $(4) partition exports, $(5) damage script or nothing
+flat_env = FLAT_ROOT=$(CURDIR) FLAT_CORNER=$(1) FLAT_MODES="$(2)" FLAT_OUT=$(abspath $(3)) \
+           FLAT_TOP=$(abspath $(FLAT_TOP_DIR)) FLAT_PORT=$(abspath $(4)) \
+           FLAT_TOP_MODULE=egs_top FLAT_PORT_MODULE=egs_port FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+           FLAT_CLOCKS="$(FLAT_CLOCKS)" FLAT_LIB_DIR=$(FLAT_LIB_DIR) FLAT_DAMAGE=$(5) \
+           FLAT_HARMLESS="$(PNR_FLAT_WARNINGS)"
+
+# One session of a check script for each corner, each printed and kept in
+# its log, then the summary lines of all and one closing line. The target
+# fails if any session does.
+# $(1) script, $(2) log stem, $(3) modes, $(4) summary pattern, $(5) closing words
+define flat_sessions
+	@mkdir -p $(FLAT_DIR)
+	@status=0; logs=; \
+	for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_DIR)/$(2)_$$corner.log; start=$$SECONDS; \
+	  $(call flat_env,$$corner,$(3),$(FLAT_DIR),$(FLAT_PORT_DIR),) \
+	    $(PNR_BATCH) $(1) > $$log 2>&1 || status=1; \
+	  grep -v '$(PNR_LOG_NOISE)' $$log || true; \
+	  echo "  ($$corner: $$((SECONDS - start)) s, log $$log)"; \
+	  logs="$$logs $$log"; \
+	done; \
+	echo "==== summary"; \
+	grep -h '$(4)\|^FAIL' $$logs || true; \
+	if [ $$status -eq 0 ]; then echo "$(5) PASS"; else echo "$(5) FAIL"; fi; \
+	exit $$status
+endef
+
+check-flat:
+	$(call flat_sessions,checks/flat_timing.tcl,flat,$(FLAT_MODES),^FLAT [a-z]* [a-z]* setup_ps,FLAT TIMING)
+
+check-clock-levels:
+	$(call flat_sessions,checks/clock_levels.tcl,clock_levels,$(FLAT_CLOCK_MODE),^CLOCK .* bar_ps,CLOCK LEVELS)
+
+# ----------------------------------------------------------------------------
+# Failing cases
+# ----------------------------------------------------------------------------
+
+# Each case runs one check at the slow corner on damaged inputs. It passes
+# only if the check fails and prints every line of its .expected file.
+# $(1) case, $(2) script, $(3) mode, $(4) partition exports, $(5) damage
+FLAT_CASES := $(FLAT_DIR)/cases
+
+define flat_case
+	@mkdir -p $(FLAT_CASES)/$(1)
+	@if $(call flat_env,slow,$(3),$(FLAT_CASES)/$(1),$(4),$(5)) \
+	    $(PNR_BATCH) $(2) > $(FLAT_CASES)/$(1).log 2>&1; then \
+	  echo "FAIL  $(2) passed its case $(1)"; exit 1; \
+	fi
+	$(call expect_lines,tests/cases/$(1).expected,$(FLAT_CASES)/$(1).log)
+	@grep '^FAIL\|^FLAT \|^CLOCK ' $(FLAT_CASES)/$(1).log | head -n 20
+	@echo "PASS  $(2) fails on its case $(1)"
+endef
+
+# The missing parasitics case reads the partition's exports through a
+# folder that holds its netlist alone
+check-flat-cases:
+	@mkdir -p $(FLAT_CASES)/port_without_spef/layout
+	@ln -sf $(abspath $(FLAT_PORT_DIR))/layout/final.v $(FLAT_CASES)/port_without_spef/layout/final.v
+	$(call flat_case,flat_tight,checks/flat_timing.tcl,tight=tests/cases/flat_tight.sdc,$(FLAT_PORT_DIR),)
+	$(call flat_case,flat_no_spef,checks/flat_timing.tcl,$(FLAT_CLOCK_MODE),$(FLAT_CASES)/port_without_spef,)
+	$(call flat_case,clock_offset,checks/clock_levels.tcl,$(FLAT_CLOCK_MODE),$(FLAT_PORT_DIR),$(abspath tests/cases/clock_offset.tcl))
+
+.PHONY: check-flat check-clock-levels check-flat-cases
