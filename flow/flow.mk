@@ -187,7 +187,7 @@ $(PORT_SLOW_LIB): $(call flow_stamps,egs_port)/abstract.done
 
 .PHONY: floorplan-port place-port floorplan-top place-top abstract-port
 .PHONY: cts-port grt-port final-port cts-top grt-top final-top paths-port paths-top pictures
-.PHONY: check-floorplan check-floorplan-top check-cases ir-top clocks-top
+.PHONY: check-floorplan check-floorplan-top check-cases ir-top ir-top-cases sources-top clocks-top
 
 floorplan-port: $(call flow_stamps,egs_port)/floorplan.done
 
@@ -237,10 +237,33 @@ clocks-top: $(call flow_stamps,egs_top)/cts.done
 	  $(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/clock_balance.tcl \
 	    RUN_LOG_NAME_STEM=clock_balance_$(corner) BALANCE_STAGE=4_cts CORNERS=$(corner) &&) true
 
-# Static drop of the placed top, fed at points under its bump pads
-ir-top: $(call flow_stamps,egs_top)/place.done
-	$(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/top_ir.tcl \
-	  RUN_LOG_NAME_STEM=ir IR_STAGE=3_place CORNERS=slow
+# Static drop of the routed top at 1.25 times the sign-off workload's power,
+# with the specification's bank figures (2.0 mW a 256x64, 1.2 mW a 256x32),
+# fed at points under its bump pads. The limit is the top's 1.9% share at
+# the workload's power, times 1.25.
+IR_TOP_POWER  ?= $(BUILD)/signoff/egs_top/power/instances.tsv
+IR_PORT_POWER ?= $(BUILD)/signoff/egs_port/power/instances.tsv
+
+IR_CHECK = $(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/top_ir.tcl \
+  IR_STAGE=6_final CORNERS=slow IR_VOLTS=0.70 IR_SCALE=$(1) IR_LIMIT_PCT=2.375 \
+  IR_SRAM_WIDE_MW=2.0 IR_SRAM_NARROW_MW=1.2 \
+  IR_TOP_POWER=$(abspath $(IR_TOP_POWER)) IR_PORT_POWER=$(abspath $(IR_PORT_POWER)) \
+  IR_SOURCES=$(FLOW_ROOT)/signoff/egs_top_sources.toml
+
+# Sign-off feeds the top at these points, five under each bump pad
+sources-top: $(call flow_stamps,egs_top)/final.done
+	python3 flow/scripts/bump_sources.py $(call flow_results,egs_top)/6_final.def signoff/egs_top_sources.toml
+
+ir-top: $(call flow_stamps,egs_top)/final.done
+	$(call IR_CHECK,1.25) RUN_LOG_NAME_STEM=ir
+
+# The check must fail at four times the power
+ir-top-cases: $(call flow_stamps,egs_top)/final.done
+	@if $(call IR_CHECK,5.0) RUN_LOG_NAME_STEM=case_ir > build/egs_top/case_ir.log 2>&1; then \
+	  echo "FAIL  drop check passed at 5.0 x"; exit 1; \
+	fi
+	$(call expect_lines,tests/cases/ir_overload.expected,build/egs_top/case_ir.log)
+	@echo "PASS  drop check fails at 5.0 x"
 
 check-floorplan: $(call flow_stamps,egs_port)/place.done
 	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan.tcl \

@@ -2,7 +2,7 @@
 # egs_top.toml   Sign-off configuration of the shared top
 # ============================================================================
 
-include = "signoff/egs_top.limits.toml"
+include = ["signoff/egs_top.limits.toml", "signoff/egs_top_sources.toml"]
 design  = "design.json"
 
 [vars]
@@ -125,3 +125,12 @@ reason = "Flops become scan flops after the floorplan and are stitched after glo
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE. The slave takes every SEQ transfer as NONSEQ and answers BUSY as IDLE, so it reads HTRANS[1] alone."

@@ -7,9 +7,6 @@ load_design $::env(IR_STAGE).odb $::env(IR_STAGE).sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr { [$die dx] / double($dbu) }]
-set die_height [expr { [$die dy] / double($dbu) }]
 set out $::env(REPORTS_DIR)/ir
 file mkdir $out
 
@@ -19,91 +16,111 @@ source $::env(FLOW_SCRIPTS)/upper_layers.tcl
 # Feed points
 # ----------------------------------------------------------------------------
 
-# Each bump feeds five points on its own net's M9 strap under its 16 um pad,
-# 3 um apart. VDD takes the bumps with an even sum of column and row.
-set pitch $::env(BUMP_PITCH)
-set offset $::env(BUMP_OFFSET)
-set points [dict create VDD {} VSS {}]
-set pad_half [expr { $::env(BUMP_PAD) / 2.0 }]
-for { set column 0 } { $offset + $column * $pitch + $pad_half <= $die_width } { incr column } {
-  for { set row 0 } { $offset + $row * $pitch + $pad_half <= $die_height } { incr row } {
-    set net [expr { ($column + $row) % 2 == 0 ? "VDD" : "VSS" }]
-    set x [expr { $offset + $column * $pitch + ($net eq "VDD" ? -3.2 : 3.2) }]
-    set y [expr { $offset + $row * $pitch }]
-    foreach step {-6 -3 0 3 6} {
-      dict lappend points $net [list $x [expr { $y + $step }]]
-    }
-  }
-}
-
-set toml [open $out/power_sources.toml w]
-puts $toml "\[power\]"
+# The points under the bump pads are those that sign-off is given
+set sources [open $::env(IR_SOURCES)]
+set text [read $sources]
+close $sources
 foreach net {VDD VSS} {
+  if { ![regexp "sources.$net = \\\[(\[^\n\]*)\\\]\n" $text -> list] } {
+    error "no sources.$net in $::env(IR_SOURCES)"
+  }
+  set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list]
+  if { [llength $points] == 0 } {
+    error "no M9 point in sources.$net of $::env(IR_SOURCES)"
+  }
   set volts [expr { $net eq "VDD" ? $::env(IR_VOLTS) : 0.0 }]
   set vsrc [open $out/$net.vsrc w]
-  set entries {}
-  foreach point [dict get $points $net] {
-    lassign $point x y
+  foreach {match x y} $points {
     puts $vsrc [format "%.3f, %.3f, 1.6, %.3f" $x $y $volts]
-    lappend entries [format {["M9", %.3f, %.3f]} $x $y]
   }
   close $vsrc
-  puts $toml "sources.$net = \[[join $entries {, }]\]"
+  utl::info FLW 949 "[expr { [llength $points] / 3 }] feed points on $net"
 }
-close $toml
 
 # ----------------------------------------------------------------------------
 # Powers
 # ----------------------------------------------------------------------------
 
-# The estimate spreads the logic's share of the peak power over the
-# standard cells by area, puts each bank at its Liberty figure, and gives
-# each partition its logic share and its own four banks.
-set db [ord::get_db]
-set cell_area 0.0
-set partitions {}
-set srams {}
-set cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
-  if { [$master isBlock] && [string match fakeram* [$master getName]] } {
-    lappend srams $inst
-  } elseif { [$master isBlock] } {
-    lappend partitions $inst
-  } elseif { ![string match TAPCELL* [$master getName]] } {
-    lappend cells [list $inst $area]
-    set cell_area [expr { $cell_area + $area }]
+# Each instance of the top takes its power on the sign-off workload, read
+# from that run's table. Banks take the specification's figure for their
+# size in place of their Liberty's, and each partition its own run's logic
+# power and four banks at that figure. Everything is then scaled by the
+# margin factor of the drop limit.
+proc read_powers { path } {
+  if { ![file exists $path] } {
+    error "no power table at $path"
+  }
+  set table [open $path]
+  gets $table header
+  if { $header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w" } {
+    error "unexpected header in $path: $header"
+  }
+  set powers [dict create]
+  while { [gets $table line] >= 0 } {
+    set fields [split $line \t]
+    if { [llength $fields] != 6 || ![string is double -strict [lindex $fields 5]] } {
+      error "unparsed line in $path: $line"
+    }
+    dict set powers [string map {\\ {}} [lindex $fields 0]] [list [lindex $fields 1] [lindex $fields 5]]
+  }
+  close $table
+  if { [dict size $powers] == 0 } {
+    error "no rows in $path"
+  }
+  return $powers
+}
+
+set scale $::env(IR_SCALE)
+set bank_mw [dict create fakeram_256x64 $::env(IR_SRAM_WIDE_MW) fakeram7_256x32 $::env(IR_SRAM_NARROW_MW)]
+
+set port_logic_mw 0.0
+dict for {name entry} [read_powers $::env(IR_PORT_POWER)] {
+  lassign $entry cell watts
+  if { ![dict exists $bank_mw $cell] } {
+    set port_logic_mw [expr { $port_logic_mw + 1e3 * $watts }]
   }
 }
-# A partition's logic area follows from its outline at its utilisation.
-set port [[lindex $partitions 0] getMaster]
-set sram [$db findMaster fakeram_256x64]
-set port_cell_area [expr { ([$port getWidth] / double($dbu) - 2 * $::env(CORE_MARGIN)) \
-  * ([$port getHeight] / double($dbu) - 2 * $::env(CORE_MARGIN)) * $::env(IR_PORT_UTILIZATION) / 100.0 \
-  - 4 * [$sram getWidth] * [$sram getHeight] / double($dbu * $dbu) }]
-set sram_power $::env(IR_SRAM_MW)
-set logic_power [expr { $::env(IR_TOTAL_MW) - $sram_power * ([llength $srams] + 4 * [llength $partitions]) }]
-set logic_area [expr { $cell_area + [llength $partitions] * $port_cell_area }]
-set density [expr { $logic_power / $logic_area }]
+set port_mw [expr { $port_logic_mw + 4 * [dict get $bank_mw fakeram_256x64] }]
 
+set top_powers [read_powers $::env(IR_TOP_POWER)]
+set powers {}
+set kinds [dict create]
+set logic_mw 0.0
+set missing 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if { [dict exists $bank_mw $master] } {
+    lappend powers $inst [dict get $bank_mw $master]
+    dict set kinds $name banks
+  } elseif { [[$inst getMaster] isBlock] } {
+    lappend powers $inst $port_mw
+    dict set kinds $name partitions
+  } elseif { [dict exists $top_powers $name] } {
+    set mw [expr { 1e3 * [lindex [dict get $top_powers $name] 1] }]
+    lappend powers $inst $mw
+    set logic_mw [expr { $logic_mw + $mw }]
+  } elseif { [[$inst getMaster] getType] ne "CORE_SPACER" && ![regexp {^(TAPCELL|FILLER|DECAP)} $master] } {
+    incr missing
+  }
+}
+if { $missing > 0 } {
+  error "$missing cells of the layout have no power in $::env(IR_TOP_POWER)"
+}
+
+set total_mw 0.0
 foreach corner [sta::corners] {
   set corner_name [$corner name]
-  foreach item $cells {
-    lassign $item inst area
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr { $density * $area * 1e-3 }] -corner $corner_name
-  }
-  foreach inst $srams {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr { $sram_power * 1e-3 }] -corner $corner_name
-  }
-  foreach inst $partitions {
-    set_pdnsim_inst_power -inst [$inst getName] \
-      -power [expr { ($density * $port_cell_area + 4 * $sram_power) * 1e-3 }] -corner $corner_name
+  foreach {inst mw} $powers {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr { $scale * $mw * 1e-3 }] -corner $corner_name
   }
 }
-utl::info FLW 950 [format "power %.1f mW: logic %.1f mW over %.0f um2, %d banks at %.2f mW, partitions %.1f mW each" \
-  $::env(IR_TOTAL_MW) $logic_power $logic_area [llength $srams] $sram_power \
-  [expr { $density * $port_cell_area + 4 * $sram_power }]]
+foreach {inst mw} $powers {
+  set total_mw [expr { $total_mw + $scale * $mw }]
+}
+utl::info FLW 950 [format "power %.1f mW at %.2f x: top cells %.1f mW, partitions %.1f mW each, banks %.1f and %.1f mW" \
+  $total_mw $scale [expr { $scale * $logic_mw }] [expr { $scale * $port_mw }] \
+  [expr { $scale * [dict get $bank_mw fakeram_256x64] }] [expr { $scale * [dict get $bank_mw fakeram7_256x32] }]]
 
 # ----------------------------------------------------------------------------
 # Analysis
@@ -116,3 +133,59 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner $corner_name -vsrc $out/$net.vsrc \
     -voltage_file $out/$net.voltage.csv
 }
+
+# ----------------------------------------------------------------------------
+# Worst drop by load
+# ----------------------------------------------------------------------------
+
+# A partition's or bank's current is drawn at its pins, so its figure is
+# the worst node among them. The limit is the top's share of the drop at
+# this scale.
+set limit_pct $::env(IR_LIMIT_PCT)
+set summary [open $out/summary.txt w]
+set failed 0
+foreach net {VDD VSS} {
+  set worst [dict create cells -1.0 banks -1.0 partitions -1.0]
+  set where [dict create cells - banks - partitions -]
+  set csv [open $out/$net.voltage.csv]
+  gets $csv header
+  if { ![string match Instance,* $header] } {
+    error "unexpected header in $net.voltage.csv: $header"
+  }
+  while { [gets $csv line] >= 0 } {
+    set fields [split $line ,]
+    if { [llength $fields] != 6 } {
+      error "unparsed line in $net.voltage.csv: $line"
+    }
+    lassign $fields name terminal layer x y volts
+    set name [string map {\\ {}} $name]
+    set drop [expr { $net eq "VDD" ? $::env(IR_VOLTS) - $volts : $volts }]
+    set kind [expr { [dict exists $kinds $name] ? [dict get $kinds $name] : "cells" }]
+    if { $drop > [dict get $worst $kind] } {
+      dict set worst $kind $drop
+      dict set where $kind "$name ($x, $y)"
+    }
+  }
+  close $csv
+  foreach kind {cells banks partitions} {
+    if { [dict get $where $kind] eq "-" } {
+      error "no node of the $kind in $net.voltage.csv"
+    }
+  }
+  foreach kind {cells banks partitions} {
+    set pct [expr { 100.0 * [dict get $worst $kind] / $::env(IR_VOLTS) }]
+    set verdict [expr { $pct <= $limit_pct ? "pass" : "FAIL" }]
+    if { $verdict eq "FAIL" } {
+      set failed 1
+    }
+    set line [format "%-4s %-4s %-10s %6.2f mV %5.2f%% (limit %.3f%%) at %s" $verdict $net $kind \
+      [expr { 1000.0 * [dict get $worst $kind] }] $pct $limit_pct [dict get $where $kind]]
+    puts $summary $line
+    utl::info FLW 951 $line
+  }
+}
+close $summary
+if { $failed } {
+  utl::error FLW 952 "IR DROP FAIL at [format %.2f $scale] x: a load is over [format %.3f $limit_pct]%"
+}
+utl::info FLW 953 "IR DROP PASS at [format %.2f $scale] x"
