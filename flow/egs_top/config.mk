@@ -63,16 +63,6 @@ export SCAN_MAX_LENGTH      = 1200
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
-# Drop estimate
-# ----------------------------------------------------------------------------
-
-# Peak power from the plan, with each bank at its Liberty figure
-export IR_TOTAL_MW          = 150
-export IR_SRAM_MW           = 2.4
-export IR_VOLTS             = 0.70
-export IR_PORT_UTILIZATION  = 54
-
-# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -87,7 +77,11 @@ export TNS_END_PERCENT      = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL         = $(FLOW_SCRIPTS)/cts_post.tcl
-export HOLD_SLACK_MARGIN    = 20
+
+# Hold into the top's flops from the partitions lost 17 to 20 ps from the
+# tree stage to flat timing of the routed levels (run 010)
+export HOLD_SLACK_MARGIN    = 35
+export REPAIR_CASE_PORTS    = 1
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -157,6 +157,17 @@ unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -hold
+
+# A net held constant by case analysis carries no slew, so repair leaves
+# scan_en as the hold repair left it. At the top, single buffers there drove
+# up to 44 scan flops at 361 ps after routing (limit 320 ps). Where
+# REPAIR_CASE_PORTS is set, scan_en is freed while its tree is repaired,
+# with a fifth of the slew limit kept for routing.
+if { [info exists ::env(REPAIR_CASE_PORTS)] } {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 check_placement -verbose
 

@@ -19,7 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bumps lie on a checkerboard at BUMP_PITCH, the first BUMP_OFFSET from the
 # die's lower-left corner. Every bump line holds both nets, so each gets a
 # VDD and a VSS strap, 3.2 um either side of its centre and both under the
-# 16 um pad. A pad feeds only its own net's strap.
+# 16 um pad. A pad feeds only its own net's strap. A second pair runs midway
+# between bump lines, which carry power only, so that no cell or partition
+# pin lies more than 12 um from an M8 or M9 strap of each net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -35,17 +37,21 @@ set offset_y [expr { $first_center - [$core yMin] / double($dbu) }]
 # ----------------------------------------------------------------------------
 
 # M5 and M6 straps feed the top's own cells in the spine and the corridor.
-# M7 runs over everything and meets the partitions' M6 straps.
+# M7 runs over everything and meets the partitions' M6 straps. M5 at 4.32 um
+# puts a strap beside each bank's pin edge, where the SRAM clock buffers
+# sit. The M6 offset keeps every bank's lower and upper edge at least
+# 1.3 um from a strap pair: a bank edge inside a strap left M6 bends at the
+# V5 arrays of the bank grid (M6.AUX.3, run 010).
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 2.16
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 3.672
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
-  -pitch $pitch -offset $offset_y -starts_with POWER
+  -pitch [expr { $pitch / 2.0 }] -offset $offset_y -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch $pitch -offset $offset_x -starts_with POWER
+  -pitch [expr { $pitch / 2.0 }] -offset $offset_x -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
