@@ -130,13 +130,18 @@ check-slvt-cases:
 # ============================================================================
 
 # Both levels from a clean tree to GDS, then the command on each and the
-# project's own checks
-signoff: signoff-port signoff-top check-floorplan
+# project's own checks, which read the sign-off runs' exports
+signoff: signoff-port signoff-top
+	$(MAKE) own-checks
+
+own-checks: check-floorplan check-flat check-clock-levels check-flat-cases \
+            check-scan-port-final check-scan-top-final check-scan-cases-final \
+            check-reset-final check-reset-cases-final ir-top ir-top-cases check-slvt
 
 signoff-port: final-port
 	signoff run signoff/egs_port.toml --out $(BUILD)/signoff/egs_port
 
-signoff-top: signoff-port final-top
+signoff-top: signoff-port final-top sources-top
 	signoff run signoff/egs_top.toml --out $(BUILD)/signoff/egs_top
 
 # ============================================================================
@@ -151,8 +156,9 @@ help:
 	@echo "equiv-port     prove the partition's netlist equal to its RTL"
 	@echo "signoff-early  constraints of both levels before routing"
 	@echo "ci             the steps that CI runs"
-	@echo "signoff        both levels to GDS and their sign-off"
+	@echo "signoff        both levels to GDS, their sign-off and the own checks"
+	@echo "own-checks     flat timing, clocks, scan, reset, drop and SLVT on the routed levels"
 
 .PHONY: help rtl-lint bench check-port check-top mutants-port mutants-top early-port early-top \
-        signoff-early equiv-placed-port ci signoff signoff-port signoff-top \
+        signoff-early equiv-placed-port ci signoff own-checks signoff-port signoff-top \
         check-slvt check-slvt-cases
