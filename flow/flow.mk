@@ -161,14 +161,21 @@ PORT_ABSTRACT_CORNERS = slow fast typical
 
 $(call flow_stamps,egs_port)/abstract.key: $(call flow_stamps,egs_port)/route.key flow-force
 	@echo $(PORT_ABSTRACT_SOURCE) > $(call flow_stamps,egs_port)/abstract.source
-	$(call stage_key,$@,$< $(call flow_stamps,egs_port)/abstract.source flow/scripts/abstract.tcl)
+	$(call stage_key,$@,$< $(call flow_stamps,egs_port)/abstract.source flow/scripts/abstract.tcl \
+	  flow/scripts/gds_prefix.py)
 
-# One corner a session, so that each view has its own corner's delays.
+# One corner a session, so that each view has its own corner's delays. The
+# routed partition's GDS is copied for the top's merge with its via cells
+# renamed.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 $(call flow_stamps,egs_port)/abstract.done: $(call flow_stamps,egs_port)/abstract.key \
                                             $(call flow_stamps,egs_port)/$(PORT_ABSTRACT_AFTER).done
 	$(foreach corner,$(PORT_ABSTRACT_CORNERS),\
 	  $(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNERS=$(corner) &&) true
+	$(if $(filter final,$(PORT_ABSTRACT_AFTER)),$(KLAYOUT_PYTHON) flow/scripts/gds_prefix.py \
+	  $(call flow_results,egs_port)/6_final.gds $(call flow_results,egs_port)/egs_port_cells.gds egs_port)
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -22,8 +22,9 @@ export CORNERS              = slow fast
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                               $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                               $(PORT_VIEWS)/egs_port.lef
-# The partition's routed layout goes into the top's GDS
-export ADDITIONAL_GDS       = $(PORT_VIEWS)/6_final.gds
+# The partition's routed layout goes into the top's GDS, its via cells
+# renamed so that the merge can't join them with the top's own
+export ADDITIONAL_GDS       = $(PORT_VIEWS)/egs_port_cells.gds
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                               $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/egs_port_slow.lib

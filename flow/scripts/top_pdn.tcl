@@ -19,14 +19,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bumps lie on a checkerboard at BUMP_PITCH, the first BUMP_OFFSET from the
 # die's lower-left corner. Every bump line holds both nets, so each gets a
 # VDD and a VSS strap, 3.2 um either side of its centre and both under the
-# 16 um pad. A pad feeds only its own net's strap. A second pair runs midway
-# between bump lines, which carry power only, so that no cell or partition
-# pin lies more than 12 um from an M8 or M9 strap of each net.
+# 16 um pad. A pad feeds only its own net's strap. Two more pairs run
+# between bump lines, 16 um apart, at the deck's 2.0 um width limit. M8 and
+# M9 carry power only, and at 0.4 ohm a square their spread from the bumps
+# set most of the drop: with one pair of 1.6 um straps per bump line the
+# banks at the far end of the spine dropped 2.13% (limit 1.9%, run 010).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pitch $::env(BUMP_PITCH)
-set strap_width 1.6
+set strap_width 2.0
 set strap_spacing [expr { 2 * 3.2 - $strap_width }]
 set first_center [expr { $::env(BUMP_OFFSET) - 3.2 }]
 set offset_x [expr { $first_center - [$core xMin] / double($dbu) }]
@@ -49,9 +51,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 3.672
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
-  -pitch [expr { $pitch / 2.0 }] -offset $offset_y -starts_with POWER
+  -pitch [expr { $pitch / 3.0 }] -offset $offset_y -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch [expr { $pitch / 2.0 }] -offset $offset_x -starts_with POWER
+  -pitch [expr { $pitch / 3.0 }] -offset $offset_x -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
