@@ -201,13 +201,4 @@ proc main {} {
   }
 }
 
-if { [catch main message] } {
-  puts "FAIL  error: $message"
-  puts "CLOCK LEVELS FAIL"
-  exit 1
-}
-if { [llength $::flat::problems] } {
-  puts "CLOCK LEVELS FAIL"
-  exit 1
-}
-puts "CLOCK LEVELS PASS"
+flat::finish main

@@ -374,3 +374,20 @@ proc flat::level_of { name } {
   }
   return top
 }
+
+# Runs the check and ends the session with its verdict. An error anywhere
+# fails it.
+proc flat::finish { body } {
+  variable problems
+  variable title
+  if { [catch $body message] } {
+    puts "FAIL  error: $message"
+    puts "$title FAIL"
+    exit 1
+  }
+  if { [llength $problems] } {
+    puts "$title FAIL"
+    exit 1
+  }
+  puts "$title PASS"
+}

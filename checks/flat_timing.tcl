@@ -206,13 +206,4 @@ proc main {} {
   }
 }
 
-if { [catch main message] } {
-  puts "FAIL  error: $message"
-  puts "FLAT TIMING FAIL"
-  exit 1
-}
-if { [llength $::flat::problems] } {
-  puts "FLAT TIMING FAIL"
-  exit 1
-}
-puts "FLAT TIMING PASS"
+flat::finish main
