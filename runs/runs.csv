@@ -13,3 +13,5 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 008,egs_top,grt,23071,0.019,0.000,0.020,316,,91498,
 009,egs_port,route,22531,0.021,0.000,0.011,0,0,13151,53.8
 009,egs_top,route,24252,0.009,0.000,0.011,0,0,82772,44.2
+010,egs_port,signoff,22531,0.0125,0.000,0.0132,0,0,13151,54.3
+010,egs_top,signoff,24252,0.0221,0.000,0.0218,0,0,82771,48.0

@@ -35,3 +35,40 @@ egs_port,setup_slack_ns,0.012455
 egs_port,synth_cells,22531
 egs_port,timed_endpoints,36129
 egs_port,wire_length_um,169123
+egs_top,bench_aging_interval_1_enq_rate_permille,481
+egs_top,bench_aging_interval_1_window_end_ns,16426
+egs_top,bench_aging_interval_1_window_start_ns,15405
+egs_top,bench_aging_interval_3_enq_rate_permille,614
+egs_top,bench_aging_interval_3_window_end_ns,18540
+egs_top,bench_aging_interval_3_window_start_ns,16846
+egs_top,bench_backlog_deq_rate_permille,742
+egs_top,bench_backlog_window_end_ns,3544
+egs_top,bench_backlog_window_start_ns,1851
+egs_top,bench_counter_bank_enq_rate_permille,504
+egs_top,bench_counter_bank_window_end_ns,2546
+egs_top,bench_counter_bank_window_start_ns,853
+egs_top,bench_cycles,4372
+egs_top,bench_deq_rate_permille,666
+egs_top,bench_empty_latency_cycles,10
+egs_top,bench_enq_rate_permille,666
+egs_top,bench_stall2_rate_permille,666
+egs_top,bench_stall2_window_end_ns,4260
+egs_top,bench_stall2_window_start_ns,2566
+egs_top,bench_stall3_rate_permille,666
+egs_top,bench_stall3_window_end_ns,6666
+egs_top,bench_stall3_window_start_ns,4972
+egs_top,bench_workload_window_end_ns,4878
+egs_top,bench_workload_window_start_ns,1505
+egs_top,cell_area_um2,6077.5
+egs_top,core_area_um2,81532.3
+egs_top,die_area_um2,82771.5
+egs_top,excepted_endpoints,1260
+egs_top,exceptions,36
+egs_top,hold_slack_ns,0.021797
+egs_top,max_delays_ns,1.12
+egs_top,period_ns,1.12
+egs_top,power_mw,110.041
+egs_top,setup_slack_ns,0.02215
+egs_top,synth_cells,24252
+egs_top,timed_endpoints,39303
+egs_top,wire_length_um,598303

@@ -18,71 +18,88 @@ BIST and a JTAG port. The RTL is SystemVerilog, the layout is built with
 OpenROAD-flow-scripts and the project's Tcl hooks, and the `signoff`
 command judges both levels.
 
-![Routed top, run 009](runs/egs_top-routed.png)
+![Routed top, run 010](runs/egs_top-routed.png)
 
-The routed top of run 009: four mirrored copies of the partition at the
+The routed top of run 010: four mirrored copies of the partition at the
 corners, the pool's SRAM columns in the vertical spine, the corridor
-across the middle, and the paired power straps of the upper layers over all.
+across the middle, and the paired M8 and M9 power straps over all.
 
 ## Targets and results
 
-Figures come from commit `d4bcb2d`, whose clean-checkout `.ci/run` passed 18 of 18 steps in 18 min 36 s (RTL of `dce80c7`, `BUCKETS` = 6):
-the bench from `make bench`, the layout from run 009 with the top settings of commit `3b0e65b`
-([runs/009-six-buckets-both-levels-routed.rst](runs/009-six-buckets-both-levels-routed.rst)),
-the mutants from `signoff run --only mutants`. The whole `signoff run` has
-not been run on either level, so no row below is signed off.
+Figures come from run 010 ([runs/010-first-whole-signoff.rst](runs/010-first-whole-signoff.rst))
+on the layout of commit `7a64669`: the whole `signoff run` of each
+level (`build/signoff/NAME/report.json`), the project's own checks of
+`make own-checks`, and `make bench`. RTL freeze is declared at commit
+`2b8d961`; since then an RTL change needs a reason from a report, a
+review or a failing test.
 
-| Target                                  | Specification               | Measured                                   |
+| Target                                  | Specification               | Measured (run 010)                         |
 |-----------------------------------------|-----------------------------|--------------------------------------------|
-| Core clock, `func`, slow corner, routed | 1.12 ns                     | +20.9 ps partition, +9.1 ps top (run 009)  |
-| Hold, fast corner, routed               | met                         | +11.1 ps partition, +11.2 ps top (run 009) |
-| AHB-Lite and JTAG clocks                | 2.0 ns and 20 ns            | not reported on their own yet              |
-| Scan shift                              | 10 ns                       | not reported on its own yet                |
-| Enqueue rate, slowest port              | at least 666 per 1,000      | 666 (`+test=workload`)                     |
-| Dequeue rate, slowest port              | at least 666 per 1,000      | 666 (`+test=workload`)                     |
+| Sign-off, `egs_port`                    | SIGNOFF PASS                | SIGNOFF PASS, 28 checks passed             |
+| Sign-off, `egs_top`                     | SIGNOFF PASS                | SIGNOFF PASS, 29 checks passed             |
+| Setup, every mode, slow corner          | not negative                | +12.5 ps partition, +22.1 ps top           |
+| Hold, every mode, fast corner           | not negative                | +13.2 ps partition, +21.8 ps top           |
+| Flat timing across the hierarchy        | not negative                | setup +12.1 ps, hold +16.9 ps (`make check-flat`) |
+| Clock arrival across levels             | within 56 ps of the mean    | 38.3 ps at most (`make check-clock-levels`) |
+| Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)             |
 | Dequeue rate, two and three stalled     | at least 666 per 1,000      | 666 and 666 (`+test=stalls`)               |
 | Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)                       |
+| Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.1% and 93.9% top |
+| Mutants caught, all and control         | 85% and 70%                 | 29/30 and 18/20 partition, 27/30 and 16/20 top |
+| Gate-level bench, memory BIST among it  | passes on both netlists     | 20 of 20 runs at each level (`gatesim`)    |
+| Static drop, workload power             | 0.5% partition, 1.9% top    | 0.28% partition, 1.75% top                 |
+| Static drop at 1.25 x, SRAM figures     | at most 3%                  | 1.62% top (`make ir-top`) with the partition's 0.34% on top |
+| Scan chains, flops per chain            | at most 1,200               | 34 chains, 1,066 at most, all shift (`make check-scan-top-final`) |
+| Control outputs after reset, `tck` stopped | never unknown            | none unknown from four starts (`make check-reset-final`) |
+| SLVT share of cells                     | at most 28%                 | 0% (`make check-slvt`)                     |
 | Cells, `egs_port`                       | 22,000 planned              | 22,531 (synthesis)                         |
 | Cells, `egs_top` alone                  | 15,000 planned              | 24,252 (synthesis), open                   |
-| Utilization, `egs_port`                 | 54%                         | 53.8% (run 009)                            |
-| Utilization, `egs_top`                  | 52%                         | 44.2% (run 009), open                      |
+| Utilization, `egs_port`                 | 54%                         | 54.3% (`make check-floorplan`)             |
+| Utilization, `egs_top`                  | 52%                         | 48.0% (`make check-floorplan-top`), open   |
 | Die, `egs_port` and `egs_top`           | aspect 1.0 to 1.3           | 104.976 x 125.280 um (1.19), 299.376 x 276.480 um (1.08) |
-| Routing DRC and antennas                | clean                       | 0 and 0 at both levels (run 009)           |
-| Static drop at 1.25 x, SRAM figures     | at most 3% (21 mV)          | 2.8% at the top's cells on an earlier floorplan (run 004), not rerun |
-| SLVT share of cells                     | at most 28%                 | 0% (`make check-slvt`)                     |
-| Flops per scan chain                    | at most 1,200               | 976 at most, partition (`make check-scan-port`) |
-| Mutants, `egs_port`                     | 85% caught                  | 29 of 30 and 18 of 20 (control)            |
-| Mutants, `egs_top`                      | 85% caught                  | 27 of 30 and 16 of 20 (control; 2 proved equivalent, 1 set aside) |
-| Memory BIST on the final netlist        | passes                      | not yet run                                |
-| LVS                                     | clean                       | not yet run                                |
-| Sign-off, `egs_port` and `egs_top`      | SIGNOFF PASS                | not yet run                                |
+| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 110.0 mW the block    |
 
 ## Status
 
 Closed: the specification, interface, design review and verification
 plan; the full RTL of both levels with all 32 SRAMs; the self-checking
-bench (10 runs, passing at both levels with `signoff run --only
-lock,design,bench`); mutants at both levels above 85%; constraints for the
-`func`, `bist` and `shift` modes of both levels; both levels synthesized,
-placed, clock-tree built and routed with no DRC, no antenna violation and
-positive setup and hold slack at both corners (run 009).
+bench (10 runs); both levels synthesized, placed, clock-tree built,
+routed and written to GDS; the whole `signoff run` of the partition with
+SIGNOFF PASS; the project's own checks of flat timing, clock arrival
+across levels, scan shift through every chain of the routed netlists,
+the four-state reset of the routed netlists, the drop at 1.25 times the
+workload with the specification's SRAM figures, and the SLVT share, each
+with a case on which it fails.
 
 Open:
 
-- The whole `signoff run` of either level, with its GDS, LVS, IR, corner
-  and parasitic checks. The design is not signed off.
-- Top utilisation, 44.2% against 52%: the spine's SRAM columns leave the
-  top's own cells too little to fill (run 009, section 6).
-- Top cell count, 24,252 against the planned 15,000.
-- Coverage, memory BIST on the final netlist, flat timing across the
-  hierarchy and the IR run on the final top: not yet run.
-- RTL freeze is not declared.
+- Top utilization is 48.0% against 52%, and `make check-floorplan-top`
+  fails on it. The spine's SRAM columns alone take 21,802 um2 beside the
+  partitions (run 009, section 6).
+- Top cell count, 24,252 against the planned 15,000 (sign-off's ceiling
+  is 30,000).
+- `make check-floorplan-top` also reports four macros whose pins face
+  away from the mean of the logic they connect to: `u_port0`, `u_port2`
+  and the descriptor banks of pool banks 2 and 3. Their orientation is
+  the one the floorplan of the specification gives; the check's rule and
+  the floorplan disagree, and neither is changed yet.
+- Sign-off's DRC deck runs on a sample of windows (36 of 143 in the
+  partition, 168 of 840 in the top), as the command chooses; the other
+  windows have not been run.
+- The layout's GDS is not identical byte for byte from one build to the
+  next, so any rebuild of the partition needs both sign-off runs again
+  before the top's `levels` check passes.
+- The checks on routed layouts (`make own-checks`) and both whole
+  sign-off runs take over an hour and run outside CI.
 
 ## Use
 
 `make ci` runs the checks of continuous integration. `make signoff`
-builds both levels from a clean checkout to GDS and signs them off.
-`make help` lists the other targets.
+builds both levels from a clean checkout to GDS, runs `signoff run` on
+the partition and then the top, and then the project's own checks
+(`make own-checks`), which read the sign-off runs' exports. On 8 cores
+the layout of both levels takes about 5 minutes, the partition's
+sign-off 18 and the top's 47. `make help` lists the other targets.
 
 ## Required tools
 
