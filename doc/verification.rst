@@ -231,11 +231,13 @@ sign-off at each level and the scripts of section 5. It runs outside CI.
 
 The results so far are listed below.
 
-=============================================== ==============
-Item                                            Result
-=============================================== ==============
-Bench runs on RTL                               not yet run
-Project scripts, with their failing inputs      not yet run
-Sign-off of ``egs_port``                        not yet run
-Sign-off of ``egs_top``                         not yet run
-=============================================== ==============
+=============================================== ==============================
+Item                                            Result (run 010)
+=============================================== ==============================
+Bench runs on RTL                               10 of 10 pass
+Project scripts, with their failing inputs      pass, but the top's floorplan
+                                                check (utilization 48.0%,
+                                                four macro orientations)
+Sign-off of ``egs_port``                        SIGNOFF PASS
+Sign-off of ``egs_top``                         SIGNOFF PASS
+=============================================== ==============================
