@@ -31,7 +31,8 @@ on the layout of commit `7a64669`: the whole `signoff run` of each
 level (`build/signoff/NAME/report.json`), the project's own checks of
 `make own-checks`, and `make bench`. RTL freeze is declared at commit
 `2b8d961`; since then an RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. A clean-checkout `.ci/run` of commit `95ee809`
+passed 18 of 18 steps in 12 min 7 s.
 
 | Target                                  | Specification               | Measured (run 010)                         |
 |-----------------------------------------|-----------------------------|--------------------------------------------|
