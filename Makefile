@@ -34,6 +34,7 @@ PORT_EARLY_FROM := $(or $(PORT_PLACED_DEF),$(PORT_NETLIST))
 include tools/synth.mk
 include tools/sim.mk
 include checks/checks.mk
+include flow/views.mk
 
 # ============================================================================
 # RTL
@@ -133,6 +134,7 @@ check-slvt-cases:
 # project's own checks, which read the sign-off runs' exports
 signoff: signoff-port signoff-top
 	$(MAKE) own-checks
+	$(MAKE) views
 
 own-checks: check-floorplan check-flat check-clock-levels check-flat-cases \
             check-scan-port-final check-scan-top-final check-scan-cases-final \
