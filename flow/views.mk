@@ -8,6 +8,7 @@ VIEWS_KEYS    := $(VIEWS_WORK)/keys
 VIEWS_LEVELS  := egs_port egs_top
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES   := func bist shift
+VIEWS_CHECK   := tclsh flow/scripts/views_check.tcl
 
 # Threads of each router session, apart from FLOW_CORES
 VIEWS_CORES   := 2
@@ -176,5 +177,25 @@ $(VIEWS_DIR)/egs_top/egs_top_%.lib: $(VIEWS_KEYS)/egs_top_%.lib.key
 # ----------------------------------------------------------------------------
 
 views: $(VIEWS_FILES)
+	$(VIEWS_CHECK) $(addprefix $(VIEWS_DIR)/,$(VIEWS_LEVELS))
 
-.PHONY: views
+check-views: $(VIEWS_FILES)
+	$(VIEWS_CHECK) $(addprefix $(VIEWS_DIR)/,$(VIEWS_LEVELS))
+
+# The check must fail on a copy of the partition's views that
+# tests/cases/views_damage.tcl has damaged
+VIEWS_CASE := $(VIEWS_DIR)/cases/egs_port
+
+check-views-cases: $(call views_files,egs_port)
+	rm -rf $(VIEWS_CASE)
+	mkdir -p $(dir $(VIEWS_CASE))
+	cp -r $(VIEWS_DIR)/egs_port $(VIEWS_CASE)
+	tclsh tests/cases/views_damage.tcl $(VIEWS_CASE)
+	@if $(VIEWS_CHECK) $(VIEWS_CASE) > $(VIEWS_CASE).log 2>&1; then \
+	  echo "FAIL  views check passed its damaged case"; exit 1; \
+	fi
+	$(call expect_lines,tests/cases/views_damage.expected,$(VIEWS_CASE).log)
+	@grep '^FAIL\|^VIEWS' $(VIEWS_CASE).log
+	@echo "PASS  views check fails on tests/cases/views_damage.tcl"
+
+.PHONY: views check-views check-views-cases
