@@ -224,3 +224,83 @@ check-reset-cases-final: $(call flow_stamps,egs_port)/final.done $(call flow_sta
 .PHONY: check-scan-port check-scan-top check-scan-cases check-scan-cases-top
 .PHONY: check-scan-port-final check-scan-top-final check-scan-cases-final
 .PHONY: check-reset check-reset-netlist check-reset-cases check-reset-final check-reset-cases-final
+
+# ============================================================================
+# Memory BIST on the routed netlists
+# ============================================================================
+
+BIST_BENCH        := rtl/egs_pkg.sv checks/bist_final/bist_final_pkg.sv checks/bist_final/bist_macro_monitor.sv
+BIST_MACRO_MODELS ?= $(MACRO_MODELS)
+BIST_DIR          ?= $(SIM_DIR)/bist_final
+
+# The engine's RTL names its March and lists the elements, which every bank
+# must be seen to receive
+bist_march_name = sed -n 's|^// egs_mbist.sv *\(March [^ ]*\) memory test engine$$|\1|p' rtl/egs_mbist.sv
+bist_march      = sed -n 's|^ *// Elements: ||p' rtl/egs_mbist.sv
+
+# Bench $(1), netlists $(2), log $(3). A run passes only with a zero exit
+# and the bench's own PASS line.
+bist_final = name=$$($(bist_march_name)) && march=$$($(bist_march)) && \
+  if [ -z "$$name" ] || [ -z "$$march" ]; then \
+    echo "FAIL  rtl/egs_mbist.sv names no March or lists no elements" > $(3); false; \
+  else \
+    $(SIM) --top $(1) $(BIST_BENCH) checks/bist_final/$(1).sv $(2) $(BIST_MACRO_MODELS) $(SIM_CELLS) \
+      "+march_name=$$name" "+march=$$march" > $(3) 2>&1 && \
+    grep -q '^BIST FINAL PASS' $(3); \
+  fi
+
+# Title $(1), bench $(2), netlists $(3), log $(4)
+bist_run = if $(call bist_final,$(2),$(3),$(4)); then \
+    echo "pass  $(1)"; grep '^engine' $(4); \
+  else \
+    echo "FAIL  $(1)  see $(4)"; \
+    grep -E '^engine|^ERROR|^FAIL' $(4) | sed 's/^ERROR: [^ ]* /  /' || tail -n 30 $(4); \
+    failed=1; \
+  fi
+
+# The routed netlists are taken as they stand, without the flow's stamps as
+# prerequisites, which would start the layout flow wherever they look stale.
+# Both runs are made and reported before the verdict.
+bist-final: $(FLAVOUR_MODELS)
+	@$(call need_netlists,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST))
+	@mkdir -p $(BIST_DIR)
+	@failed=0; \
+	$(call bist_run,partition netlist alone,bist_final_port_tb,$(PORT_FINAL_NETLIST),$(BIST_DIR)/port.log); \
+	$(call bist_run,top netlist with four partitions,bist_final_top_tb,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST),$(BIST_DIR)/top.log); \
+	if [ $$failed -eq 0 ]; then \
+	  echo "BIST FINAL PASS  5 engines and 32 banks over JTAG, the partition alone at its pins"; \
+	else \
+	  echo "BIST FINAL FAIL"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# BIST failing cases
+# ----------------------------------------------------------------------------
+
+# Patch $(1) on a copy of the macro models, run through bist-final with
+# those models, must fail with the lines of tests/cases/bist_$(1).expected
+BIST_CASE_DIR ?= $(SIM_DIR)/cases_final/bist
+
+define bist_case
+	@rm -rf $(BIST_CASE_DIR)/$(1) && mkdir -p $(BIST_CASE_DIR)/$(1)
+	@cp --parents $(MACRO_MODELS) $(BIST_CASE_DIR)/$(1)/
+	patch -s -p1 -d $(BIST_CASE_DIR)/$(1) < tests/cases/bist_$(1).patch
+	@if $(MAKE) --no-print-directory bist-final BIST_DIR=$(BIST_CASE_DIR)/$(1) \
+	    BIST_MACRO_MODELS="$(addprefix $(BIST_CASE_DIR)/$(1)/,$(MACRO_MODELS))" \
+	    > $(BIST_CASE_DIR)/$(1).log 2>&1; then \
+	  echo "FAIL  memory BIST passed tests/cases/bist_$(1).patch"; exit 1; \
+	fi
+	@if grep -q '^BIST FINAL PASS' $(BIST_CASE_DIR)/$(1).log; then \
+	  echo "FAIL  memory BIST failed tests/cases/bist_$(1).patch but printed its PASS line"; exit 1; \
+	fi
+	@grep -E 'FAIL' $(BIST_CASE_DIR)/$(1).log
+	$(call expect_lines,tests/cases/bist_$(1).expected,$(BIST_CASE_DIR)/$(1).log)
+	@echo "PASS  memory BIST fails on tests/cases/bist_$(1).patch"
+endef
+
+bist-final-cases: $(FLAVOUR_MODELS)
+	$(call bist_case,stuck_256x64)
+	$(call bist_case,stuck_256x32)
+	$(call bist_case,unknown_read)
+
+.PHONY: bist-final bist-final-cases
