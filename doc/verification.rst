@@ -178,6 +178,21 @@ pass counts, and a script that can not run fails.
 |                        | 15,000, written to the runs table.                             |                |
 +------------------------+----------------------------------------------------------------+----------------+
 
+5.1 Memory BIST of the routed netlists
+--------------------------------------
+
+``make bist-final`` runs memory BIST on the routed netlists in the
+simulator, with the kit's cell models and the testbench's SRAM models.
+The top netlist, with the partition netlist in its four instances, is
+driven only at its pins. Start is set and BIST_STATUS is read over JTAG,
+and each engine's done cycle is then found exactly by further runs that
+read the status once. The partition netlist also runs alone, at its BIST
+pins. A monitor on each macro's pins checks that every bank receives the
+March elements listed in the engine's RTL, each over all 256 words. A run
+fails if an engine reports a failure, is not done within 2,600 cycles or
+gives an unknown status bit. ``make bist-final-cases`` must fail on
+copies of the SRAM models with a stuck bit or an unknown read.
+
 6 Sign-off
 ==========
 
