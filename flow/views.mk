@@ -31,7 +31,7 @@ views_kit     = $(wildcard $(VIEWS_KIT)/asap7sc7p5t_*_[RL]VT_$($(1)_KIT)_nldm_*.
 
 # Both SRAM models hold one typical characterization, which every corner's
 # timing reads. Each Liberty view says so in its first line.
-VIEWS_ESTIMATE := /* Estimate: timing through the SRAM macros rests on their typical view alone, derated by 10% at every corner. */
+VIEWS_ESTIMATE := /* Estimate: timing through the SRAM macros rests on their typical characterization at every corner. */
 
 # ----------------------------------------------------------------------------
 # Files of a level
