@@ -172,6 +172,11 @@ $(VIEWS_DIR)/egs_top/egs_top_%.lib: $(VIEWS_KEYS)/egs_top_%.lib.key
 	  VIEWS_OUT=$(abspath $(VIEWS_WORK))/egs_top_$*.lib
 	$(call views_mark,$(VIEWS_WORK)/egs_top_$*.lib)
 
+# Sessions one after another, so that make -j stays within VIEWS_CORES
+$(VIEWS_DIR)/egs_top/egs_top_slow.lib:    | $(VIEWS_DIR)/egs_top/egs_top.lef
+$(VIEWS_DIR)/egs_top/egs_top_typical.lib: | $(VIEWS_DIR)/egs_top/egs_top_slow.lib
+$(VIEWS_DIR)/egs_top/egs_top_fast.lib:    | $(VIEWS_DIR)/egs_top/egs_top_typical.lib
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
