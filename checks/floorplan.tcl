@@ -249,6 +249,18 @@ run_item channels {
         continue
       }
       lassign $gap_box x0 y0 x1 y1
+      # A third block inside the gap splits it into channels of its own.
+      set split 0
+      foreach other $obstacles {
+        set c [$other getBBox]
+        if { [$c xMin] < $x1 && [$c xMax] > $x0 && [$c yMin] < $y1 && [$c yMax] > $y0 } {
+          set split 1
+          break
+        }
+      }
+      if { $split } {
+        continue
+      }
       set width [um [expr { min($x1 - $x0, $y1 - $y0) }]]
       if { $width <= $channel_limit } {
         continue
