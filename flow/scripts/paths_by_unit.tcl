@@ -13,7 +13,15 @@ if { [string index $stage 0] >= 4 } {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# A globally routed stage is routed again, as the flow did, so that
+# its wires give the parasitics.
+if { [string match 5_1_grt* $stage] } {
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set summary $::env(REPORTS_DIR)/$::env(PATHS_STAGE)_paths.txt
 report_checks -path_delay max -group_path_count 5000 -slack_max $::env(PATHS_SLACK) -format summary > $summary
