@@ -30,7 +30,7 @@ export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Utilisation counts standard cells after the scan swap, taps and macros.
 export CORE_UTILIZATION     = 54
-export CORE_ASPECT_RATIO    = 1.2
+export CORE_ASPECT_RATIO    = 0.957
 export CORE_MARGIN          = 1.08
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/port_floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
