@@ -166,7 +166,7 @@ $(call flow_stamps,egs_port)/abstract.key: $(call flow_stamps,egs_port)/route.ke
 
 # One corner a session, so that each view has its own corner's delays. The
 # routed partition's GDS is copied for the top's merge with its via cells
-# renamed.
+# renamed, and without dates.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(call flow_stamps,egs_port)/abstract.done: $(call flow_stamps,egs_port)/abstract.key \

@@ -29,7 +29,11 @@ def main():
         renamed += 1
     if renamed == 0:
         sys.exit(f"gds_prefix: no via cell to rename in {source}")
-    layout.write(target)
+
+    # Written without dates, so that one layout gives one file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(target, options)
     print(f"gds_prefix: {renamed} cells of {source} renamed with the prefix {top_name}_")
 
 
