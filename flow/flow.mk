@@ -122,8 +122,11 @@ $(call flow_stamps,$(1))/grt.done: $(call flow_stamps,$(1))/route.key $(call flo
 	$(call flow_make,$(1)) do-5_1_grt
 	touch $$@
 
+# The stream writer dates the GDS at every run, so the dates are cleared
+# to give one file for one layout.
 $(call flow_stamps,$(1))/final.done: $(call flow_stamps,$(1))/route.key $(call flow_stamps,$(1))/grt.done
 	$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	python3 flow/scripts/gds_clear_dates.py $(call flow_results,$(1))/6_final.gds
 	touch $$@
 
 # DEF and netlist of a stage, for sign-off's early run, equivalence and pictures
