@@ -86,3 +86,51 @@ check-flat-cases:
 	$(call flat_case,clock_offset,checks/clock_levels.tcl,$(FLAT_CLOCK_MODE),$(FLAT_PORT_DIR),$(abspath tests/cases/clock_offset.tcl))
 
 .PHONY: check-flat check-clock-levels check-flat-cases
+
+# ============================================================================
+# Cells by unit
+# ============================================================================
+
+# The netlists are read as they stand and are no prerequisite, so a table
+# never starts a synthesis. Any other netlist of a level can be given, such
+# as the routed one: make cells-top CELLS_TOP_NETLIST=.../6_final.v
+CELLS_DIR          := $(BUILD)/checks/units
+CELLS_LIB_DIR      ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELLS_LIBERTY      ?= $(sort $(wildcard $(CELLS_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2*.lib*)) \
+                      $(CELLS_LIB_DIR)/fakeram_256x64.lib $(CELLS_LIB_DIR)/fakeram7_256x32.lib
+CELLS_TOP_NETLIST  ?= $(TOP_NETLIST)
+CELLS_PORT_NETLIST ?= $(PORT_NETLIST)
+CELLS              := python3 checks/cells/cells.py
+
+# $(1) level, $(2) netlist
+define cells_table
+	@mkdir -p $(CELLS_DIR)
+	$(CELLS) $(2) --units checks/cells/$(1).units --liberty $(CELLS_LIBERTY) \
+	  --list $(CELLS_DIR)/$(1).list | tee $(CELLS_DIR)/$(1).txt
+endef
+
+cells-top:
+	$(call cells_table,egs_top,$(CELLS_TOP_NETLIST))
+
+cells-port:
+	$(call cells_table,egs_port,$(CELLS_PORT_NETLIST))
+
+# Each case passes only if the table fails and prints every line of its
+# .expected file. $(1) case, $(2) netlist
+define cells_case
+	@mkdir -p $(CELLS_DIR)/cases
+	@if $(CELLS) $(2) --units checks/cells/egs_top.units --liberty $(CELLS_LIBERTY) \
+	    > $(CELLS_DIR)/cases/$(1).log 2>&1; then \
+	  echo "FAIL  cells passed its case $(1)"; exit 1; \
+	fi
+	$(call expect_lines,tests/cases/$(1).expected,$(CELLS_DIR)/cases/$(1).log)
+	@cat $(CELLS_DIR)/cases/$(1).log
+	@echo "PASS  cells fails on its case $(1)"
+endef
+
+cells-cases:
+	$(call cells_case,cells_unassigned,tests/cases/cells_unassigned.v)
+	$(call cells_case,cells_empty,tests/cases/cells_empty.v)
+	$(call cells_case,cells_missing,$(CELLS_DIR)/cases/absent.v)
+
+.PHONY: cells-top cells-port cells-cases
