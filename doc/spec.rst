@@ -18,28 +18,43 @@ seen at the ports and registers is specified in Karst-EGS Interface. This
 document describes the structure behind it and derives its sizes and
 budgets. Where it differs from the requirements, the requirements stand.
 
-The main sizes of the two levels are listed below.
+The main sizes of the two levels are listed below. Cells and flops are
+those of the synthesis at RTL freeze (commit ``2b8d961``, run 010).
 
 ==================== ================ ========================== ==========
 Item                 ``egs_port``     ``egs_top`` alone          Block
 ==================== ================ ========================== ==========
 Instances            4                1                          1
-Cells, planned       22,000           15,000                     103,000
+Cells, planned       22,531           24,252                     114,376
 Cells, ceiling       44,000           30,000
+Flops                5,628            5,524                      28,036
 SRAM macros          4 of 256x64      8 of 256x64, 8 of 256x32   32
 Signal layers        M1 to M6         M1 to M7
 Utilization          54%              52%
-Scan chains          7                4 on clk, 1 on hclk        33
+Scan chains          7                5 on clk, 1 on hclk        34
 ==================== ================ ========================== ==========
 
-``BUCKETS``, the number of buckets in a level, is 8. The requirements
-accept 4 to 12 with the same throughput. It sets most of the partition's
-area and is the parameter used to bring the partition nearest to 22,000
-cells.
+The first plan was 22,000 cells in the partition and 15,000 in the top.
+The planned counts are now those of the synthesis at RTL freeze, and
+section 1.4 explains the difference in the top.
+
+``BUCKETS``, the number of buckets in a level, is 6. The requirements plan
+8 and accept 4 to 12 with the same throughput. The buckets set most of the
+partition's area, so ``BUCKETS`` is the parameter that holds the partition
+to its planned size. Synthesis of one RTL snapshot at 5, 6, 7 and 8
+buckets gave 19,939, 22,531, 24,865 and 26,987 cells (5,012 to 6,860
+flops), and 6 is the nearest to the planned 22,000, which the partition's
+floorplan (section 8.1) is derived from. One more bucket in every level
+adds 616 flops to the partition, a bucket of 76 and one head bit in each of
+the eight levels. With six buckets the offset saturates at 5, and the
+reference model and the testbench run with the same setting.
 
 
 1 Units
 =======
+
+1.1 Partition
+-------------
 
 The partition contains the units below, in the order a packet meets them.
 
@@ -47,35 +62,200 @@ The partition contains the units below, in the order a packet meets them.
 Unit               Module                 Function
 ================== ====================== =================================================
 Ingress            ``egs_ingress``        two-entry skid buffer on ``enq_*``
-Allocation queue   ``egs_alloc_queue``    four free descriptor IDs from the top
+Allocation queue   ``egs_alloc_queue``    four free descriptor IDs from the top, occupancy
 Hash               ``egs_hash``           11-bit counter index from flow key and seed
 Counters           ``egs_counter``        2,048 byte counters, read-modify-write
 Aging              ``egs_aging``          sweep that decays the counters
 Classifier         ``egs_classify``       level and offset from the count
-Calendar           ``egs_calendar``       bucket lists, rotation, picker, pool requests
+Append queue       ``egs_append_queue``   four packets from counter lookup to append
+Calendar           ``egs_calendar``       levels, buckets, rotation and picker
+Request buffers    ``egs_cal_request``    two entries for each kind of pool request
 Credit             ``egs_cal_credit``     credit count of the port
 Registers          ``egs_port_regs``      port registers on ``cfg_*``, statistics
 BIST engine        ``egs_mbist``          March C- on the four counter banks
 ================== ====================== =================================================
 
-The top contains the units below.
+The calendar's levels and buckets are ``egs_cal_level`` and
+``egs_cal_bucket``.
 
-================== ====================== =================================================
-Unit               Module                 Function
-================== ====================== =================================================
-West slices        ``egs_west_slice``     one register slice for each enqueue stream
-Pool               ``egs_pool``           free lists, allocator, crossbar, output queues
-Reset control      ``egs_ctl_reset``      reset synchroniser, core reset pipeline, BIST hold
-AHB-Lite slave     ``egs_ahb_slave``      address decode and responses on ``hclk``
-Bridge             ``egs_bridge``         request and acknowledge between ``hclk`` and ``clk``
-Top registers      ``egs_top_regs``       ID, POOL_FREE, BIST_STATUS
-TAP                ``egs_tap``            IEEE 1149.1 TAP on ``tck``, BIST control
-BIST engine        ``egs_mbist``          March C- on the 16 pool banks
-================== ====================== =================================================
+1.2 Top
+-------
 
-SRAMs are reached only through ``egs_sram_256x64`` and ``egs_sram_256x32``,
-clock gates through ``egs_clock_gate`` and synchronisers through
-``egs_sync``.
+The top contains the units below. All but the last six lie in the pool,
+``egs_pool``.
+
+================== ============================ ===========================================
+Unit               Module                       Function
+================== ============================ ===========================================
+West slices        ``egs_west_slice``           register slice for each enqueue stream
+Request queues     ``egs_pool_write_queue``,    each port's descriptor writes, link writes
+                   ``egs_pool_read_queue``      and next-pointer reads
+Bank arbiters      ``egs_pool_desc_arbiter``,   one access a cycle at each bank
+                   ``egs_pool_next_arbiter``
+Crossbar           ``egs_pool``                 selects between the ports and the banks
+Free lists         ``egs_pool_free_list``,      free IDs of each bank, and freed IDs that
+                   ``egs_pool_free_queue``      wait on their port's reads
+Allocator          ``egs_pool_allocator``       free IDs to the partitions
+East queues        ``egs_east_queue``           dequeue reads in pick order, east registers
+Reset control      ``egs_ctl_reset``            reset synchronisers, reset pipeline, BIST hold
+AHB-Lite slave     ``egs_ahb_slave``            address decode and responses on ``hclk``
+Bridge             ``egs_bridge``               request and acknowledge between ``hclk``
+                                                and ``clk``
+Top registers      ``egs_top_regs``             ID, POOL_FREE, BIST_STATUS
+TAP                ``egs_tap``                  IEEE 1149.1 TAP on ``tck``, BIST control
+BIST engine        ``egs_mbist``                March C- on the 16 pool banks
+================== ============================ ===========================================
+
+The arbiters are built from ``egs_pool_round_robin``. SRAMs are reached
+only through ``egs_sram_256x64`` and ``egs_sram_256x32``, clock gates
+through ``egs_clock_gate``, synchronisers through ``egs_sync`` and reset
+synchronisers through ``egs_reset_sync``.
+
+1.3 Cells by unit
+-----------------
+
+The tables below divide the synthesized netlists of run 010 (RTL of commit
+``2b8d961``) by unit, as ``make cells-top`` and ``make cells-port`` print
+them. Registers, clock gates and macros are placed by their instance names.
+A gate is counted with the one unit that it feeds, else with the one unit
+that feeds it, else with the unit of the nearest register, macro or pin
+that it reaches. The selects in front of the pool's banks and those of the
+read data back to the ports count as the crossbar. The hash, the
+classifier's offset and the calendar's selects count with the unit that
+forms them, although their registers lie one unit further on. The area is
+that of the standard cells alone. The flops needed are the storage of each
+unit's function, the entries and widths of the RTL times the number of
+copies, as the table script's unit lists derive them.
+
+The top's 24,252 cells divide as below.
+
+================================= ======== ======= ========== ==============
+Unit                              Cells    Flops   Area um2   Flops needed
+================================= ======== ======= ========== ==============
+Bank arbiters                     935      128     108.0      128
+Request queues                    5,874    2,356   1,030.0    2,332
+Allocator                         747      120     106.2      120
+Free lists                        4,666    1,140   673.3      1,140
+Crossbar                          5,019    0       650.9      0
+West slices                       1,976    780     309.5      780
+East queues                       2,433    372     312.5      372
+Edge registers                    550      264     91.6       264
+AHB-Lite slave, bridge, registers 857      238     123.9      184
+TAP                               210      66      35.8       66
+BIST                              898      49      96.4       49
+Reset and clock gates             80       11      18.6       11
+Scan                              6        0       0.4        0
+Clock tree                        1        0       0.0        0
+Total                             24,252   5,524   3,557.1    5,446
+================================= ======== ======= ========== ==============
+
+The edge registers are the output and credit registers of the east queues.
+The reset row holds the top's 52 clock gates, whose enables count with the
+units they gate. The scan row holds the tie-offs of the top's own scan
+outputs, and the clock tree row is the inverter of ``tck`` for the TAP's
+falling-edge registers. The flops needed are derived below.
+
+================================= =============================================== ======== ========
+Unit                              Each copy                                       Copies   Flops
+================================= =============================================== ======== ========
+Bank arbiters                     four arbiters of 4 bits                         8 banks  128
+Request queues                    write 4 x 76 + 13, link 6 x 22 + 19,            4 ports  2,332
+                                  read 3 x 27 + 33, read hold 1
+Allocator                         generator 8, pair choice 4, count 3, ID 12,     4 ports  120
+                                  take 1, and 8 for the shared deal
+Free lists                        stash 4 x 8 + 11, fresh 9, list 17, link        8 banks  1,140
+                                  queue 34, pop 2, arbiter 4; free queue
+                                  4 x 14 + 8 for each port; free count 12
+West slices                       2 x 96 + 3                                      4 ports  780
+East queues                       4 x 17 + 25                                     4 ports  372
+Edge registers                    64 + 1 + 1                                      4 ports  264
+AHB-Lite slave, bridge, registers slave 50, bridge 134                            1        184
+TAP                               46, status synchroniser 20                      1        66
+BIST                              sequencer 33, macro compares 16                 1        49
+Reset and clock gates             three synchronisers of 2, pipeline 5            1        11
+================================= =============================================== ======== ========
+
+No function needs the 78 flops above that. The link queues' urgent bits
+(24) are only ever written with 0, because link writes are never urgent.
+The top registers' copies of the pool's free count and of the engines'
+done and fail bits (22) repeat registers that the read could take
+directly. The AHB-Lite slave's read data register (32) holds the word that
+the bridge's own read data register already holds.
+
+The partition's 22,531 cells divide as below.
+
+================================= ======== ======= ========== ==============
+Unit                              Cells    Flops   Area um2   Flops needed
+================================= ======== ======= ========== ==============
+Ingress                           404      195     73.9       195
+Allocation queue and occupancy    318      73      46.7       73
+Hash                              115      0       17.1       0
+Counters                          2,345    451     328.8      451
+Aging                             159      27      20.1       27
+Classifier                        915      73      116.0      73
+Append queue                      879      322     138.6      322
+Calendar buckets                  10,881   3,648   1,832.0    3,648
+Calendar heads and picker         2,924    48      370.2      48
+Pool request buffers              955      276     137.8      276
+Credit                            73       9       8.6        9
+Registers and statistics          1,804    466     256.8      466
+BIST                              424      39      46.9       39
+Reset and clock gates             328      1       84.0       1
+Scan                              7        0       0.5        0
+Total                             22,531   5,628   3,478.0    5,628
+================================= ======== ======= ========== ==============
+
+The buckets hold three quarters of the partition's flops and half of its
+cells. Each of the 144 sub-lists compares its head with its tail to tell a
+one-entry list, and each head register takes either an appended ID or a
+next pointer. The 315 clock gates of the reset row gate every head and
+tail register, the append slots and the counter's stages.
+
+After layout (run 010, layout of commit ``7a64669``) the routed top holds
+47,160 cells. Of these, 25,139 belong to the units above, 357 are clock
+tree buffers, 7,861 hold buffers, 13,797 other repair buffers, and six are
+tie cells that drive nothing, left where the top's scan outputs were
+stitched. Of the hold buffers, 6,573 lie on scan paths alone. The routed
+partition holds 26,738 cells: 22,462 in its units, 509 clock tree buffers,
+2,185 hold buffers (1,087 on scan paths alone), 1,575 other repair buffers
+and seven such tie cells.
+
+1.4 Top against its plan
+------------------------
+
+The top's plan of 15,000 cells came with the requirements' estimate,
+before its RTL was written, and gave no split by unit. Synthesis gave
+24,252 cells, 62% more. Three units hold 15,559 of them, and two of these
+hold structure that the first plan did not have.
+
+The request queues (5,874 cells, 2,356 flops) did not exist in the plan,
+in which each port's pool requests waited in the partition's request flops
+and reached the banks straight from there. The top as built takes every
+request into a queue of its own, so that each ready it returns comes from
+a register and a port can write two banks in one cycle (section 3.2). Each
+queued read also compares its ID with the queued writes of its port, to
+wait for a write to the same entry or take its data.
+
+The plan's free list was a head, a tail and a count for each bank, about
+250 flops, with a pass over the next banks after each reset. As built, each
+bank also keeps a stash of four IDs, a fresh pointer that replaces the
+pass, and a queue of two link writes, and each port keeps a queue of four
+freed IDs that wait for its earlier reads (section 3.1). The free lists
+take 4,666 cells and 1,140 flops.
+
+The crossbar's 5,019 cells follow from its widths. It selects the 64-bit
+write data of four ports and the BIST engine in front of each descriptor
+bank, and an eight-way select of the 64-bit descriptors and 11-bit next
+pointers for each port. The west slices (1,976 cells) hold two 96-bit words
+for each port, because a slice whose ready comes from a flop must catch the
+word that arrives while its ready falls. The east queues (2,433 cells) also
+take read data from queued writes (section 3.3).
+
+The top's planned size is therefore corrected to the 24,252 cells of the
+synthesis, and the block's to 114,376. The ceiling of 30,000 cells is 24%
+above the corrected plan. The mean cell area is 0.147 um2 in the top and
+0.154 um2 in the partition. Sections 8 and 9 still take the first plan's
+counts and a mean of 0.14 um2.
 
 
 2 Port partition
@@ -85,111 +265,148 @@ clock gates through ``egs_clock_gate`` and synchronisers through
 --------------------
 
 A packet passes one stage a cycle. The ingress holds two words, so that
-``enq_ready`` can be driven from a flop, and takes a descriptor ID from
-the allocation queue for each packet. The hash stage forms the counter
-index from the flow key and the seed (Karst-EGS Interface, section 5.1).
-The counter stages read the counter word and add the packet's length. The
-classifier turns the sum into a level and an offset. The append stage
-links the packet into its bucket and sends the descriptor write to the
-pool. Section 5.6 gives the cycle of each stage.
+``enq_ready`` can be driven from a flop. A packet is taken from the
+ingress head when the allocation queue holds an ID, the occupancy is below
+its limit and the counter's lookup stage is free. In that cycle the hash
+forms its counter index (Karst-EGS Interface, section 5.1), and the index,
+the ID and the packet's fields enter the lookup register. The lookup stage
+finds the counter word in the write buffer or reads its bank, and reserves
+a slot of the append queue, which takes the packet's fields. The update
+stage adds the length. The classifier finds the level in one cycle and the
+offset in the next, and the offset completes the packet's slot. The
+calendar then appends the packet from the head of the append queue and
+sends the descriptor write to the pool. Section 5.6 gives the cycle of each
+stage.
 
-Each register value is used by one stage only, the seed by the hash stage
-and the thresholds and shifts by the classifier. A packet therefore sees
-either the old or the new value of each register, as the interface
-requires.
+Each register value is read by one stage only, the seed by the hash and
+the thresholds and shifts by the classifier's level stage, which keeps the
+level's threshold and shift for the offset. A packet therefore sees either
+the old or the new value of each register, as the interface requires.
 
 2.2 Counters
 ------------
 
 The 2,048 counters of 32 bits lie two to a word in four 256x64 banks. Index
 ``h`` selects word ``h[10:1]``, bank ``h[2:1]`` and address ``h[10:3]``.
-A packet's word is read in one cycle and its sum is formed in the next. The
-sum is forwarded to the next packet on the same word in the following
-cycle, so back-to-back packets of one flow see each other's lengths. A
-write buffer of four words holds sums not yet written. A packet whose word
-is in the buffer takes it from there and does not read the bank. Writes
-drain from the buffer into cycles in which the bank has no read. Counters
-saturate at 2^32 - 1.
+A write buffer of four words holds the words that packets and aging visits
+have touched and that are not yet written back. A lookup whose word is in
+the buffer takes it from there and does not read the bank. A miss reads
+the bank and takes a free entry at once, so the packets behind it hit that
+entry. A lookup waits while the buffer is full and does not hold its word.
+The update stage writes its sum into the entry at the end of its cycle,
+which forwards it to the next packet on the same word, so back-to-back
+packets of one flow see each other's lengths. Entries drain into cycles in
+which their bank has no read, those of other banks than the lookup's first.
+Counters saturate at 2^32 - 1.
 
-The aging sweep visits one word per interval, in address order, and
-enters the read-modify-write pipeline as a separate operation. Forwarding
-and the write buffer therefore cover a decay and a packet on one word, and
-neither is lost.
+The aging sweep visits one word every interval, in word order from word 0,
+so the banks take turns. A visit enters the read-modify-write pipeline as
+a separate operation and decays both counts of its word. The write buffer
+therefore covers a decay and a packet on one word, and neither is lost. A
+packet that waits behind a visit goes ahead of the next visit, and a tick
+that finds the previous visit still waiting is merged with it.
 
 2.3 Classifier
 --------------
 
-The level is the number of thresholds at or below the count, and the
-offset is the count above the level's lower threshold, shifted right and
-saturated at ``min(7, BUCKETS - 1)``. The stage has one cycle and no slack
-in the latency budget, so its arithmetic is done for all eight levels at
-once (seven subtractions, then a shift and saturation for each level), and
-the level selects among the results at the end.
+The level is the number of thresholds at or below the count. The level
+stage compares the count with the seven thresholds and keeps the count,
+the level's lower threshold and the level's shift in registers. The offset
+stage subtracts the lower threshold, shifts the difference right and
+saturates it at ``min(7, BUCKETS - 1)``, which is 5. Only three bits are
+shifted out, and any bit at or above 2^(shift + 3) saturates the offset,
+through a mask formed from the shift register alone. A count below its
+level's lower threshold, which needs thresholds out of order, takes offset
+0.
 
 2.4 Calendar
 ------------
 
-Each level holds ``BUCKETS`` buckets and a head pointer. A bucket is three
-linked sub-lists with head and tail IDs in flops, a packet count, an append
-turn and a pop turn. Appends take the sub-lists in turn, and pops take them
-in the same turn, so the bucket stays in arrival order. The next pointers
-of the lists are in the top's next banks.
+Each of the eight levels holds ``BUCKETS`` buckets and a head. A bucket is
+three linked sub-lists, each with head and tail IDs, a valid flag and a
+waiting flag in flops, and an append turn and a pop turn for the bucket.
+Appends take the sub-lists in turn, and pops take them in the same turn, so
+the bucket stays in arrival order. A sub-list holds exactly one entry when
+its head equals its tail, so no count is kept. A bucket holds 76 flops. The
+next pointers of the lists are in the top's next banks.
 
-An append goes to bucket ``(head + offset) mod BUCKETS`` of its level,
-where the head is the one after any rotation in the same cycle. It sends a
-link write ``next[tail] = new`` unless the sub-list was empty. When a pop
-takes the only entry of a sub-list in the cycle that an append targets it,
-the new ID becomes head and tail, and neither the link write nor the
-next-pointer read is sent.
+The head is kept one-hot and always names the bucket as rotated for the
+state in the flops. A rotation is computed at the end of the cycle whose
+pops and appends cause it. When a pop empties the head bucket, the head
+moves to the nearest occupied bucket past it, or to the bucket of an
+append in the same cycle if that is nearer. An append to the head bucket
+counts as non-empty, and an append to an empty level moves the head to its
+own bucket.
 
-Rotation, append and pick all read the ``8 x BUCKETS`` lists in one cycle.
-The bucket state is grouped by level, and its multiplexers are built as a
-stage within each level followed by a stage across levels. In the floorplan
-the levels lie side by side in the middle of the partition (section 8.1).
+An append goes to bucket ``(head + offset) mod BUCKETS`` of its level, so
+it sees every rotation of the cycles before it (Karst-EGS Interface,
+section 5.4). It sends a link write ``next[tail] = new`` unless the
+sub-list was empty. When a pop takes the only entry of a sub-list in the
+cycle that an append targets it, the new ID becomes head and tail, and
+neither the link write nor the next-pointer read is sent.
+
+Append, pick and rotation read the ``8 x BUCKETS`` buckets in one cycle.
+The bucket state is grouped by level, and its selects are built as a stage
+within each level followed by a stage across levels. In the floorplan the
+levels lie side by side in the middle of the partition (section 8.1).
 
 2.5 Picker
 ----------
 
 The picker serves the lowest-numbered non-empty level, at most once a
-cycle, and only with a credit in hand and an output queue entry granted by
-the top (``pool_pick_ready``). It takes the oldest entry of the head
-bucket's sub-list in pop turn and sends its ID on ``pool_pick_*``. If the
-sub-list holds more entries, the picker sends a next-pointer read tagged
-with level, bucket and sub-list, and the sub-list waits for the response.
-A level whose head bucket is empty while another of its buckets is not
-rotates in the pick cycle to the next non-empty bucket, and the pick in
-that cycle already serves that bucket. An append to the head bucket counts
-as non-empty for rotation.
+cycle. It pops the sub-list in pop turn of that level's head bucket. If
+that sub-list waits for its next pointer, the pick waits too. A pick needs
+a credit in hand, room in the pick buffer and room in the read buffer, all
+from the partition's own flops, and no CREDIT write in the same cycle. Its
+ID leaves on ``pool_pick_*`` and waits there until the top reserves an
+output queue entry (``pool_pick_ready``). If the sub-list holds more
+entries, the picker also sends a next-pointer read tagged with level,
+bucket and sub-list, and the sub-list waits for the response.
 
 The credit count is decremented at the pick and incremented for each
-``deq_credit``. It resets to 0 with credit return disabled, and the CREDIT
-register sets it and enables return (Karst-EGS Interface, section 3.3).
+``deq_credit``. A pick and a returned credit in one cycle leave it as it
+is, and it saturates at 255. It resets to 0 with credit return disabled,
+and the CREDIT register sets it and enables return (Karst-EGS Interface,
+section 3.3).
 
 2.6 Pool interface
 ------------------
 
-The partition keeps the allocation queue of four IDs and one request flop
-for each kind of pool request: descriptor write, link write, next-pointer
-read and pick. A request stays in its flop until the top takes it. The
-descriptor write carries ``pool_dwr_urgent`` when the port held no
+The partition keeps the allocation queue of four IDs and a buffer of two
+entries for each kind of pool request: descriptor write, link write,
+next-pointer read and pick. The head entry drives the pins until the top
+takes it. The second entry catches a request while the head waits, so the
+append and pick decisions see only the buffers' own flops and never a
+ready from the pool. A request that the top must see after another is held
+off the pins until the earlier one has reached them. The read of
+``next[X]`` waits for a link write to ``X`` that is not yet taken, and the
+pick of ``X`` waits for the descriptor write of ``X`` and for its own
+next-pointer read.
+
+The descriptor write carries ``pool_dwr_urgent`` when the port held no
 descriptor as the packet was taken, which gives it first place at its bank
-(section 3.2). The occupancy counter rises at each enqueue transfer and
-falls at each pick. A packet is taken only while the occupancy is below
-``pool_free_count`` times 2^s (OCC_SCALE).
+(section 3.2). The occupancy rises when a packet is taken from the ingress
+and falls in the cycle after the top takes its pick. A packet is taken only
+while the occupancy is below ``pool_free_count`` times 2^s (OCC_SCALE), a
+limit registered in the cycle after the free count arrives.
 
 2.7 Initialisation and BIST
 ---------------------------
 
-The scheduler reset of the partition is ``rst_n`` or ``bist_start``. It
-clears the enqueue pipeline, the calendar, the allocation queue, the credit
-count, the occupancy and the statistics, and it closes the ports. The
-writable registers are reset by ``rst_n`` only.
+The scheduler reset of the partition is ``rst_n`` or ``bist_start``,
+registered once. It clears the enqueue pipeline, the calendar, the request
+buffers, the credit count, the occupancy and the statistics, and it closes
+the ports. The allocation queue takes ``rst_n`` and ``bist_start``
+without that register, because the top's pool leaves reset in step with
+them and may send an ID at once. The writable registers are reset by
+``rst_n`` only.
 
-When the scheduler reset ends, the partition clears its 1,024 counter
-words, one address of all four banks a cycle. That takes 256 cycles and
-four of pipeline, at most 260. ``enq_ready`` and STATUS bit 0 stay low
-until then. The BIST engine runs on ``rst_n`` alone, so a BIST start does
-not stop it.
+When the scheduler reset ends, and once the BIST engine has released the
+banks, the partition clears its 1,024 counter words, one address of all
+four banks a cycle. That takes 256 cycles, and the port is ready 257
+cycles after its reset input is released. ``enq_ready`` and STATUS bit 0
+stay low until then. The BIST engine runs on
+``rst_n`` alone, so a BIST start does not stop it.
 
 
 3 Top
@@ -203,54 +420,97 @@ at address ``d[10:3]``, both in the eight 256x64 descriptor banks and in
 the eight 256x32 next banks. Bits 10:0 of a next word hold the next
 pointer.
 
-The free list is eight lists, one for each bank, linked through the next
-banks, with head, tail and count in flops. A descriptor freed after its
-dequeue read goes straight back to allocation when a port's queue is
-waiting for an ID of that bank. Otherwise it is pushed on its bank's free
-list. The pop and push on a one-entry free list follow the merge rule of
-section 2.4. A freed ID is handed to a port only after every free-list
-write and read of its next entry has been served.
+Each bank keeps its free IDs in three places. A stash of four IDs feeds
+allocation, and freed IDs enter it first. A fresh pointer hands out the IDs
+of the bank not used since reset, so no pass over the next banks is needed
+after reset or BIST, and all 2,048 descriptors are free at once. A list
+linked through the next bank, with head and tail in flops, takes freed IDs
+while the stash is full. An empty stash is refilled one ID at a time from
+the fresh pointer, or else from the list. A push writes the old tail's next entry
+through a queue of two link writes, and a pop reads the head's next entry
+only when that queue is empty, so the read returns every earlier write. The
+list is pushed only with the stash full and popped only with it empty, so
+a push and a pop never meet on a one-entry list, and a one-entry list is
+popped without a read.
 
-The bank of each ID sent to a port is chosen pseudo-randomly among banks
-with free descriptors, from a separate sequence for each port. Banks taken
-in a fixed turn can place a whole level of one port in one bank and halve
-its dequeue rate, which the random choice avoids.
+A descriptor is freed by its dequeue read. Each port keeps a queue of four
+freed IDs, each with the count of next-pointer reads that its port had
+queued at that read. An ID goes to its bank only when those reads, the read
+of its own next entry among them, have been served. An ID therefore
+reaches a stash, and so a port, only after every free-list write and read
+of its next entry has been served.
 
-After reset and after BIST all 2,048 descriptors are free. The free lists
-must be complete before the ports finish their 260 cycles of
-initialisation, which a pass of 256 cycles over all eight next banks at
-once meets.
+The allocator fills each partition's queue of four. In each cycle the
+eight banks are dealt to the ports in pairs, port ``p`` taking banks
+``2p + k`` and ``2p + k + 1`` (modulo 8) for a pseudo-random ``k``, so
+ports never ask for one bank together. Each port then takes the bank of
+its pair with more free IDs ready, or one drawn from a sequence of its own.
+Banks taken in a fixed turn can place a whole level of one port in one
+bank and halve its dequeue rate, which the random choice avoids.
+
+The free count, which the ports and POOL_FREE read, counts the IDs in the
+stashes, behind the fresh pointers and in the lists, and those sent to a
+partition that it has not yet taken.
 
 3.2 Crossbar
 ------------
 
-The crossbar gives each of the 16 banks one access a cycle. It keeps the
-ordering rules of Karst-EGS Interface, section 10.2. Within those rules,
-each bank serves requests in the order of priority below, and ports of
+The crossbar gives each of the 16 banks one access a cycle. Each port's
+requests wait in queues of their own in the top. Descriptor writes wait in
+two lanes of two entries and link writes in two lanes of three, one lane
+for the banks of even number and one for odd. Next-pointer reads wait in a
+queue of three, and dequeue reads in the port's east queue (section 3.3).
+The head of each lane and of each read queue asks for its bank, so a port
+can ask for six banks in one cycle: two descriptor banks and two next banks
+for writes, and one of each for reads. A read taken into an empty queue
+asks in the same cycle. Every ready to a
+partition comes from a register.
+
+Each bank serves requests in the order of priority below, and ports of
 equal priority in turn.
 
-====== =================== ==========================================================
-Order  Descriptor bank     Next bank
-====== =================== ==========================================================
-1      urgent write        next-pointer read
-2      dequeue read        link write and free-list write
-3      other write
-====== =================== ==========================================================
+====== ===================================== ================================
+Order  Descriptor bank                       Next bank
+====== ===================================== ================================
+1      urgent write                          next-pointer read
+2      queued dequeue read of an urgent      the bank's free-list write or
+       packet                                read
+3      dequeue read of a port whose east     link write
+       queue holds one entry at most
+4      other dequeue read
+5      other write
+====== ===================================== ================================
 
-Among dequeue reads, a port whose output queue is empty goes first. An
-urgent write that has not been served when the read of the same ID arrives
-gives its data to that read. A next-pointer read passes writes to other
-entries, but not a write to the same entry.
+A queued read claims its bank, and writes that are not urgent do not ask
+for a claimed bank. A read of an entry for which a write of the same port
+is still queued waits until that write heads its lane, then takes the
+write's data and cancels it, which saves both bank accesses. This holds for
+next-pointer reads after link writes and for dequeue reads after
+descriptor writes, so an urgent write that meets the read of its own ID is
+forwarded to it. Reads pass writes to other entries. The rules that
+follow are those of Karst-EGS Interface, section 10.2.
 
 3.3 Edge logic
 --------------
 
-Each enqueue stream passes a register slice in the top (``egs_west_slice``)
-that drives ``enqP_ready`` from a flop and feeds the partition's ingress in
-the next cycle. Each port has a four-entry output queue and an output
-register at the east edge. The entry is reserved at the pick and filled by
-the descriptor read, and descriptors leave in pick order. Each credit input
-is registered at the east edge before it reaches the partition.
+Each enqueue stream passes a register slice in the top
+(``egs_west_slice``) that drives ``enqP_ready`` from a flop, holds two
+words and feeds the partition's ingress in the next cycle. Its ready
+follows the partition's own ready a cycle late, so no word is taken while
+the port behind it is in reset or clearing its counters.
+
+Each port has an east queue of four picked IDs and an output register at
+the east edge. The queue sends its dequeue reads one a cycle in pick
+order, and every bank returns its data in the next cycle, so descriptors
+reach the output register in pick order and the queue holds IDs alone. A
+pick taken into an empty queue is normally read in the same cycle. A read whose
+descriptor write is still queued takes the write's data instead, and is
+held in any cycle in which a bank read returns, to keep the order. A read
+is also held while the port's free queue is full, and while a next-pointer
+read waits at the partition's pins, so that the read of the descriptor's
+next entry is queued before the free queue counts what it waits for. Each
+credit input is registered at the east edge before it reaches the
+partition. The 260 output registers are held at the corridor's east end.
 
 3.4 Register access
 -------------------
@@ -258,14 +518,17 @@ is registered at the east edge before it reaches the partition.
 The AHB-Lite slave runs on ``hclk``. A legal access is passed to ``clk``
 by a request and acknowledge handshake through ``egs_sync``, with the
 access word held stable until it is acknowledged. On ``clk`` it reaches the
-top registers, or a partition over ``cfg_*``. A legal access is expected to
-take about six ``hclk`` cycles (two synchroniser stages each way and a
-register access of two cycles), an estimate until the bench measures it.
+top registers, or a partition over ``cfg_*``, where it completes two cycles
+after ``cfg_req``. Counted from the RTL's registers with the clocks at 2.0
+and 1.12 ns, a legal access holds HREADYOUT low for 8 or 9 ``hclk``
+cycles to a partition register and for about 7 to a top register. The
+testbench does not measure it.
 
 Each reset is also synchronised into the other domain. The bridge clears
 its request and acknowledge state on both sides while either reset is
-asserted. While the core is in reset, as seen from ``hclk``, a legal
-access gets an ERROR response and a write is dropped.
+asserted, and the host side raises no new request until the core side has
+echoed that clear. While the core is in reset, as seen from ``hclk``, a
+legal access gets an ERROR response and a write is dropped.
 
 3.5 JTAG and BIST control
 -------------------------
@@ -276,7 +539,9 @@ BIST start is a level, synchronised into ``clk`` for the five engines (one
 in the top for the 16 pool banks, one in each partition). Their done and
 fail bits are synchronised back into ``tck`` for capture. While the start
 is set, the ports are closed and the scheduler is held in reset (section
-6.3). ``trst_n`` clears the start.
+6.3). ``trst_n`` clears the start. The pool is held in reset while its
+engine runs, so the engine's accesses are merged into each bank's inputs
+with an OR. The partition's banks take them through a select.
 
 
 4 Memory map and bank mapping
@@ -297,8 +562,10 @@ Address bits    Use
 1:0             must be 0
 =============== ================================================================
 
-Any other block number, or an offset past the block's last register, gets
-an ERROR response.
+Any other block number gets an ERROR response, as does an offset of 0x0C
+or more in the top and of 0x48 or more in a partition. Offset 0x44 of a
+partition lies past its last register. It is answered OKAY, reads 0 and
+ignores writes.
 
 4.2 SRAM banks
 --------------
@@ -332,7 +599,8 @@ Two operations in three cycles at 1.12 ns give
    (2 / 3) / 1.12 ns = 595.2 Mpps
 
 which is the minimum-frame rate of 400GbE. The clock is 1.5 times that
-rate, 892.9 MHz.
+rate, 892.9 MHz. The testbench's sustained workload measured 666 enqueues
+and 666 dequeues per 1,000 cycles on its slowest port (run 010).
 
 5.2 Bank loads
 --------------
@@ -348,15 +616,19 @@ Next banks (8)            8/3 link writes + 8/3 reads     8         67%
 Counter banks (4 a port)  2/3 reads + 2/3 writes          4         33%
 ========================= =============================== ========= ======
 
-While the pool fills, free-list pops read the next banks in place of
-next-pointer reads, and while it drains, free-list pushes write them in
-place of link writes, so the next banks stay at 67%.
+A dequeue read that takes its data from a queued write saves both
+accesses, so the descriptor banks carry less than the table. Freed IDs
+mostly pass through the stashes without touching the next banks, and the
+fresh pointers serve the first 2,048 allocations after reset without a
+read. The free lists write the next banks while the pool drains, in place
+of link writes, and read them while it fills, in place of next-pointer
+reads, so the next banks stay at about 67%.
 
 5.3 Bucket pop rate
 -------------------
 
 A port must pop 2/3 of a descriptor a cycle even when all its traffic sits
-in one bucket. A sub-list popped in cycle t loads the request flop, its
+in one bucket. A sub-list popped in cycle t loads the read buffer, its
 next-pointer read reaches the bank in t+1 and the response loads the head
 register in t+2, so the sub-list can be popped again in t+3. With a mean
 wait of w cycles at the bank, three sub-lists give 3 / (3 + w) pops a
@@ -388,9 +660,10 @@ Ports in step raise the wait above the independent figure, which the
 random bank choice of section 3.1 limits. A turnaround of four cycles,
 with the response a cycle later, would leave almost no margin. The
 response therefore comes straight from the bank, and the partition's port
-budget for it is set late (section 10.2). A bypass from the response into
-the request flop would cut the turnaround to two cycles, but it does not
-fit the budget and is not assumed.
+budget for it is set late (section 10.2). The design has the turnaround of
+three and reads first. The testbench's backlog run, with all of a port's
+traffic in one bucket, measured 742 dequeues per 1,000 cycles on the
+slowest port (run 010).
 
 5.4 Counter banks
 -----------------
@@ -398,12 +671,17 @@ fit the budget and is not assumed.
 Hashed flows load each counter bank at 33%. Traffic whose packets all hit
 different words of one bank needs one read and one write a packet on that
 bank, so it gets one enqueue in two cycles. It meets backpressure on
-``enq_ready`` and is not lost.
+``enq_ready`` and is not lost. The testbench measured 504 enqueues per
+1,000 cycles for such traffic (run 010).
 
 The aging sweep takes one pipeline slot a visit. The sustained rate of two
 enqueues in three cycles leaves one slot in three free, so an interval of
-three cycles or more fits in the free slots. A shorter interval takes slots
-from enqueue.
+three cycles or more should fit in the free slots, and a shorter interval
+takes slots from enqueue. With the sustained workload the testbench
+measured 481 enqueues per 1,000 cycles at an interval of 1 and 614 at an
+interval of 3 (run 010). At an interval of 3 the port therefore falls
+below two enqueues in three cycles. The testbench reports that figure but
+sets no bound on it, and its cause has not been analysed.
 
 5.5 Output queue
 ----------------
@@ -416,7 +694,7 @@ needs 2/3 x 4 = 2.7 entries, which the four entries cover.
 5.6 Latency budget
 ------------------
 
-The budget for a packet entering an empty port is listed below, in cycles
+The path of a packet entering an empty port is listed below, in cycles
 after its enqueue transfer at the west pins, with the other three ports at
 full load. The requirement is 14 cycles.
 
@@ -424,25 +702,25 @@ full load. The requirement is 14 cycles.
 Cycle Unit              Work
 ===== ================= ==========================================================
 1     West slice        the word leaves the slice for the partition
-2     Ingress           skid buffer, descriptor ID from the allocation queue
-3     Hash              counter index
-4     Counter read      bank read or write buffer hit
-5     Add               length added and forwarded
-6     Classifier        level and offset
-7     Append            bucket linked, urgent descriptor write at the bank
-8     Pick              rotation and pick in one cycle
-9     Descriptor read   read at the descriptor bank
-10    Transit           descriptor carried to the output queue
-11    Output            ``deqP_valid`` high at the east pins
+2     Ingress           packet taken with its ID, index hashed into the lookup
+3     Counter lookup    write buffer hit or bank read, append slot reserved
+4     Update            length added and written to the buffer entry
+5     Classifier        level
+6     Classifier        offset into the append slot
+7     Append            bucket linked, urgent descriptor write into its buffer
+8     Pick              pick into its buffer, descriptor write at the top
+9     East queue        pick at the top, descriptor taken from the queued write
+10    Output            ``deqP_valid`` high at the east pins
 ===== ================= ==========================================================
 
-The nominal latency is therefore 11 cycles. The only wait on this path is
-at the descriptor bank in cycle 9, where the read can meet the reads of the
-three other ports. The empty port's read has priority, which normally
-removes the wait. When several ports are empty at once, up to three reads
-can still be served ahead of it. The worst case is 11 + 3 = 14 cycles.
-The descriptor write is at its bank two cycles ahead of the read, and as
-an urgent write it is served first or forwarded to the read.
+The nominal latency is therefore 10 cycles, which the testbench measured
+(run 010, ``+test=latency``). When the descriptor write has already
+reached its bank, the dequeue read goes to the bank in cycle 9 and the
+output follows in cycle 11. The only wait on this path is at the
+descriptor bank, where the read can meet the reads of the three other
+ports. The empty port's read has priority, which normally removes the
+wait, but when several ports are empty at once up to three reads can still
+be served ahead of it. The worst case is 11 + 3 = 14 cycles.
 
 5.7 Pool sharing
 ----------------
@@ -450,17 +728,17 @@ an urgent write it is served first or forwarded to the read.
 With all ports stalled for credit and s = 0, each port holds o
 descriptors, where o must stay below the free count 2,048 - 4o. Each port
 therefore stops near 2,048 / 5 = 409, and about 400 descriptors stay free
-for a port that has credit again. The free count reaches the ports a
-cycle late and leaves out the IDs in the allocation queues, so the exact
-stop can differ by a few.
+for a port that has credit again. The free count reaches the ports a cycle
+late and leaves out the IDs in the allocation queues, so the exact stop
+can differ by a few. With two and then three ports stalled, the others
+measured 666 dequeues per 1,000 cycles (run 010).
 
 5.8 Critical paths
 ------------------
 
 The counter's read-modify-write loop must add the length and forward the
-sum within one cycle. The planning figures below are used for this and for
-the port budgets of section 10. They will be replaced by the first placed
-partition (not yet run).
+sum within one cycle. The planning figures below were used for this and
+for the port budgets of section 10.
 
 =========================================== ==========
 Planning figure, slow corner                Value
@@ -472,22 +750,25 @@ SRAM clock to output, with 10% derate       264 ps
 SRAM setup, with 10% derate                 55 ps
 =========================================== ==========
 
-The loop from the bank is the longest path of the counter. Its budget is
-listed below.
+The loop from the bank is the longest path of the counter, and the worst
+setup path of the routed partition at the slow corner, with +12.5 ps of
+slack (run 010). Its budget is listed below against that
+path, from the bank's data output to a write buffer entry.
 
-=========================================== ==========
-Step                                        Delay
-=========================================== ==========
-SRAM clock to output                        264 ps
-Operand select (bank, buffer, forward)      130 ps
-32-bit add of a 14-bit length               390 ps
-Saturation and sum register input           130 ps
-Setup and setup uncertainty                 64 ps
-Total, against 1,120 ps                     978 ps
-=========================================== ==========
+=========================================== ========== ==========
+Step                                        Budget     Routed
+=========================================== ========== ==========
+SRAM clock to output                        264 ps     240 ps
+Operand select (bank, buffer, forward)      130 ps     128 ps
+32-bit add of a 14-bit length               390 ps     537 ps
+Saturation and sum register input           130 ps     73 ps
+Setup and setup uncertainty                 64 ps      64 ps
+Total, against 1,120 ps                     978 ps     1,042 ps
+=========================================== ========== ==========
 
-The decision to forward is made from the word addresses one cycle earlier,
-so it is not on this path.
+The bank's clock also arrives 74 ps after the entry's, less 8.5 ps of
+common path, which takes the slack to +12.5 ps. The decision to forward is
+made from the word addresses one cycle earlier, so it is not on this path.
 
 The east interface leaves 1,120 - 730 - 34 = 356 ps inside the block, so
 the output registers and the credit registers are placed at the east pins.
@@ -517,27 +798,48 @@ timing view gives. The mean clock arrival at a partition's port registers
 and at the top registers they exchange data with must differ by at most
 30 ps at each corner.
 
+The mean clock arrival at the port registers of each routed level is
+listed below, from the sign-off runs of run 010.
+
+========== ====== ========== ========== ==========
+Level      Clock  SS         TT         FF
+========== ====== ========== ========== ==========
+egs_port   clk    239.6 ps   168.9 ps   129.6 ps
+egs_top    clk    439.9 ps   318.3 ps   247.9 ps
+egs_top    hclk   65.0 ps    44.7 ps    33.8 ps
+egs_top    tck    199.7 ps   148.1 ps   118.4 ps
+========== ====== ========== ========== ==========
+
+Timed flat across the hierarchy, the mean arrival at each partition's
+flops lies within 8.2 ps of that at the top's flops at the slow corner and
+within 18.3 ps at the fast corner (run 010, ``make check-clock-levels``).
+
 6.2 Modes
 ---------
 
 The modes are set by case analysis as listed below.
 
-====== ========= =========== ============== ========= ========= =========
-Mode   scan_en   test_mode   BIST selects   clk       hclk      tck
-====== ========= =========== ============== ========= ========= =========
-func   0         0           0              1.12 ns   2.0 ns    20 ns
-bist   0         0           1              1.12 ns   2.0 ns    20 ns
-shift  1         1           0              10 ns     10 ns     20 ns
-====== ========= =========== ============== ========= ========= =========
+====== ========= =========== ========= ========= =========
+Mode   scan_en   test_mode   clk       hclk      tck
+====== ========= =========== ========= ========= =========
+func   0         0           1.12 ns   2.0 ns    20 ns
+bist   0         0           1.12 ns   2.0 ns    20 ns
+shift  1         1           10 ns     10 ns     20 ns
+====== ========= =========== ========= ========= =========
+
+The BIST selects in front of the banks follow a register behind the BIST
+start synchroniser, so no case analysis holds them. Both arms, engine and
+functional logic, are timed at the full core clock in ``func`` and in
+``bist``, whose constraints are the same.
 
 6.3 Resets
 ----------
 
 Each reset enters its domain through a two-flop reset synchroniser, which
 asserts at once and releases on the second clock edge. The core reset is
-then pipelined to the top's logic and to the four partitions with equal
-depth, so the whole core leaves reset in one cycle. Logic after the
-synchronisers uses synchronous reset, because ASAP7's scan flops have
+then pipelined through two more registers to the top's logic and to the
+four partitions, so the whole core leaves reset in one cycle. Logic after
+the synchronisers uses synchronous reset, because ASAP7's scan flops have
 none. The TAP is the exception and resets asynchronously on ``trst_n``.
 
 The scheduler reset is the core reset or the BIST hold. Each clock gate
@@ -564,10 +866,10 @@ A ``trst_n`` during a BIST run clears the start, so the run stops and the
 ports initialise as after any BIST.
 
 When a reset ends, the first access is answered normally. After ``rst_n``
-and after the BIST hold, the ports initialise for up to 260 cycles and
-software must write CREDIT once the packet buffer has drained. A core
-reset during a BIST run stops the engines and clears done and fail. If the
-start is still set when the reset ends, the run begins again.
+and after the BIST hold, the ports initialise for 257 cycles and software
+must write CREDIT once the packet buffer has drained. A core reset during a
+BIST run stops the engines and clears done and fail. If the start is still
+set when the reset ends, the run begins again.
 
 6.4 Clock-domain crossings
 --------------------------
@@ -579,11 +881,12 @@ period.
 Signal                           From         To           Scheme
 ================================ ============ ============ ===============
 bridge request                   hclk         clk          synchroniser
+bridge host clear                hclk         clk          synchroniser
 bridge access word               hclk         clk          held stable
 bridge acknowledge               clk          hclk         synchroniser
+bridge clear echo                clk          hclk         synchroniser
 bridge read data                 clk          hclk         held stable
 core reset state                 clk          hclk         synchroniser
-host reset state                 hclk         clk          synchroniser
 BIST start                       tck          clk          synchroniser
 BIST done and fail (10 bits)     clk          tck          synchroniser
 ``rst_n``, ``hresetn``           pin          its domain   reset
@@ -591,7 +894,9 @@ BIST done and fail (10 bits)     clk          tck          synchroniser
 ================================ ============ ============ ===============
 
 Done and fail change only once in a run, and are read after done is set,
-so the bits may be synchronised one by one.
+so the bits may be synchronised one by one. The core reset state is held
+for three cycles after the core reset ends, so that ``hclk`` always samples
+it. Sign-off's crossing check of the top passed (run 010).
 
 
 7 Test
@@ -607,39 +912,44 @@ Flops are swapped to scan flops after the floorplan and stitched by
 location after a first global placement. ASAP7's scan flop has only an
 inverted output, so each flop inverts the bit it passes on.
 
-The partition's flop count is estimated below for ``BUCKETS`` = 8.
+The partition's flops are listed below by group, from the synthesis of run
+010 at ``BUCKETS`` = 6.
 
 ============================================= ========
 Group                                         Flops
 ============================================= ========
-Buckets, 64 x 85                              5,440
-Level heads, 8 x 3                            24
-Enqueue pipeline                              600
-Counter write buffer, 4 x 75                  300
-Registers and statistics                      400
-Allocation queue and request flops            180
-Picker, credit, aging, initialisation, BIST   150
-Total                                         7,094
+Buckets, 48 x 76                              3,648
+Level heads, 8 x 6                            48
+Enqueue pipeline to the append queue          1,141
+Pool request buffers                          276
+Registers and statistics                      466
+Credit, BIST and reset                        49
+Total                                         5,628
 ============================================= ========
 
-A bucket holds 85 flops: 3 x 22 for the sub-lists' heads and tails, a
-12-bit count, two 2-bit turns and three waiting flags. Six chains would
-hold 7,200 flops and leave a margin of 106, so the partition has seven
-chains (8,400 flops, 18% above the estimate). The
-count is fixed in the ports of ``egs_port``. A bucket level costs
-8 x 85 = 680 flops, so seven chains allow ``BUCKETS`` up to 9. The top has
-four chains on ``clk`` for its logic and one on ``hclk``, 33 chains in
-all. The measured flop count of the first synthesis is not yet run.
+The count of seven chains was fixed in the ports of ``egs_port`` from the
+estimate at eight buckets, 7,094 flops, of which six chains would have left
+only 106 to spare. At six buckets the seven chains hold 804 flops each
+(run 010, ``make check-scan-top-final``). A bucket in each level costs 616
+flops, so the seven chains allow ``BUCKETS`` up to 10.
+
+The top has 5,330 flops on ``clk``, of which 5,328 are on five chains of
+1,065 or 1,066 (four would need 1,332 each), and 126 on ``hclk``, on one
+chain. Its 66 TAP flops and the first two stages of its two reset
+synchronisers are left off. That makes 34 chains in all, with 27,966
+flops, and all of them shift (run 010).
 
 7.2 Memory BIST
 ---------------
 
 March C- makes ten accesses to each word (w0, r0 w1, r1 w0, r0 w1, r1 w0,
 r0), so one engine needs 10 x 256 = 2,560 cycles with its macros in
-parallel. The interface bound of 2,600 cycles leaves 40 cycles for start
-and finish. At 1.12 ns a run takes 2.9 us. The engines run in the ``bist``
-mode at the functional clock, through a BIST multiplexer in front of each
-SRAM wrapper.
+parallel. Each engine takes one cycle to start and four to drain its last
+compare, 2,565 in all, within the interface bound of 2,600 cycles. At
+1.12 ns a run takes 2.9 us. The engines run in the ``bist`` mode at the
+functional clock. Each compares every read with the expected bit over two
+cycles, the next banks' upper 32 bits aside. The gate-level testbench of
+sign-off, memory BIST among its runs, passed on both netlists (run 010).
 
 
 8 Floorplan
@@ -805,10 +1115,11 @@ West         ``enqP_*``                          505 ps       581 ps
 East         ``deqP_*``                          730 ps       356 ps
 North        ``ahb_*``                           1.0 ns       966 ps
 North        ``jtag_*``                          40% of tck   11.97 ns
-North        ``scan_*``                          40% of clock 638 ps
+North        ``scan_en``, chains 0 to 32         40% of clk   638 ps
+North        chain 33                            40% of hclk  1.17 ns
 ============ =================================== ============ ============
 
-The time left inside for the scan ports is given at the functional clock.
+The time left inside for the scan ports is given at the functional clocks.
 
 10.2 Partition
 --------------
@@ -832,33 +1143,61 @@ other outputs         up to 278 um, 195 ps read select, 30 ps setup      600 ps 
 The inputs from top flops are ``rst_n``, ``enq_valid``, ``enq_data``,
 ``deq_credit``, ``pool_alloc_*``, ``pool_free_count``, the pool readies,
 ``cfg_*`` inputs and ``bist_start``. The pool requests are
-``pool_dwr_*``, ``pool_lwr_*``, ``pool_nrd_*`` and ``pool_pick_*``, which
-pass the crossbar to a bank in the same cycle. The other outputs are
-``enq_ready``, ``pool_alloc_take``, ``cfg_ack``, ``cfg_rdata``,
-``bist_done`` and ``bist_fail``. The minimum delay of each port is 0.
+``pool_dwr_*``, ``pool_lwr_*``, ``pool_nrd_*`` and ``pool_pick_*``. The
+top takes descriptor and link writes into queue registers, while a
+next-pointer read or a pick that finds its queue empty passes the crossbar
+to a bank in the same cycle, which is the path budgeted above. The other
+outputs are ``enq_ready``, ``pool_alloc_take``, ``cfg_ack``,
+``cfg_rdata``, ``bist_done`` and ``bist_fail``. The minimum delay of each
+port is 0.
 
 ``pool_nrsp_next`` comes from the next bank in the cycle after the read,
 which is why the response is late. The 386 ps left in the partition carry
-its fanout to the 192 sub-list head registers (four levels) and their
-setup. The scan ports keep the top's 40% of the clock although the top
-adds up to 290 um of wire. The partition's scan paths from pin to first
-flop and from last flop to pin hold no logic, about 100 ps, which leaves
-room for that wire.
+its fanout to the 144 sub-list head registers and their setup. The scan
+ports keep the top's 40% of the clock although the top adds up to 290 um
+of wire. The partition's scan paths from pin to first flop and from last
+flop to pin hold no logic, about 100 ps, which leaves room for that wire.
 
 
 11 Figures from runs
 ====================
 
-The figures below come from runs and are not yet known.
+The figures below come from run 010, on the RTL of commit ``2b8d961`` and
+the layout of commit ``7a64669``. They are read from the whole sign-off
+run of each level, which ended SIGNOFF PASS, from the synthesis reports
+and from the project's own checks named.
 
-============================================== ==============
-Figure                                         Result
-============================================== ==============
-Cells and flops of the first synthesis         not yet run
-Mean cell area                                 not yet run
-Partition and top outline at RTL freeze        not yet run
-Clock insertion delay of the partition         not yet run
-Power of the sustained workload                not yet run
-Static drop of each level                      not yet run
-Throughput and empty-port latency              not yet run
-============================================== ==============
+============================================ ===================== =====================
+Figure                                       ``egs_port``          ``egs_top``
+============================================ ===================== =====================
+Cells and flops of the synthesis             22,531 and 5,628      24,252 and 5,524
+Mean cell area of the synthesis              0.154 um2             0.147 um2
+Cells after layout                           26,738                47,160
+Outline                                      104.976 x 125.280 um  299.376 x 276.480 um
+Utilization (``make check-floorplan``,       54.3%                 48.0%, against 52%
+``make check-floorplan-top``)
+Mean clock arrival at port registers, SS     239.6 ps              439.9 ps
+Setup slack, worst mode, SS                  +12.5 ps              +22.1 ps
+Hold slack, worst mode and corner            +13.2 ps              +21.8 ps
+Power of the sustained workload              14.6 mW               110.0 mW, whole block
+Static drop at that power, VDD and VSS       0.28% and 0.19%       1.60% and 1.75%
+Static drop at 1.25 times, SRAM figures of                         1.62%
+the specification (``make ir-top``)
+============================================ ===================== =====================
+
+The testbench, run by sign-off on the RTL, measured the rates and the
+latency below, the same at both levels.
+
+============================================ ==============================
+Figure                                       Result
+============================================ ==============================
+Enqueue and dequeue rate, slowest port       666 and 666 per 1,000 cycles
+Dequeue rate, two and three ports stalled    666 and 666 per 1,000 cycles
+Dequeue rate from one bucket                 742 per 1,000 cycles
+Enqueue rate on one counter bank             504 per 1,000 cycles
+Enqueue rate at aging intervals 1 and 3      481 and 614 per 1,000 cycles
+Empty-port latency                           10 cycles
+============================================ ==============================
+
+The top's outline and utilization are those of a floorplan that is being
+redesigned, and the top's own floorplan check fails on its utilization.
