@@ -46,7 +46,7 @@ deqP_data          out   64     clk     descriptor (section 3.2)
 deqP_credit        in    1      clk     one credit returned in each cycle it is high
 ahb_hsel           in    1      hclk    AHB-Lite slave select
 ahb_haddr          in    16     hclk    byte address
-ahb_htrans         in    2      hclk    transfer type
+ahb_htrans         in    2      hclk    transfer type, bit 1 alone is read
 ahb_hwrite         in    1      hclk    write when high
 ahb_hsize          in    3      hclk    transfer size, only 3'b010 (word) is legal
 ahb_hwdata         in    32     hclk    write data, data phase
@@ -57,13 +57,15 @@ ahb_hresp          out   1      hclk    0 OKAY, 1 ERROR
 jtag_tms           in    1      tck     test mode select
 jtag_tdi           in    1      tck     test data in
 jtag_tdo           out   1      tck     test data out, changes on the falling edge
-scan_en            in    1      --      scan shift enable, 0 in functional use
+scan_en            in    1      clk     scan shift enable, 0 in functional use
 test_mode          in    1      --      test mode, 0 in functional use
-scan_in            in    34     --      scan chain inputs (section 9)
-scan_out           out   34     --      scan chain outputs (section 9)
+scan_in            in    34     clk     scan chain inputs, bit 33 on hclk (section 9)
+scan_out           out   34     clk     scan chain outputs, bit 33 on hclk (section 9)
 ================== ===== ====== ======= ==================================================
 
 In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+``test_mode`` is static. Because SEQ is taken as NONSEQ and BUSY as IDLE,
+``ahb_htrans[0]`` is not read.
 
 3 Streams
 =========
@@ -154,10 +156,10 @@ The address map is given below.
 Address        Block          Registers
 ============== ============== ===========================================
 0x0000-0x000B  top            section 4.3
-0x0100-0x0143  port 0         section 4.2, offset from the base
-0x0200-0x0243  port 1         section 4.2
-0x0300-0x0343  port 2         section 4.2
-0x0400-0x0443  port 3         section 4.2
+0x0100-0x0147  port 0         section 4.2, offset from the base
+0x0200-0x0247  port 1         section 4.2
+0x0300-0x0347  port 2         section 4.2
+0x0400-0x0447  port 3         section 4.2
 ============== ============== ===========================================
 
 4.2 Port registers
@@ -189,8 +191,10 @@ Offset Name         Type Reset        Function
 0x40   STATUS       RO   0x0000_0000  bit 0 ready (initialisation done and not held by BIST)
 ====== ============ ==== ============ ==============================================================
 
-A register write takes effect between packets: a packet is processed
-wholly with the old or wholly with the new value. Which one is free.
+Offset 0x44 holds no register. An access to it is answered OKAY, reads 0
+and ignores writes. A register write takes effect between packets, and a
+packet is processed wholly with the old or wholly with the new value
+(section 8.5).
 
 4.3 Top registers
 -----------------
@@ -200,10 +204,14 @@ The top's registers are listed below. They are reset by ``rst_n``.
 ====== ============ ==== ============ ==============================================================
 Offset Name         Type Reset        Function
 ====== ============ ==== ============ ==============================================================
-0x00   ID           RO   0x4547_5301  design identifier
+0x00   ID           RO   0x4547_5301  design identifier, a constant
 0x04   POOL_FREE    RO   0x0000_0800  bits 11:0 free descriptors in the pool
 0x08   BIST_STATUS  RO   0x0000_0000  bits 4:0 done, bits 12:8 fail; bit 0 top, bits 1 to 4 ports 0 to 3
 ====== ============ ==== ============ ==============================================================
+
+POOL_FREE and BIST_STATUS are registered copies, a cycle behind the pool's
+free count and the engines' bits. POOL_FREE counts a descriptor sent to a
+port's allocation queue as free until the port takes it.
 
 5 Scheduling
 ============
@@ -234,8 +242,9 @@ next packet of the same flow sees the sum. The counters are 0 after reset
 and after BIST.
 
 The aging sweep, when its interval is not 0, visits one counter word every
-interval cycles, in address order from word 0 and on round, and sets each
-of its two counts ``c`` to ``c - (c >> k)``.
+interval cycles, in the order of ``w`` from word 0 and on round, and sets
+each of its two counts ``c`` to ``c - (c >> k)``. A visit that can't enter
+the counter pipeline before the next one is due is merged with it.
 
 5.3 Level and offset
 --------------------
@@ -324,7 +333,7 @@ While the core is in reset, as seen from ``hclk`` after synchronisation,
 every legal transfer gets an ERROR response and a write is dropped. A
 transfer in progress when ``rst_n`` is asserted ends with ERROR, or with
 OKAY if it completed before the reset reached the bridge. The ERROR
-answers last until ``hclk`` sees the core leave reset, about 3 ``clk``
+answers last until ``hclk`` sees the core leave reset, about 8 ``clk``
 and 2 ``hclk`` cycles after ``rst_n`` is released. The first transfer
 after that is answered normally, after about 10 more ``hclk`` cycles of
 wait states while the two halves of the bridge clear.
@@ -385,30 +394,250 @@ ends, the run begins again.
 8 Where requests meet
 =====================
 
-The outcome of each case in which requests meet on one resource is given
-below.
+Requests meet on one address or resource in the places below. For each
+the outcome is given, or that the order is free, with the RTL module that
+decides it.
 
-==================================== ==================================================================
-Case                                 Outcome
-==================================== ==================================================================
-two packets of one flow in a row     the second sees the first's sum (one-cycle forwarding)
-packets on one counter word          each sees every earlier packet's length, in arrival order
-aging decay and a packet on one word the packet sees either the count before or after the decay;
-                                     the decay is never lost and the packet's length is never lost
-pop and append on one sub-list       the new packet follows the popped one; no descriptor is lost or
-                                     sent twice
-append in a rotation cycle           the bucket is taken from the new head (section 5.4)
-pick and append on one bucket        the pick takes the oldest packet; the new one waits its turn
-reads and writes of one descriptor   a descriptor read for dequeue returns the data written at its
-                                     enqueue
-reuse of a freed descriptor          the new owner's data and links are never taken by the old
-                                     owner's requests or the free list's
-several ports on one pool bank       each bank serves one request a cycle; no request is lost
-THRESHOLD, SHIFT or SEED write       takes effect between packets; order is free as in section 5.6
-AHB-Lite access during a reset       section 6.3
-BIST start with traffic present      ports close at once; packets in flight are lost; after the start
-                                     is cleared the block behaves as after ``rst_n``, registers aside
-==================================== ==================================================================
+8.1 Pool banks
+--------------
+
+Each of the 16 pool banks serves one access a cycle. The cases at the banks
+are listed below.
+
++----------------------------+------------------------------------------------------+------------------------------+
+| Case                       | Outcome                                              | RTL                          |
++============================+======================================================+==============================+
+| Requests of several ports  | One is served. An urgent write goes first, then the  | ``egs_pool_desc_arbiter``,   |
+| for one descriptor bank in | queued dequeue read of an urgent packet, then the    | ``egs_pool_round_robin``     |
+| one cycle                  | reads of ports whose east queue holds one entry at   |                              |
+|                            | most, then other reads, then other writes. Ports of  |                              |
+|                            | one class take turns, from the one after the port    |                              |
+|                            | served last. The others wait in their queues and     |                              |
+|                            | none is lost.                                        |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Requests of several ports  | One is served. A next-pointer read goes first, then  | ``egs_pool_next_arbiter``,   |
+| for one next bank in one   | the bank's own free-list write or read, then link    | ``egs_pool_round_robin``     |
+| cycle                      | writes. Ports of one class take turns as above.      |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Dequeue read and           | The read returns the data of the write. If the write | ``egs_east_queue``,          |
+| descriptor write of one ID | still waits in the port's queue, the read waits      | ``egs_pool_write_queue``     |
+|                            | until the write heads its lane, takes its data and   |                              |
+|                            | cancels it.                                          |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Next-pointer read and link | The read returns the value of the last earlier link  | ``egs_calendar``,            |
+| write of one entry         | write. The partition holds the read until the write  | ``egs_pool_read_queue``      |
+|                            | has reached its pins, and the top's read waits for   |                              |
+|                            | the queued write or takes its value as above.        |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Requests of two ports for  | Do not occur. Only the port that holds a descriptor  | ``egs_pool_free_queue``,     |
+| one entry                  | writes and reads its entries, and a descriptor       | ``egs_pool_free_list``       |
+|                            | changes hands only after every request of its last   |                              |
+|                            | owner and of the free list to its entries has been   |                              |
+|                            | served (section 8.3).                                |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Reads and writes of one    | A read may pass writes, and requests of one kind     | ``egs_pool_desc_arbiter``,   |
+| port to different entries  | keep their order.                                    | ``egs_pool_next_arbiter``    |
+| of a bank                  |                                                      |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Dequeue reads of one port  | The reads are sent one a cycle in pick order and     | ``egs_east_queue``           |
+| at banks with different    | each bank returns its data in the next cycle, so     |                              |
+| waits                      | descriptors leave east in pick order.                |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Memory BIST and functional | Do not meet. The pool is held in reset while its     | ``egs_ctl_reset``,           |
+| accesses                   | engine runs.                                         | ``egs_pool``                 |
++----------------------------+------------------------------------------------------+------------------------------+
+
+8.2 Counter banks
+-----------------
+
+Each port's four counter banks serve one access a cycle. The cases at the
+counters are listed below.
+
++----------------------------+------------------------------------------------------+------------------------------+
+| Case                       | Outcome                                              | RTL                          |
++============================+======================================================+==============================+
+| Lookup read and write-     | The read is served. An entry of another bank drains  | ``egs_counter``              |
+| buffer drain on one bank   | instead, or the drain waits.                         |                              |
+| in one cycle               |                                                      |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Packets on one counter     | Each packet sees every earlier packet's length, in   | ``egs_counter``              |
+| word                       | the order the packets were taken. A packet right     |                              |
+|                            | behind another on the same word takes the sum from   |                              |
+|                            | the write buffer.                                    |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Lookup of a word that is   | The lookup waits until an entry drains, and the      | ``egs_counter``,             |
+| not in a full write buffer | ingress holds the words behind it.                   | ``egs_ingress``              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Aging visit and packet for | The visit goes first, except that a packet that      | ``egs_counter``,             |
+| the lookup in one cycle    | waited behind a visit goes ahead of the next one.    | ``egs_aging``                |
++----------------------------+------------------------------------------------------+------------------------------+
+| Aging decay and packet on  | The packet sees the count before or after the decay, | ``egs_counter``              |
+| one word                   | as the order at the lookup decides. Neither the      |                              |
+|                            | decay nor the length is lost. The order of that      |                              |
+|                            | packet against the flow's earlier ones is free       |                              |
+|                            | (section 5.6).                                       |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Packets and the clear      | Do not meet. No packet is taken while the banks are  | ``egs_counter``,             |
+| after reset, or memory     | cleared or tested, and the clear waits until the     | ``egs_port``                 |
+| BIST                       | engine releases the banks.                           |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+
+8.3 Free lists and link writes
+------------------------------
+
+The cases on free descriptors and next entries are listed below.
+
++----------------------------+------------------------------------------------------+------------------------------+
+| Case                       | Outcome                                              | RTL                          |
++============================+======================================================+==============================+
+| Frees of several ports to  | One is taken a cycle, the ports in turn. The others  | ``egs_pool_free_list``,      |
+| one bank in one cycle      | wait in their ports' free queues.                    | ``egs_pool_free_queue``      |
++----------------------------+------------------------------------------------------+------------------------------+
+| Free and allocation at one | The freed ID enters the bank's stash while           | ``egs_pool_free_list``       |
+| bank in one cycle          | allocation takes the stash's oldest ID, if it holds  |                              |
+|                            | one. Which free ID a port gets next is free.         |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Push and pop on a bank's   | Never on a one-entry list, because the list is       | ``egs_pool_free_list``       |
+| free list                  | pushed only while the bank's stash is full and       |                              |
+|                            | popped only while it is empty. A pop reads the next  |                              |
+|                            | entry only after the bank's queued link writes are   |                              |
+|                            | written.                                             |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Allocations of two ports   | Do not occur. The banks are dealt to the ports in    | ``egs_pool_allocator``       |
+| from one bank              | pairs each cycle.                                    |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| A port's link write and    | Do not occur. A descriptor is freed only after its   | ``egs_pool_free_queue``,     |
+| the free list's write or   | port's earlier next-pointer reads, its own among     | ``egs_pool_free_list``       |
+| read of one next entry     | them, have been served, and it reaches a port only   |                              |
+|                            | after every free-list write and read of its next     |                              |
+|                            | entry has been served.                               |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Reuse of a freed           | The new owner's data and links are never taken by    | ``egs_pool_free_queue``,     |
+| descriptor                 | the old owner's requests or the free list's.         | ``egs_pool_free_list``       |
++----------------------------+------------------------------------------------------+------------------------------+
+
+8.4 Calendar
+------------
+
+The cases in a port's calendar are listed below.
+
++----------------------------+------------------------------------------------------+------------------------------+
+| Case                       | Outcome                                              | RTL                          |
++============================+======================================================+==============================+
+| Pop and append on one sub- | The new packet follows the popped one. When the pop  | ``egs_cal_bucket``           |
+| list                       | takes the only entry, the new ID becomes head and    |                              |
+|                            | tail, and neither the link write nor the next-       |                              |
+|                            | pointer read is sent. No descriptor is lost or sent  |                              |
+|                            | twice.                                               |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Append in a rotation cycle | The bucket is taken from the head as rotated by the  | ``egs_cal_level``            |
+|                            | cycles before (section 5.4).                         |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Pick and append on one     | The pick takes the oldest packet, and the new one    | ``egs_cal_bucket``           |
+| bucket                     | waits its turn.                                      |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Pick of a sub-list that    | The pick waits, and the level is not skipped         | ``egs_cal_bucket``,          |
+| waits for its next pointer | (section 5.5).                                       | ``egs_calendar``             |
++----------------------------+------------------------------------------------------+------------------------------+
+
+8.5 Register writes during traffic
+----------------------------------
+
+Register writes can arrive at any time. Their outcome during traffic is
+listed below.
+
++----------------------------+------------------------------------------------------+------------------------------+
+| Case                       | Outcome                                              | RTL                          |
++============================+======================================================+==============================+
+| THRESHOLDn, SHIFT_LO or    | Read once for each packet, in the classifier's level | ``egs_classify``             |
+| SHIFT_HI write             | stage, so each packet sees either the old or the new |                              |
+|                            | value of each register. Which packets in flight see  |                              |
+|                            | the new value, and their order against the flow's    |                              |
+|                            | earlier packets, is free.                            |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| HASH_SEED write            | Read once for each packet as it is taken from the    | ``egs_hash``,                |
+|                            | ingress. Packets of one flow before and after the    | ``egs_counter``              |
+|                            | write may count in different counters, and their     |                              |
+|                            | order is free.                                       |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| AGING write                | The interval takes effect at once. A visit still     | ``egs_aging``,               |
+|                            | waiting when the interval becomes 0 is dropped. Each | ``egs_counter``              |
+|                            | visit decays by the shift that holds in its update   |                              |
+|                            | cycle.                                               |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| OCC_SCALE write            | The limit takes the new scale in the next cycle. A   | ``egs_alloc_queue``          |
+|                            | packet taken in between is judged against the old    |                              |
+|                            | limit.                                               |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| CREDIT write               | The count is loaded in the second cycle after the    | ``egs_port_regs``,           |
+|                            | write's cfg_req, and return is enabled. No pick is   | ``egs_cal_credit``,          |
+|                            | made in that cycle, and a credit that reaches the    | ``egs_calendar``             |
+|                            | count in that cycle is dropped, so software writes   |                              |
+|                            | CREDIT while no credit is in flight.                 |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Read of OCCUPANCY,         | Returns the value of one cycle during the access.    | ``egs_port_regs``,           |
+| ENQ_COUNT, DEQ_COUNT or    | Whether a packet of the cycles around it is counted  | ``egs_top_regs``             |
+| POOL_FREE during traffic   | is free.                                             |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Accesses to two blocks     | Do not meet. The slave takes one access at a time,   | ``egs_ahb_slave``,           |
+|                            | and the bridge starts the next only after the last   | ``egs_bridge``               |
+|                            | has been acknowledged.                               |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+
+8.6 Credit returns
+------------------
+
+Credits returned on ``deqP_credit`` meet resets and picks as listed below.
+
++----------------------------+------------------------------------------------------+------------------------------+
+| Case                       | Outcome                                              | RTL                          |
++============================+======================================================+==============================+
+| Credit returned while      | Dropped. The count stays 0 with return disabled.     | ``egs_cal_credit``,          |
+| rst_n or the BIST hold is  |                                                      | ``egs_east_queue``           |
+| asserted                   |                                                      |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Credit returned after      | Dropped.                                             | ``egs_cal_credit``           |
+| reset and before the first |                                                      |                              |
+| CREDIT write               |                                                      |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Credit returned in the     | The count is left as it is.                          | ``egs_cal_credit``           |
+| cycle of a pick            |                                                      |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Credit returned at a count | Dropped, the count stays at 255.                     | ``egs_cal_credit``           |
+| of 255                     |                                                      |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+
+8.7 BIST start during traffic
+-----------------------------
+
+Setting the BIST start meets traffic and register accesses as listed below.
+
++----------------------------+------------------------------------------------------+------------------------------+
+| Case                       | Outcome                                              | RTL                          |
++============================+======================================================+==============================+
+| BIST start with traffic    | From the eighth cycle after start is set the ports   | ``egs_ctl_reset``,           |
+| present                    | are closed. Packets in flight are lost and every     | ``egs_port``, ``egs_pool``   |
+|                            | descriptor is free again. After start is cleared the |                              |
+|                            | block behaves as after rst_n, the writable port      |                              |
+|                            | registers aside, and software writes CREDIT again.   |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| BIST start during a        | The access completes, because neither the bridge nor | ``egs_bridge``,              |
+| register access            | the registers are reset by BIST. CREDIT, OCCUPANCY   | ``egs_port_regs``            |
+|                            | and the statistics read their reset values while the |                              |
+|                            | start is set.                                        |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| BIST start while the       | The clear stops, and starts again from word 0 when   | ``egs_counter``              |
+| counters clear after reset | the engine has released the banks.                   |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| trst_n during a BIST run   | Clears the start, so the run stops and the ports     | ``egs_tap``                  |
+|                            | initialise as after any BIST.                        |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+| Core reset during a BIST   | Stops the engines and clears done and fail. If start | ``egs_mbist``                |
+| run                        | is still set when the reset ends, the run begins     |                              |
+|                            | again.                                               |                              |
++----------------------------+------------------------------------------------------+------------------------------+
+
+An AHB-Lite access during a reset is answered as sections 6.2 and 6.3 give.
 
 9 Scan
 ======
@@ -433,51 +662,51 @@ output is driven from a register. ``rst_n`` here is synchronous, from the
 top's reset pipeline. The port holds its own scheduler in reset while
 ``bist_start`` is high, and its BIST engine runs on ``rst_n`` alone.
 
-================= ===== ====== ==============================================================
-Port              Dir   Width  Function
-================= ===== ====== ==============================================================
-clk               in    1      core clock
-rst_n             in    1      synchronous core reset, active low
-enq_valid         in    1      enqueue word from the top's west slice
-enq_ready         out   1      enqueue accepted
-enq_data          in    96     enqueue word
-deq_credit        in    1      one credit, from the top's credit register
-pool_alloc_valid  in    1      a free descriptor for the port's allocation queue
-pool_alloc_id     in    11     its ID
-pool_alloc_take   out   1      the port took one ID from its queue
-pool_free_count   in    12     free descriptors in the pool
-pool_dwr_valid    out   1      descriptor write
-pool_dwr_ready    in    1      descriptor write accepted
-pool_dwr_id       out   11     descriptor ID
-pool_dwr_data     out   64     descriptor word
-pool_dwr_urgent   out   1      the port held no descriptor when this packet was taken
-pool_lwr_valid    out   1      link write next[id] = next
-pool_lwr_ready    in    1      link write accepted
-pool_lwr_id       out   11     entry written
-pool_lwr_next     out   11     value written
-pool_nrd_valid    out   1      next-pointer read of next[id]
-pool_nrd_ready    in    1      next-pointer read accepted
-pool_nrd_id       out   11     entry read
-pool_nrd_tag      out   9      sub-list that waits: level 8:6, bucket 5:2, sub-list 1:0
-pool_nrsp_valid   in    1      next-pointer data returned
-pool_nrsp_tag     in    9      the request's tag
-pool_nrsp_next    in    11     next[id]
-pool_pick_valid   out   1      a picked descriptor to be sent east
-pool_pick_ready   in    1      pick accepted, an output queue entry is reserved
-pool_pick_id      out   11     descriptor ID
-cfg_req           in    1      register access, one cycle
-cfg_we            in    1      write
-cfg_addr          in    6      word offset (byte offset bits 7:2)
-cfg_wdata         in    32     write data
-cfg_ack           out   1      access done, one cycle, at least one cycle after cfg_req
-cfg_rdata         out   32     read data, valid with cfg_ack
-bist_start        in    1      BIST start, level
-bist_done         out   1      port BIST done
-bist_fail         out   1      port BIST fail
-scan_en           in    1      scan shift enable
-scan_in           in    7      chain inputs
-scan_out          out   7      chain outputs
-================= ===== ====== ==============================================================
+================= ===== ====== ====== ========================================================
+Port              Dir   Width  Clock  Function
+================= ===== ====== ====== ========================================================
+clk               in    1      --     core clock
+rst_n             in    1      clk    synchronous core reset, active low
+enq_valid         in    1      clk    enqueue word from the top's west slice
+enq_ready         out   1      clk    enqueue accepted
+enq_data          in    96     clk    enqueue word
+deq_credit        in    1      clk    one credit, from the top's credit register
+pool_alloc_valid  in    1      clk    a free descriptor for the port's allocation queue
+pool_alloc_id     in    11     clk    its ID
+pool_alloc_take   out   1      clk    the port took one ID from its queue
+pool_free_count   in    12     clk    free descriptors in the pool
+pool_dwr_valid    out   1      clk    descriptor write
+pool_dwr_ready    in    1      clk    descriptor write accepted
+pool_dwr_id       out   11     clk    descriptor ID
+pool_dwr_data     out   64     clk    descriptor word
+pool_dwr_urgent   out   1      clk    the port held no descriptor when this packet was taken
+pool_lwr_valid    out   1      clk    link write next[id] = next
+pool_lwr_ready    in    1      clk    link write accepted
+pool_lwr_id       out   11     clk    entry written
+pool_lwr_next     out   11     clk    value written
+pool_nrd_valid    out   1      clk    next-pointer read of next[id]
+pool_nrd_ready    in    1      clk    next-pointer read accepted
+pool_nrd_id       out   11     clk    entry read
+pool_nrd_tag      out   9      clk    sub-list that waits: level 8:6, bucket 5:2, sub-list 1:0
+pool_nrsp_valid   in    1      clk    next-pointer data returned
+pool_nrsp_tag     in    9      clk    the request's tag
+pool_nrsp_next    in    11     clk    next[id]
+pool_pick_valid   out   1      clk    a picked descriptor to be sent east
+pool_pick_ready   in    1      clk    pick accepted, an output queue entry is reserved
+pool_pick_id      out   11     clk    descriptor ID
+cfg_req           in    1      clk    register access, one cycle
+cfg_we            in    1      clk    write
+cfg_addr          in    6      clk    word offset (byte offset bits 7:2)
+cfg_wdata         in    32     clk    write data
+cfg_ack           out   1      clk    access done, one cycle, exactly two cycles after cfg_req
+cfg_rdata         out   32     clk    read data, valid with cfg_ack, 0 for a write
+bist_start        in    1      clk    BIST start, level
+bist_done         out   1      clk    port BIST done
+bist_fail         out   1      clk    port BIST fail
+scan_en           in    1      clk    scan shift enable
+scan_in           in    7      clk    chain inputs
+scan_out          out   7      clk    chain outputs
+================= ===== ====== ====== ========================================================
 
 10.2 Pool protocol
 ------------------
@@ -493,7 +722,7 @@ it.
 The top serves the requests under the rules below.
 
 - Per bank, one source's requests are served in issue order, except that a
-  next-pointer read may pass writes to other entries.
+  read may pass writes to other entries.
 - A next-pointer read returns every earlier link write to that entry.
 - A descriptor is freed, and its next entry written by the free list, only
   after every earlier request of the port that picked it has been served.
