@@ -164,8 +164,9 @@ Request queues                    write 4 x 76 + 13, link 6 x 22 + 19,          
 Allocator                         generator 8, pair choice 4, count 3, ID 12,     4 ports  120
                                   take 1, and 8 for the shared deal
 Free lists                        stash 4 x 8 + 11, fresh 9, list 17, link        8 banks  1,140
-                                  queue 34, pop 2, arbiter 4; free queue
-                                  4 x 14 + 8 for each port; free count 12
+                                  queue 34, pop 2, arbiter 4, with a free
+                                  queue of 4 x 14 + 8 for each port and the
+                                  free count of 12
 West slices                       2 x 96 + 3                                      4 ports  780
 East queues                       4 x 17 + 25                                     4 ports  372
 Edge registers                    64 + 1 + 1                                      4 ports  264
