@@ -11,10 +11,12 @@ import os
 import struct
 import sys
 
+# Record types
 HEADER = 0x00
 BGNLIB = 0x01
-BGNSTR = 0x05
 ENDLIB = 0x04
+BGNSTR = 0x05
+
 DATED_RECORD_LENGTH = 28
 
 
