@@ -118,3 +118,21 @@ reason = "Flops become scan flops after the floorplan and are stitched after glo
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Bit 63 of one counter word is never set by traffic, so only the memory
+# BIST of the bench can find it stuck
+[[fault]]
+name  = "counter_bank_stuck_bit"
+patch = "tests/cases/fault_port_stuck_bit.patch"
+fails = "bench:run/test=bist"
+
+# An append in the cycle that drains the head bucket is left out of the
+# head's rotation, against the append-at-rotation rule
+[[fault]]
+name  = "drain_append_off_rotation"
+patch = "tests/cases/fault_port_append_rotation.patch"
+fails = "bench:run/test=order"

@@ -134,3 +134,23 @@ workload = "test=workload"
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE. The slave takes every SEQ transfer as NONSEQ and answers BUSY as IDLE, so it reads HTRANS[1] alone."
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Bits 31:11 of a next word are written 0 and never read by traffic, so
+# only the memory BIST of the bench can find bit 31 stuck at 1
+[[fault]]
+name  = "next_bank_stuck_bit"
+patch = "tests/cases/fault_top_stuck_bit.patch"
+fails = "bench:run/test=bist"
+
+# An append to an empty level leaves the head where it was, against the
+# append-at-rotation rule. A break of the free-list rule is not planted,
+# because with the pop's wait for queued link writes removed no bench run
+# started a pop while one was queued.
+[[fault]]
+name  = "empty_append_off_rotation"
+patch = "tests/cases/fault_top_append_empty.patch"
+fails = "bench:run/test=order"
