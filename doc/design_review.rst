@@ -142,3 +142,269 @@ A second reading of the plan found the cases listed below.
 | behind clock     | reach flops behind clock gates whose enable    |          | has the scheduler reset (core reset or BIST  | mid-traffic)                     |
 | gates            | was low, so bucket state survived the run.     |          | hold) in its enable.                         |                                  |
 +------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+
+3 Review of the second floorplan
+================================
+
+A second floorplan of both levels (attempt 2) was reviewed against the
+requirements and against Karst-EGS Specification, sections 8 and 9. It
+changes three things from run 010. The partition is 117.072 x 112.320 um,
+with the same content, the counter banks in a 2 x 2 group at the far edge
+and the pins on the 112.32 um edge in the same regions by fraction of the
+edge. The side channels beside the partitions are 4.32 um, which makes the
+spine 82.56 um wide and the top's die 319.248 x 250.560 um. The four west
+slices are held in a region of 24.0 x 23.76 um at x 122.47 um, where the
+corridor meets the spine.
+
+The review read the placed and globally routed databases of both levels,
+their logs and the changes to the layout scripts in the attempt-2 checkout.
+Areas, rows, pins, macro positions and congestion were measured on those
+databases with the router. Timing was reported with placement parasitics.
+The static drop was computed as the project's drop check (``ir-top``)
+computes it, with the powers of run 010's sign-off workload, and the same
+computation on run 010's final layout gives that check's 1.62% again. Cells
+that the flow added in attempt 2 take the mean power of their cell type.
+The figures of run 010 come from its record and its build. The attempt-2
+build also holds detailed-route and final databases, which were not
+reviewed, and no figure below comes from them. No sign-off result of
+attempt 2 existed at the time of the review, so every timing and drop
+figure below is an estimate that only sign-off's own ``timing`` and ``ir``
+runs of the routed layout can settle.
+
+3.1 Cases worked through
+------------------------
+
+The cases below were worked through with the measured numbers. A case that
+names no finding meets its requirement and the plan.
+
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Case             | Attempt 2                                          | Against            | Result                               |
++==================+====================================================+====================+======================================+
+| Top utilization  | After placement, 5,353 um2 of cells, 74 um2 of     | 52%, read by the   | Met, with 1.0 point left to the      |
+|                  | taps and 8,427 um2 of SRAMs over the 26,167 um2 of | floorplan check    | check's upper bound after 5% growth. |
+|                  | core outside the partitions, 52.9%. With 5% more   | within 3 points    | Rows between the bank pairs are 67%  |
+|                  | cell area, 54.0%. At global route the cells are    |                    | filled at global route (F1).         |
+|                  | 6,208 um2, 56.2%, and 57.4% with 5% more.          |                    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Partition        | After placement, 4,030 um2 of cells, 38 um2 of     | 54%                | Met.                                 |
+| utilization      | taps and 2,809 um2 of SRAMs over a 12,659 um2      |                    |                                      |
+|                  | core, 54.3%. At global route 56.3%.                |                    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Die areas        | Top 319.248 x 250.560 um, 79,991 um2. Partition    | 80,550 and 13,230  | Met, with 559 and 80 um2 to spare.   |
+|                  | 117.072 x 112.320 um, 13,150 um2.                  | um2                |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Aspect           | Top die 1.274, partition die 1.042, long side over | 1.0 to 1.3         | Met (F6).                            |
+|                  | short side.                                        |                    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Partition pins   | 375 pins on the 112.32 um edge: 99 enqueue and     | M4 pitch 0.048 um, | Met. Of each partition's pins, 276   |
+|                  | credit pins in 31.45 um, 183 pool pins in 49.42    | M6 pitch 0.064 um  | face a descriptor column and leave   |
+|                  | um, 2 clock and reset pins in 4.49 um, 91          |                    | through a 4.128 um channel (F2).     |
+|                  | register, BIST and scan pins in 22.46 um. The pins |                    |                                      |
+|                  | are packed at the low end of each region, the      |                    |                                      |
+|                  | densest groups at 2.0 to 2.5 tracks, as in run     |                    |                                      |
+|                  | 010.                                               |                    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Crossbar lane    | The four banks of a half bring 848 signal wires    | Wires against      | Met. The 920 tracks hold the 848     |
+|                  | toward the corridor, 138 from each descriptor      | vertical tracks    | wires only if the lane's own cells   |
+|                  | macro and 74 from each next macro. The 15.50 um    |                    | leave M3 free, so part of the wires  |
+|                  | between the next columns hold about 430 M3, 300 M5 |                    | take the 4.32 um channels and M5 and |
+|                  | and 190 M7 tracks after the straps.                |                    | M7 over the next columns. Global     |
+|                  |                                                    |                    | route leaves 7 overflow tracks in    |
+|                  |                                                    |                    | the lane and 9 over the next columns |
+|                  |                                                    |                    | (532 and 724 in run 010).            |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Bank pairs and   | Core height 248.4 um. The north pairs are centred  | Each pair on two   | Met. The north pairs now start 9.87  |
+| bumps            | at y 168.03 and 216.03 um on bump rows 168 and     | bump rows where    | um above the corridor and leave      |
+|                  | 216, the south pairs at 24.03 and 72.03 um on rows | the half has room  | 12.45 um above them for the north    |
+|                  | 24 and 72. Run 010 stacked the north pairs at the  |                    | end logic, whose rows are 34% filled |
+|                  | corridor, 3.1 and 1.8 um off the same rows.        |                    | at global route.                     |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| East output      | The 260 dequeue output registers are held 1.1 to   | 390 ps inside the  | Met. The wire takes at most 14 ps at |
+| budget           | 17.1 um from the east pins. The worst of them      | top                | 0.8 ps/um.                           |
+|                  | reaches its pin 244 ps after its clock (100 ps     |                    |                                      |
+|                  | clock to output, 84 ps of hold buffers, 52 ps of   |                    |                                      |
+|                  | output inverter and buffer, 8 ps of wire), and its |                    |                                      |
+|                  | clock arrives 57 ps after the mean, slack +67 ps.  |                    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Farthest bank to | The descriptor pins of bank 5 lie 281 um from the  | One cycle, 1,086   | Met. The long wire stays in the full |
+| the east pins    | middle of the east pins (284 um in run 010) and    | ps                 | cycle from the bank.                 |
+|                  | 252 um from the output region. At 0.8 ps/um the    |                    |                                      |
+|                  | 281 um take 219 ps. The placed path from bank 5 to |                    |                                      |
+|                  | its output register carries 392 ps of buffers and  |                    |                                      |
+|                  | wire over about 260 um, 1.5 ps/um with BUFx2 and   |                    |                                      |
+|                  | BUFx3, and has +195 ps.                            |                    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| West slice       | The 788 cells of the slices, 286.5 um2, fill 50.2% | Placement density  | Over the density at global route     |
+| region           | of the region's 570.2 um2 of rows. With the other  | 0.60               | (F1).                                |
+|                  | cells placed there the region is 53.8% full after  |                    |                                      |
+|                  | placement and 66.8% at global route.               |                    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Channels         | Plain channels are 4.128 um between a partition    | At most 10 um      | Met. The side channels hold no rows  |
+|                  | and its descriptor column, 4.32 um between         |                    | (F2), and the check passes only as   |
+|                  | descriptor and next columns and 6.0 um between the |                    | edited (F3).                         |
+|                  | banks of a pair.                                   |                    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Orientation and  | Partitions R0, MY, MX and R180, banks MY in the    | Karst-EGS          | Met.                                 |
+| layers           | west columns and R0 in the east columns. The       | Specification,     |                                      |
+|                  | floorplan check passes orientation, pins and       | section 8.2, M1 to |                                      |
+|                  | layers on both levels.                             | M6 and M1 to M7    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+| Timing at global | Worst setup -22.5 ps and total -40.9 ps (-47.7 ps  | Positive slack     | No finding of its own. The worst     |
+| route            | and -1,315.9 ps in run 010). The partition has     | after routing      | partition-to-bank path is new (F1).  |
+|                  | +18.8 ps (+0.1 ps in run 010) and no overflow.     |                    |                                      |
++------------------+----------------------------------------------------+--------------------+--------------------------------------+
+
+Wire delay is taken as 0.8 ps/um. That is a wire repeated every 110 um at
+the slow corner, with the flow's mean signal resistance and capacitance
+(32.3 ohm/um and 0.173 fF/um) and a BUFx12f of the slow Liberty (34 ps,
+0.48 kohm, 2.2 fF). On M6 alone it is 0.5 ps/um.
+
+3.2 Bumps and drop
+------------------
+
+The die holds 30 bumps in six columns (x 24 to 264 um) and five rows (y 24
+to 216 um), 15 for each net, against 36 on run 010's die. The column at x
+312 um misses the die by 0.752 um, because its pad ends at 320 um. The
+nearest bump of each net to each bank column is listed below. Which net is
+the nearer one alternates from row to row.
+
+====================== ======== ================== ==================
+Column                 Centre x Nearer net         Other net
+====================== ======== ================== ==================
+West descriptor        130.8    11 um (x 120)      37 um (x 168)
+West next              147.7    20 um (x 168)      28 um (x 120)
+East next              171.6    4 um (x 168)       44 um (x 216)
+East descriptor        188.4    20 um (x 168)      28 um (x 216)
+====================== ======== ================== ==================
+
+Each partition lies under two VDD and two VSS bumps, against three of each
+in run 010. The far corners of u_port1 and u_port3 lie 97 and 88 um from
+the nearest VDD bump, against at most 78 um in run 010. The west
+partitions' farthest points lie 58 and 53 um from a VDD bump and 78 and 74
+um from a VSS bump.
+
+The drops below were computed by the router on attempt 2's global-route
+database and on run 010's final layout, each fed at five points under each
+of its own bump pads. The partition is fed at its M6 pins.
+
+================================================ ============ ================== ======
+Condition                                        Run 010      Attempt 2          Limit
+================================================ ============ ================== ======
+Top, 1.25 x, banks at 2.0 and 1.2 mW (107.6 mW)  1.41, 1.62%  1.80, 1.55%        2.375%
+Top, 1.0 x, banks at 2.0 and 1.2 mW              1.13, 1.30%  1.44, 1.24%        1.9%
+Top, workload, banks by Liberty (110.0 mW)       1.76, 2.03%  1.81, 1.81%
+Top, workload, sign-off                          1.60, 1.75%  about 1.64, 1.56%  1.9%
+Partition, 1.0 x, banks at 2.0 mW                0.34, 0.23%  0.26, 0.25%        0.5%
+================================================ ============ ================== ======
+
+Each pair of figures is VDD, VSS. At 1.25 times the specification's figures
+the worst VDD node moves from the banks to the east partitions, u_port3 at
+1.80% and u_port1 at 1.76% against 1.22% and 0.90% in run 010, which is the
+loss of a third of their bumps. With the banks' Liberty power, which
+sign-off takes, the banks stay worst and change little. The router reads
+run 010 10% (VDD) and 16% (VSS) above sign-off at the same nodes, the next
+macros of banks 7 and 5, and attempt 2's sign-off figures are estimated by
+that ratio. Sign-off read the partition of run 010 at 0.28% and 0.19%. Both
+levels together come to about 2.1% at 1.25 times, against 3%. Only
+sign-off's ``ir`` of the routed attempt 2 settles these figures, fed at the
+75 points a net that ``sources-top`` writes for the new die, and with the
+partition's own drop from its own run.
+
+3.3 Findings
+------------
+
+The findings of the review are listed below.
+
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| Finding          | Failing case                                   | Severity | Fix, or reason for none                      | Covered by                       |
++==================+================================================+==========+==============================================+==================================+
+| F1 West slices   | The region takes 570 um2 of the 3,996 um2 of   | high     | Hold the slices in the corridor at the spine | Placement and global route of    |
+| in the spine     | rows between the bank pairs, which hold 11%    |          | end of the west arm, as Karst-EGS            | the change with                  |
+|                  | less than in run 010 (4,494 um2). Cells other  |          | Specification, section 8.2, places them, for | ``check-floorplan-top``, the     |
+|                  | than the slices in the corridor arms grow from |          | example x 88.3 to 118.3 um (559 um2 of       | router's congestion report and   |
+|                  | 861 to 1,784 um2 after placement. At global    |          | corridor rows, 51% filled by the slices).    | ``paths-top`` (overflow in the   |
+|                  | route 1,388 of the 2,917 overflow tracks lie   |          | The rows between the bank pairs then stay    | west arm, partition-to-bank      |
+|                  | in the last 10 um of the west arm, which had   |          | with the crossbar. To be measured before     | slack) in a run record, then     |
+|                  | none in run 010, and the tightest gcell reads  |          | routing.                                     | sign-off ``timing`` and ``drc``  |
+|                  | 115%. The request from u_port0 to bank 1 runs  |          |                                              |                                  |
+|                  | about 370 um through cells at x 121, 105, 150, |          |                                              |                                  |
+|                  | 91 and 154 um, against 158 um planned, and is  |          |                                              |                                  |
+|                  | the worst partition-to-bank path at global     |          |                                              |                                  |
+|                  | route (-6.1 ps).                               |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| F2 Side channels | SIDE_CHANNEL of 4.32 um less the partitions'   | medium   | A 6.48 um channel restores the rows but      | ``check-floorplan-top`` with an  |
+| without rows     | 0.192 um offset leaves 4.128 um, which the two |          | makes the die 323.568 um wide and 81,073     | item that finds a row segment in |
+|                  | 2.16 um keep-outs of MACRO_ROWS_HALO_X cover,  |          | um2, over the 80,550 um2 goal. The rows      | every side channel and a case    |
+|                  | so no row remains beside a partition (a 1.944  |          | beside the partitions are to be cut with a   | without them, ``paths-top`` for  |
+|                  | um segment on each of 676 rows a side in run   |          | 0.54 um keep-out instead, which leaves a     | the partition-to-bank paths,     |
+|                  | 010). The outline script plans that channel    |          | 1.43 um segment (26 sites) in each side      | sign-off ``timing``              |
+|                  | for the partitions' buffers, and the first     |          | channel within the same die.                 |                                  |
+|                  | buffer of u_port0's pool requests sits at      |          |                                              |                                  |
+|                  | (121.2, 191.4) um in the gap between two       |          |                                              |                                  |
+|                  | banks. Of each partition's pins 276 face a     |          |                                              |                                  |
+|                  | descriptor column, 166 on M4, which the macro  |          |                                              |                                  |
+|                  | blocks, and about 238 vertical tracks remain   |          |                                              |                                  |
+|                  | beside it against about 370 in run 010. The    |          |                                              |                                  |
+|                  | unedited channel check fails all 8 gaps        |          |                                              |                                  |
+|                  | between a partition and a next column (25.17   |          |                                              |                                  |
+|                  | um, no cells).                                 |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| F3 Channel check | In the attempt-2 checkout the floorplan check  | medium   | Cut each gap by the blocks inside it and     | ``check-cases`` with the new     |
+| edited without a | skips every gap that a third block touches.    |          | measure every piece that remains. The rule   | case, ``check-floorplan-top``    |
+| case             | The edit was made after the top was placed,    |          | goes in a commit of its own with a damaged   |                                  |
+|                  | and no case shows the check failing with it.   |          | case whose partly split gap holds no cells.  |                                  |
+|                  | Without it attempt 2 fails (F2). The edit also |          |                                              |                                  |
+|                  | passes a gap that a third block splits only in |          |                                              |                                  |
+|                  | part. Two blocks 25 um apart over 42 um, with  |          |                                              |                                  |
+|                  | a third block across 10 um of that height,     |          |                                              |                                  |
+|                  | leave a 25 x 32 um plain channel that is never |          |                                              |                                  |
+|                  | measured.                                      |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| F4 Scripts apart | The top's macro placement script in the        | high     | Remove the read-select region and both       | A rebuild of attempt 2 from its  |
+| from the         | attempt-2 checkout also holds a read-select    |          | switches, or build and review them. The      | commit whose FLW-0935 lines and  |
+| reviewed layout  | region (33.6 x 23.8 um at x 146.47 um, for the |          | layout scripts, the floorplan check and the  | regions match this review, in a  |
+|                  | cells loaded by the descriptor banks' read     |          | report script go in commits of their own.    | run record                       |
+|                  | data) and two environment switches, SKIP_WEST  |          |                                              |                                  |
+|                  | and SKIP_READ. The reviewed database holds     |          |                                              |                                  |
+|                  | only the west-slice and east-output regions    |          |                                              |                                  |
+|                  | (one FLW-0935 line, and global placement lists |          |                                              |                                  |
+|                  | no other region), so it was built with         |          |                                              |                                  |
+|                  | SKIP_READ set. Built from the scripts as they  |          |                                              |                                  |
+|                  | stand, the layout is not the one reviewed.     |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| F5 Bumps lost at | The die is 319.248 um wide, so the bump column | medium   | Widen the core by 0.864 um, two steps of the | ``sources-top`` (75 points a net |
+| the east         | at x 312 um (pad 304 to 320 um) misses it by   |          | 0.432 um grid, to a die of 320.112 x 250.560 | now, 90 and 85 after the fix),   |
+| partitions       | 0.752 um and 15 bumps a net remain (18 in run  |          | um (80,208 um2, aspect 1.278). The column at | ``ir-top``, sign-off ``ir`` and  |
+|                  | 010). Each partition lies under two bumps of   |          | x 312 um then lands (18 VDD and 17 VSS       | ``goals``. The committed feed    |
+|                  | each net. At 1.25 times the specification's    |          | bumps), and the router's worst VDD drop at   | points are still run 010's, with |
+|                  | figures the router's drop at u_port3 rises     |          | 1.25 times falls from 1.80% to 1.36%, with   | a row at y 264 um off the new    |
+|                  | from 1.22% to 1.80% and at u_port1 from 0.90%  |          | the partitions at 0.86% at most.             | die.                             |
+|                  | to 1.76% (limit 2.375%). The sign-off estimate |          |                                              |                                  |
+|                  | stays near 1.64% against 1.9% (section 3.2),   |          |                                              |                                  |
+|                  | so nothing fails, but the margin now sits at   |          |                                              |                                  |
+|                  | the east partitions.                           |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| F6 Aspect        | The partition's CORE_ASPECT_RATIO is 0.957     | low      | State the aspect as the long side over the   | ``check-floorplan``,             |
+| without a check  | (height over width), below 1.0 when the        |          | short side in Karst-EGS Specification,       | ``check-floorplan-top``,         |
+|                  | requirement is read as that ratio, while its   |          | section 8,, and add an aspect item with a    | ``check-cases``                  |
+|                  | die is 1.042 long side over short. The         |          | case to the floorplan check.                 |                                  |
+|                  | floorplan check tests no aspect, and the top   |          |                                              |                                  |
+|                  | at 1.274 has 5.8 um of core width left before  |          |                                              |                                  |
+|                  | 1.3.                                           |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| F7 Outline       | The top's outline log warns that utilization   | low      | Estimate taps from the row segments that the | ``floorplan-top`` log against    |
+| estimate against | is 48.7%, under 52% (FLW-0918), for the        |          | keep-outs leave, and scale the cell area by  | ``check-floorplan-top``          |
+| the check        | floorplan that the check reads at 52.9%. The   |          | the growth from synthesis to placement of    |                                  |
+|                  | outline script counts the synthesis cell area  |          | the last run, or leave the verdict to the    |                                  |
+|                  | (3,956 um2 against 5,353 um2 placed) and about |          | check and drop the warning.                  |                                  |
+|                  | 360 um2 of taps for five row segments beside   |          |                                              |                                  |
+|                  | each bank row, where attempt 2 has one segment |          |                                              |                                  |
+|                  | and 74 um2 of taps (2,522 taps against 5,547   |          |                                              |                                  |
+|                  | in run 010).                                   |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+
+The layout is held on F1, F3 and F4. Detailed routing and sign-off of
+attempt 2 are to follow once the slices' region is measured in its new
+place and the scripts and the check that produced the reviewed database are
+committed with their cases.
+
