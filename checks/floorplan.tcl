@@ -196,6 +196,25 @@ run_item utilisation {
 }
 
 # ----------------------------------------------------------------------------
+# Aspect
+# ----------------------------------------------------------------------------
+
+# Aspect is the die's longer side over its shorter one.
+set aspect_limit 1.3
+run_item aspect {
+  set die [$block getDieArea]
+  set long [expr { max([$die dx], [$die dy]) }]
+  set short [expr { min([$die dx], [$die dy]) }]
+  set aspect [expr { double($long) / $short }]
+  puts [format "      die %.3f x %.3f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+  set problems {}
+  if { $aspect > $aspect_limit } {
+    lappend problems [format "aspect %.3f is over %.1f" $aspect $aspect_limit]
+  }
+  report_item aspect $problems
+}
+
+# ----------------------------------------------------------------------------
 # Keep-outs and channels
 # ----------------------------------------------------------------------------
 
@@ -220,6 +239,58 @@ run_item keep-outs {
   report_item keep-outs $problems
 }
 
+# A gap between two blocks is split along its length wherever a third block
+# stands in it, and each open stretch is a channel of its own.
+proc open_stretches { gap obstacles along } {
+  lassign $gap x0 y0 x1 y1
+  if { $along eq "y" } {
+    set low $y0
+    set high $y1
+  } else {
+    set low $x0
+    set high $x1
+  }
+  set cuts [list $low $high]
+  set blocked {}
+  foreach other $obstacles {
+    set box [$other getBBox]
+    if { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 } {
+      if { $along eq "y" } {
+        lappend blocked [list [$box yMin] [$box yMax]]
+      } else {
+        lappend blocked [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  foreach span $blocked {
+    foreach edge $span {
+      if { $edge > $low && $edge < $high } {
+        lappend cuts $edge
+      }
+    }
+  }
+  set cuts [lsort -integer -unique $cuts]
+  set stretches {}
+  foreach start [lrange $cuts 0 end-1] stop [lrange $cuts 1 end] {
+    set open 1
+    foreach span $blocked {
+      lassign $span from to
+      if { $from < $stop && $to > $start } {
+        set open 0
+        break
+      }
+    }
+    if { $open } {
+      if { $along eq "y" } {
+        lappend stretches [list $x0 $start $x1 $stop]
+      } else {
+        lappend stretches [list $start $y0 $stop $y1]
+      }
+    }
+  }
+  return $stretches
+}
+
 run_item channels {
   set problems {}
   set obstacles [concat $macros $partitions]
@@ -227,55 +298,48 @@ run_item channels {
     for { set j [expr { $i + 1 }] } { $j < [llength $obstacles] } { incr j } {
       set a [[lindex $obstacles $i] getBBox]
       set b [[lindex $obstacles $j] getBBox]
-      set gap_box {}
+      set gap {}
       if { [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin] } {
         set low [expr { max([$a yMin], [$b yMin]) }]
         set high [expr { min([$a yMax], [$b yMax]) }]
+        set along y
         if { [$a xMax] <= [$b xMin] } {
-          set gap_box [list [$a xMax] $low [$b xMin] $high]
+          set gap [list [$a xMax] $low [$b xMin] $high]
         } elseif { [$b xMax] <= [$a xMin] } {
-          set gap_box [list [$b xMax] $low [$a xMin] $high]
+          set gap [list [$b xMax] $low [$a xMin] $high]
         }
       } elseif { [$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] } {
         set low [expr { max([$a xMin], [$b xMin]) }]
         set high [expr { min([$a xMax], [$b xMax]) }]
+        set along x
         if { [$a yMax] <= [$b yMin] } {
-          set gap_box [list $low [$a yMax] $high [$b yMin]]
+          set gap [list $low [$a yMax] $high [$b yMin]]
         } elseif { [$b yMax] <= [$a yMin] } {
-          set gap_box [list $low [$b yMax] $high [$a yMin]]
+          set gap [list $low [$b yMax] $high [$a yMin]]
         }
       }
-      if { $gap_box eq "" } {
+      if { $gap eq "" } {
         continue
       }
-      lassign $gap_box x0 y0 x1 y1
-      # A third block inside the gap splits it into channels of its own.
-      set split 0
-      foreach other $obstacles {
-        set c [$other getBBox]
-        if { [$c xMin] < $x1 && [$c xMax] > $x0 && [$c yMin] < $y1 && [$c yMax] > $y0 } {
-          set split 1
-          break
+      foreach stretch [open_stretches $gap $obstacles $along] {
+        lassign $stretch x0 y0 x1 y1
+        set width [um [expr { $along eq "y" ? $x1 - $x0 : $y1 - $y0 }]]
+        if { $width <= $channel_limit } {
+          continue
         }
-      }
-      if { $split } {
-        continue
-      }
-      set width [um [expr { min($x1 - $x0, $y1 - $y0) }]]
-      if { $width <= $channel_limit } {
-        continue
-      }
-      set held 0
-      foreach cell $cells {
-        lassign [$cell getLocation] x y
-        if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
-          incr held
-          break
+        set held 0
+        foreach cell $cells {
+          lassign [$cell getLocation] x y
+          if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
+            incr held
+            break
+          }
         }
-      }
-      if { $held == 0 } {
-        lappend problems [format "%.2f um between %s and %s holds no cells" $width \
-          [[lindex $obstacles $i] getName] [[lindex $obstacles $j] getName]]
+        if { $held == 0 } {
+          lappend problems [format "%.2f um between %s and %s holds no cells over %.2f um" $width \
+            [[lindex $obstacles $i] getName] [[lindex $obstacles $j] getName] \
+            [um [expr { $along eq "y" ? $y1 - $y0 : $x1 - $x0 }]]]
+        }
       }
     }
   }
@@ -333,6 +397,11 @@ run_item pins {
 # A macro's signal pins must face the cells that they connect to: the
 # outward normal of the pin edge points toward those cells' centroid. Nets
 # of more than 64 pins (clock, reset) say nothing about where the logic is.
+#
+# A partition serves units on several sides, and a few wide buses can pull
+# the centroid of all its cells behind the pin edge while most of its nets
+# lie in front of it. Its pin edge must face the logic of most of its nets,
+# each net judged by the centroid of its own cells.
 set fanout_limit 64
 run_item orientation {
   set problems {}
@@ -344,6 +413,7 @@ run_item orientation {
     set cell_x 0.0
     set cell_y 0.0
     set cell_count 0
+    set net_centroids {}
     foreach iterm [$macro getITerms] {
       if { [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" } {
         continue
@@ -355,15 +425,24 @@ run_item orientation {
       set pin_x [expr { $pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 }]
       set pin_y [expr { $pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0 }]
       incr pin_count
+      set net_x 0.0
+      set net_y 0.0
+      set net_count 0
       foreach other [[$iterm getNet] getITerms] {
         set inst [$other getInst]
         if { [[$inst getMaster] isBlock] } {
           continue
         }
         lassign [$inst getLocation] x y
-        set cell_x [expr { $cell_x + $x }]
-        set cell_y [expr { $cell_y + $y }]
-        incr cell_count
+        set net_x [expr { $net_x + $x }]
+        set net_y [expr { $net_y + $y }]
+        incr net_count
+      }
+      if { $net_count > 0 } {
+        set cell_x [expr { $cell_x + $net_x }]
+        set cell_y [expr { $cell_y + $net_y }]
+        incr cell_count $net_count
+        lappend net_centroids [list [expr { $net_x / $net_count }] [expr { $net_y / $net_count }]]
       }
     }
     if { $pin_count == 0 || $cell_count == 0 } {
@@ -380,6 +459,20 @@ run_item orientation {
       [list [expr { $pin_y - [$box yMin] }] 0 -1] \
       [list [expr { [$box yMax] - $pin_y }] 0 1]]
     lassign [lindex [lsort -real -index 0 $edges] 0] distance normal_x normal_y
+    if { $macro in $partitions } {
+      set away 0
+      foreach centroid $net_centroids {
+        lassign $centroid x y
+        if { $normal_x * ($x - $pin_x) + $normal_y * ($y - $pin_y) <= 0 } {
+          incr away
+        }
+      }
+      if { 2 * $away >= [llength $net_centroids] } {
+        lappend problems "[$macro getName] ([$macro getOrient]) turns its pins away from the logic\
+ of $away of [llength $net_centroids] nets"
+      }
+      continue
+    }
     set toward_x [expr { $cell_x / $cell_count - $pin_x }]
     set toward_y [expr { $cell_y / $cell_count - $pin_y }]
     if { $normal_x * $toward_x + $normal_y * $toward_y <= 0 } {

@@ -197,7 +197,7 @@ $(PORT_SLOW_LIB): $(call flow_stamps,egs_port)/abstract.done
 
 .PHONY: floorplan-port place-port floorplan-top place-top abstract-port
 .PHONY: cts-port grt-port final-port cts-top grt-top final-top paths-port paths-top pictures
-.PHONY: check-floorplan check-floorplan-top check-cases ir-top ir-top-cases sources-top clocks-top
+.PHONY: check-floorplan check-floorplan-top check-cases check-cases-top ir-top ir-top-cases sources-top clocks-top
 
 floorplan-port: $(call flow_stamps,egs_port)/floorplan.done
 
@@ -307,3 +307,15 @@ endef
 check-cases: $(call flow_stamps,egs_port)/place.done
 	$(call check_case,placement)
 	$(call check_case,floorplan)
+
+# The top's case breaks the rules that only a top has: a partition's
+# orientation and a channel that a block splits in part.
+check-cases-top: $(call flow_stamps,egs_top)/place.done
+	@mkdir -p build/egs_top/cases
+	@if $(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan.tcl \
+	    RUN_LOG_NAME_STEM=case_floorplan CHECK_DAMAGE=$(FLOW_ROOT)/tests/cases/floorplan_top_damage.tcl \
+	    > build/egs_top/cases/floorplan.log 2>&1; then \
+	  echo "FAIL  floorplan check passed the top's damaged case"; exit 1; \
+	fi
+	$(call expect_lines,tests/cases/floorplan_top_damage.expected,build/egs_top/cases/floorplan.log)
+	@echo "PASS  floorplan check fails on tests/cases/floorplan_top_damage.tcl"

@@ -39,6 +39,10 @@ $bank setPlacementStatus PLACED
 lassign [$bank getLocation] x y
 $bank setLocation $x [expr { $y + 12 * $dbu }]
 
+# Aspect: the die stretched to twice its width
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr { 2 * [$die xMax] }] [$die yMax]]
+
 # Pins: enq_valid moved to the far edge and onto M7
 place_pin -pin_name enq_valid -layer M7 -location {0.0 60.0} -pin_size {0.032 0.032}
 
