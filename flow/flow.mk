@@ -56,7 +56,7 @@ egs_port_SCRIPTS   = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scrip
                      flow/scripts/port_pdn.tcl
 egs_port_PLACING   = flow/scripts/port_pins.tcl flow/scripts/scan_stitch.tcl
 egs_port_CLOCKING  = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
-egs_port_FINISHING = flow/scripts/final_corners.tcl
+egs_port_FINISHING = flow/scripts/final_corners.tcl flow/scripts/gds_clear_dates.py
 egs_port_BLOCKS    =
 
 egs_top_NETLIST    = $(TOP_NETLIST)
@@ -66,7 +66,8 @@ egs_top_SCRIPTS    = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scrip
                      flow/scripts/top_pdn.tcl
 egs_top_PLACING    = flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
 egs_top_CLOCKING   = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
-egs_top_FINISHING  = flow/scripts/final_corners.tcl flow/scripts/upper_layers.tcl
+egs_top_FINISHING  = flow/scripts/final_corners.tcl flow/scripts/upper_layers.tcl \
+                     flow/scripts/gds_clear_dates.py
 egs_top_BLOCKS     = $(call flow_stamps,egs_port)/abstract.key
 
 # Layout pictures, drawn by OpenROAD from the DEF because the router's

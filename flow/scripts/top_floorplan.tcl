@@ -119,11 +119,13 @@ proc top_utilization { cross spine corridor } {
 set spine $spine_min
 set corridor $corridor_min
 lassign [top_utilization $cross $spine $corridor] used_share used_area free_area
+# The estimate counts the synthesized cells, before the repairs of
+# placement add about a quarter to their area, so it reads low. The
+# placed design is measured by the floorplan check.
 if { $used_share < $utilization } {
-  utl::warn FLW 918 [format "utilisation is %.1f%% at the smallest cross, under the target of %.0f%%:\
- the spine alone takes %.0f um2 beside the partitions, and %.0f um2 of cells, taps and SRAMs allow %.0f um2 in all" \
-    [expr { 100 * $used_share }] [expr { 100 * $utilization }] \
-    [expr { 2 * ($port_height + $snap) * $spine }] $used_area [expr { $used_area / $utilization }]]
+  utl::info FLW 918 [format "estimated utilisation %.1f%% at the smallest cross, from %.0f um2 of\
+ synthesized cells, taps and SRAMs; the spine takes %.0f um2 beside the partitions" \
+    [expr { 100 * $used_share }] $used_area [expr { 2 * ($port_height + $snap) * $spine }]]
 }
 while { $used_share > $utilization } {
   lassign [core_size $cross $spine $corridor] width height
@@ -143,6 +145,24 @@ while { max($core_width, $core_height) / min($core_width, $core_height) > 1.3 } 
   } else {
     set spine [expr { $spine + 0.432 }]
   }
+  lassign [core_size $cross $spine $corridor] core_width core_height
+}
+
+# A bump whose pad the die's edge cuts feeds nothing, so an edge that falls
+# inside a pad moves out past it. The die starts at the origin of the bump
+# grid.
+proc cuts_pad { edge } {
+  set pitch $::env(BUMP_PITCH)
+  set half [expr { $::env(BUMP_PAD) / 2.0 }]
+  set nearest [expr { $::env(BUMP_OFFSET) + round(($edge - $::env(BUMP_OFFSET)) / $pitch) * $pitch }]
+  expr { abs($edge - $nearest) < $half }
+}
+while { [cuts_pad [expr { $core_width + 2 * $margin }]] } {
+  set spine [expr { $spine + 0.432 }]
+  lassign [core_size $cross $spine $corridor] core_width core_height
+}
+while { [cuts_pad [expr { $core_height + 2 * $margin }]] } {
+  set corridor [expr { $corridor + 2.16 }]
   lassign [core_size $cross $spine $corridor] core_width core_height
 }
 lassign [top_utilization $cross $spine $corridor] used_share used_area free_area

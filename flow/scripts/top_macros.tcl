@@ -149,26 +149,3 @@ foreach inst [$block getInsts] {
 utl::info FLW 933 [format "%d dequeue output registers held in %.1f x %.1f um at the corridor's east end" \
   $members $region_width [expr { $corridor_y1 - $corridor_y0 }]]
 
-# ----------------------------------------------------------------------------
-# West slices
-# ----------------------------------------------------------------------------
-
-# The west slices register enqueue at the spine end of the corridor, so the
-# corridor's length and the crossing into the partitions fall in different
-# cycles. Left to the placer, three of them stayed near the west pins,
-# behind the pin edges of u_port0 and u_port2 (run 010).
-set region_width 24.0
-set region [odb::dbRegion_create $block west_slices]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr { round($spine_x0 * $dbu) }] [expr { round($corridor_y0 * $dbu) }] \
-  [expr { round(($spine_x0 + $region_width) * $dbu) }] [expr { round($corridor_y1 * $dbu) }]
-set group [odb::dbGroup_create $region west_slices]
-set members 0
-foreach inst [$block getInsts] {
-  if { [regexp {^u_pool\.g_port\\?\[\d\\?\]\.u_west\.} [$inst getName]] } {
-    $group addInst $inst
-    incr members
-  }
-}
-utl::info FLW 935 [format "%d west slice cells held in %.1f x %.1f um at the spine end of the corridor" \
-  $members $region_width [expr { $corridor_y1 - $corridor_y0 }]]
