@@ -15,3 +15,10 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 009,egs_top,route,24252,0.009,0.000,0.011,0,0,82772,44.2
 010,egs_port,signoff,22531,0.0125,0.000,0.0132,0,0,13151,54.3
 010,egs_top,signoff,24252,0.0221,0.000,0.0218,0,0,82771,48.0
+011,egs_top,grt,24252,,,,26192,,80383,
+011,egs_top,grt,24252,-0.073,-0.917,,3400,,80383,52.2
+012,egs_port,route,22531,0.027,0.000,0.016,0,0,13150,54.3
+012,egs_top,route,24252,0.029,0.000,0.020,2917,0,79991,52.9
+012,egs_top,grt,24252,,,,27501,,80207,52.8
+012,egs_top,route,24252,0.025,0.000,0.020,1114,0,80207,52.4
+014,egs_port,route,22531,0.027,0.000,0.016,0,0,13150,54.3
