@@ -109,7 +109,8 @@ module bist_final_top_tb;
   // JTAG driver
   // ==========================================================================
 
-  int         failures = 0;
+  int         failures      = 0;
+  int         unknown_reads = 0;
   logic [3:0] instruction;
   longint     rise_cycle;
   longint     fall_cycle;
@@ -190,8 +191,12 @@ module bist_final_top_tb;
     shift_dr(10, '0, data, sampled, updated);
     done   = data[4:0];
     failed = data[9:5];
+    // Only the first unknown read is reported, the count at the end
     if ($isunknown(data[9:0])) begin
-      $error("FAIL  BIST_STATUS reads done %b fail %b in cycle %0d", done, failed, sampled);
+      if (unknown_reads == 0) begin
+        $error("FAIL  BIST_STATUS reads done %b fail %b in cycle %0d", done, failed, sampled);
+      end
+      unknown_reads++;
       failures++;
     end
   endtask
@@ -272,7 +277,7 @@ module bist_final_top_tb;
       read_status(done, failed, sampled);
       narrow(sampled - started, done);
       $display("poll   %4d cycles after start  done %b  fail %b", sampled - started, done, failed);
-    end while (done !== '1 && sampled - started <= BOUND_CYCLES && failures == 0);
+    end while (done !== '1 && sampled - started <= BOUND_CYCLES);
     engine_failed = failed;
 
     repeat (4) @(negedge clk);
@@ -349,20 +354,27 @@ module bist_final_top_tb;
 
     first_run();
 
-    // Narrow each engine's window to one cycle, widest first
+    // Narrow each engine's window to one cycle, widest first. A probe that
+    // narrows nothing ends the search, as an unknown done bit would.
     probes = 0;
-    while (failures == 0 && probes < 40) begin
+    while (probes < 40) begin
+      longint window;
+
       widest = 0;
       for (int e = 1; e < ENGINES; e++) begin
         if (done_by[e] - done_after[e] > done_by[widest] - done_after[widest]) begin
           widest = e;
         end
       end
-      if (done_by[widest] - done_after[widest] <= 1 || done_by[widest] == NEVER) begin
+      window = done_by[widest] - done_after[widest];
+      if (window <= 1 || done_by[widest] == NEVER) begin
         break;
       end
       probe_run((done_after[widest] + done_by[widest]) / 2);
       probes++;
+      if (done_by[widest] - done_after[widest] == window) begin
+        break;
+      end
     end
 
     // Report
@@ -387,6 +399,9 @@ module bist_final_top_tb;
         $error("FAIL  %s reports fail %b", ENGINE_NAMES[e], engine_failed[e]);
         failures++;
       end
+    end
+    if (unknown_reads > 0) begin
+      $error("FAIL  BIST_STATUS read unknown bits %0d times", unknown_reads);
     end
     $display("cycles from the update of start to done at the status synchroniser, %0d further runs", probes);
 
