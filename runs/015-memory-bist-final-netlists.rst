@@ -12,7 +12,8 @@ Run 015: Memory BIST of the Routed Netlists
 The routed netlists of both levels were simulated without delays, with
 the kit's cell models and the testbench's SRAM models. They are the
 layouts signed off in run 010, built from the RTL of commit ``2b8d961``,
-which is unchanged since. The benches and make targets are those of commit
+which is unchanged since. The sha256 of the partition's ``6_final.v``
+begins ``ce10dd92``, that of the top's ``0461302d``. The benches and make targets are those of commit
 ``2c8f8ca``. The run was made with ``make bist-final SIM_THREADS=3`` and
 ``make bist-final-cases SIM_THREADS=3``.
 
