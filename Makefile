@@ -134,17 +134,23 @@ check-slvt-cases:
 # project's own checks, which read the sign-off runs' exports
 signoff: signoff-port signoff-top
 	$(MAKE) own-checks
-	$(MAKE) views
+	$(MAKE) views check-views-cases
 
-own-checks: check-floorplan check-flat check-clock-levels check-flat-cases \
+own-checks: check-floorplan check-floorplan-top check-cases check-cases-top \
+            check-flat check-clock-levels check-flat-cases \
             check-scan-port-final check-scan-top-final check-scan-cases-final \
-            check-reset-final check-reset-cases-final ir-top ir-top-cases check-slvt
+            check-reset-final check-reset-cases-final bist-final bist-final-cases \
+            ir-top ir-top-cases check-slvt
+
+# SIGNOFF_FLAGS=--release applies the release bars, --record renews
+# runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 
 signoff-port: final-port
-	signoff run signoff/egs_port.toml --out $(BUILD)/signoff/egs_port
+	signoff run signoff/egs_port.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/egs_port
 
 signoff-top: signoff-port final-top sources-top
-	signoff run signoff/egs_top.toml --out $(BUILD)/signoff/egs_top
+	signoff run signoff/egs_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/egs_top
 
 # ============================================================================
 # Help
