@@ -408,3 +408,38 @@ attempt 2 are to follow once the slices' region is measured in its new
 place and the scripts and the check that produced the reviewed database are
 committed with their cases.
 
+
+3.4 Outcome of the findings
+---------------------------
+
+Each finding was answered before the layout was routed for sign-off, as
+listed below. Run 012 holds the figures of every variant.
+
+================ ==================================================== ==========================================
+Finding          Outcome                                              Covered by
+================ ==================================================== ==========================================
+F1               The region was moved to the end of the west arm as   Run 012, variants (b) and (c);
+                 proposed, and global routing then failed (361% at    ``check-floorplan-top``
+                 (90, 111) um, over ``u_port2``). The slices were
+                 left to the placer instead: congestion total 1,114
+                 against 2,917, and the floorplan check passes with
+                 its partition rule.
+F2               No change. The side channels are routing channels.   Sign-off ``timing``, ``routing`` and
+                 The partitions' pins are buffered in the corridor    ``drc`` of the whole runs
+                 and the lane, and the routed top has no router
+                 violation and positive slack in every mode.
+F3               The check now splits each gap at every block that    ``check-cases-top`` (a bank moved 20 um
+                 stands in it and measures every open stretch.        opens part of a gap, which fails)
+F4               The read-selection region and both switches were     Run 012, section 4; the layout of commit
+                 removed before the layout of commit ``b7a7319``      ``b7a7319`` rebuilt from its scripts
+                 was built.
+F5               The outline grows until no die edge cuts a bump      ``sources-top``, ``ir-top``, sign-off
+                 pad: 320.112 x 250.560 um, 80,207 um2, 18 VDD and    ``ir`` and ``goals``
+                 17 VSS bumps.
+F6               The check holds the die's long side over its short   ``check-cases`` (a stretched die fails)
+                 side to 1.3, and the specification states aspect
+                 so.
+F7               The outline's figure is reported as an estimate      ``floorplan-top`` log
+                 from synthesized cells; the check gives the
+                 verdict.
+================ ==================================================== ==========================================
