@@ -35,6 +35,7 @@ include tools/synth.mk
 include tools/sim.mk
 include checks/checks.mk
 include flow/views.mk
+include flow/power.mk
 
 # ============================================================================
 # RTL

@@ -1,0 +1,42 @@
+# ============================================================================
+# flow/power.mk   Drop runs, drop maps and straps of both levels
+# ============================================================================
+
+flow_reports = build/$(1)/reports/asap7/$(1)/base
+
+# ----------------------------------------------------------------------------
+# Partition drop
+# ----------------------------------------------------------------------------
+
+# Static drop of the routed partition fed at its M6 pins, with the cells'
+# power of its sign-off workload and 2.0 mW a bank. The limit is the
+# partition's 0.5% share at the workload's power, times the scale. Each
+# scale writes its own report folder.
+PORT_IR = $(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/port_ir.tcl \
+  IR_STAGE=6_final CORNERS=slow IR_VOLTS=0.70 IR_SCALE=$(1) IR_LIMIT_PCT=$(2) \
+  IR_SRAM_WIDE_MW=$(3) IR_PORT_POWER=$(abspath $(IR_PORT_POWER)) \
+  REPORTS_DIR=$(FLOW_ROOT)/$(call flow_reports,egs_port)/$(4) RUN_LOG_NAME_STEM=ir_$(4)
+
+ir-port: $(call flow_stamps,egs_port)/final.done
+	$(call PORT_IR,1.00,0.5,2.0,workload)
+	$(call PORT_IR,1.25,0.625,2.0,margin)
+
+# The same analysis with the banks' Liberty power, which sign-off's own ir
+# check takes, so the two can be compared
+ir-port-liberty: $(call flow_stamps,egs_port)/final.done
+	$(call PORT_IR,1.00,0.5,liberty,liberty)
+
+# The check must fail at five times the power
+ir-port-cases: $(call flow_stamps,egs_port)/final.done
+	@if $(call PORT_IR,5.0,0.625,2.0,case) > build/egs_port/case_ir.log 2>&1; then \
+	  echo "FAIL  partition drop check passed at 5.0 x"; exit 1; \
+	fi
+	$(call expect_lines,tests/cases/ir_port_overload.expected,build/egs_port/case_ir.log)
+	@echo "PASS  partition drop check fails at 5.0 x"
+
+# The top's drop at the workload's power, against its 1.9% share
+ir-top-workload: $(call flow_stamps,egs_top)/final.done
+	$(call IR_CHECK,1.00) IR_LIMIT_PCT=1.9 \
+	  REPORTS_DIR=$(FLOW_ROOT)/$(call flow_reports,egs_top)/workload RUN_LOG_NAME_STEM=ir_workload
+
+.PHONY: ir-port ir-port-liberty ir-port-cases ir-top-workload
