@@ -40,3 +40,34 @@ ir-top-workload: $(call flow_stamps,egs_top)/final.done
 	  REPORTS_DIR=$(FLOW_ROOT)/$(call flow_reports,egs_top)/workload RUN_LOG_NAME_STEM=ir_workload
 
 .PHONY: ir-port ir-port-liberty ir-port-cases ir-top-workload
+
+# ----------------------------------------------------------------------------
+# Drop maps
+# ----------------------------------------------------------------------------
+
+# Drawn from the voltage files of the project's drop runs at 1.25 times
+# (make ir-port ir-top), which must have run on the same layouts
+DROP_PORT_IR ?= $(call flow_reports,egs_port)/margin/ir
+DROP_TOP_IR  ?= $(call flow_reports,egs_top)/ir
+KIT_LEF      := $(FLOW_HOME)/platforms/asap7/lef
+
+drop-maps:
+	python3 flow/scripts/drop_map.py --def $(call flow_results,egs_port)/6_final.def \
+	  --vdd $(DROP_PORT_IR)/VDD.voltage.csv --vss $(DROP_PORT_IR)/VSS.voltage.csv --volts 0.70 \
+	  --lef $(KIT_LEF)/fakeram_256x64.lef \
+	  --title "egs_port static drop at 1.25 x, banks at 2.0 mW, fed at the M6 pins" \
+	  --out runs/egs_port-drop.png
+	python3 flow/scripts/drop_map.py --def $(call flow_results,egs_top)/6_final.def \
+	  --vdd $(DROP_TOP_IR)/VDD.voltage.csv --vss $(DROP_TOP_IR)/VSS.voltage.csv --volts 0.70 \
+	  --lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef \
+	    $(call flow_results,egs_port)/egs_port.lef \
+	  --feeds signoff/egs_top_sources.toml \
+	  --title "egs_top static drop at 1.25 x, banks at 2.0 and 1.2 mW" \
+	  --out runs/egs_top-drop.png
+
+# Straps and vias of both routed levels, by net and layer
+straps:
+	python3 flow/scripts/grid_straps.py $(call flow_results,egs_port)/6_final.def \
+	  $(call flow_results,egs_top)/6_final.def
+
+.PHONY: drop-maps straps
