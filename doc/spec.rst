@@ -1047,14 +1047,21 @@ on the placed design by the project's floorplan check.
 
 Supply enters only at the package's bumps, on a 48 um grid with VDD and
 VSS alternating in both directions. The die's lower-left corner lies
-24 um from the nearest bump in x and y, and each bump has a 16 um pad. On
-a 256 x 250 um die that is five columns and five rows, 25 bumps. Each
-bump line holds both nets, so the top runs a pair of wide M9 straps (VDD
-and VSS) beside each bump column and a pair of M8 straps beside each bump
-row, and each pad reaches the strap of its net. M7 straps run over
-everything, with V6 connections to the partitions' M6 straps. The
-partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on
-M6. The SRAMs' M4 supply pins are reached by M5 straps over each macro.
+24 um from the nearest bump in x and y, and each bump has a 16 um pad. A
+pad that the die's edge cuts feeds nothing, so the top's outline grows
+until no edge falls inside a pad. The die of 320.112 x 250.560 um holds
+seven columns and five rows, 35 bumps, of which 18 are VDD and 17 VSS.
+
+Each bump line holds both nets, so the top runs a pair of 2.0 um straps
+(VDD and VSS) under each bump column on M9 and under each bump row on M8,
+with two more pairs between neighbouring lines, a pair every 16 um. Each
+pad feeds only its own net's strap. M7 straps of 0.544 um at 5.4 um run
+over everything and join the partitions' M6 straps with V6 arrays. The
+partitions have M1 and M2 rails, M5 straps of 0.12 um at 4.32 um and M6
+straps of 0.288 um at 8.64 um, which are their supply pins. The SRAMs'
+M4 supply rails are reached by M5 straps of 0.12 um at 2.16 um over each
+macro. The bump map, every strap and via and the feed points are given in
+Karst-EGS Power Plan, sections 1 to 4.
 
 9.2 Drop budget
 ---------------
@@ -1073,7 +1080,7 @@ Sum        2.4%          3.0%           16.8
 ========== ============= ============== ===========
 
 The partition's drop is analysed with the supply fed at its M6 pins. The
-top's is fed at several points under each bump pad, on the strap of that
+top's is fed at five points under each bump pad, on the strap of that
 pad's net, and not along whole straps.
 
 9.3 Power
@@ -1091,12 +1098,45 @@ Macros                Count  Each         Power
 Total                 32                  57.6 mW
 ===================== ====== ============ ==========
 
-At 1.25 times that is 72.0 mW. The SRAM Liberty is expected to give about
-2.4 mW a macro at this clock, so the sign-off analysis, which takes the
-Liberty figure, carries more SRAM current than the specification's. The
-whole block is estimated at about 150 mW on 0.064 mm2, which at 0.7 V is
-about 214 mA, or 268 mA at 1.25 times. Measured power and drop are not yet
-run.
+On the sign-off workload the SRAMs' Liberty gives 2.55 mW for a 256x64 and
+2.53 mW for a 256x32, an estimate because their models are typical only.
+Sign-off's analysis, which takes the Liberty figure, therefore carries
+more SRAM current than the requirement's. The measured power of the whole
+block is listed below.
+
+==================================== ============ ============
+Case                                 Power        At 0.7 V
+==================================== ============ ============
+Workload, Liberty SRAMs (estimate)   110.3 mW     158 mA
+Workload, requirement's SRAMs        86.3 mW      123 mA
+1.25 x, requirement's SRAMs          107.9 mW     154 mA
+==================================== ============ ============
+
+9.4 Measured drop
+-----------------
+
+The project's drop runs (``make ir-port``, ``make ir-top`` and
+``make ir-top-workload``) take the workload's cell power and the
+requirement's SRAM figures. Their worst nodes are listed below.
+
+=============================== ====== ================ ================ ==========
+Figure                          Net    At 1.0x          At 1.25x         Limit at
+                                                                         1.25x
+=============================== ====== ================ ================ ==========
+``egs_port``                    VDD    0.324%           0.405%           0.625%
+``egs_port``                    VSS    0.172%           0.215%           0.625%
+``egs_top``                     VDD    1.13%            1.41%            2.375%
+``egs_top``                     VSS    1.28%            1.60%            2.375%
+Partition cell, both levels     VSS    8.67 mV, 1.24%   10.84 mV, 1.55%  3.0%
+Worst instance of the block     VSS    8.95 mV, 1.28%   11.18 mV, 1.60%  3.0%
+=============================== ====== ================ ================ ==========
+
+The partition cell's figure adds the top's drop at the partition to the
+partition's own. The worst instance of the block is a pool SRAM at the
+spine's south end. Sign-off's own check passed the partition at 0.243% on its workload. The top's
+sign-off figure including the partitions' current awaits a whole sign-off
+run of this layout. The analyses, the worst nodes and the drop maps are
+given in Karst-EGS Power Plan, sections 5 and 6.
 
 
 10 Port budgets
