@@ -1,0 +1,403 @@
+.. ============================================================================
+.. power_plan.rst   Karst-EGS bumps, power grid and static drop
+.. ============================================================================
+
+=======================
+Karst-EGS Power Plan
+=======================
+
+Karst-EGS has one supply, VDD at 0.70 V, and its ground VSS. Both enter
+only at the package's bump array over the top, ``egs_top``, which is
+320.112 x 250.560 um. The top carries the grid from the bumps down to the
+rails of its own cells, to its 16 pool SRAMs and to the four copies of the
+port partition, ``egs_port`` (117.072 x 112.320 um), whose own grid ends in
+M6 supply pins. Each partition holds four counter SRAMs on its grid.
+
+Every figure below is taken from the layouts of commit ``b7a7319``, the
+second floorplan's variant (c) of run 012. The static drop is required to
+stay within 3% of the supply (21 mV) on each net at every instance, at
+1.25 times the peak workload's power and with the SRAMs at 2.0 mW for a
+256x64 and 1.2 mW for a 256x32. The drops of the two levels add. How that
+limit is shared between the levels is derived in Karst-EGS Specification,
+section 9.2.
+
+
+1 Bumps
+=======
+
+1.1 Bump map
+------------
+
+The bumps lie on a 48 um checkerboard whose first bump is 24 um from the
+die's lower-left corner in x and in y, with a 16 um pad each. Counting
+columns and rows from 0 at that corner, a bump is VDD where column plus
+row is even and VSS where it is odd. The top's die holds seven columns and
+five rows, 35 bumps, 18 on VDD and 17 on VSS. The table below gives each
+bump by its centre in um and the block that lies under it.
+
+=========== ================ ================ ================ ================ ================ ================ ================
+y \\ x      24               72               120              168              216              264              312
+=========== ================ ================ ================ ================ ================ ================ ================
+216         VDD ``u_port0``  VSS ``u_port0``  VDD spine        VSS spine        VDD ``u_port1``  VSS ``u_port1``  VDD ``u_port1``
+168         VSS ``u_port0``  VDD ``u_port0``  VSS spine        VDD spine        VSS ``u_port1``  VDD ``u_port1``  VSS ``u_port1``
+120         VDD corridor     VSS corridor     VDD spine        VSS spine        VDD corridor     VSS corridor     VDD corridor
+72          VSS ``u_port2``  VDD ``u_port2``  VSS spine        VDD spine        VSS ``u_port3``  VDD ``u_port3``  VSS ``u_port3``
+24          VDD ``u_port2``  VSS ``u_port2``  VDD spine        VSS spine        VDD ``u_port3``  VSS ``u_port3``  VDD ``u_port3``
+=========== ================ ================ ================ ================ ================ ================ ================
+
+The west partitions (``u_port0``, ``u_port2``) lie under two bumps of each
+net, and the east partitions under three. The pool's SRAMs stand in the
+spine between the two columns at x = 120 and 168 um.
+
+1.2 Die edges
+-------------
+
+A pad that the die's edge cuts feeds nothing, so the top's outline script
+widens the core in steps of 0.432 um, or raises it in steps of 2.16 um,
+until no edge falls inside a pad. The east column's pads end at
+x = 320 um, 0.112 um inside the east edge, after the die was widened from
+319.248 um for them (run 012). The next column (x = 360 um) and the next
+row (y = 264 um) lie wholly off the die, the nearest of those pads 5.44 um
+above the north edge.
+
+
+2 Partition grid
+================
+
+2.1 Straps
+----------
+
+The partition's grid is built by ``flow/scripts/port_pdn.tcl``. The straps
+are listed below as the routed DEF holds them (``make straps``). Positions
+are the centres of the first strap of each net, from the partition's
+lower-left corner. Each layer has one VSS and one VDD strap in every pitch.
+
+====== ========== ======== ======== ======== ================ ========== ==================================
+Layer  Direction  Width    Gap      Pitch    First VSS, VDD   Per net    Use
+====== ========== ======== ======== ======== ================ ========== ==================================
+M1     horizontal 0.018    rows     0.540    1.080, 1.350     205, 204   cell rails
+M2     horizontal 0.018    rows     0.540    1.080, 1.350     205, 204   over the M1 rails
+M5     vertical   0.120    0.072    4.320    3.240, 3.432     27         rails to M6
+M6     horizontal 0.288    0.096    8.640    3.240, 3.624     13         supply pins
+====== ========== ======== ======== ======== ================ ========== ==================================
+
+Widths, gaps and pitches are in um. The M5 straps are cut at the banks and
+their halo. The 13 M6 straps of each net run the partition's width
+(1.08 to 115.992 um) and are its VDD and VSS pins. The rails reach M5
+through stacked V2 to V4 vias at every crossing (4,050 on VDD, 4,077 on
+VSS), and M5 reaches M6 through 431 V5 arrays on each net.
+
+2.2 Counter SRAMs
+-----------------
+
+The four ``fakeram_256x64`` banks (16.72 x 42 um) have their supply pins
+on M4, 55 rails of each net that cross the macro, 0.096 um wide and
+0.768 um apart on each net, VSS from y = 0 and VDD from y = 0.384 um. An
+M5 grid of its own covers each bank, eight VDD and VSS pairs of 0.12 um
+straps at 2.16 um, the first 1.08 um from the bank's edge, within a halo
+of 1.08 um. These straps take every M4 rail with a V4 array (440 a net on
+each bank) and meet the partition's M6 straps with V5.
+
+In banks 1 and 3 the lowest VSS rail (y = 0 of the macro) has no V4 array,
+so 54 of the 55 VSS rails of those banks meet the grid. The router's drop
+analysis reports the same rail and takes it as joined inside the macro.
+Sign-off's ``macros`` and ``grid`` checks pass, because the pin as a whole
+reaches the grid. Whether the memory that replaces the SRAM joins its VSS
+rails inside is not known, so the rail is listed in section 7.
+
+
+3 Top grid
+==========
+
+3.1 Straps
+----------
+
+The top's grid is built by ``flow/scripts/top_pdn.tcl``. Its straps are
+listed below as the routed DEF holds them (``make straps``), with
+positions from the die's lower-left corner.
+
+====== ========== ======== ======== ======== ================ ========== ===========================================
+Layer  Direction  Width    Gap      Pitch    First VSS, VDD   Per net    Use
+====== ========== ======== ======== ======== ================ ========== ===========================================
+M1     horizontal 0.018    rows     0.540    1.080, 1.350     461, 460   cell rails
+M2     horizontal 0.018    rows     0.540    1.080, 1.350     461, 460   over the M1 rails
+M5     vertical   0.120    0.072    4.320    3.240, 3.432     74         rails to M6, spine and corridor
+M6     horizontal 0.288    0.096    8.640    4.752, 5.136     29         to M7, spine and corridor
+M7     vertical   0.544    0.128    5.400    2.160, 2.832     59         whole die, partitions included
+M8     horizontal 2.000    4.400    16.000   27.200, 20.800   14, 15     bump straps
+M9     vertical   2.000    4.400    16.000   27.200, 20.800   19         bump straps, feed points
+====== ========== ======== ======== ======== ================ ========== ===========================================
+
+M8 and M9 carry power only. On each bump line a VDD strap runs 3.2 um
+below (M8) or west of (M9) the bump centre and a VSS strap 3.2 um above or
+east of it, both under the pad. Two more pairs run between neighbouring
+bump lines, so a pair follows every 16 um. M7 meets M8 with 885 V7 arrays
+on VDD and 826 on VSS, and M8 meets M9 at each crossing of the same net
+with an array of 17 x 18 cuts at 0.114 um (285 on VDD, 266 on VSS).
+
+3.2 Pool SRAMs
+--------------
+
+The eight ``fakeram_256x64`` and eight ``fakeram7_256x32`` (8.36 x 42 um)
+of the pool have the same M4 rails and the same M5 grid as the counter
+banks, with eight strap pairs on a 256x64 and four on a 256x32. Every one
+of their 55 rails of each net has its V4 arrays.
+
+The M6 offset of the top was chosen in run 010 to keep every bank's lower
+and upper edge 1.3 um or more from an M6 strap pair, because a bank edge
+inside a strap had left M6 bends at the V5 arrays of the bank grid. The
+banks of this floorplan moved, and the edges of the north pair of bank
+rows no longer keep that distance, as the table below gives from the
+routed DEF.
+
+================ ================================ ======================
+Bank edge, y     Banks                            Nearest M6 strap edge
+================ ================================ ======================
+3.028 um         5 and 7, lower                   1.58 um
+45.028 um        5 and 7, upper                   2.78 um
+51.028 um        4 and 6, lower                   2.55 um
+93.028 um        4 and 6, upper                   1.35 um
+147.028 um       0 and 2, lower                   3.51 um
+189.028 um       0 and 2, upper                   2.31 um
+195.028 um       1 and 3, lower                   0.04 um, between the
+                                                  straps of a pair
+237.028 um       1 and 3, upper                   0.86 um
+================ ================================ ======================
+
+3.3 Partitions
+--------------
+
+The top's grid stops at M6 around each partition. Its M7 straps run over
+the partitions and join the partition's M6 pins with V6 arrays of 4 x 7
+cuts at 0.078 um, one at each crossing of a strap and a pin of the same
+net. The table below counts them from the routed DEF of the top.
+
+=========== ============ ============== ============== ===============
+Partition   Orientation  M7 straps      V6 on VDD      V6 on VSS
+                         per net
+=========== ============ ============== ============== ===============
+``u_port0`` N            22             286            286
+``u_port1`` FN           22             286            273
+``u_port2`` FS           22             286            286
+``u_port3`` S            22             286            273
+=========== ============ ============== ============== ===============
+
+On one net of each partition, the M7 strap at the partition's edge covers
+the pins' ends by only 0.056 or 0.080 um and takes a single column of
+four cuts there. On ``u_port1`` and ``u_port3`` that strap misses the VSS
+pins, so 21 VSS straps meet them.
+
+
+4 Feed points
+=============
+
+Sign-off and the project's own drop runs feed the two levels at the
+points below.
+
+=========== ======= ===================================================== ============
+Level       Net     Feed                                                  Points
+=========== ======= ===================================================== ============
+egs_port    VDD     the 13 M6 pin straps, over their whole length          13 shapes
+egs_port    VSS     the same on VSS                                        13 shapes
+egs_top     VDD     M9 strap at x = bump - 3.2 um, at y = bump -6 to +6   90
+                    um in 3 um steps, under each of the 18 VDD pads
+egs_top     VSS     M9 strap at x = bump + 3.2 um, the same five points    85
+                    under each of the 17 VSS pads
+=========== ======= ===================================================== ============
+
+The top's points are written by ``make sources-top``
+(``flow/scripts/bump_sources.py``) from the routed die into
+``signoff/egs_top_sources.toml``, which sign-off's ``[power]`` table
+includes and ``make ir-top`` reads. A pad feeds only its own net's strap,
+not whole straps, so the spread from each bump across M9 and M8 is part
+of the top's drop.
+
+
+5 Power
+=======
+
+The currents of both drop analyses come from sign-off's power table of the
+workload (``+test=workload``, typical corner), one row for each instance.
+The table below gives the loads with the SRAMs at their Liberty's figure,
+as sign-off takes them, and at the figures of the requirement. The Liberty
+figures of the SRAMs rest on their typical-only models and are estimates.
+
+================================ ================= ================= =================
+Load                             Workload,         Workload,         1.25 x,
+                                 Liberty SRAMs     2.0 and 1.2 mW    2.0 and 1.2 mW
+================================ ================= ================= =================
+Partition cells                  4.42 mW           4.42 mW           5.53 mW
+Counter SRAM, each               2.55 mW           2.00 mW           2.50 mW
+Partition, each                  14.63 mW          12.42 mW          15.53 mW
+Top cells                        11.04 mW          11.04 mW          13.80 mW
+Pool 256x64, each                2.56 mW           2.00 mW           2.50 mW
+Pool 256x32, each                2.53 mW           1.20 mW           1.50 mW
+Whole block                      110.3 mW          86.3 mW           107.9 mW
+Current at 0.70 V                158 mA            123 mA            154 mA
+================================ ================= ================= =================
+
+The Liberty figures are sign-off's power tables of both levels on these
+layouts. The two right columns are the totals that ``make ir-top-workload``
+and ``make ir-top`` print, and ``make ir-port`` for the partition. The Liberty gives a 256x32 twice the requirement's
+figure, so the banks' share of the sign-off analysis is the larger one.
+
+
+6 Static drop
+=============
+
+6.1 Analyses
+------------
+
+Three analyses give the figures of this section.
+
+========================== =================================================================
+Analysis                   What it does
+========================== =================================================================
+``make ir-port``           ``flow/scripts/port_ir.tcl`` on the routed partition, at 1.00
+                           and 1.25 times. Cells take their power from the partition's
+                           sign-off table, the four banks 2.0 mW each, and each net is fed
+                           over its M6 pins. It fails when a net's worst node is over the
+                           partition's share (0.5% at 1.00 times, 0.625% at 1.25 times);
+                           ``make ir-port-cases`` sees it fail at 5.0 times.
+``make ir-top``,           ``flow/scripts/top_ir.tcl`` on the routed top, at 1.25 and 1.00
+``make ir-top-workload``   times, fed at the points of section 4. Cells take the top's
+                           sign-off table, banks 2.0 and 1.2 mW, and each partition its own
+                           cells' power and four banks at 2.0 mW, drawn at one node.
+Sign-off ``ir``            Sign-off's own check at the workload, with the SRAMs at their
+                           Liberty's power and the kit's resistances, fed at the same
+                           points. Its limits are 0.5% for the partition and 1.9% for the
+                           top.
+========================== =================================================================
+
+Static drop is linear in the currents, so each figure at 1.25 times is the
+one at 1.00 times scaled by 1.25, to the rounding of the solver. The
+project's analyses take the flow's layer and via resistances, and M8 and
+M9 at the extraction rules' figures. On the partition with identical
+powers (``make ir-port-liberty``, the SRAMs at their Liberty figure), they
+give 2.27 mV on VDD where sign-off gives 1.70 mV, so the project's figures
+run about a third higher than sign-off's. An SRAM or a partition draws its
+whole current at one node in all three, which overstates the drop at that
+load.
+
+6.2 Partition
+-------------
+
+The partition's worst nodes are listed below. The requirement's bank
+figures change nothing at the worst node, because the M6 pins are ideal
+sources in this analysis and the banks' current leaves through their own
+M5 straps. The run at the banks' Liberty power gives the same 2.27 and
+1.21 mV.
+
+============== ============================ ============================ ===========================
+Net            Workload, 2.0 mW banks       1.25 x, 2.0 mW banks         Sign-off, workload,
+               (``make ir-port``)           (``make ir-port``)           Liberty SRAMs (estimate)
+============== ============================ ============================ ===========================
+VDD            2.27 mV, 0.324%              2.83 mV, 0.405%              1.70 mV, 0.243%
+VSS            1.21 mV, 0.172%              1.51 mV, 0.215%              1.04 mV, 0.149%
+Limit          0.5%                         0.625%                       0.5%
+============== ============================ ============================ ===========================
+
+Every one of these worst nodes is an SRAM clock buffer, ``clkbuf_sram_0``
+(VDD) and ``clkbuf_sram_2`` (VSS) at (41.47, 42.93) um and (41.47, 43.20)
+um. They stand beside the banks' pin edge, in the row between the lower
+and the upper banks.
+
+6.3 Top
+-------
+
+The top's worst node of each kind of load is listed below. A partition's
+figure is the drop at its node, where its current is drawn.
+
+======= ============ ================= ================= ==========================================
+Net     Load         Workload          1.25 x            Worst node at 1.25 x
+======= ============ ================= ================= ==========================================
+VDD     cells        7.84 mV, 1.12%    9.80 mV, 1.40%    row end cap at (166.0, 236.8) um
+VDD     SRAMs        7.91 mV, 1.13%    9.89 mV, 1.41%    ``u_pool.g_bank[7].u_next_ram``
+VDD     partitions   5.09 mV, 0.73%    6.36 mV, 0.91%    ``u_port2``
+VSS     cells        6.91 mV, 0.99%    8.64 mV, 1.23%    ``clkbuf_sram_13`` at (165.3, 92.3) um
+VSS     SRAMs        8.95 mV, 1.28%    11.18 mV, 1.60%   ``u_pool.g_bank[5].u_desc_ram``
+VSS     partitions   7.46 mV, 1.07%    9.33 mV, 1.33%    ``u_port2``
+Limit                1.9%              2.375%
+======= ============ ================= ================= ==========================================
+
+The worst SRAMs sit at the spine's south end, under the pads of the other
+net's bumps. Bank 7's 256x32, with the VDD figure, lies under the VSS bump
+at (168, 24) um, and its node is 43 um or more from a VDD bump. Bank 5's
+256x64, with the VSS figure, lies beside the VDD bump at (120, 24) um, and
+its node is 37 um or more from a VSS bump. The worst cells of the top lie
+likewise 20 um from a bump of the other net, at the spine's north end
+(VDD) and at the upper edge of banks 4 and 6 (VSS).
+
+6.4 Both levels
+---------------
+
+A cell of a partition sees the top's drop at that partition's node plus
+the partition's own drop. The table below adds the worst of each, which
+takes both worst nodes as coinciding, and sets the sum beside the top's
+own worst load.
+
+======= ============== ============== ============== ============== ============== ============
+Net     Scale          Top at         Partition      Sum            Top's own      Limit
+                       ``u_port2``                                  worst
+======= ============== ============== ============== ============== ============== ============
+VDD     1.00           5.09 mV        2.27 mV        7.36 mV        7.91 mV        16.8 mV
+VSS     1.00           7.46 mV        1.21 mV        8.67 mV        8.95 mV        16.8 mV
+VDD     1.25           6.36 mV        2.83 mV        9.19 mV        9.89 mV        21.0 mV
+VSS     1.25           9.33 mV        1.51 mV        10.84 mV       11.18 mV       21.0 mV
+======= ============== ============== ============== ============== ============== ============
+
+At 1.25 times the worst instance of the block drops 11.18 mV (1.60%) on
+VSS and 9.89 mV (1.41%) on VDD, against 21 mV (3%). Each level also
+stays within its own share at 1.25 times, with 5.4 mV left at the top
+(VSS) and 1.5 mV at the partition (VDD).
+
+6.5 Sign-off's own figure
+-------------------------
+
+Sign-off's ``ir`` check of the partition passed at 0.243% on VDD and
+0.149% on VSS (limit 0.5%). Its check of the top, in a run of the layout
+checks alone, gave 1.61% (11.27 mV at ``u_pool.g_bank[7].u_next_ram``)
+on VDD and 1.47% (10.28 mV at ``u_pool.g_bank[5].u_next_ram``) on VSS,
+against 1.9%. That run had no sign-off run of the partition to take the
+partitions' power from, so its table gives each partition 0 W and the
+analysis carried 51.8 mW, the top's own cells and SRAMs. Its figure
+therefore leaves out the partitions' 58.5 mW. Both are estimates, because
+the SRAMs' power rests on their typical-only models. The top's figure
+with the partitions' current comes from a whole sign-off run of both
+levels, which was not run on this layout.
+
+6.6 Drop maps
+-------------
+
+The maps below are drawn by ``make drop-maps``
+(``flow/scripts/drop_map.py``) from the voltage files of the project's
+own runs at 1.25 times (``make ir-port`` and ``make ir-top``), so they
+show the requirement's case. Each pixel takes the worst node of its bin,
+two cell rows high. An SRAM or a partition is shaded by the drop at its
+one node, a ring marks each net's worst node, and white dots mark the
+top's feed points of that net.
+
+.. figure:: ../runs/egs_port-drop.png
+
+   Partition at 1.25 times, fed at its M6 pins.
+
+.. figure:: ../runs/egs_top-drop.png
+
+   Top at 1.25 times, fed under the bump pads.
+
+
+7 Open items
+============
+
+- The top's sign-off ``ir`` figure with the partitions' current is still
+  to come from a whole sign-off run of this layout.
+- The project's analyses and sign-off take different resistances, and the
+  SRAMs' and partitions' currents are drawn at one node. On the partition
+  the project's figure runs a third above sign-off's with the same powers.
+  The top has not been compared with sign-off on the same powers.
+- The lower edge of banks 1 and 3 falls between the straps of an M6 pair
+  (section 3.2). Sign-off's ``drc`` of the top on this layout decides
+  whether that leaves M6 bends at the V5 arrays.
+- The lowest VSS rail of counter banks 1 and 3 meets no V4 array
+  (section 2.2).
+- ``make ir-port`` is not yet one of the own checks of ``make signoff``.
