@@ -956,87 +956,259 @@ sign-off, memory BIST among its runs, passed on both netlists (run 010).
 8 Floorplan
 ===========
 
+The figures of this section are those of the layout of commit ``b7a7319``
+(run 012, variant (c)). They were read from the flow's floorplan logs,
+from the floorplan check on the placed levels and from the routed
+databases.
+
 8.1 Partition
 -------------
 
-The partition's area follows from its planned content at 54% utilization.
-The mean cell area of 0.14 um2 is assumed until the first synthesis (not
-yet run). A 256x64 macro is 16.72 x 42.0 um (702 um2).
+The partition's core holds its standard cells, taps and SRAMs at 54%
+utilization. The outline script derives it from the synthesized cell area,
+with every flop counted as its scan flop, and from an estimate of the taps.
+A 256x64 macro is 16.72 x 42.0 um (702 um2).
 
 .. code-block:: text
 
-   cells    22,000 x 0.14 um2          = 3,080 um2
-   macros   4 x 702 um2                = 2,809 um2
-   core     (3,080 + 2,809) / 0.54     = 10,905 um2, about 95 x 115 um
+   cells     3,888 um2 from synthesis
+   taps        102 um2 estimated
+   SRAMs     4 x 702 um2                           = 2,809 um2
+   core      (3,888 + 102 + 2,809) / 0.54          = 12,591 um2
+   shape     height over width 0.957               = 114.70 x 109.77 um
+   grid      0.432 um sites, 2.16 um row pairs     = 114.912 x 110.160 um, 12,659 um2
+   die       core and a 1.08 um margin             = 117.072 x 112.320 um, 13,150 um2
+   placed    (4,030.3 + 38.3 + 2,809.0) / 12,659   = 54.3%
 
-The aspect is 115 / 95 = 1.21. The pins lie on the edge that faces the
-top's spine, on M4 and M6. The 375 pins on the 115 um edge give a mean
-pitch of 0.31 um, about six M4 tracks. The four counter banks sit in a
-2 x 2 group at the far edge with their pin edges toward the logic. The
-macros block M1 to M4 only, so wires from the inner column cross the outer
-column on M5 and M6. The bucket state fills the middle, by level. The
-picker and the pool interface lie at the pin edge. Straps on M5 and M6 are
-spaced to leave tracks over the bucket multiplexers.
+The shape is set by the top. A lower partition shortens the spine, whose
+north end held almost no cells with run 010's partition of 104.976 x
+125.280 um. Near 117 x 112 um the top's die meets its area goal with both
+dies' aspects within 1.3 (run 012).
+
+The four counter banks form a 2 x 2 group at the west edge, opposite the
+pins, all MY so that their pins face east toward the logic. Banks 0 and 1
+take the inner column (x 22.120 um) and banks 2 and 3 the outer one
+(x 1.080 um). Banks 0 and 2 lie at y 1.108 um, at the corridor end of the
+pin edge, and banks 1 and 3 at y 44.164 um. Wires from the outer column
+cross the inner one on M5 and M6, because the macros block M1 to M4 only.
+In the routed partition the calendar buckets fill the half away from the
+corridor end, in one cluster for each level that also holds the level's
+head and picker cells. The hash, counters and aging lie at the banks' pin
+edge. The registers, classifier, ingress, append queue and pool interface
+lie between them and the pin edge.
+
+The 375 signal pins lie on the east edge, on M4 and M6, in the regions
+listed below. Each region is a share of the edge counted from its low
+end, which faces the top's corridor in every copy.
+
+================ ======= ===============================================
+Share of edge    Pins    Ports
+================ ======= ===============================================
+0.02 to 0.30     99      ``enq_*``, ``deq_credit``
+0.30 to 0.74     183     ``pool_*``
+0.74 to 0.78     2       ``clk``, ``rst_n``
+0.78 to 0.98     91      ``cfg_*``, ``bist_*``, ``scan_*``
+================ ======= ===============================================
 
 8.2 Top
 -------
 
-The top is a cross. A vertical spine holds the 16 pool banks in four
-columns (descriptor, next, crossbar lane, next, descriptor), with the
-AHB-Lite slave, TAP and BIST logic at its north end. A horizontal corridor
-across the middle carries enqueue from the west edge to the spine, and
-dequeue and credit between the spine and the east edge. The partitions
-fill the quadrants, placed as listed below so that each pin edge faces the
-spine.
-
-============ ============ ============
-Instance     Quadrant     Orientation
-============ ============ ============
-u_port0      north-west   R0
-u_port1      north-east   MY
-u_port2      south-west   MX
-u_port3      south-east   R180
-============ ============ ============
-
-The top's area outside the partitions, at 52% utilization, is derived
-below. A 256x32 macro is 8.36 x 42.0 um (351 um2).
+The top is a cross. A vertical spine between the partitions holds the 16
+pool banks and the crossbar, and a horizontal corridor across the middle
+carries enqueue from the west edge and dequeue and credit to the east
+edge. Its area at 52% over the core less the four partitions follows from
+the placed cells. A 256x32 macro is 8.36 x 42.0 um (351 um2).
 
 .. code-block:: text
 
-   cells    15,000 x 0.14 um2                  = 2,100 um2
-   macros   8 x 702 + 8 x 351 um2              = 8,427 um2
-   top      (2,100 + 8,427) / 0.52             = 20,244 um2
-   core     20,244 + 4 x 10,925                = 63,944 um2
+   cells       5,332.8 um2 placed (3,956 um2 from synthesis)
+   taps           73.5 um2 placed
+   SRAMs       8 x 702 + 8 x 351 um2                     = 8,426.9 um2
+   outside     (5,332.8 + 73.5 + 8,426.9) / 0.52         = 26,602 um2
+   partitions  4 x 117.072 x 112.320 um                  = 52,598 um2
+   core        26,602 + 52,598                           = 79,200 um2
 
-With the partitions at 95 x 115 um, a corridor of 20 um gives a core
-height of 250 um and a width of 63,944 / 250 = 256 um. The spine is then
-66 um wide, 50.2 um of macro columns and about 16 um of crossbar lane.
-The aspect is 1.02. The corridor's 396 enqueue wires use about half of the
-M4 and M6 tracks of 20 um. Each column holds four macros on a 48 um pitch
-in y, two above and two below the corridor, on the bump grid where they
-can. Channels between partitions and macros are at most 10 um unless they
-hold cells. The die size is set at RTL freeze from
-the measured areas (not yet run).
+The outline is the smallest cross, which comes within half a point of
+that. Its spine holds, from each partition's pin edge inward, a side
+channel, the descriptor column, a pin channel, the next column and a
+2.16 um keep-out, and a 10.8 um crossbar lane in the middle. Its corridor
+leaves half of the M4 and M6 tracks (20.83 and 15.63 a um) to the 392
+enqueue bits of the west arm, which outnumber the east arm's 264. Each
+partition stands 0.192 um inside its core corner, so that its pins can be
+moved onto the top's tracks.
 
-The west slices sit at the spine end of the corridor, so the 95 um from
-the west pins and the crossing to the partition pins fall in different
-cycles. The longest crossings in one cycle are listed below.
+.. code-block:: text
 
-============================================== =========
-Path                                           Length
-============================================== =========
-West slice to a partition pin                  191 um
-Crossbar lane to a partition pin               158 um
-East credit register to ``u_port0``            286 um
-Register bridge to a south partition           278 um
-============================================== =========
+   spine       2 x (4.32 + 16.72 + 4.32 + 8.36 + 2.16) + 10.8  = 82.56 um
+   corridor    392 / (0.5 x 36.46 tracks a um)                 = 21.50 um
+   width       2 x (117.072 + 0.192) + 82.56                   = 317.088 um
+   height      2 x (112.320 + 0.192) + 21.50 = 246.52 um       -> 248.400 um
+   bump pad    die edge 319.248 um in the pad at x 312 um      -> 317.952 um
+   core        317.952 x 248.400 um                            = 78,979 um2
+   die         320.112 x 250.560 um                            = 80,207 um2
+   placed      (5,332.8 + 73.5 + 8,426.9) / (78,979 - 52,598)  = 52.4%
 
-8.3 Utilization
----------------
+The height is taken up to the 2.16 um row pairs. The width grows by two
+0.432 um steps until the east edge clears the bump pad of the column at
+x 312 um (section 9.1). The cross is 221 um2 below the core at 52%, so the
+top is placed at 52.4%. A narrower spine crowds the crossbar lane and lost
+25 ps at global routing (run 011). The outline script's own estimate
+counts the synthesized cells and reads 48.3%, because placement's repairs
+add about a third to the cell area. The outlines of both levels are listed
+below.
 
-Utilization is the area of standard cells, taps and SRAM macros over the
-core area less the footprints of the hardened partitions. It is measured
-on the placed design by the project's floorplan check.
+================================ ======================= =======================
+Figure                           ``egs_port``            ``egs_top``
+================================ ======================= =======================
+Die                              117.072 x 112.320 um    320.112 x 250.560 um
+Die area and goal                13,150 and 13,230 um2   80,207 and 80,550 um2
+Core                             114.912 x 110.160 um    317.952 x 248.400 um
+Aspect, long side over short     1.042                   1.278
+Utilization, placed              54.3% of 12,659 um2     52.4% of 26,381 um2
+Utilization, routed              56.3%                   55.8%
+================================ ======================= =======================
+
+The partitions fill the quadrants, placed as listed below so that each pin
+edge faces the spine and its enqueue end faces the corridor.
+
+============ ============ ============ ========================
+Instance     Quadrant     Orientation  Lower-left corner
+============ ============ ============ ========================
+u_port0      north-west   R0           (1.272, 137.088) um
+u_port1      north-east   MY           (201.768, 137.088) um
+u_port2      south-west   MX           (1.272, 1.376) um
+u_port3      south-east   R180         (201.768, 1.376) um
+============ ============ ============ ========================
+
+The spine is 83.424 um wide between the partitions. Its strips are listed
+below from west to east. Beside the banks only the lane holds rows.
+
+======================== ========== ========= ==================================================
+Strip                    From x     Width     Holds
+======================== ========== ========= ==================================================
+Side channel             118.344    4.128     wires from the partition's pins
+West descriptor column   122.472    16.720    256x64 of banks 0, 1, 4 and 5, MY
+Pin channel              139.192    4.320     wires from the descriptor pins
+West next column         143.512    8.360     256x32 of banks 0, 1, 4 and 5, MY
+Crossbar lane            151.872    16.368    12.0 um of rows between the keep-outs
+East next column         168.240    8.360     256x32 of banks 2, 3, 6 and 7, R0
+Pin channel              176.600    4.320     wires from the descriptor pins
+East descriptor column   180.920    16.720    256x64 of banks 2, 3, 6 and 7, R0
+Side channel             197.640    4.128     wires from the partition's pins
+======================== ========== ========= ==================================================
+
+Bank b lies in the north half for b < 4, on the west side for b mod 4 < 2
+and next to the corridor for even b. Each pair of banks is centred on two
+neighbouring bump rows, so that a bank draws its current from the bumps
+above it. The pairs are placed as listed below.
+
+========= ====================== ==================== ===============
+Banks     Descriptor, next x     Lower edge y         Bump rows
+========= ====================== ==================== ===============
+0, 1      122.472, 143.512 um    147.028, 195.028 um  168, 216 um
+2, 3      180.920, 168.240 um    147.028, 195.028 um  168, 216 um
+4, 5      122.472, 143.512 um    51.028, 3.028 um     72, 24 um
+6, 7      180.920, 168.240 um    51.028, 3.028 um     72, 24 um
+========= ====================== ==================== ===============
+
+The banks of a pair are 6.0 um apart. The north pairs start 9.87 um above
+the corridor and leave 12.45 um at the north end, where the AHB-Lite
+slave, the bridge, the top registers and the TAP lie near their pins and
+reach down the lane. The south pairs end 20.37 um below the corridor. In
+the routed top the lane holds the request queues, the BIST engine and the
+crossbar's selects toward the banks. The crossing of spine and corridor
+holds most of the crossbar (2,989 of its 4,873 cells) and many free list
+and request queue cells.
+
+The corridor is 23.39 um high between the partitions, and the layout
+scripts take it as y 113.400 to 137.160 um. Its arms are listed below.
+
+============ ====================== ===========================================================
+Arm          x                      Holds
+============ ====================== ===========================================================
+West         1.080 to 118.344 um    ``enq*`` pins, west slices of ports 0, 1 and 2, allocator,
+                                    two fifths of the free lists
+East         201.768 to 319.032 um  ``deq*`` pins, east queues, two thirds of the bank arbiters,
+                                    east output region
+============ ====================== ===========================================================
+
+The east output region is an exclusive placement region of 16.0 x 23.76
+um at the corridor's east end (x 303.032 to 319.032 um). It holds the 260
+dequeue output registers (``deq_data_q``, ``deq_valid_q``) 1.1 to 17.1 um
+from their pins, because the outputs have 390 ps inside the top against
+730 ps outside. The long wire from the banks then falls in their
+full-cycle path.
+
+The west slices are left to the placer. A region for them inside the
+spine, where the corridor meets it, took 570 um2 of the rows between the
+north and south bank pairs and left 1,388 of 2,917 congestion tracks in
+the last 10 um of the west arm. A region at the spine end of the west arm
+crowded the slices' wires over the south partition's top edge, and global
+routing failed at 361% in its tightest area. Without a region the
+congestion total fell to 1,114 and the routed top met setup by 25.1 ps
+(run 012). The slices of ports 0, 1 and 2 lie in the west arm, between
+x 15 and 121 um, and that of port 3 near its pins at the spine.
+
+The longest crossings in one cycle are listed below. The planned lengths
+are those of the first floorplan, and the built ones are distances
+between pins in x plus y on the routed top.
+
+=============================================== ========== ==========
+Path                                            Planned    Built
+=============================================== ========== ==========
+West slice to a partition pin                   191 um     168 um
+Crossbar select to a partition pin              158 um     139 um
+Next bank to a partition pin                               266 um
+East credit register to ``u_port0``             286 um     55 um
+Register bridge to a south partition            278 um     272 um
+Descriptor bank to a dequeue output register               304 um
+=============================================== ========== ==========
+
+8.3 Channels and orientation
+----------------------------
+
+A channel is the gap between two blocks (SRAMs or partitions), cut
+wherever a third block stands in it. Each open stretch must be at most
+10 um wide unless it holds cells. The channels as built are listed below.
+
+=================================== ========= =====================================
+Channel                             Width     Cells
+=================================== ========= =====================================
+Partition to descriptor column      4.128 um  none, the keep-outs cover it
+Descriptor to next column           4.320 um  none, the keep-outs cover it
+Banks of a pair                     6.000 um  five rows across the spine
+Next column to next column          16.368 um crossbar lane
+Partition's bank columns            4.320 um  none
+Partition's bank rows               1.056 um  none
+=================================== ========= =====================================
+
+The side channels were planned for the partitions' pin buffers, but the
+partitions' 0.192 um offset and the keep-outs leave no rows there. Those
+buffers lie in the corridor and the lane, and the routed top shows no
+violation beside the partitions.
+
+A macro's signal pins must face the cells they connect to. The outward
+normal of the pin edge must point toward the centroid of those cells,
+leaving out nets of more than 64 pins (clock and reset). A partition
+serves units on several sides, and a few wide buses can pull the centroid
+of all its cells behind its pin edge. A partition must therefore face the
+logic of most of its nets, each net judged by the centroid of its own
+cells. The partitions must also take the orientations of section 8.2. The
+pool banks are MY in the west columns and R0 in the east ones, so that
+every bank's pins face the middle of the spine, and the counter banks are
+MY. The floorplan check passes both levels on this rule.
+
+8.4 Utilization and aspect
+--------------------------
+
+Utilization is the area of the standard cells, taps and SRAM macros over
+the core area less the footprints of the hardened partitions. Flops count
+as the scan flops that are placed. Filler and decap cells, which routing
+adds, are not counted. It is measured on the placed design by the floorplan
+check (``make check-floorplan``, ``make check-floorplan-top``) and must lie
+within 3 points of the target, 54% for the partition and 52% for the top.
+The same check holds each die's aspect, its long side over its short one,
+to 1.3.
 
 
 9 Power grid
