@@ -198,6 +198,7 @@ $(PORT_SLOW_LIB): $(call flow_stamps,egs_port)/abstract.done
 
 .PHONY: floorplan-port place-port floorplan-top place-top abstract-port
 .PHONY: cts-port grt-port final-port cts-top grt-top final-top paths-port paths-top pictures
+.PHONY: unit-pictures
 .PHONY: check-floorplan check-floorplan-top check-cases check-cases-top ir-top ir-top-cases sources-top clocks-top
 
 floorplan-port: $(call flow_stamps,egs_port)/floorplan.done
@@ -240,6 +241,19 @@ paths-top: $(call flow_stamps,egs_top)/place.done
 	  RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) PATHS_STAGE=$(PATHS_STAGE) PATHS_SLACK=$(PATHS_SLACK) CORNERS=slow
 
 pictures: runs/egs_port-placed.png runs/egs_port-routed.png runs/egs_top-placed.png runs/egs_top-routed.png
+
+# Routed pictures coloured by unit. Gates carry no unit in their names, so
+# the cells table of the routed netlist gives each cell its unit.
+unit-pictures: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done
+	@mkdir -p $(CELLS_DIR)
+	$(foreach level,egs_port egs_top,\
+	  $(CELLS) $(call flow_results,$(level))/6_final.v --units checks/cells/$(level).units \
+	    --liberty $(CELLS_LIBERTY) --list $(CELLS_DIR)/$(level)-routed.list \
+	    > $(CELLS_DIR)/$(level)-routed.txt || { cat $(CELLS_DIR)/$(level)-routed.txt; exit 1; } ;\
+	  QT_QPA_PLATFORM=offscreen $(call flow_make,$(level)) OPENROAD_EXE=$(PICTURE_EXE) OR_ARGS=-gui run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/unit_picture.tcl RUN_LOG_NAME_STEM=picture_units \
+	    VIEW_STAGE=6_final UNIT_LIST=$(abspath $(CELLS_DIR))/$(level)-routed.list \
+	    PICTURE_FILE=$(FLOW_ROOT)/runs/$(level)-units.png PICTURE_WIDTH=$(PICTURE_WIDTH) ;)
 
 # Clock arrival at the top's flops, SRAMs and partition flops behind the
 # tree, one corner a session
