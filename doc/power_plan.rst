@@ -355,16 +355,21 @@ stays within its own share at 1.25 times, with 5.4 mV left at the top
 -------------------------
 
 Sign-off's ``ir`` check of the partition passed at 0.243% on VDD and
-0.149% on VSS (limit 0.5%). Its check of the top, in a run of the layout
-checks alone, gave 1.61% (11.27 mV at ``u_pool.g_bank[7].u_next_ram``)
-on VDD and 1.47% (10.28 mV at ``u_pool.g_bank[5].u_next_ram``) on VSS,
-against 1.9%. That run had no sign-off run of the partition to take the
-partitions' power from, so its table gives each partition 0 W and the
-analysis carried 51.8 mW, the top's own cells and SRAMs. Its figure
-therefore leaves out the partitions' 58.5 mW. Both are estimates, because
-the SRAMs' power rests on their typical-only models. The top's figure
-with the partitions' current comes from a whole sign-off run of both
-levels, which was not run on this layout.
+0.149% on VSS (limit 0.5%), in the partition's layout checks of run 012.
+The top's layout checks (``--only placement,macros,grid,routing,ir,
+corners,slack,electrical,lvs,drc,goals``) passed ``ir`` at 1.61%
+(11.27 mV at ``u_pool.g_bank[7].u_next_ram``) on VDD and 1.47% (10.28 mV
+at ``u_pool.g_bank[5].u_next_ram``) on VSS, against 1.9%, fed at the 90
+and 85 points of section 4. That run had no sign-off run of the partition
+to take the partitions' power from, so its table gives each partition 0 W
+and the analysis carried 51.8 mW, the top's own cells and SRAMs. Its
+figure therefore leaves out the partitions' 58.5 mW. Both figures are
+estimates, because the SRAMs' power rests on their typical-only models.
+The top's figure with the partitions' current comes from a whole sign-off
+run of both levels, which was not run on this layout.
+
+The same run of the top passed ``grid``, ``macros`` and ``drc``. Its DRC
+deck ran on 172 of the die's 858 windows.
 
 6.6 Drop maps
 -------------
@@ -396,8 +401,9 @@ top's feed points of that net.
   the project's figure runs a third above sign-off's with the same powers.
   The top has not been compared with sign-off on the same powers.
 - The lower edge of banks 1 and 3 falls between the straps of an M6 pair
-  (section 3.2). Sign-off's ``drc`` of the top on this layout decides
-  whether that leaves M6 bends at the V5 arrays.
+  (section 3.2). Sign-off's ``drc`` passed on its sample of windows, and
+  only a run over every window of the spine's north end shows whether
+  that leaves M6 bends at the V5 arrays.
 - The lowest VSS rail of counter banks 1 and 3 meets no V4 array
   (section 2.2).
 - ``make ir-port`` is not yet one of the own checks of ``make signoff``.
