@@ -255,8 +255,8 @@ take read data from queued writes (section 3.3).
 The top's planned size is therefore corrected to the 24,252 cells of the
 synthesis, and the block's to 114,376. The ceiling of 30,000 cells is 24%
 above the corrected plan. The mean cell area is 0.147 um2 in the top and
-0.154 um2 in the partition. Sections 8 and 9 still take the first plan's
-counts and a mean of 0.14 um2.
+0.154 um2 in the partition, and section 8 derives both outlines from the
+measured areas.
 
 
 2 Port partition
