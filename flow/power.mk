@@ -39,7 +39,21 @@ ir-top-workload: $(call flow_stamps,egs_top)/final.done
 	$(call IR_CHECK,1.00) IR_LIMIT_PCT=1.9 \
 	  REPORTS_DIR=$(FLOW_ROOT)/$(call flow_reports,egs_top)/workload RUN_LOG_NAME_STEM=ir_workload
 
-.PHONY: ir-port ir-port-liberty ir-port-cases ir-top-workload
+# The top with the banks at their mean Liberty power on the sign-off
+# workload, because the analysis takes one figure for each macro. Its total
+# then equals sign-off's, so the two can be compared node by node.
+IR_LIBERTY_WIDE_MW   ?= 2.556
+IR_LIBERTY_NARROW_MW ?= 2.532
+
+ir-top-liberty: $(call flow_stamps,egs_top)/final.done
+	$(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/top_ir.tcl \
+	  IR_STAGE=6_final CORNERS=slow IR_VOLTS=0.70 IR_SCALE=1.00 IR_LIMIT_PCT=1.9 \
+	  IR_SRAM_WIDE_MW=$(IR_LIBERTY_WIDE_MW) IR_SRAM_NARROW_MW=$(IR_LIBERTY_NARROW_MW) \
+	  IR_TOP_POWER=$(abspath $(IR_TOP_POWER)) IR_PORT_POWER=$(abspath $(IR_PORT_POWER)) \
+	  IR_SOURCES=$(FLOW_ROOT)/signoff/egs_top_sources.toml \
+	  REPORTS_DIR=$(FLOW_ROOT)/$(call flow_reports,egs_top)/liberty RUN_LOG_NAME_STEM=ir_liberty
+
+.PHONY: ir-port ir-port-liberty ir-port-cases ir-top-workload ir-top-liberty
 
 # ----------------------------------------------------------------------------
 # Drop maps
