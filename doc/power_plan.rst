@@ -270,14 +270,34 @@ Sign-off ``ir``            Sign-off's own check at the workload, with the SRAMs 
 ========================== =================================================================
 
 Static drop is linear in the currents, so each figure at 1.25 times is the
-one at 1.00 times scaled by 1.25, to the rounding of the solver. The
-project's analyses take the flow's layer and via resistances, and M8 and
-M9 at the extraction rules' figures. On the partition with identical
-powers (``make ir-port-liberty``, the SRAMs at their Liberty figure), they
-give 2.27 mV on VDD where sign-off gives 1.70 mV, so the project's figures
-run about a third higher than sign-off's. An SRAM or a partition draws its
-whole current at one node in all three, which overstates the drop at that
-load.
+one at 1.00 times scaled by 1.25, to the rounding of the solver. An SRAM
+or a partition draws its whole current at one node in all three
+analyses, which overstates the drop at that load.
+
+The project's analyses take the flow's layer and via resistances, with M8
+and M9 at the extraction rules' figures, and sign-off takes the kit's.
+The table below sets them side by side on the same powers, the SRAMs at
+their Liberty figure (``make ir-port-liberty``, ``make ir-top-liberty``
+with the banks at their mean Liberty power) and the partitions at 14.63 mW
+in sign-off (section 6.5).
+
+====================================== ============ ============ ==========
+Node                                   Project's    Sign-off     Ratio
+====================================== ============ ============ ==========
+Partition, ``clkbuf_sram_0``, VDD      2.27 mV      1.70 mV      1.33
+Top, ``u_pool.g_bank[7].u_next_ram``,  13.02 mV     11.78 mV     1.11
+VDD
+Top, ``u_pool.g_bank[5].u_next_ram``,  13.02 mV     10.97 mV     1.19
+VSS
+Top, ``u_port2``, VDD                  6.12 mV      11.02 mV     0.56
+Top, ``u_port2``, VSS                  8.84 mV      12.57 mV     0.70
+====================================== ============ ============ ==========
+
+The project's figures lie above sign-off's at the partition's cells and
+at the SRAMs, but well below them at the partitions' nodes of the top.
+They are therefore no bound on the drop of a partition's cells, and
+section 6.4 bounds the requirement's case with sign-off's own figures as
+well.
 
 6.2 Partition
 -------------
@@ -346,30 +366,67 @@ VDD     1.25           6.36 mV        2.83 mV        9.19 mV        9.89 mV     
 VSS     1.25           9.33 mV        1.51 mV        10.84 mV       11.18 mV       21.0 mV
 ======= ============== ============== ============== ============== ============== ============
 
-At 1.25 times the worst instance of the block drops 11.18 mV (1.60%) on
-VSS and 9.89 mV (1.41%) on VDD, against 21 mV (3%). Each level also
-stays within its own share at 1.25 times, with 5.4 mV left at the top
-(VSS) and 1.5 mV at the partition (VDD).
+At 1.25 times the project's analyses give the block's worst instance
+11.18 mV (1.60%) on VSS and 9.89 mV (1.41%) on VDD, against 21 mV (3%).
+Each level also stays within its own share at 1.25 times, with 5.4 mV left
+at the top (VSS) and 1.5 mV at the partition (VDD).
+
+Sign-off's own figures bound the requirement's case from above. Every
+load draws at least as much current with the SRAMs' Liberty power as with
+the requirement's figures, and in a resistive grid fed at fixed points no
+node's drop falls when a load current rises. The table below scales
+sign-off's figures of section 6.5 by 1.25 and adds the two levels in the
+same way.
+
+======= ================== ================== ================== ==================
+Net     Top at             Partition          Sum at 1.25 x      Top's own worst
+        ``u_port2``                                              at 1.25 x
+======= ================== ================== ================== ==================
+VDD     13.78 mV           2.13 mV            15.90 mV, 2.27%    14.72 mV, 2.10%
+VSS     15.71 mV           1.30 mV            17.01 mV, 2.43%    15.71 mV, 2.24%
+======= ================== ================== ================== ==================
+
+The worst case of the block stays 4.0 mV under 21 mV on VSS even so, at
+the cells of ``u_port2``.
 
 6.5 Sign-off's own figure
 -------------------------
 
-Sign-off's ``ir`` check of the partition passed at 0.243% on VDD and
-0.149% on VSS (limit 0.5%), in the partition's layout checks of run 012.
-The top's layout checks (``--only placement,macros,grid,routing,ir,
-corners,slack,electrical,lvs,drc,goals``) passed ``ir`` at 1.61%
-(11.27 mV at ``u_pool.g_bank[7].u_next_ram``) on VDD and 1.47% (10.28 mV
-at ``u_pool.g_bank[5].u_next_ram``) on VSS, against 1.9%, fed at the 90
-and 85 points of section 4. That run had no sign-off run of the partition
-to take the partitions' power from, so its table gives each partition 0 W
-and the analysis carried 51.8 mW, the top's own cells and SRAMs. Its
-figure therefore leaves out the partitions' 58.5 mW. Both figures are
-estimates, because the SRAMs' power rests on their typical-only models.
-The top's figure with the partitions' current comes from a whole sign-off
-run of both levels, which was not run on this layout.
+Sign-off's ``ir`` check of the partition passed at 0.243% (1.70 mV) on
+VDD and 0.149% (1.04 mV) on VSS, against 0.5%, in the partition's layout
+checks of run 012. A run of its ``power`` and ``ir`` checks alone on the
+same layout gives the same figures and 14.63 mW.
 
-The same run of the top passed ``grid``, ``macros`` and ``drc``. Its DRC
-deck ran on 172 of the die's 858 windows.
+Sign-off takes each partition's power from the partition's own run.
+Without a whole run of the partition that passed, the top's analysis gives
+the partitions no power, which was seen both with no run of the partition
+and with a run of its ``power`` and ``ir`` checks alone. So the top's
+layout checks on this layout (``--only placement,macros,grid,routing,ir,
+corners,slack,electrical,lvs,drc,goals``) carried 51.8 mW, the top's own
+cells and SRAMs, and passed ``ir`` at 1.61% on VDD and 1.47% on VSS. To
+include the partitions, sign-off's ``power`` and ``ir`` checks were run
+once more on the top with ``macro_mw.egs_port = 14.633`` added to its
+``[power]`` table, outside the committed configuration. The table below
+gives both runs, at the workload with the SRAMs' Liberty power.
+
+=============== =============================== ===============================
+Net             Partitions at 0 W (51.8 mW)     Partitions at 14.63 mW
+                                                (110.3 mW)
+=============== =============================== ===============================
+VDD             11.27 mV, 1.61%, at             11.78 mV, 1.68%, at
+                ``u_pool.g_bank[7].u_next_ram`` ``u_pool.g_bank[7].u_next_ram``
+VSS             10.28 mV, 1.47%, at             12.57 mV, 1.80%, at ``u_port2``
+                ``u_pool.g_bank[5].u_next_ram``
+Limit           1.9%                            1.9%
+=============== =============================== ===============================
+
+With the partitions' current the top passes on VSS by 0.7 mV, at the
+node of a west partition, which lies under two bumps of each net. Both
+levels added come to 13.61 mV (1.94%) on VSS at the workload, against the
+2.4% of Karst-EGS Specification, section 9.2. The figures are estimates,
+because the SRAMs' power rests on their typical-only models. The run of
+the top passed ``grid``, ``macros`` and ``drc``, whose deck ran on 172 of
+the die's 858 windows.
 
 6.6 Drop maps
 -------------
@@ -394,12 +451,13 @@ top's feed points of that net.
 7 Open items
 ============
 
-- The top's sign-off ``ir`` figure with the partitions' current is still
-  to come from a whole sign-off run of this layout.
-- The project's analyses and sign-off take different resistances, and the
-  SRAMs' and partitions' currents are drawn at one node. On the partition
-  the project's figure runs a third above sign-off's with the same powers.
-  The top has not been compared with sign-off on the same powers.
+- The top's sign-off ``ir`` with the partitions' current comes from a run
+  outside the committed configuration. A whole sign-off run of both
+  levels on this layout gives the figure of record, and its 0.7 mV of
+  margin on VSS at ``u_port2`` must be read there.
+- The project's analysis of the top reads the partitions' nodes 30 to 45%
+  below sign-off on the same powers (section 6.1). Until that is
+  resolved, the requirement's case rests on the bound of section 6.4.
 - The lower edge of banks 1 and 3 falls between the straps of an M6 pair
   (section 3.2). Sign-off's ``drc`` passed on its sample of windows, and
   only a run over every window of the spine's north end shows whether
