@@ -1305,9 +1305,18 @@ Worst instance of the block     VSS    8.95 mV, 1.28%   11.18 mV, 1.60%  3.0%
 
 The partition cell's figure adds the top's drop at the partition to the
 partition's own. The worst instance of the block is a pool SRAM at the
-spine's south end. Sign-off's own check passed the partition at 0.243% on its workload. The top's
-sign-off figure including the partitions' current awaits a whole sign-off
-run of this layout. The analyses, the worst nodes and the drop maps are
+spine's south end.
+
+The project's analysis of the top reads the partitions' nodes lower than
+sign-off does on the same powers, so the requirement's case is also
+bounded with sign-off's own figures. With the SRAMs' Liberty power, which
+draws at least the requirement's current at every load, sign-off gives the
+partition 0.243% (VDD) and the top 1.80% (VSS, at ``u_port2``) on the
+workload, against 0.5% and 1.9%. The top's figure was taken with the
+partitions' power added outside the committed configuration, and a whole
+sign-off run of this layout gives the figure of record. Scaled by 1.25
+and added, sign-off's figures bound the requirement's case at 17.01 mV
+(2.43%) against 21 mV. The analyses, the worst nodes and the drop maps are
 given in Karst-EGS Power Plan, sections 5 and 6.
 
 
