@@ -437,7 +437,10 @@ own runs at 1.25 times (``make ir-port`` and ``make ir-top``), so they
 show the requirement's case. Each pixel takes the worst node of its bin,
 two cell rows high. An SRAM or a partition is shaded by the drop at its
 one node, a ring marks each net's worst node, and white dots mark the
-top's feed points of that net.
+top's feed points of that net. The top's map carries the project's
+analysis, which reads the partitions low against sign-off (section 6.1).
+``DROP_TOP_IR`` and ``DROP_TOP_TITLE`` draw a sign-off run's ``ir``
+folder instead, in which the partitions are the darkest loads of the top.
 
 .. figure:: ../runs/egs_port-drop.png
 

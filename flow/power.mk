@@ -60,23 +60,26 @@ ir-top-liberty: $(call flow_stamps,egs_top)/final.done
 # ----------------------------------------------------------------------------
 
 # Drawn from the voltage files of the project's drop runs at 1.25 times
-# (make ir-port ir-top), which must have run on the same layouts
-DROP_PORT_IR ?= $(call flow_reports,egs_port)/margin/ir
-DROP_TOP_IR  ?= $(call flow_reports,egs_top)/ir
-KIT_LEF      := $(FLOW_HOME)/platforms/asap7/lef
+# (make ir-port ir-top), which must have run on the same layouts. A
+# sign-off run's ir folder can be given instead, with its own title.
+DROP_PORT_IR    ?= $(call flow_reports,egs_port)/margin/ir
+DROP_TOP_IR     ?= $(call flow_reports,egs_top)/ir
+DROP_PORT_TITLE ?= egs_port static drop at 1.25 x, banks at 2.0 mW, fed at the M6 pins
+DROP_TOP_TITLE  ?= egs_top static drop at 1.25 x, banks at 2.0 and 1.2 mW
+KIT_LEF         := $(FLOW_HOME)/platforms/asap7/lef
 
 drop-maps:
 	python3 flow/scripts/drop_map.py --def $(call flow_results,egs_port)/6_final.def \
 	  --vdd $(DROP_PORT_IR)/VDD.voltage.csv --vss $(DROP_PORT_IR)/VSS.voltage.csv --volts 0.70 \
 	  --lef $(KIT_LEF)/fakeram_256x64.lef \
-	  --title "egs_port static drop at 1.25 x, banks at 2.0 mW, fed at the M6 pins" \
+	  --title "$(DROP_PORT_TITLE)" \
 	  --out runs/egs_port-drop.png
 	python3 flow/scripts/drop_map.py --def $(call flow_results,egs_top)/6_final.def \
 	  --vdd $(DROP_TOP_IR)/VDD.voltage.csv --vss $(DROP_TOP_IR)/VSS.voltage.csv --volts 0.70 \
 	  --lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef \
 	    $(call flow_results,egs_port)/egs_port.lef \
 	  --feeds signoff/egs_top_sources.toml \
-	  --title "egs_top static drop at 1.25 x, banks at 2.0 and 1.2 mW" \
+	  --title "$(DROP_TOP_TITLE)" \
 	  --out runs/egs_top-drop.png
 
 # Straps and vias of both routed levels, by net and layer
