@@ -440,7 +440,7 @@ one node, a ring marks each net's worst node, and white dots mark the
 top's feed points of that net. The top's map carries the project's
 analysis, which reads the partitions low against sign-off (section 6.1).
 ``DROP_TOP_IR`` and ``DROP_TOP_TITLE`` draw a sign-off run's ``ir``
-folder instead, in which the partitions are the darkest loads of the top.
+folder instead, in which the partitions carry the top's largest drop on VSS.
 
 .. figure:: ../runs/egs_port-drop.png
 
