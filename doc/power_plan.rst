@@ -47,7 +47,7 @@ y \\ x      24               72               120              168              
 
 The west partitions (``u_port0``, ``u_port2``) lie under two bumps of each
 net, and the east partitions under three. The pool's SRAMs stand in the
-spine between the two columns at x = 120 and 168 um.
+spine, which holds the bump columns at x = 120 and 168 um.
 
 1.2 Die edges
 -------------
@@ -184,8 +184,8 @@ Partition   Orientation  M7 straps      V6 on VDD      V6 on VSS
 
 On one net of each partition, the M7 strap at the partition's edge covers
 the pins' ends by only 0.056 or 0.080 um and takes a single column of
-four cuts there. On ``u_port1`` and ``u_port3`` that strap misses the VSS
-pins, so 21 VSS straps meet them.
+four cuts there. On ``u_port1`` and ``u_port3`` the westmost VSS strap
+passes beyond the pins' ends, so 21 VSS straps meet them.
 
 
 4 Feed points
