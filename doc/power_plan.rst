@@ -99,7 +99,8 @@ of 1.08 um. These straps take every M4 rail with a V4 array (440 a net on
 each bank) and meet the partition's M6 straps with V5.
 
 In banks 1 and 3 the lowest VSS rail (y = 0 of the macro) has no V4 array,
-so 54 of the 55 VSS rails of those banks meet the grid. The router's drop
+so 54 of the 55 VSS rails of those banks meet the grid, with 432 V4 arrays
+(``make straps``). The router's drop
 analysis reports the same rail and takes it as joined inside the macro.
 Sign-off's ``macros`` and ``grid`` checks pass, because the pin as a whole
 reaches the grid. Whether the memory that replaces the SRAM joins its VSS
@@ -148,7 +149,7 @@ and upper edge 1.3 um or more from an M6 strap pair, because a bank edge
 inside a strap had left M6 bends at the V5 arrays of the bank grid. The
 banks of this floorplan moved, and the edges of the north pair of bank
 rows no longer keep that distance, as the table below gives from the
-routed DEF.
+routed DEF (``make straps``).
 
 ================ ================================ ======================
 Bank edge, y     Banks                            Nearest M6 strap edge
@@ -164,13 +165,18 @@ Bank edge, y     Banks                            Nearest M6 strap edge
 237.028 um       1 and 3, upper                   0.86 um
 ================ ================================ ======================
 
+Over banks 1 and 3 the VSS strap of that pair meets no bank strap, so
+those banks reach M6 on VSS through 32 V5 arrays where the others have 40
+(20 and 16 on a 256x32).
+
 3.3 Partitions
 --------------
 
 The top's grid stops at M6 around each partition. Its M7 straps run over
 the partitions and join the partition's M6 pins with V6 arrays of 4 x 7
 cuts at 0.078 um, one at each crossing of a strap and a pin of the same
-net. The table below counts them from the routed DEF of the top.
+net. The table below counts them from the routed DEF of the top
+(``make straps``).
 
 =========== ============ ============== ============== ===============
 Partition   Orientation  M7 straps      V6 on VDD      V6 on VSS

@@ -82,9 +82,12 @@ drop-maps:
 	  --title "$(DROP_TOP_TITLE)" \
 	  --out runs/egs_top-drop.png
 
-# Straps and vias of both routed levels, by net and layer
+# Straps and vias of both routed levels by net and layer, and the grid's
+# hook-up of each SRAM and partition
 straps:
 	python3 flow/scripts/grid_straps.py $(call flow_results,egs_port)/6_final.def \
-	  $(call flow_results,egs_top)/6_final.def
+	  $(call flow_results,egs_top)/6_final.def \
+	  --lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef \
+	    $(call flow_results,egs_port)/egs_port.lef
 
 .PHONY: drop-maps straps
