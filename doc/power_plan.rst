@@ -165,9 +165,10 @@ Bank edge, y     Banks                            Nearest M6 strap edge
 237.028 um       1 and 3, upper                   0.86 um
 ================ ================================ ======================
 
-Over banks 1 and 3 the VSS strap of that pair meets no bank strap, so
-those banks reach M6 on VSS through 32 V5 arrays where the others have 40
-(20 and 16 on a 256x32).
+Banks 1 and 3 fit between two VSS straps of M6, which pass just below
+and above them, so four VSS straps cross them where five cross the other
+banks. They reach M6 on VSS through 32 V5 arrays where the others have 40
+(16 and 20 on a 256x32).
 
 3.3 Partitions
 --------------
