@@ -245,8 +245,9 @@ Current at 0.70 V                158 mA            123 mA            154 mA
 
 The Liberty figures are sign-off's power tables of both levels on these
 layouts. The two right columns are the totals that ``make ir-top-workload``
-and ``make ir-top`` print, and ``make ir-port`` for the partition. The Liberty gives a 256x32 twice the requirement's
-figure, so the banks' share of the sign-off analysis is the larger one.
+and ``make ir-top`` print, and ``make ir-port`` for the partition. The
+Liberty gives a 256x32 twice the requirement's figure, so the banks' share
+of the sign-off analysis is the larger one.
 
 
 6 Static drop
