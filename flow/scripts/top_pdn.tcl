@@ -41,14 +41,48 @@ set offset_y [expr { $first_center - [$core yMin] / double($dbu) }]
 # M5 and M6 straps feed the top's own cells in the spine and the corridor.
 # M7 runs over everything and meets the partitions' M6 straps. M5 at 4.32 um
 # puts a strap beside each bank's pin edge, where the SRAM clock buffers
-# sit. The M6 offset keeps every bank's lower and upper edge at least
-# 1.3 um from a strap pair: a bank edge inside a strap left M6 bends at the
-# V5 arrays of the bank grid (M6.AUX.3, run 010).
+# sit.
+#
+# A bank edge inside an M6 strap left M6 bends at the V5 arrays of the bank
+# grid (M6.AUX.3, run 010). The M6 offset is chosen, on a 0.024 um step,
+# to hold the pairs as far from every bank's lower and upper edge as the
+# banks' positions allow.
+set m6_pitch 8.64
+set m6_pair [expr { 2 * 0.288 + 0.096 }]
+set core_y0 [expr { [$core yMin] / double($dbu) }]
+set bank_edges {}
+foreach inst [$block getInsts] {
+  if { [string match fakeram* [[$inst getMaster] getName]] } {
+    set box [$inst getBBox]
+    lappend bank_edges [expr { [$box yMin] / double($dbu) - $core_y0 }] \
+      [expr { [$box yMax] / double($dbu) - $core_y0 }]
+  }
+}
+set m6_offset 0.0
+set m6_clearance -1.0
+for { set step 0 } { $step * 0.024 < $m6_pitch } { incr step } {
+  set offset [expr { $step * 0.024 }]
+  set clearance $m6_pitch
+  foreach edge $bank_edges {
+    set phase [expr { fmod($edge - $offset + 10 * $m6_pitch, $m6_pitch) }]
+    set distance [expr { $phase < $m6_pair ? 0.0 : min($phase - $m6_pair, $m6_pitch - $phase) }]
+    set clearance [expr { min($clearance, $distance) }]
+  }
+  if { $clearance > $m6_clearance + 1e-6 } {
+    set m6_offset $offset
+    set m6_clearance $clearance
+  }
+}
+if { $m6_clearance < 0.3 } {
+  utl::error FLW 951 [format "no M6 offset keeps 0.3 um from the bank edges (best %.3f um)" $m6_clearance]
+}
+utl::info FLW 950 [format "M6 straps at offset %.3f um, %.3f um from the nearest bank edge" \
+  $m6_offset $m6_clearance]
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 2.16
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 3.672
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
   -pitch [expr { $pitch / 3.0 }] -offset $offset_y -starts_with POWER
