@@ -141,7 +141,7 @@ own-checks: check-floorplan check-floorplan-top check-cases check-cases-top \
             check-flat check-clock-levels check-flat-cases \
             check-scan-port-final check-scan-top-final check-scan-cases-final \
             check-reset-final check-reset-cases-final bist-final bist-final-cases \
-            ir-top ir-top-cases check-slvt
+            ir-port ir-port-cases ir-top ir-top-cases check-slvt
 
 # SIGNOFF_FLAGS=--release applies the release bars, --record renews
 # runs/signoff.csv from the run
