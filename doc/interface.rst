@@ -88,11 +88,13 @@ handle       23:0     packet buffer handle, carried unchanged
 reset, while the port initialises after reset (section 6.4), while memory
 BIST is started (section 7), and whenever the port can not take a packet.
 A word offered while ``enqP_ready`` is low is not taken, and the source
-must hold it. With the aging interval 0 or at least 3, each port sustains
+must hold it. With the aging interval 0 or at least 5, each port sustains
 two enqueues in every three cycles for every traffic pattern whose flows
-spread over the counter banks (section 5.2). The worst pattern, every
-packet on a different word of one counter bank, still gets one enqueue in
-every two cycles.
+spread over the counter banks (section 5.2). Shorter intervals take
+counter pipeline cycles from enqueue, and at an interval of 3 a port takes
+only about 0.6 enqueues a cycle (Karst-EGS Specification, section 5.4).
+The worst pattern, every packet on a different word of one counter bank,
+still gets one enqueue in every two cycles.
 
 3.2 Dequeue
 -----------

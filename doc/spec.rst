@@ -675,14 +675,46 @@ bank, so it gets one enqueue in two cycles. It meets backpressure on
 ``enq_ready`` and is not lost. The testbench measured 504 enqueues per
 1,000 cycles for such traffic (run 010).
 
-The aging sweep takes one pipeline slot a visit. The sustained rate of two
-enqueues in three cycles leaves one slot in three free, so an interval of
-three cycles or more should fit in the free slots, and a shorter interval
-takes slots from enqueue. With the sustained workload the testbench
-measured 481 enqueues per 1,000 cycles at an interval of 1 and 614 at an
-interval of 3 (run 010). At an interval of 3 the port therefore falls
-below two enqueues in three cycles. The testbench reports that figure but
-sets no bound on it, and its cause has not been analysed.
+The aging sweep takes one lookup cycle a visit, and the lookup stage takes
+one request a cycle, a visit or a packet. At an interval of 3 the sweep and
+the sustained rate of two enqueues in three cycles need every cycle, so a
+cycle in which the lookup waits is lost to enqueue for good. The lookup
+waits when it misses while the four entries of the write buffer are taken
+(section 2.2). Every visit misses, because the sweep reads each word once a
+round, and takes an entry that must be written back. At an interval of 3
+the misses therefore rise from 0.63 to 0.9 a cycle, while entries drain
+one a cycle and only into cycles without a read on their bank. The buffer
+fills, and the lookup waited in 4% to 9% of the cycles. No visit was merged
+and the append queue never held the lookup at that interval. A count of
+lookup cycles alone would allow an interval of 3, but it leaves out the
+write buffer.
+
+The slowest port's enqueue rate with the sustained workload is listed
+below for each interval, in windows of 3,000 cycles. The paced source
+offers two words in three cycles, so 666 is its highest figure, and the
+full-load source offers a word every cycle, which shows the margin. These
+were measured on the RTL with a copy of the testbench extended by these
+intervals, the paced source with six seeds and the full load with three.
+
+======== ========================= =========================
+Interval Paced source, per 1,000   Full load, per 1,000
+======== ========================= =========================
+0        666                       786 to 793
+3        582 to 613                578 to 617
+4        656 to 666                678 to 693
+5        666                       718 to 745
+6        666                       709 to 724
+8        666                       724 to 732
+16       666                       755 to 763
+======== ========================= =========================
+
+From an interval of 5 the port holds two enqueues in three cycles with at
+least 6% to spare. At 4 it has only 2% to 4%, and a paced window fell to
+656. The interval of 6 is slower than 5 and 8 because the append queue's
+four slots also filled in about 7% of its cycles, which was not analysed
+further. The testbench's calendar run checks at least 666 at an interval
+of 5 and full load, and prints the paced figure at an interval of 3
+without a bound. On the RTL it gave 728 and 614.
 
 5.5 Output queue
 ----------------
