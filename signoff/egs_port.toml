@@ -136,3 +136,10 @@ fails = "bench:run/test=bist"
 name  = "drain_append_off_rotation"
 patch = "tests/cases/fault_port_append_rotation.patch"
 fails = "bench:run/test=order"
+
+# In the cycle after a drain moves the head, an append takes its bucket
+# from the old head (design review S1)
+[[fault]]
+name  = "append_from_old_head"
+patch = "tests/cases/s1_append_rotation.patch"
+fails = "bench:run/test=order"
