@@ -94,6 +94,11 @@ the findings of Karst-EGS Design Review.
 |                        | bucket full, and credits returned before the     |                                                  |            |
 |                        | first CREDIT write.                              |                                                  |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=bist_length``  | Six BIST runs in a row over JTAG with the ports  | Every read finds the done bits of the four port  |            |
+|                        | closed. Each run reads BIST_STATUS over AHB-Lite | engines all clear or all set. All five engines   |            |
+|                        | back to back from cycle 2,520 after the start,   | are done within 2,600 cycles, with 40 more for   |            |
+|                        | three cycles later than the run before.          | the last read, and fail stays clear.             |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 
 3 Figures
 =========
@@ -256,3 +261,157 @@ Project scripts, with their failing inputs      pass, but the top's floorplan
 Sign-off of ``egs_port``                        SIGNOFF PASS
 Sign-off of ``egs_top``                         SIGNOFF PASS
 =============================================== ==============================
+
+9 Mutants
+=========
+
+9.1 Method
+----------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 in
+control logic at each level, and a mutant counts as caught when a bench
+run fails or hangs. The partition is judged with the same bench, standing
+inside the top. This section covers what the whole sign-off runs of run 010
+left. Each survivor was applied by hand to a copy of the RTL outside the
+repository, on the named instance only, and the bench was built and run on
+that copy as sign-off builds it. The unmutated RTL passes all eleven runs,
+and of the ten copies only the one of mutant 107 fails a run. The top's
+mutants check was not run again, so the copies stand for it. The
+partition's mutants check, run again with this bench, catches the same 29
+of 30 and 18 of 20 and leaves the same three survivors. The partition's
+sign-off takes its own list of runs, which does not include
+``+test=bist_length``. In the top's bench check the new run takes 4.6 s of
+the 22.4 s that all eleven runs take.
+
+9.2 Mutants proved equivalent
+-----------------------------
+
+Sign-off proved two control mutants of the top equivalent and drew others
+in their place. The arguments are given below.
+
+Mutant 103 clears the write flag of the register bus of port 1
+(``bus_we`` in the port registers) in every cycle without a request, where
+the RTL holds it. The flag is read only together with the registered
+request, to decide a write and to return zero read data on a write. The
+registered request is high only in the cycle after a request, and in that
+cycle the flag holds the value of ``cfg_we`` captured at the same edge, in
+the mutant as in the RTL. Every register write, read and acknowledge is
+therefore unchanged.
+
+Mutant 104 forces the match of the RUN item in the update of
+``drain_count`` in the BIST engine of port 1. In DRAIN both items then
+match, and the DRAIN item still decides, because it is the outer
+multiplexer of the update. In IDLE the load condition of the RUN item is
+false (element 0), so the counter holds. In FINISHED the condition is true
+(element 5 at address 255), and the counter is loaded with 3. The counter
+is read only in DRAIN, and FINISHED is left only through the engine's
+reset when start is cleared or ``rst_n`` is asserted, which clears the
+counter first. Done, fail and every macro access keep their timing.
+
+9.3 Survivors
+-------------
+
+The survivors of run 010 are listed below with the run that now catches
+each one, or the section that gives the argument or the reason for a miss.
+
+========= ====== ======= ===================================================== ================================
+Level     Number Draw    Change                                                Result
+========= ====== ======= ===================================================== ================================
+egs_port  28     all     level 2 sees the bucket before the head as occupied   miss, section 9.5
+egs_port  102    control pop-turn sub-list of level 7, bucket 1 always valid   equivalent, section 9.4
+egs_port  104    control head gate of level 0, bucket 4, sub-list 2 not        equivalent, section 9.4
+                         opened by the scheduler reset
+egs_top   9      all     port 2 read hold compares the skid link ID without    miss, section 9.5
+                         bit 0
+egs_top   17     all     next bank 6 keeps port 3 first among link writes      miss, section 9.5
+egs_top   21     all     port 3 free queue ignores the read count of entry 1   miss, section 9.5
+                         at its head and waits on it elsewhere
+egs_top   91     control pop-turn sub-list of port 3, level 3, bucket 4        equivalent, section 9.4
+                         always valid
+egs_top   100    control port 3 free queue reads a count of 2 or 3 in entry    miss, section 9.5
+                         2 as 0 or 1
+egs_top   107    control port 2 BIST engine ends DRAIN after one cycle, so     caught by ``+test=bist_length``
+                         done rises three cycles early                         (runs 3 and 4)
+egs_top   112    control port 1 output queue never reads a bank in the cycle   miss, section 9.5
+                         of the pick
+========= ====== ======= ===================================================== ================================
+
+On mutant 107, run 3 of ``+test=bist_length`` reports that one read of
+BIST_STATUS finds the port engines done as 0100, with the port 2 engine
+done and the others not.
+
+9.4 Equivalent survivors
+------------------------
+
+Mutants 102 and 91 force the valid flag of a bucket's pop-turn sub-list.
+Appends and pops take the three sub-lists of a bucket in the same turn, so
+the oldest packet of a bucket that holds any is always in the sub-list of
+its pop turn, and the flag is set exactly when the bucket holds a packet.
+A bucket pops only when its level is the one served and the bucket is the
+level's head, and the head of a level that holds packets is always a
+bucket that holds packets. The forced flag can therefore only matter for an
+empty head bucket of a served level, which never occurs. No output of the
+partition or of the top can differ.
+
+Mutant 104 leaves one sub-list's head register holding its old value
+through the scheduler reset, where the RTL loads it with a value that is
+not used either. The head register has no reset, and it is read only while
+its sub-list is valid. The reset clears the valid flag, and the first
+append afterwards writes head and tail together, so the value held over
+the reset is never read. Note that the mutant breaks the rule of Karst-EGS
+Specification, section 6.3, that every clock gate in front of scheduler
+state has the scheduler reset in its enable, but no output can show it.
+
+9.5 Misses
+----------
+
+Mutant 28 moves the head of level 2 one bucket back when the level's last
+packet leaves, where the RTL keeps it. The level is then empty, and the
+next packet appended to it sets the head to its own bucket, so the order
+of every later pick is the same. Only the bucket number in
+``pool_nrd_tag`` changes, which the top returns unchanged in
+``pool_nrsp_tag`` and never shows at its ports. On the mutated copy the
+calendar run moves the head this way 634 times, and the enqueue and
+dequeue traces of the calendar, order, backlog and workload runs are the
+same cycle for cycle as on the RTL. The mutant differs from the RTL only at
+the partition's pins, which the bench can't see, because it stands at the
+top.
+
+The read hold keeps the next-pointer read of X off the pins while the link
+write next[X] waits in the second entry of the partition's link request
+buffer. Mutant 9 compares the IDs without bit 0, so for an odd X the read
+leaves early and returns the old next word, and for an even X the read of
+X + 1 waits for a write that never comes. The odd case needs the link
+request buffer to be full, which takes a full link-write lane in the pool,
+in the cycle that X is popped. X must then be the oldest of four packets in
+its bucket, with the fourth appended just before. The even case needs the
+same full buffer and a pop of X + 1 in that cycle. On an instrumented copy
+no run reaches the hold at all. Stress runs with three backlogged ports and
+the fourth taking short bursts into level 0 over a backlog in level 7
+reached it at most five times in 8,000 cycles, never on port 2, so no run
+was added for it. The hold stays without cover from the bench.
+
+Mutant 17 keeps port 3 first among the link writes at next bank 6 after
+each grant of its own. Every link write is still served, in order for each
+port, and only the cycle in which another port's write to that bank is
+served can change. The interface bounds no such delay. The slowest port of
+the backlog run sends 727 descriptors in 1,000 cycles on the mutant
+against 742 on the RTL, both well above 666.
+
+Mutants 21 and 100 let port 3 free a dequeued ID before every
+next-pointer read that the port had queued at its dequeue read is served.
+A fault needs the old owner's read of the ID's next word to wait behind
+another read of the port while a free-list write to that word wins its
+bank first. On instrumented copies the backlog, order and resets runs and
+the stress runs above gave no such write in 700 to 4,100 free-list writes
+a run. Mutant 21 also delays the free of IDs in the other entries, which
+changes only timing.
+
+Mutant 112 stops the output queue of port 1 from reading a descriptor's
+bank in the cycle of its pick when the queue is empty, so the descriptor
+waits one cycle in the queue. A packet that enters an empty port takes its
+descriptor from the write queue instead, which the mutant leaves as it is,
+and the latency run takes no direct bank read on any port. The interface
+bounds no other delay between a pick and ``deqP_valid``, and the order is
+unchanged. The slowest port of the backlog run sends 753 descriptors in
+1,000 cycles on the mutant against 742 on the RTL.
