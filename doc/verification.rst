@@ -89,10 +89,10 @@ the findings of Karst-EGS Design Review.
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=calendar``     | Every level and bucket filled, then rotations    | Scoreboard in full. Each level serves its        | R2, R5, S2 |
 |                        | from every head. Threshold writes on counts with | buckets in rotation order, every threshold edge  |            |
-|                        | low bits set, aging down to zero, aging          | selects the level the interface gives, and the   |            |
-|                        | intervals of 1 and 3, a core reset with every    | credit count stays 0 until CREDIT is written.    |            |
-|                        | bucket full, and credits returned before the     |                                                  |            |
-|                        | first CREDIT write.                              |                                                  |            |
+|                        | low bits set, aging down to zero, aging          | selects the level the interface gives, the       |            |
+|                        | intervals of 1, 3 and 5, a core reset with every | credit count stays 0 until CREDIT is written,    |            |
+|                        | bucket full, and credits returned before the     | and the slowest port takes at least 666 per      |            |
+|                        | first CREDIT write.                              | 1,000 cycles at interval 5 under full load.      |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=bist_length``  | Six BIST runs in a row over JTAG with the ports  | Every read finds the done bits of the four port  |            |
 |                        | closed. Each run reads BIST_STATUS over AHB-Lite | engines all clear or all set. All five engines   |            |
