@@ -109,18 +109,39 @@ folders, so the path of a checkout does not enter any result.
 partition passed both checks on the undated GDS (drc in 292 s, lvs in
 37 s).
 
-5 Open Points
+5 The final layout
+==================
+
+The layouts of commit ``e4c3b23`` (the second floorplan with the M6
+offset taken from the bank edges) were built twice: once step by step in
+a scratch checkout through every change of runs 012 and 013, at 8 threads
+and with the synthesized netlists of an earlier build of the same RTL,
+and once from a clean clone by ``make signoff``, which synthesized at its
+default 4 threads, laid out the partition at 8 and the top at 4. The
+sha256 of every file below is equal in both builds. The first 16 digits
+are listed.
+
+======================================== ================== ==================
+File                                     Step by step       Clean clone
+======================================== ================== ==================
+``egs_port`` synthesized netlist         467d4c3f53f96f7c   467d4c3f53f96f7c
+``egs_top`` synthesized netlist          b84e5a74292cb7d3   b84e5a74292cb7d3
+``egs_port`` ``6_final.def``             3a245820f231414e   3a245820f231414e
+``egs_port`` ``6_final.v``               652b63dedd4e92a8   652b63dedd4e92a8
+``egs_port`` ``6_final.gds``             977a882293ca3a1a   977a882293ca3a1a
+``egs_port`` ``egs_port_cells.gds``      c84c1900d3fa5128   c84c1900d3fa5128
+``egs_top`` ``6_final.def``              269c0fca1030e617   269c0fca1030e617
+``egs_top`` ``6_final.v``                894480d091437261   894480d091437261
+``egs_top`` ``6_final.gds``              614cd1f7a84f629e   614cd1f7a84f629e
+======================================== ================== ==================
+
+Since ``gds_clear_dates.py`` is now an input of the final stage's key,
+the dated GDS of an earlier build is redone once.
+
+6 Open Points
 =============
 
 - ``6_1_merged.gds``, the flow's intermediate copy, still carries dates.
   Sign-off and the hand-off views read ``6_final.gds`` only.
-- ``gds_clear_dates.py`` is not an input of a stage key, so a build whose
-  final stage is current keeps its dated ``6_final.gds`` until that stage
-  is redone. The layouts in the project's build folder were not rebuilt.
-- ``gds_prefix.py`` is an input of the partition's abstract key, which the
-  top's floorplan key hashes, so the next make of the top redoes every top
-  stage once.
-- The flow's default of 8 threads (``make signoff`` gives no
-  ``FLOW_CORES``) was not tried, and the top was built at 4 threads only.
 - Two builds are compared by hand with ``sha256sum``. No make target
   compares them.
