@@ -13,8 +13,10 @@ rails of its own cells, to its 16 pool SRAMs and to the four copies of the
 port partition, ``egs_port`` (117.072 x 112.320 um), whose own grid ends in
 M6 supply pins. Each partition holds four counter SRAMs on its grid.
 
-Every figure below is taken from the layouts of commit ``b7a7319``, the
-second floorplan's variant (c) of run 012. The static drop is required to
+Every figure below is taken from the layouts of commit ``e4c3b23``, the
+second floorplan of run 012 with the top's M6 straps placed from the bank
+edges. Both levels of that commit built twice gave the same netlists, DEF
+and GDS (run 014, section 5). The static drop is required to
 stay within 3% of the supply (21 mV) on each net at every instance, at
 1.25 times the peak workload's power and with the SRAMs at 2.0 mW for a
 256x64 and 1.2 mW for a 256x32. The drops of the two levels add. How that
@@ -123,11 +125,17 @@ Layer  Direction  Width    Gap      Pitch    First VSS, VDD   Per net    Use
 M1     horizontal 0.018    rows     0.540    1.080, 1.350     461, 460   cell rails
 M2     horizontal 0.018    rows     0.540    1.080, 1.350     461, 460   over the M1 rails
 M5     vertical   0.120    0.072    4.320    3.240, 3.432     74         rails to M6, spine and corridor
-M6     horizontal 0.288    0.096    8.640    4.752, 5.136     29         to M7, spine and corridor
+M6     horizontal 0.288    0.096    8.640    5.448, 5.832     29 + 1     to M7, spine and corridor
 M7     vertical   0.544    0.128    5.400    2.160, 2.832     59         whole die, partitions included
 M8     horizontal 2.000    4.400    16.000   27.200, 20.800   14, 15     bump straps
 M9     vertical   2.000    4.400    16.000   27.200, 20.800   19         bump straps, feed points
 ====== ========== ======== ======== ======== ================ ========== ===========================================
+
+The M6 offset is taken from the bank edges (section 3.2). One more M6
+pair lies off the pitch, at y = 191.824 um (VDD) and 192.208 um (VSS), in
+the 6 um channel between the rows of banks 0 and 2 and of banks 1 and 3,
+which no strap of the pitch crosses. It is laid in two pieces that leave
+x = 154.7 to 163.0 um open.
 
 M8 and M9 carry power only. On each bump line a VDD strap runs 3.2 um
 below (M8) or west of (M9) the bump centre and a VSS strap 3.2 um above or
@@ -144,31 +152,34 @@ of the pool have the same M4 rails and the same M5 grid as the counter
 banks, with eight strap pairs on a 256x64 and four on a 256x32. Every one
 of their 55 rails of each net has its V4 arrays.
 
-The M6 offset of the top was chosen in run 010 to keep every bank's lower
-and upper edge 1.3 um or more from an M6 strap pair, because a bank edge
-inside a strap had left M6 bends at the V5 arrays of the bank grid. The
-banks of this floorplan moved, and the edges of the north pair of bank
-rows no longer keep that distance, as the table below gives from the
-routed DEF (``make straps``).
+A bank edge inside an M6 strap had left M6 bends at the V5 arrays of the
+bank grid in run 010. ``flow/scripts/top_pdn.tcl`` therefore searches the
+M6 offset on a 0.024 um step for the largest clearance from every bank's
+lower and upper edge, and stops below 0.3 um. On this floorplan it chose
+4.368 um from the core's lower edge and logs a clearance of 0.500 um
+(FLW-0950). The routed DEF gives the clearances below (``make straps``).
 
 ================ ================================ ======================
 Bank edge, y     Banks                            Nearest M6 strap edge
 ================ ================================ ======================
-3.028 um         5 and 7, lower                   1.58 um
-45.028 um        5 and 7, upper                   2.78 um
-51.028 um        4 and 6, lower                   2.55 um
-93.028 um        4 and 6, upper                   1.35 um
-147.028 um       0 and 2, lower                   3.51 um
-189.028 um       0 and 2, upper                   2.31 um
-195.028 um       1 and 3, lower                   0.04 um, between the
-                                                  straps of a pair
-237.028 um       1 and 3, upper                   0.86 um
+3.028 um         5 and 7, lower                   2.276 um
+45.028 um        5 and 7, upper                   3.476 um
+51.028 um        4 and 6, lower                   1.852 um
+93.028 um        4 and 6, upper                   0.652 um
+147.028 um       0 and 2, lower                   2.812 um
+189.028 um       0 and 2, upper                   1.612 um
+195.028 um       1 and 3, lower                   0.356 um
+237.028 um       1 and 3, upper                   1.556 um
 ================ ================================ ======================
 
-Banks 1 and 3 fit between two VSS straps of M6, which pass just below
-and above them, so four VSS straps cross them where five cross the other
-banks. They reach M6 on VSS through 32 V5 arrays where the others have 40
-(16 and 20 on a 256x32).
+No bank edge now falls inside a strap. The nearest is the lower edge of
+banks 1 and 3, 0.356 um below a VSS strap, where the script logs
+0.500 um. Note that the script takes the offset as the lower edge of a
+strap pair, while the grid centres the first strap on it. Its clearance
+is therefore 0.144 um (half a strap) too large at an edge below a pair
+and as much too small at an edge above one. Five VSS and five VDD straps
+of M6 cross every bank, which reaches M6 through 40 V5 arrays on each net
+(20 on a 256x32).
 
 3.3 Partitions
 --------------
@@ -236,15 +247,18 @@ Load                             Workload,         Workload,         1.25 x,
 Partition cells                  4.42 mW           4.42 mW           5.53 mW
 Counter SRAM, each               2.55 mW           2.00 mW           2.50 mW
 Partition, each                  14.63 mW          12.42 mW          15.53 mW
-Top cells                        11.04 mW          11.04 mW          13.80 mW
+Top cells                        10.75 mW          10.75 mW          13.44 mW
 Pool 256x64, each                2.56 mW           2.00 mW           2.50 mW
 Pool 256x32, each                2.53 mW           1.20 mW           1.50 mW
-Whole block                      110.3 mW          86.3 mW           107.9 mW
-Current at 0.70 V                158 mA            123 mA            154 mA
+Whole block                      110.0 mW          86.0 mW           107.5 mW
+Current at 0.70 V                157 mA            123 mA            154 mA
 ================================ ================= ================= =================
 
-The Liberty figures are sign-off's power tables of both levels on these
-layouts. The two right columns are the totals that ``make ir-top-workload``
+The partition's figures are the power table of the release build's
+sign-off run of the partition. The top's are that of sign-off's run of
+the top's layout checks on the same layout (section 6.5). The top's cells
+draw 0.29 mW less than on the layout with the earlier M6 offset. The two
+right columns are the totals that ``make ir-top-workload``
 and ``make ir-top`` print, and ``make ir-port`` for the partition. The
 Liberty gives a 256x32 twice the requirement's figure, so the banks' share
 of the sign-off analysis is the larger one.
@@ -265,8 +279,9 @@ Analysis                   What it does
                            and 1.25 times. Cells take their power from the partition's
                            sign-off table, the four banks 2.0 mW each, and each net is fed
                            over its M6 pins. It fails when a net's worst node is over the
-                           partition's share (0.5% at 1.00 times, 0.625% at 1.25 times);
-                           ``make ir-port-cases`` sees it fail at 5.0 times.
+                           partition's share (0.5% at 1.00 times, 0.625% at 1.25 times),
+                           and ``make ir-port-cases`` sees it fail at 5.0 times. Both are
+                           own checks of ``make signoff``.
 ``make ir-top``,           ``flow/scripts/top_ir.tcl`` on the routed top, at 1.25 and 1.00
 ``make ir-top-workload``   times, fed at the points of section 4. Cells take the top's
                            sign-off table, banks 2.0 and 1.2 mW, and each partition its own
@@ -286,16 +301,16 @@ The project's analyses take the flow's layer and via resistances, with M8
 and M9 at the extraction rules' figures, and sign-off takes the kit's.
 The table below sets them side by side on the same powers, the SRAMs at
 their Liberty figure (``make ir-port-liberty``, ``make ir-top-liberty``
-with the banks at their mean Liberty power) and the partitions at 14.63 mW
-in sign-off (section 6.5).
+with the banks at their mean Liberty power of 2.556 and 2.532 mW) and the
+partitions at 14.63 mW in sign-off (section 6.5).
 
 ====================================== ============ ============ ==========
 Node                                   Project's    Sign-off     Ratio
 ====================================== ============ ============ ==========
 Partition, ``clkbuf_sram_0``, VDD      2.27 mV      1.70 mV      1.33
-Top, ``u_pool.g_bank[7].u_next_ram``,  13.02 mV     11.78 mV     1.11
+Top, ``u_pool.g_bank[7].u_next_ram``,  12.98 mV     11.67 mV     1.11
 VDD
-Top, ``u_pool.g_bank[5].u_next_ram``,  13.02 mV     10.97 mV     1.19
+Top, ``u_pool.g_bank[5].u_next_ram``,  12.96 mV     10.83 mV     1.20
 VSS
 Top, ``u_port2``, VDD                  6.12 mV      11.02 mV     0.56
 Top, ``u_port2``, VSS                  8.84 mV      12.57 mV     0.70
@@ -334,16 +349,19 @@ and the upper banks.
 -------
 
 The top's worst node of each kind of load is listed below. A partition's
-figure is the drop at its node, where its current is drawn.
+figure is the drop at its node, where its current is drawn. Against the
+layout of the earlier M6 offset, the top's cells on VSS gain 0.23 mV at
+1.25 times, the other loads of the top lose up to 0.06 mV, and the
+partitions' nodes are unchanged.
 
 ======= ============ ================= ================= ==========================================
 Net     Load         Workload          1.25 x            Worst node at 1.25 x
 ======= ============ ================= ================= ==========================================
-VDD     cells        7.84 mV, 1.12%    9.80 mV, 1.40%    row end cap at (166.0, 236.8) um
-VDD     SRAMs        7.91 mV, 1.13%    9.89 mV, 1.41%    ``u_pool.g_bank[7].u_next_ram``
+VDD     cells        7.81 mV, 1.12%    9.77 mV, 1.40%    row end cap at (166.0, 236.8) um
+VDD     SRAMs        7.88 mV, 1.13%    9.85 mV, 1.41%    ``u_pool.g_bank[7].u_next_ram``
 VDD     partitions   5.09 mV, 0.73%    6.36 mV, 0.91%    ``u_port2``
-VSS     cells        6.91 mV, 0.99%    8.64 mV, 1.23%    ``clkbuf_sram_13`` at (165.3, 92.3) um
-VSS     SRAMs        8.95 mV, 1.28%    11.18 mV, 1.60%   ``u_pool.g_bank[5].u_desc_ram``
+VSS     cells        7.09 mV, 1.01%    8.87 mV, 1.27%    ``clkbuf_sram_13`` at (165.1, 92.3) um
+VSS     SRAMs        8.90 mV, 1.27%    11.12 mV, 1.59%   ``u_pool.g_bank[5].u_desc_ram``
 VSS     partitions   7.46 mV, 1.07%    9.33 mV, 1.33%    ``u_port2``
 Limit                1.9%              2.375%
 ======= ============ ================= ================= ==========================================
@@ -368,15 +386,15 @@ own worst load.
 Net     Scale          Top at         Partition      Sum            Top's own      Limit
                        ``u_port2``                                  worst
 ======= ============== ============== ============== ============== ============== ============
-VDD     1.00           5.09 mV        2.27 mV        7.36 mV        7.91 mV        16.8 mV
-VSS     1.00           7.46 mV        1.21 mV        8.67 mV        8.95 mV        16.8 mV
-VDD     1.25           6.36 mV        2.83 mV        9.19 mV        9.89 mV        21.0 mV
-VSS     1.25           9.33 mV        1.51 mV        10.84 mV       11.18 mV       21.0 mV
+VDD     1.00           5.09 mV        2.27 mV        7.36 mV        7.88 mV        16.8 mV
+VSS     1.00           7.46 mV        1.21 mV        8.67 mV        8.90 mV        16.8 mV
+VDD     1.25           6.36 mV        2.83 mV        9.19 mV        9.85 mV        21.0 mV
+VSS     1.25           9.33 mV        1.51 mV        10.84 mV       11.12 mV       21.0 mV
 ======= ============== ============== ============== ============== ============== ============
 
 At 1.25 times the project's analyses give the block's worst instance
-11.18 mV (1.60%) on VSS and 9.89 mV (1.41%) on VDD, against 21 mV (3%).
-Each level also stays within its own share at 1.25 times, with 5.4 mV left
+11.12 mV (1.59%) on VSS and 9.85 mV (1.41%) on VDD, against 21 mV (3%).
+Each level also stays within its own share at 1.25 times, with 5.5 mV left
 at the top (VSS) and 1.5 mV at the partition (VDD).
 
 Sign-off's own figures bound the requirement's case from above. Every
@@ -390,7 +408,7 @@ same way.
 Net     Top at             Partition          Sum at 1.25 x      Top's own worst
         ``u_port2``                                              at 1.25 x
 ======= ================== ================== ================== ==================
-VDD     13.78 mV           2.13 mV            15.90 mV, 2.27%    14.72 mV, 2.10%
+VDD     13.78 mV           2.13 mV            15.90 mV, 2.27%    14.59 mV, 2.08%
 VSS     15.71 mV           1.30 mV            17.01 mV, 2.43%    15.71 mV, 2.24%
 ======= ================== ================== ================== ==================
 
@@ -401,40 +419,32 @@ the cells of ``u_port2``.
 -------------------------
 
 Sign-off's ``ir`` check of the partition passed at 0.243% (1.70 mV) on
-VDD and 0.149% (1.04 mV) on VSS, against 0.5%, in the partition's layout
-checks of run 012. A run of its ``power`` and ``ir`` checks alone on the
-same layout gives the same figures and 14.63 mW.
+VDD and 0.149% (1.04 mV) on VSS, against 0.5%, with 14.63 mW, in the
+release build's whole sign-off run of the partition, which passed. A
+whole run of the same layout in a scratch build gave the same figures.
 
-Sign-off takes each partition's power from the partition's own run.
-Without a whole run of the partition that passed, the top's analysis gives
-the partitions no power, which was seen both with no run of the partition
-and with a run of its ``power`` and ``ir`` checks alone. So the top's
-layout checks on this layout (``--only placement,macros,grid,routing,ir,
-corners,slack,electrical,lvs,drc,goals``) carried 51.8 mW, the top's own
-cells and SRAMs, and passed ``ir`` at 1.61% on VDD and 1.47% on VSS. To
-include the partitions, sign-off's ``power`` and ``ir`` checks were run
-once more on the top with ``macro_mw.egs_port = 14.633`` added to its
-``[power]`` table, outside the committed configuration. The table below
-gives both runs, at the workload with the SRAMs' Liberty power.
+Sign-off takes each partition's power from the partition's own whole
+run, which must have passed, and otherwise gives the partitions no power.
+The release build's run of the top reads it that way and gives the
+figure of record, which was not yet written when this section was
+updated. The top's figures below come from a run of sign-off's ``ir``
+check on the same layout with ``macro_mw.egs_port = 14.633`` added to
+its ``[power]`` table, outside the committed configuration. They are at
+the workload, with the SRAMs' Liberty power, 110.0 mW in all.
 
-=============== =============================== ===============================
-Net             Partitions at 0 W (51.8 mW)     Partitions at 14.63 mW
-                                                (110.3 mW)
-=============== =============================== ===============================
-VDD             11.27 mV, 1.61%, at             11.78 mV, 1.68%, at
-                ``u_pool.g_bank[7].u_next_ram`` ``u_pool.g_bank[7].u_next_ram``
-VSS             10.28 mV, 1.47%, at             12.57 mV, 1.80%, at ``u_port2``
-                ``u_pool.g_bank[5].u_next_ram``
-Limit           1.9%                            1.9%
-=============== =============================== ===============================
+=============== ======================================================
+Net             Partitions at 14.63 mW
+=============== ======================================================
+VDD             11.67 mV, 1.67%, at ``u_pool.g_bank[7].u_next_ram``
+VSS             12.57 mV, 1.80%, at ``u_port2``
+Limit           1.9%
+=============== ======================================================
 
-With the partitions' current the top passes on VSS by 0.7 mV, at the
-node of a west partition, which lies under two bumps of each net. Both
-levels added come to 13.61 mV (1.94%) on VSS at the workload, against the
-2.4% of Karst-EGS Specification, section 9.2. The figures are estimates,
-because the SRAMs' power rests on their typical-only models. The run of
-the top passed ``grid``, ``macros`` and ``drc``, whose deck ran on 172 of
-the die's 858 windows.
+The top passes on VSS by 0.7 mV, at the node of a west partition, which
+lies under two bumps of each net. Both levels added come to 13.61 mV
+(1.94%) on VSS at the workload, against the 2.4% of Karst-EGS
+Specification, section 9.2. The figures are estimates, because the SRAMs'
+power rests on their typical-only models.
 
 6.6 Drop maps
 -------------
@@ -449,6 +459,9 @@ top's feed points of that net. The top's map carries the project's
 analysis, which reads the partitions low against sign-off (section 6.1).
 ``DROP_TOP_IR`` and ``DROP_TOP_TITLE`` draw a sign-off run's ``ir``
 folder instead, in which the partitions carry the top's largest drop on VSS.
+Both maps were drawn again on the layouts of ``e4c3b23``. The partition's
+map came out byte for byte as before, because its layout and power are
+unchanged.
 
 .. figure:: ../runs/egs_port-drop.png
 
@@ -463,16 +476,17 @@ folder instead, in which the partitions carry the top's largest drop on VSS.
 ============
 
 - The top's sign-off ``ir`` with the partitions' current comes from a run
-  outside the committed configuration. A whole sign-off run of both
-  levels on this layout gives the figure of record, and its 0.7 mV of
-  margin on VSS at ``u_port2`` must be read there.
+  outside the committed configuration. The release build's whole run of
+  the top gives the figure of record, and its 0.7 mV of margin on VSS at
+  ``u_port2`` must be read there.
 - The project's analysis of the top reads the partitions' nodes 30 to 45%
   below sign-off on the same powers (section 6.1). Until that is
   resolved, the requirement's case rests on the bound of section 6.4.
-- The lower edge of banks 1 and 3 falls between the straps of an M6 pair
-  (section 3.2). Sign-off's ``drc`` passed on its sample of windows, and
-  only a run over every window of the spine's north end shows whether
-  that leaves M6 bends at the V5 arrays.
+- The M6 offset search of ``flow/scripts/top_pdn.tcl`` places the pairs
+  0.144 um off the positions that it assumes (section 3.2). The clearance
+  as built is 0.356 um, not the logged 0.500 um, and the script's floor
+  of 0.3 um holds only 0.156 um at an edge below a pair. Whether 0.356 um
+  leaves no M6 bends at the V5 arrays of banks 1 and 3 is shown only by a
+  ``drc`` run over every window of the spine's north end.
 - The lowest VSS rail of counter banks 1 and 3 meets no V4 array
   (section 2.2).
-- ``make ir-port`` is not yet one of the own checks of ``make signoff``.

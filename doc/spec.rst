@@ -1311,16 +1311,18 @@ block is listed below.
 ==================================== ============ ============
 Case                                 Power        At 0.7 V
 ==================================== ============ ============
-Workload, Liberty SRAMs (estimate)   110.3 mW     158 mA
-Workload, requirement's SRAMs        86.3 mW      123 mA
-1.25 x, requirement's SRAMs          107.9 mW     154 mA
+Workload, Liberty SRAMs (estimate)   110.0 mW     157 mA
+Workload, requirement's SRAMs        86.0 mW      123 mA
+1.25 x, requirement's SRAMs          107.5 mW     154 mA
 ==================================== ============ ============
 
 9.4 Measured drop
 -----------------
 
-The project's drop runs (``make ir-port``, ``make ir-top`` and
-``make ir-top-workload``) take the workload's cell power and the
+The figures of this section and of section 9.3 are taken from the
+layouts of commit ``e4c3b23``, whose top places its M6 straps from the
+bank edges. The project's drop runs (``make ir-port``, ``make ir-top``
+and ``make ir-top-workload``) take the workload's cell power and the
 requirement's SRAM figures. Their worst nodes are listed below.
 
 =============================== ====== ================ ================ ==========
@@ -1330,9 +1332,9 @@ Figure                          Net    At 1.0x          At 1.25x         Limit a
 ``egs_port``                    VDD    0.324%           0.405%           0.625%
 ``egs_port``                    VSS    0.172%           0.215%           0.625%
 ``egs_top``                     VDD    1.13%            1.41%            2.375%
-``egs_top``                     VSS    1.28%            1.60%            2.375%
+``egs_top``                     VSS    1.27%            1.59%            2.375%
 Partition cell, both levels     VSS    8.67 mV, 1.24%   10.84 mV, 1.55%  3.0%
-Worst instance of the block     VSS    8.95 mV, 1.28%   11.18 mV, 1.60%  3.0%
+Worst instance of the block     VSS    8.90 mV, 1.27%   11.12 mV, 1.59%  3.0%
 =============================== ====== ================ ================ ==========
 
 The partition cell's figure adds the top's drop at the partition to the
@@ -1344,11 +1346,12 @@ sign-off does on the same powers, so the requirement's case is also
 bounded with sign-off's own figures. With the SRAMs' Liberty power, which
 draws at least the requirement's current at every load, sign-off gives the
 partition 0.243% (VDD) and the top 1.80% (VSS, at ``u_port2``) on the
-workload, against 0.5% and 1.9%. The top's figure was taken with the
-partitions' power added outside the committed configuration, and a whole
-sign-off run of this layout gives the figure of record. Scaled by 1.25
-and added, sign-off's figures bound the requirement's case at 17.01 mV
-(2.43%) against 21 mV. The analyses, the worst nodes and the drop maps are
+workload, against 0.5% and 1.9%. The partition's figure is that of the
+release build's whole sign-off run. The top's was taken with the
+partitions' power added outside the committed configuration, and the
+release build's whole run of the top gives the figure of record. Scaled
+by 1.25 and added, sign-off's figures bound the requirement's case at
+17.01 mV (2.43%) against 21 mV. The analyses, the worst nodes and the drop maps are
 given in Karst-EGS Power Plan, sections 5 and 6.
 
 
