@@ -10,12 +10,23 @@ Run 015: Memory BIST of the Routed Netlists
 =======
 
 The routed netlists of both levels were simulated without delays, with
-the kit's cell models and the testbench's SRAM models. They are the
-layouts signed off in run 010, built from the RTL of commit ``2b8d961``,
-which is unchanged since. The sha256 of the partition's ``6_final.v``
-begins ``ce10dd92``, that of the top's ``0461302d``. The benches and make targets are those of commit
-``2c8f8ca``. The run was made with ``make bist-final SIM_THREADS=3`` and
-``make bist-final-cases SIM_THREADS=3``.
+the kit's cell models and the testbench's SRAM models. They are the final
+layouts of commit ``e4c3b23``, built from the RTL of commit ``2b8d961``,
+and are the same files in both builds of run 014, section 5. Their
+sha256 is listed below.
+
+=================================== ==================================================================
+Netlist                             sha256
+=================================== ==================================================================
+``egs_port`` ``6_final.v``          ``652b63dedd4e92a89b58fe927ceef37b49622db8efe84a3a0b425c2a092b891f``
+``egs_top`` ``6_final.v``           ``894480d091437261064f5313f662aaec042144fed55f76c17d96eae12ef52957``
+=================================== ==================================================================
+
+The benches and make targets are those of commit ``2c8f8ca``, unchanged
+since. The run was made with ``make bist-final SIM_THREADS=2`` and
+``make bist-final-cases SIM_THREADS=2``. The record was first made on the
+netlists signed off in run 010 (sha256 beginning ``ce10dd92`` and
+``0461302d``) at three threads, with the same cycles and results as below.
 
 The top netlist, with the partition netlist in its four instances, is
 driven only at its pins, with the AHB-Lite side idle and no traffic. After
@@ -84,8 +95,8 @@ Lines of the top run's log:
    engine port0   4 banks  March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0)  2570 cycles  pass
    BIST FINAL PASS  5 engines, 32 banks, March C-, within 2600 cycles
 
-Both runs took 16 s together on three threads, the top's ten further
-runs included.
+A repeat of ``make bist-final`` took 9 s on two threads, the top's ten
+further runs included.
 
 3 Failing cases
 ===============
@@ -120,14 +131,16 @@ Lines of the first case:
 
 Bit 31 of a next word is written 0 and never read by traffic, so the
 second case shows that the engine compares that bit, which only BIST
-reaches. All three cases failed as their expected lines require, in 52 s.
+reaches. All three cases failed as their expected lines require, in 24 s
+on two threads.
 
 4 Faults in the sign-off configurations
 =======================================
 
 Two faults were added to the configuration of each level and confirmed
-with ``signoff run ... --only faults -j 3``, one level at a time. Each
-level's run took 4.5 minutes, the clean bench included. The faults are
+with ``signoff run ... --only faults -j 3``, one level at a time, in the
+first run of this record. Each level's run took 4.5 minutes, the clean
+bench included. The faults are
 listed below.
 
 ========================== ======== ============================== ==========================================
@@ -143,6 +156,10 @@ next_bank_stuck_bit        egs_top  bit 31 of word 200 held at 1   ``+test=bist`
 empty_append_off_rotation  egs_top  an append to an empty level    ``+test=order`` and seven other runs, on
                                     leaves the head where it was   the same assertion
 ========================== ======== ============================== ==========================================
+
+The ``faults`` check of the release build's whole run of the partition
+caught both faults of that level on the final layout, and a third added
+since (``append_from_old_head``, caught by ``+test=order``).
 
 No break of the free-list rule was planted. With the pop's wait for
 queued link writes removed and the pop read served ahead of them, all
