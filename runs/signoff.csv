@@ -5,6 +5,9 @@ egs_port,bench_aging_interval_1_window_start_ns,15405
 egs_port,bench_aging_interval_3_enq_rate_permille,614
 egs_port,bench_aging_interval_3_window_end_ns,18540
 egs_port,bench_aging_interval_3_window_start_ns,16846
+egs_port,bench_aging_interval_5_full_load_enq_rate_permille,728
+egs_port,bench_aging_interval_5_window_end_ns,19713
+egs_port,bench_aging_interval_5_window_start_ns,18691
 egs_port,bench_backlog_deq_rate_permille,742
 egs_port,bench_backlog_window_end_ns,3544
 egs_port,bench_backlog_window_start_ns,1851
@@ -23,24 +26,27 @@ egs_port,bench_stall3_window_end_ns,6666
 egs_port,bench_stall3_window_start_ns,4972
 egs_port,bench_workload_window_end_ns,4878
 egs_port,bench_workload_window_start_ns,1505
-egs_port,cell_area_um2,4274.45
+egs_port,cell_area_um2,4284.96
 egs_port,core_area_um2,12658.7
-egs_port,die_area_um2,13151.4
+egs_port,die_area_um2,13149.5
 egs_port,excepted_endpoints,0
 egs_port,exceptions,3
-egs_port,hold_slack_ns,0.01323
+egs_port,hold_slack_ns,0.017436
 egs_port,period_ns,1.12
-egs_port,power_mw,14.6157
-egs_port,setup_slack_ns,0.012455
+egs_port,power_mw,14.6332
+egs_port,setup_slack_ns,0.032739
 egs_port,synth_cells,22531
 egs_port,timed_endpoints,36129
-egs_port,wire_length_um,169123
+egs_port,wire_length_um,174546
 egs_top,bench_aging_interval_1_enq_rate_permille,481
 egs_top,bench_aging_interval_1_window_end_ns,16426
 egs_top,bench_aging_interval_1_window_start_ns,15405
 egs_top,bench_aging_interval_3_enq_rate_permille,614
 egs_top,bench_aging_interval_3_window_end_ns,18540
 egs_top,bench_aging_interval_3_window_start_ns,16846
+egs_top,bench_aging_interval_5_full_load_enq_rate_permille,728
+egs_top,bench_aging_interval_5_window_end_ns,19713
+egs_top,bench_aging_interval_5_window_start_ns,18691
 egs_top,bench_backlog_deq_rate_permille,742
 egs_top,bench_backlog_window_end_ns,3544
 egs_top,bench_backlog_window_start_ns,1851
@@ -59,16 +65,16 @@ egs_top,bench_stall3_window_end_ns,6666
 egs_top,bench_stall3_window_start_ns,4972
 egs_top,bench_workload_window_end_ns,4878
 egs_top,bench_workload_window_start_ns,1505
-egs_top,cell_area_um2,6077.5
-egs_top,core_area_um2,81532.3
-egs_top,die_area_um2,82771.5
+egs_top,cell_area_um2,6079
+egs_top,core_area_um2,78979.3
+egs_top,die_area_um2,80207.3
 egs_top,excepted_endpoints,1260
 egs_top,exceptions,36
-egs_top,hold_slack_ns,0.021797
+egs_top,hold_slack_ns,0.013138
 egs_top,max_delays_ns,1.12
 egs_top,period_ns,1.12
-egs_top,power_mw,110.041
-egs_top,setup_slack_ns,0.02215
+egs_top,power_mw,110.002
+egs_top,setup_slack_ns,0.062724
 egs_top,synth_cells,24252
 egs_top,timed_endpoints,39303
-egs_top,wire_length_um,598303
+egs_top,wire_length_um,569644
