@@ -254,10 +254,9 @@ Whole block                      110.0 mW          86.0 mW           107.5 mW
 Current at 0.70 V                157 mA            123 mA            154 mA
 ================================ ================= ================= =================
 
-The partition's figures are the power table of the release build's
-sign-off run of the partition. The top's are that of sign-off's run of
-the top's layout checks on the same layout (section 6.5). The top's cells
-draw 0.29 mW less than on the layout with the earlier M6 offset. The two
+The Liberty figures are the power tables of the release build's whole
+sign-off runs of both levels (section 6.5). The top's cells draw 0.29 mW
+less than on the layout with the earlier M6 offset. The two
 right columns are the totals that ``make ir-top-workload``
 and ``make ir-top`` print, and ``make ir-port`` for the partition. The
 Liberty gives a 256x32 twice the requirement's figure, so the banks' share
@@ -418,33 +417,29 @@ the cells of ``u_port2``.
 6.5 Sign-off's own figure
 -------------------------
 
-Sign-off's ``ir`` check of the partition passed at 0.243% (1.70 mV) on
-VDD and 0.149% (1.04 mV) on VSS, against 0.5%, with 14.63 mW, in the
-release build's whole sign-off run of the partition, which passed. A
-whole run of the same layout in a scratch build gave the same figures.
+Sign-off's ``ir`` check passed in the release build's whole runs of both
+levels on these layouts, at the workload with the SRAMs' Liberty power.
+Each partition counts in the top's run with the 14.63 mW of its own run,
+110.0 mW in all. The figures are listed below.
 
-Sign-off takes each partition's power from the partition's own whole
-run, which must have passed, and otherwise gives the partitions no power.
-The release build's run of the top reads it that way and gives the
-figure of record, which was not yet written when this section was
-updated. The top's figures below come from a run of sign-off's ``ir``
-check on the same layout with ``macro_mw.egs_port = 14.633`` added to
-its ``[power]`` table, outside the committed configuration. They are at
-the workload, with the SRAMs' Liberty power, 110.0 mW in all.
-
-=============== ======================================================
-Net             Partitions at 14.63 mW
-=============== ======================================================
-VDD             11.67 mV, 1.67%, at ``u_pool.g_bank[7].u_next_ram``
-VSS             12.57 mV, 1.80%, at ``u_port2``
-Limit           1.9%
-=============== ======================================================
+=========== ===== ================= ================================= ==========
+Level       Net   Drop              Worst node                        Limit
+=========== ===== ================= ================================= ==========
+egs_port    VDD   1.70 mV, 0.243%   ``clkbuf_sram_0``                 0.5%
+egs_port    VSS   1.04 mV, 0.149%   ``clkbuf_sram_2``                 0.5%
+egs_top     VDD   11.67 mV, 1.67%   ``u_pool.g_bank[7].u_next_ram``   1.9%
+egs_top     VSS   12.57 mV, 1.80%   ``u_port2``                       1.9%
+=========== ===== ================= ================================= ==========
 
 The top passes on VSS by 0.7 mV, at the node of a west partition, which
 lies under two bumps of each net. Both levels added come to 13.61 mV
 (1.94%) on VSS at the workload, against the 2.4% of Karst-EGS
 Specification, section 9.2. The figures are estimates, because the SRAMs'
-power rests on their typical-only models.
+power rests on their typical-only models. An earlier run of the top's
+``ir`` check on the same layout, with the partitions' power set by hand
+in its ``[power]`` table, gave the same figures. The release run of the
+top also passed ``grid``, ``macros`` and ``drc``, whose deck ran on 172
+of the die's 858 windows.
 
 6.6 Drop maps
 -------------
@@ -475,10 +470,8 @@ unchanged.
 7 Open items
 ============
 
-- The top's sign-off ``ir`` with the partitions' current comes from a run
-  outside the committed configuration. The release build's whole run of
-  the top gives the figure of record, and its 0.7 mV of margin on VSS at
-  ``u_port2`` must be read there.
+- Sign-off's ``ir`` of the top leaves 0.7 mV of margin on VSS at
+  ``u_port2`` at the workload (section 6.5).
 - The project's analysis of the top reads the partitions' nodes 30 to 45%
   below sign-off on the same powers (section 6.1). Until that is
   resolved, the requirement's case rests on the bound of section 6.4.
@@ -487,6 +480,7 @@ unchanged.
   as built is 0.356 um, not the logged 0.500 um, and the script's floor
   of 0.3 um holds only 0.156 um at an edge below a pair. Whether 0.356 um
   leaves no M6 bends at the V5 arrays of banks 1 and 3 is shown only by a
-  ``drc`` run over every window of the spine's north end.
+  ``drc`` run over every window of the spine's north end. The release
+  run's deck ran on 172 of 858 windows.
 - The lowest VSS rail of counter banks 1 and 3 meets no V4 array
   (section 2.2).
