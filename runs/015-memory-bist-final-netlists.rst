@@ -140,8 +140,7 @@ on two threads.
 Two faults were added to the configuration of each level and confirmed
 with ``signoff run ... --only faults -j 3``, one level at a time, in the
 first run of this record. Each level's run took 4.5 minutes, the clean
-bench included. The faults are
-listed below.
+bench included. The faults are listed below.
 
 ========================== ======== ============================== ==========================================
 Fault                      Level    Change in the copy             Caught by
@@ -157,9 +156,11 @@ empty_append_off_rotation  egs_top  an append to an empty level    ``+test=order
                                     leaves the head where it was   the same assertion
 ========================== ======== ============================== ==========================================
 
-The ``faults`` check of the release build's whole run of the partition
-caught both faults of that level on the final layout, and a third added
-since (``append_from_old_head``, caught by ``+test=order``).
+The ``faults`` checks of the release build's whole runs caught all four
+on the final layouts, with the same done and fail bits as above, and a
+third fault of the partition added since (``append_from_old_head``,
+caught by ``+test=order``). The top's ``gatesim`` in the same build
+passed ``+test=bist`` and ``+test=bist_length`` on the routed netlist.
 
 No break of the free-list rule was planted. With the pop's wait for
 queued link writes removed and the pop read served ahead of them, all
