@@ -22,3 +22,6 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 012,egs_top,grt,24252,,,,27501,,80207,52.8
 012,egs_top,route,24252,0.025,0.000,0.020,1114,0,80207,52.4
 014,egs_port,route,22531,0.027,0.000,0.016,0,0,13150,54.3
+013,egs_port,signoff,22531,0.0327,0.000,0.0174,0,0,13150,54.3
+013,egs_top,signoff,24252,0.0627,0.000,0.0131,0,0,80207,52.4
+015,egs_top,bist,24252,,,,,,80207,52.4
