@@ -1417,27 +1417,29 @@ flop to pin hold no logic, about 100 ps, which leaves room for that wire.
 11 Figures from runs
 ====================
 
-The figures below come from run 010, on the RTL of commit ``2b8d961`` and
-the layout of commit ``7a64669``. They are read from the whole sign-off
-run of each level, which ended SIGNOFF PASS, from the synthesis reports
-and from the project's own checks named.
+The figures below come from run 013, the release sign-off of the layouts
+of commit ``e4c3b23`` on the RTL of commit ``2b8d961``. They are read from
+the whole sign-off run of each level under the release bars, which ended
+SIGNOFF PASS, from the synthesis reports and from the project's own checks
+named.
 
 ============================================ ===================== =====================
 Figure                                       ``egs_port``          ``egs_top``
 ============================================ ===================== =====================
 Cells and flops of the synthesis             22,531 and 5,628      24,252 and 5,524
 Mean cell area of the synthesis              0.154 um2             0.147 um2
-Cells after layout                           26,738                47,160
-Outline                                      104.976 x 125.280 um  299.376 x 276.480 um
-Utilization (``make check-floorplan``,       54.3%                 48.0%, against 52%
+Cells after layout                           26,720                47,229
+Outline                                      117.072 x 112.320 um  320.112 x 250.560 um
+Utilization (``make check-floorplan``,       54.3%                 52.4%
 ``make check-floorplan-top``)
-Mean clock arrival at port registers, SS     239.6 ps              439.9 ps
-Setup slack, worst mode, SS                  +12.5 ps              +22.1 ps
-Hold slack, worst mode and corner            +13.2 ps              +21.8 ps
+Clock insertion, SS                          241 ps                417 ps
+Setup slack, worst mode, SS                  +32.7 ps              +62.7 ps
+Hold slack, worst mode and corner            +17.4 ps              +13.1 ps
 Power of the sustained workload              14.6 mW               110.0 mW, whole block
-Static drop at that power, VDD and VSS       0.28% and 0.19%       1.60% and 1.75%
-Static drop at 1.25 times, SRAM figures of                         1.62%
-the specification (``make ir-top``)
+Static drop at that power, VDD and VSS       0.24% and 0.15%       1.67% and 1.80%
+Static drop at 1.25 times, SRAM figures of   0.40%                 1.59%
+the specification (``make ir-port``,
+``make ir-top``)
 ============================================ ===================== =====================
 
 The testbench, run by sign-off on the RTL, measured the rates and the
@@ -1451,8 +1453,6 @@ Dequeue rate, two and three ports stalled    666 and 666 per 1,000 cycles
 Dequeue rate from one bucket                 742 per 1,000 cycles
 Enqueue rate on one counter bank             504 per 1,000 cycles
 Enqueue rate at aging intervals 1 and 3      481 and 614 per 1,000 cycles
+Enqueue rate at aging interval 5, full load  728 per 1,000 cycles
 Empty-port latency                           10 cycles
 ============================================ ==============================
-
-The top's outline and utilization are those of a floorplan that is being
-redesigned, and the top's own floorplan check fails on its utilization.
