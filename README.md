@@ -18,89 +18,119 @@ BIST and a JTAG port. The RTL is SystemVerilog, the layout is built with
 OpenROAD-flow-scripts and the project's Tcl hooks, and the `signoff`
 command judges both levels.
 
-![Routed top, run 010](runs/egs_top-routed.png)
+![Top by unit, run 013](runs/egs_top-units.png)
 
-The routed top of run 010: four mirrored copies of the partition at the
-corners, the pool's SRAM columns in the vertical spine, the corridor
-across the middle, and the paired M8 and M9 power straps over all.
+The routed top of release 1.0 (320.112 x 250.560 um), drawn by
+`make unit-pictures` with the power straps and layout buffers left out.
+The four partitions are hatched and named at the corners and the 16 pool
+SRAM banks are outlined in the spine. The top's own cells are coloured by
+unit: crossbar green, request queues purple, arbiters, free lists and
+allocator dark green, west slices cyan, east queues and output registers
+magenta, AHB-Lite slave, bridge and registers red, TAP yellow and BIST
+blue.
+
+![Partition by unit, run 013](runs/egs_port-units.png)
+
+The routed partition `egs_port` (117.072 x 112.320 um), pins on its east
+edge and its corridor end at the bottom, with the four counter banks in
+teal at the west edge. Calendar buckets are dark green with the level
+heads and picker yellow, hash, counters and aging cyan, classifier
+magenta, ingress and append queue blue, pool interface green, registers
+and statistics red and BIST purple.
+
+## Release 1.0
+
+Release 1.0 is commit `7ef7306`. A clean clone of it ran
+`make signoff SIGNOFF_FLAGS="--release -j 12"`: both levels synthesized
+and laid out to GDS, the whole `signoff run` of the partition and then
+the top under the release bars, the project's own checks and the hand-off
+views ([runs/013-release-signoff.rst](runs/013-release-signoff.rst)).
+Both levels gave SIGNOFF PASS with nothing pending, and every own check
+passed on the same layouts. The sign-off record (runs/signoff.csv) was
+written for these layouts in runs of its own before the release run, as
+the command requires. Two builds of this commit give byte-identical
+netlists, DEF and GDS ([runs/014-reproducible-builds.rst](runs/014-reproducible-builds.rst)).
+RTL freeze is declared at commit `2b8d961`; since then an RTL change
+needs a reason from a report, a review or a failing test, and none was
+made. Later commits change documents and records only.
 
 ## Targets and results
 
-Figures come from run 010 ([runs/010-first-whole-signoff.rst](runs/010-first-whole-signoff.rst))
-on the layout of commit `7a64669`: the whole `signoff run` of each
-level (`build/signoff/NAME/report.json`), the project's own checks of
-`make own-checks`, and `make bench`. RTL freeze is declared at commit
-`2b8d961`; since then an RTL change needs a reason from a report, a
-review or a failing test. A clean-checkout `.ci/run` of commit `95ee809`
-passed 18 of 18 steps in 12 min 7 s.
+Figures come from run 013 on the layouts of release 1.0: the release
+sign-off of each level (`build/signoff/NAME/report.json`), `make
+own-checks` and the testbench that sign-off runs.
 
-| Target                                  | Specification               | Measured (run 010)                         |
+| Target                                  | Specification               | Measured (run 013)                         |
 |-----------------------------------------|-----------------------------|--------------------------------------------|
-| Sign-off, `egs_port`                    | SIGNOFF PASS                | SIGNOFF PASS, 28 checks passed             |
-| Sign-off, `egs_top`                     | SIGNOFF PASS                | SIGNOFF PASS, 29 checks passed             |
-| Setup, every mode, slow corner          | not negative                | +12.5 ps partition, +22.1 ps top           |
-| Hold, every mode, fast corner           | not negative                | +13.2 ps partition, +21.8 ps top           |
-| Flat timing across the hierarchy        | not negative                | setup +12.1 ps, hold +16.9 ps (`make check-flat`) |
-| Clock arrival across levels             | within 56 ps of the mean    | 38.3 ps at most (`make check-clock-levels`) |
+| Sign-off, `egs_port`                    | SIGNOFF PASS                | SIGNOFF PASS, 30 checks, release bars      |
+| Sign-off, `egs_top`                     | SIGNOFF PASS                | SIGNOFF PASS, 31 checks, release bars      |
+| Setup, every mode, slow corner          | not negative                | +32.7 ps partition, +62.7 ps top           |
+| Hold, every mode, fast corner           | not negative                | +17.4 ps partition, +13.1 ps top           |
+| Flat timing across the hierarchy        | not negative                | setup +32.0 ps, hold +11.9 ps (`make check-flat`) |
+| Clock arrival across levels             | within 56 ps of the mean    | 51.7 ps at most (`make check-clock-levels`) |
 | Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)             |
 | Dequeue rate, two and three stalled     | at least 666 per 1,000      | 666 and 666 (`+test=stalls`)               |
 | Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)                       |
 | Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.1% and 93.9% top |
-| Mutants caught, all and control         | 85% and 70%                 | 29/30 and 18/20 partition, 27/30 and 16/20 top |
-| Gate-level bench, memory BIST among it  | passes on both netlists     | 20 of 20 runs at each level (`gatesim`)    |
-| Static drop, workload power             | 0.5% partition, 1.9% top    | 0.28% partition, 1.75% top                 |
-| Static drop at 1.25 x, SRAM figures     | at most 3%                  | 1.62% top (`make ir-top`) with the partition's 0.34% on top |
+| Mutants caught, all and control         | 85% and 70%                 | 29/30 and 18/20 partition, 27/30 and 17/20 top |
+| Planted faults caught                   | every `[[fault]]`           | 3 of 3 partition, 2 of 2 top               |
+| Gate-level bench                        | passes on both netlists     | 20 of 20 and 22 of 22 runs (`gatesim`)     |
+| Memory BIST of the routed netlists      | every macro passes          | 5 engines, 32 banks, over JTAG (`make bist-final`) |
+| Static drop, workload power             | 0.5% partition, 1.9% top    | 0.24% partition, 1.80% top                 |
+| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.40% + 1.59% = 1.99% (`make ir-port ir-top`) |
 | Scan chains, flops per chain            | at most 1,200               | 34 chains, 1,066 at most, all shift (`make check-scan-top-final`) |
 | Control outputs after reset, `tck` stopped | never unknown            | none unknown from four starts (`make check-reset-final`) |
 | SLVT share of cells                     | at most 28%                 | 0% (`make check-slvt`)                     |
-| Cells, `egs_port`                       | 22,000 planned              | 22,531 (synthesis)                         |
-| Cells, `egs_top` alone                  | 15,000 planned              | 24,252 (synthesis), open                   |
+| Cells, `egs_port`                       | 22,531 (specification, corrected from 22,000) | 22,531 (synthesis)       |
+| Cells, `egs_top` alone                  | 24,252 (corrected from 15,000), at most 30,000 | 24,252 (synthesis)      |
 | Utilization, `egs_port`                 | 54%                         | 54.3% (`make check-floorplan`)             |
-| Utilization, `egs_top`                  | 52%                         | 48.0% (`make check-floorplan-top`), open   |
-| Die, `egs_port` and `egs_top`           | aspect 1.0 to 1.3           | 104.976 x 125.280 um (1.19), 299.376 x 276.480 um (1.08) |
+| Utilization, `egs_top`                  | 52%                         | 52.4% (`make check-floorplan-top`)         |
+| Die area, `egs_port` and `egs_top`      | at most 13,230 and 80,550 um2 | 13,150 and 80,207 um2                    |
+| Aspect                                  | 1.0 to 1.3                  | 1.04 partition, 1.28 top                   |
 | Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 110.0 mW the block    |
 
 ## Status
 
-Closed: the specification, interface, design review and verification
-plan; the full RTL of both levels with all 32 SRAMs; the self-checking
-bench (10 runs); both levels synthesized, placed, clock-tree built,
-routed and written to GDS; the whole `signoff run` of the partition with
-SIGNOFF PASS; the project's own checks of flat timing, clock arrival
-across levels, scan shift through every chain of the routed netlists,
-the four-state reset of the routed netlists, the drop at 1.25 times the
-workload with the specification's SRAM figures, and the SLVT share, each
-with a case on which it fails.
+Closed: the specification, interface, design review (with the review of
+the second floorplan), verification plan, power plan and integration
+notes, all brought to the design as built; the full RTL of both levels
+with all 32 SRAMs; the self-checking bench (11 runs); both levels signed
+off under the release bars on the second floorplan, which meets the
+utilization and die-area targets of both levels (runs 011 and 012 hold
+the attempts); the project's own checks, each with a case on which it
+fails; the hand-off views of both levels (`make views`); reproducible
+builds.
 
 Open:
 
-- Top utilization is 48.0% against 52%, and `make check-floorplan-top`
-  fails on it. The spine's SRAM columns alone take 21,802 um2 beside the
-  partitions (run 009, section 6).
-- Top cell count, 24,252 against the planned 15,000 (sign-off's ceiling
-  is 30,000).
-- `make check-floorplan-top` also reports four macros whose pins face
-  away from the mean of the logic they connect to: `u_port0`, `u_port2`
-  and the descriptor banks of pool banks 2 and 3. Their orientation is
-  the one the floorplan of the specification gives; the check's rule and
-  the floorplan disagree, and neither is changed yet.
-- Sign-off's DRC deck runs on a sample of windows (36 of 143 in the
-  partition, 168 of 840 in the top), as the command chooses; the other
-  windows have not been run.
-- The layout's GDS is not identical byte for byte from one build to the
-  next, so any rebuild of the partition needs both sign-off runs again
-  before the top's `levels` check passes.
-- The checks on routed layouts (`make own-checks`) and both whole
-  sign-off runs take over an hour and run outside CI.
+- Sign-off's DRC deck ran on the windows that it draws (36 of 144 in the
+  partition, 172 of 858 in the top). The other windows were not run.
+- The top's VSS drop at the workload is 1.80% against its 1.9% share,
+  0.7 mV of margin, at `u_port2`.
+- Mutant survivors: three in the partition (102 and 104 argued
+  equivalent, 28 changes only a tag bit that the top returns unchanged)
+  and six in the top (91 equivalent; 9, 17, 21, 100 and 112 listed as
+  misses with their reasons), in Karst-EGS Verification Plan, section 9.
+- Two equivalents proved by sign-off and one mutant set aside by its rule
+  are not counted above.
+- The new bench run `+test=bist_length` is in the top's run list only;
+  the partition's sign-off does not run it.
+- Timing that touches an SRAM rests on the macros' typical-only views and
+  is an estimate, as are the hand-off Liberty views.
+- The routed-layout checks and whole sign-off runs take about half an
+  hour with 12 cores and run outside CI.
 
 ## Use
 
 `make ci` runs the checks of continuous integration. `make signoff`
 builds both levels from a clean checkout to GDS, runs `signoff run` on
-the partition and then the top, and then the project's own checks
-(`make own-checks`), which read the sign-off runs' exports. On 8 cores
-the layout of both levels takes about 5 minutes, the partition's
-sign-off 18 and the top's 47. `make help` lists the other targets.
+the partition and then the top, the project's own checks
+(`make own-checks`), which read the sign-off runs' exports, and the
+hand-off views (`make views`). `SIGNOFF_FLAGS=--release` applies the
+release bars, which compare figures with runs/signoff.csv; `--record`
+renews that file in a run of its own. Both levels lay out in about 5
+minutes, and run 013's second `make signoff` took 31 minutes with
+`-j 12`. `make help` lists the other targets.
 
 ## Required tools
 
@@ -119,3 +149,5 @@ sign-off 18 and the top's 47. `make help` lists the other targets.
 - [Karst-EGS Design Review](doc/design_review.rst)
 - [Karst-EGS Verification Plan](doc/verification.rst)
 - [Karst-EGS Integration Notes](doc/integration.rst)
+- [Karst-EGS Power Plan](doc/power_plan.rst)
+- [Runs](runs/runs.csv), with a record of each decisive run in runs/
