@@ -15,9 +15,12 @@ over AHB-Lite and tested over JTAG at its north edge. Its ports and
 registers are specified in Karst-EGS Interface, and its structure and
 budgets in Karst-EGS Specification.
 
-Both levels passed sign-off in run 010 (SIGNOFF PASS on the whole run of
-each), on the layouts of commit ``7a64669``. Every view below is taken from
-those layouts.
+Both levels passed sign-off with the release bars (SIGNOFF PASS on the
+whole run of each) in the release build of run 013, at commit
+``7ef7306``. Its layouts are those of commit ``e4c3b23``, the second
+floorplan of run 012 with the top's M6 straps placed from the bank
+edges. Every view and figure below is taken from that build, unless a
+section names another run.
 
 
 1 Hand-off views
@@ -88,17 +91,23 @@ comment in its first line that marks it as an estimate.
 1.2 Figures of the build
 ------------------------
 
-The folders of section 1.1 were built by ``make views`` at commit
-``1f995af``, from an empty ``build/views``, in 17 s. The top's four
-router sessions ran on two threads each. The check that ends the target
-(also ``make check-views``) passed with the results below.
+The folders of section 1.1 were built by ``make views`` in the release
+build of run 013, at commit ``7ef7306``, from an empty ``build/views``
+after both sign-off runs and the own checks. The top's four router
+sessions ran on two threads each, and the last view was written 14 s
+after the first. The check that ends the target (also
+``make check-views``) passed with the results below.
 
-=========== ======== ============= ============= ========================
-Level       Files    Signal pins   Supply pins   Supply pin layer
-=========== ======== ============= ============= ========================
-egs_port    12       375           VDD, VSS      M6
-egs_top     12       825           VDD, VSS      M9
-=========== ======== ============= ============= ========================
+=========== ======== ============= ============= ================ ==========
+Level       Files    Signal pins   Supply pins   Supply pin layer Size
+=========== ======== ============= ============= ================ ==========
+egs_port    12       375           VDD, VSS      M6               182.6 MB
+egs_top     12       825           VDD, VSS      M9               384.8 MB
+=========== ======== ============= ============= ================ ==========
+
+Most of it is layout and parasitics. A GDS file takes 38.2 MB
+(``egs_port``) or 109.3 MB (``egs_top``), and one SPEF file 45.9 MB or
+87.8 MB.
 
 The check found every file present and not empty, each Liberty view named
 and characterized for its own corner, each holding every pin of its
@@ -109,22 +118,25 @@ each of which the case expects.
 
 Each timing view holds the delays of its own corner. Some arcs of the
 views are listed below, at a clock slew of 0, a data slew of 0 and a load
-of 11.52 fF.
+of 11.52 fF. A clock-to-output figure is the late time, the larger of
+rise and fall. The early times stand in the timing groups that carry an
+``sdf_cond``, about 5% lower. A setup or hold figure is the larger of
+rise and fall.
 
 ======================================= ========== ========== ==========
 Arc                                     slow       typical    fast
 ======================================= ========== ========== ==========
-``egs_port``, clk to enq_ready          384.2 ps   263.3 ps   190.7 ps
-``egs_top``, clk to deq0_valid          579.1 ps   407.6 ps   309.4 ps
-``egs_top``, clk to enq0_ready          641.0 ps   450.3 ps   341.4 ps
-``egs_top``, hclk to ahb_hrdata[0]      157.3 ps   106.1 ps   77.3 ps
-``egs_top``, enq0_valid setup to clk    -63.3 ps   -60.4 ps   -59.8 ps
-``egs_top``, enq0_valid hold to clk     282.6 ps   211.3 ps   169.0 ps
+``egs_port``, clk to enq_ready          437.2 ps   296.2 ps   217.4 ps
+``egs_top``, clk to deq0_valid          567.1 ps   402.8 ps   308.7 ps
+``egs_top``, clk to enq0_ready          635.3 ps   446.2 ps   338.5 ps
+``egs_top``, hclk to ahb_hrdata[0]      242.3 ps   163.7 ps   119.6 ps
+``egs_top``, enq0_valid setup to clk    5.6 ps     -16.3 ps   -30.1 ps
+``egs_top``, enq0_valid hold to clk     255.2 ps   196.1 ps   163.1 ps
 ======================================= ========== ========== ==========
 
-The negative setup and large hold at the west inputs come from the clock
-insertion delay inside the block (section 4.1), which the models count
-from the ``clk`` pin.
+The small or negative setup and the large hold at the west inputs come
+from the clock insertion delay inside the block (section 4.1), which the
+models count from the ``clk`` pin.
 
 1.3 How the timing views are made
 ---------------------------------
@@ -182,12 +194,14 @@ session, as below at the slow corner.
    }
    read_sdc egs_top/egs_top_func.sdc
 
-Flat timing of this kind, run by the project on the layouts of run 010
-(``make check-flat``), gave a setup slack of +12.1 ps at the slow corner,
-on a path inside a partition, and a hold slack of +16.9 ps at the fast
-corner, in every mode. The worst arrival of ``clk`` at any flop of either
-level was 38.3 ps from the mean, against 56 ps allowed
-(``make check-clock-levels``).
+Flat timing of this kind, run by the project on the release build
+(``make check-flat``), gave a setup slack of +32.0 ps at the slow corner
+in the func and bist modes, on a path from a counter bank inside a
+partition, and a hold slack of +11.9 ps at the fast corner in every mode,
+on a path from a partition into the pool. At every flop on a port or a
+partition pin, ``clk`` arrived within 51.7 ps of the mean of all flops at
+the slow corner and within 37.5 ps at the fast corner, against 56 ps
+allowed (``make check-clock-levels``).
 
 The partition's SDC files time it alone, with the budgets that its pins
 take from each path through the top (Karst-EGS Specification, section
@@ -197,9 +211,10 @@ take from each path through the top (Karst-EGS Specification, section
 3 Placing the block
 ===================
 
-The block's outline, the partitions' quadrants and the macro columns are
-given in Karst-EGS Specification, section 8. Its pins lie on three edges
-as listed below.
+The block's die is 320.112 x 250.560 um (80,207 um2), and each
+partition 117.072 x 112.320 um. The outline, the partitions' quadrants
+and the macro columns are derived in Karst-EGS Specification, section 8.
+The block's pins lie on three edges as listed below.
 
 ====== ====================================================================
 Edge   Pins
@@ -226,15 +241,15 @@ its LEF obstructs with the rest, so chip signals do not cross it.
 
 The block has three clocks, asynchronous to each other, which all enter
 at the north edge. They are listed below with the clock arrival at the
-top's own registers behind each pin, as the top's sign-off of run 010
-recorded it.
+top's own registers behind each pin, as the release build's sign-off of
+the top recorded it.
 
 ====== ============= =========== =========== ============ ============ ============
 Clock  Period        Setup unc.  Hold unc.   Arrival SS   Arrival TT   Arrival FF
 ====== ============= =========== =========== ============ ============ ============
-clk    1.12 ns       34 ps       8 ps        440 ps       318 ps       248 ps
-hclk   2.0 ns        34 ps       8 ps        65 ps        45 ps        34 ps
-tck    20 ns         34 ps       8 ps        200 ps       148 ps       118 ps
+clk    1.12 ns       34 ps       8 ps        417 ps       299 ps       233 ps
+hclk   2.0 ns        34 ps       8 ps        81 ps        58 ps        45 ps
+tck    20 ns         34 ps       8 ps        183 ps       129 ps       99 ps
 ====== ============= =========== =========== ============ ============ ============
 
 In the shift mode ``clk`` and ``hclk`` run at 10 ns. ``tck`` may be
@@ -327,8 +342,8 @@ section 5.1.
 6 Power
 =======
 
-Sign-off's power analysis of run 010 gives the figures below, on the
-bench's workload run (``+test=workload``, 4,896 ns) at the typical
+Sign-off's power analysis in the release build gives the figures below,
+on the bench's workload run (``+test=workload``, 4,896 ns) at the typical
 corner. The top's figure is that of the whole block, in which each
 partition counts with its own run's power.
 
@@ -336,7 +351,7 @@ partition counts with its own run's power.
 Level                        Total      Macros     Clock      Leakage
 ============================ ========== ========== ========== ==========
 ``egs_port``, one copy       14.6 mW    10.2 mW    1.5 mW     0.52 mW
-``egs_top``, whole block     110.0 mW   99.2 mW    2.2 mW     2.08 mW
+``egs_top``, whole block     110.0 mW   99.2 mW    2.2 mW     2.09 mW
 ============================ ========== ========== ========== ==========
 
 The macros of the top are its 16 SRAMs and the four partitions. At
@@ -364,9 +379,10 @@ Memory BIST of all 32 SRAMs runs in five engines, as follows.
 5. Write CREDIT for each port.
 
 Memory BIST started and read over JTAG in this way is one of the bench's
-runs (``+test=bist``). In run 010 it passed on the routed netlists of both
-levels in sign-off's gate-level simulation, with the SRAMs' simulation
-models.
+runs (``+test=bist``). In the release build it passed on the routed
+netlists of both levels in sign-off's gate-level simulation, with the
+SRAMs' simulation models, and so did the run that checks the length of
+BIST (``+test=bist_length``).
 
 7.2 Scan
 --------
@@ -383,11 +399,11 @@ Chains       Flops of                           Clock
 ============ ================================== ============
 
 The chains hold 27,966 flops, at most 1,066 in one chain, and every chain
-shifted in the simulation of the routed netlists of run 010 (``make
-check-scan-top-final``). Shift runs at 10 ns on ``clk`` and ``hclk`` with
-``scan_en`` and ``test_mode`` high, and ``test_mode`` then takes the
-resets straight from the pins. Each flop inverts the bit it passes on. In
-functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+shifted in the simulation of the routed netlists of the release build
+(``make check-scan-top-final``). Shift runs at 10 ns on ``clk`` and
+``hclk`` with ``scan_en`` and ``test_mode`` high, and ``test_mode`` then
+takes the resets straight from the pins. Each flop inverts the bit it
+passes on. In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 No test patterns are handed over, and fault coverage has not been
 measured.
 
@@ -421,18 +437,20 @@ arcs, which need it, and its setup and hold arcs a second time
 8.3 Layout checks
 -----------------
 
-Sign-off's DRC deck ran on a sample of windows, 36 of 143 in the
-partition and 168 of 840 in the top, and found no violation there. The
+Sign-off's DRC deck ran on a sample of windows, 36 of 144 in the
+partition and 172 of 858 in the top, and found no violation there. The
 other windows have not been run. Markers in rules that the kit's own
-cells break (16,766 in the partition and 178,002 in the top) are not
+cells break (16,288 in the partition and 174,028 in the top) are not
 judged by sign-off, and a chip run of the same deck will report them.
+The lower edge of pool banks 1 and 3 lies 0.356 um from an M6 strap of
+the top (Karst-EGS Power Plan, section 3.2). Only a run over every window
+of the spine's north end shows that no M6 bend is left there.
 
 8.4 Rebuilds
 ------------
 
-The top's floorplan is being redesigned, because its utilization is
-48.0% against the 52% planned. The views of this document will then be
-rebuilt from the new layout and its sign-off. The GDS of a level is not
-identical byte for byte from one build to the next, so a rebuilt
-partition needs both levels signed off again before its views can be
-built.
+Two builds of the same commit give the same netlists, DEF and GDS byte
+for byte (run 014), so a rebuilt level that is unchanged needs no new
+sign-off. A changed partition needs both levels signed off again before
+its views can be built, because the top's sign-off reads the partition's
+GDS, LEF and Liberty.
