@@ -255,7 +255,7 @@ Current at 0.70 V                157 mA            123 mA            154 mA
 ================================ ================= ================= =================
 
 The Liberty figures are the power tables of the release build's whole
-sign-off runs of both levels (section 6.5). The top's cells draw 0.29 mW
+sign-off runs of both levels (run 013). The top's cells draw 0.29 mW
 less than on the layout with the earlier M6 offset. The two
 right columns are the totals that ``make ir-top-workload``
 and ``make ir-top`` print, and ``make ir-port`` for the partition. The
@@ -290,6 +290,10 @@ Sign-off ``ir``            Sign-off's own check at the workload, with the SRAMs 
                            points. Its limits are 0.5% for the partition and 1.9% for the
                            top.
 ========================== =================================================================
+
+The figures of ``make ir-port`` and ``make ir-top`` below were made in a
+scratch copy of the final build. The release build's own checks gave the
+same worst nodes to the last digit of their logs.
 
 Static drop is linear in the currents, so each figure at 1.25 times is the
 one at 1.00 times scaled by 1.25, to the rounding of the solver. An SRAM
@@ -418,9 +422,9 @@ the cells of ``u_port2``.
 -------------------------
 
 Sign-off's ``ir`` check passed in the release build's whole runs of both
-levels on these layouts, at the workload with the SRAMs' Liberty power.
-Each partition counts in the top's run with the 14.63 mW of its own run,
-110.0 mW in all. The figures are listed below.
+levels on these layouts (run 013), at the workload with the SRAMs'
+Liberty power. Each partition counts in the top's run with the 14.63 mW
+of its own run, 110.0 mW in all. The figures are listed below.
 
 =========== ===== ================= ================================= ==========
 Level       Net   Drop              Worst node                        Limit

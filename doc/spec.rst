@@ -1347,10 +1347,11 @@ bounded with sign-off's own figures. With the SRAMs' Liberty power, which
 draws at least the requirement's current at every load, sign-off gives the
 partition 0.243% (VDD) and the top 1.80% (VSS, at ``u_port2``) on the
 workload, against 0.5% and 1.9%. Both are the figures of the release
-build's whole sign-off runs, in which each partition counts in the top
-with its own run's power. Scaled by 1.25 and added, sign-off's figures bound the requirement's case at
-17.01 mV (2.43%) against 21 mV. The analyses, the worst nodes and the drop maps are
-given in Karst-EGS Power Plan, sections 5 and 6.
+build's whole sign-off runs (run 013), in which each partition counts in
+the top with its own run's power. Scaled by 1.25 and added, sign-off's
+figures bound the requirement's case at 17.01 mV (2.43%) against 21 mV.
+The analyses, the worst nodes and the drop maps are given in Karst-EGS
+Power Plan, sections 5 and 6.
 
 
 10 Port budgets
