@@ -105,6 +105,11 @@ Open:
 
 - Sign-off's DRC deck ran on the windows that it draws (36 of 144 in the
   partition, 172 of 858 in the top). The other windows were not run.
+- The top's grid script reports its M6 straps 0.500 um from the nearest
+  bank edge, but it takes the offset as a strap pair's lower edge where
+  the grid centres the first strap, so the routed clearance is 0.356 um
+  (banks 1 and 3). No bank edge lies inside a strap; the figure and the
+  script's floor are to be corrected.
 - The top's VSS drop at the workload is 1.80% against its 1.9% share,
   0.7 mV of margin, at `u_port2`.
 - Mutant survivors: three in the partition (102 and 104 argued
