@@ -101,8 +101,11 @@ Release bars                     not applied          passed
 5 Not checked
 =============
 
-Sign-off's DRC deck ran on the windows it drew (a quarter and a fifth of
-each die); other windows were not run. The top's VSS drop leaves 0.7 mV
+Sign-off's DRC deck ran on the windows it drew (36 of 144 in the
+partition, 172 of 858 in the top). A second draw on the same layouts,
+``signoff run --only drc --seed 2``, passed too (526 s and 820 s at 3 and
+12 cores); how far the two draws overlap was not read, and the remaining
+windows were not run. The top's VSS drop leaves 0.7 mV
 to its 1.9% share. Every timing figure that touches an SRAM rests on the
 macros' typical-only views and is an estimate. The first ``make signoff``
 stopped at its sign-off step, so the release figures come from its second

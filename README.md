@@ -104,7 +104,8 @@ builds.
 Open:
 
 - Sign-off's DRC deck ran on the windows that it draws (36 of 144 in the
-  partition, 172 of 858 in the top). The other windows were not run.
+  partition, 172 of 858 in the top), and a second draw (`--seed 2`)
+  passed as well. The other windows were not run.
 - The top's grid script reports its M6 straps 0.500 um from the nearest
   bank edge, but it takes the offset as a strap pair's lower edge where
   the grid centres the first strap, so the routed clearance is 0.356 um
