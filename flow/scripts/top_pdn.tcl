@@ -46,9 +46,11 @@ set offset_y [expr { $first_center - [$core yMin] / double($dbu) }]
 # A bank edge inside an M6 strap left M6 bends at the V5 arrays of the bank
 # grid (M6.AUX.3, run 010). The M6 offset is chosen, on a 0.024 um step,
 # to hold the pairs as far from every bank's lower and upper edge as the
-# banks' positions allow.
+# banks' positions allow. The offset places the first strap's centre, so a
+# pair starts half a strap below it.
 set m6_pitch 8.64
 set m6_pair [expr { 2 * 0.288 + 0.096 }]
+set m6_half 0.144
 set core_y0 [expr { [$core yMin] / double($dbu) }]
 set bank_edges {}
 foreach inst [$block getInsts] {
@@ -64,7 +66,7 @@ for { set step 0 } { $step * 0.024 < $m6_pitch } { incr step } {
   set offset [expr { $step * 0.024 }]
   set clearance $m6_pitch
   foreach edge $bank_edges {
-    set phase [expr { fmod($edge - $offset + 10 * $m6_pitch, $m6_pitch) }]
+    set phase [expr { fmod($edge - $offset + $m6_half + 10 * $m6_pitch, $m6_pitch) }]
     set distance [expr { $phase < $m6_pair ? 0.0 : min($phase - $m6_pair, $m6_pitch - $phase) }]
     set clearance [expr { min($clearance, $distance) }]
   }
