@@ -74,7 +74,8 @@
       "+test=counter_bank",
       "+test=order",
       "+test=registers",
-      "+test=calendar"
+      "+test=calendar",
+      "+test=bist_length"
     ]
   },
   "spec": "doc/interface.rst",
