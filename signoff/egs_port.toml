@@ -103,6 +103,34 @@ name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
 # ============================================================================
+# Partition bench
+# ============================================================================
+
+# The partition alone on the top's pool, which shows its pool pins. It checks
+# the bucket in every next-pointer tag, which no pin of the top carries.
+[[extra_bench]]
+top       = "egs_port_tb"
+files     = ["rtl/egs_sram_256x32.sv",
+             "rtl/egs_pool_round_robin.sv",
+             "rtl/egs_pool_write_queue.sv",
+             "rtl/egs_pool_read_queue.sv",
+             "rtl/egs_pool_free_list.sv",
+             "rtl/egs_pool_free_queue.sv",
+             "rtl/egs_pool_allocator.sv",
+             "rtl/egs_pool_desc_arbiter.sv",
+             "rtl/egs_pool_next_arbiter.sv",
+             "rtl/egs_west_slice.sv",
+             "rtl/egs_east_queue.sv",
+             "rtl/egs_pool.sv",
+             "tb/egs_model.sv",
+             "tb/egs_stimulus_pkg.sv",
+             "tb/egs_port_tb.sv"]
+inc       = []
+plusargs  = ["+test=rotation", "+test=rotation +seed=2"]
+defines   = []
+timescale = "1ns/1ps"
+
+# ============================================================================
 # Scan
 # ============================================================================
 
