@@ -35,6 +35,67 @@ watchdog. It reaches nothing inside ``dut``, writes no files and
 overrides no parameter. All runs together must finish within 40 seconds,
 because sign-off repeats them for netlists and mutants.
 
+1.1 Partition testbench
+-----------------------
+
+A second testbench, ``egs_port_tb``, places one ``egs_port`` as ``dut`` on
+the top's pool (``egs_pool`` with its 16 banks), wired as port 0 is wired
+in ``egs_top``. The pool's other three ports are held idle, with no
+enqueue, request or credit, and the pool leaves reset in the cycle that the
+partition does. The bench drives port 0 at the pool's west and east edges
+and the partition's registers over ``cfg_*`` (Karst-EGS Interface,
+section 10). BIST start and scan are held at 0. Unlike the top's bench, it
+sees every pin of the partition. It takes the enqueue word, flow hash,
+classification and calendar of the reference model and the random source
+of the stimulus package.
+
+The thresholds are 1,024 bytes apart and every level shifts by 7, which
+gives each bucket 128 bytes of count. Each packet takes a counter that no
+earlier packet used, and its count is then its length. A round gives each
+level eight packets: one at a random offset from the head, three at offset
+0 and four at a random step of 1 to 5 past them. The levels are
+interleaved. The packets are appended with no credit in hand, and one
+credit for each is then returned at the pool's east edge. Four packets in a
+bucket put two in one sub-list, and the bucket's first pop therefore sends
+a next-pointer read.
+
+The bench follows the head bucket of each level from reset, where it is
+bucket 0, by the rotation rule of Karst-EGS Specification, section 2.4. Its
+checks are listed below.
+
+- Every ``pool_nrd_tag`` that the pool takes holds the level and bucket
+  that the rule gives for the pop of the packet whose ID is read.
+- Every descriptor of port 0 at the pool's east edge is the next one in the
+  order that the rule gives, with its level, flow hash, meta, length and
+  handle.
+- Each round sends 16 next-pointer reads and drains within 3,000 cycles.
+- ``cfg_ack`` follows each ``cfg_req`` by two cycles, and STATUS reads
+  ready within 300 cycles of reset.
+
+The bench has a watchdog of 40,000 cycles and follows the rules of
+section 1. Its runs are listed below.
+
+============================ ======== ========= ======== ==========
+Run                          Rounds   Packets   Cycles   Wall time
+============================ ======== ========= ======== ==========
+``+test=rotation``           24       1,536     4,438    0.6 s
+``+test=rotation +seed=2``   24       1,536     4,438    0.6 s
+============================ ======== ========= ======== ==========
+
+The partition's sign-off configuration lists the bench as an extra bench.
+Its runs count for the coverage and mutants checks of ``egs_port``, but
+sign-off does not count them at a release, where only ``egs_tb`` with the
+partition inside the top binds. The top's sign-off does not run it.
+
+With the bench added, sign-off's design, bench and coverage checks of the
+partition pass. Lines stay at 99.4% and branches at 99.1%, the figures of
+``egs_tb`` alone. The partition's mutant bench was rebuilt with this
+testbench from sign-off's mutated partition. Both runs pass on the
+unmutated partition, also from random starts, and the first run fails on
+mutant 28 (section 9.5) and on 32 more of the 50 drawn mutants. Among them
+are mutants 1, 7, 18, 23, 25, 27, 95 and 96 in the calendar. The whole
+mutants check was not run again.
+
 2 Bench runs
 ============
 
@@ -317,7 +378,8 @@ each one, or the section that gives the argument or the reason for a miss.
 ========= ====== ======= ===================================================== ================================
 Level     Number Draw    Change                                                Result
 ========= ====== ======= ===================================================== ================================
-egs_port  28     all     level 2 sees the bucket before the head as occupied   miss, section 9.5
+egs_port  28     all     level 2 sees the bucket before the head as occupied   caught by ``egs_port_tb``,
+                                                                               ``+test=rotation`` (section 9.5)
 egs_port  102    control pop-turn sub-list of level 7, bucket 1 always valid   equivalent, section 9.4
 egs_port  104    control head gate of level 0, bucket 4, sub-list 2 not        equivalent, section 9.4
                          opened by the scheduler reset
@@ -366,16 +428,18 @@ state has the scheduler reset in its enable, but no output can show it.
 ----------
 
 Mutant 28 moves the head of level 2 one bucket back when the level's last
-packet leaves, where the RTL keeps it. The level is then empty, and the
-next packet appended to it sets the head to its own bucket, so the order
-of every later pick is the same. Only the bucket number in
-``pool_nrd_tag`` changes, which the top returns unchanged in
-``pool_nrsp_tag`` and never shows at its ports. On the mutated copy the
-calendar run moves the head this way 634 times, and the enqueue and
-dequeue traces of the calendar, order, backlog and workload runs are the
-same cycle for cycle as on the RTL. The mutant differs from the RTL only at
-the partition's pins, which the bench can't see, because it stands at the
-top.
+packet leaves, where the RTL keeps it. The next packet appended to the
+empty level sets the head to its own bucket, and the order of every later
+pick is the same as on the RTL. Only the bucket in ``pool_nrd_tag``
+changes, which the top returns unchanged in ``pool_nrsp_tag`` and never
+shows at its ports. On a mutated copy the calendar run moved the head this
+way 634 times, and the enqueue and dequeue traces of the calendar, order,
+backlog and workload runs were the same cycle for cycle as on the RTL. The
+mutant differs from the RTL only at the partition's pins, which
+``egs_tb`` can't see from the top. The partition testbench (section 1.1)
+sees them. On the mutant, ``+test=rotation`` reports in its second round
+that a pop of level 2 carries bucket 5 where the rule gives bucket 0, and
+ends with BENCH FAIL. ``+test=rotation +seed=2`` fails in the same round.
 
 The read hold keeps the next-pointer read of X off the pins while the link
 write next[X] waits in the second entry of the partition's link request
