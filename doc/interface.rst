@@ -134,6 +134,15 @@ A packet that enters an empty port, with credit in hand, raises
 ``deqP_valid`` at most 14 cycles after the cycle of its enqueue transfer at
 the west pins, with the other three ports at full load.
 
+A port that holds packets but no credit raises ``deqP_valid`` at most 5
+cycles after the cycle in which ``deqP_credit`` returns a credit, when its
+earlier descriptors have all left, it has taken no packet in the 16 cycles
+before the credit and the other three ports are idle. The credit is
+registered at the east edge in the next cycle and counted by the port in
+the cycle after, the pick reaches the top and reads its descriptor bank in
+the third cycle, and the descriptor is valid at the east pins in the fifth.
+Traffic on the other ports can add a wait at the descriptor bank.
+
 4 Registers
 ===========
 
