@@ -109,9 +109,12 @@ the findings of Karst-EGS Design Review.
 |                        | cycles, with minimum frames and flows that cross | enqueue and dequeue rates over a steady window.  | R5, S3     |
 |                        | levels. Credits return promptly.                 | Its activity is the power workload.              |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=latency``      | One port receives isolated packets with credit   | Each packet raises ``deqP_valid`` at most 14     | R4, S4     |
-|                        | in hand while the other three run the workload.  | cycles after its west transfer. Prints the       |            |
-|                        | At least 1,000 packets.                          | maximum.                                         |            |
+| ``+test=latency``      | One port receives isolated packets with credit   | Each isolated packet raises ``deqP_valid`` at    | R4, S4     |
+|                        | in hand while the other three run the workload.  | most 14 cycles after its west transfer, and each |            |
+|                        | At least 1,000 packets. Then each port in turn   | descriptor of the second part at most 5 cycles   |            |
+|                        | takes 16 packets with its credit withheld and is | after its credit. Prints both maxima.            |            |
+|                        | sent one credit at a time, with the other ports  |                                                  |            |
+|                        | idle.                                            |                                                  |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=resets``       | Each reset alone in mid-traffic. ``hresetn``     | No transfer is taken while the logic behind the  | R8, S2     |
 |                        | between bridge request and acknowledge,          | port is in reset or initialising. Accesses get   |            |
@@ -394,8 +397,8 @@ egs_top   100    control port 3 free queue reads a count of 2 or 3 in entry    m
                          2 as 0 or 1
 egs_top   107    control port 2 BIST engine ends DRAIN after one cycle, so     caught by ``+test=bist_length``
                          done rises three cycles early                         (runs 3 and 4)
-egs_top   112    control port 1 output queue never reads a bank in the cycle   miss, section 9.5
-                         of the pick
+egs_top   112    control port 1 output queue never reads a bank in the cycle   caught by ``+test=latency``,
+                         of the pick                                           section 9.6
 ========= ====== ======= ===================================================== ================================
 
 On mutant 107, run 3 of ``+test=bist_length`` reports that one read of
@@ -456,11 +459,27 @@ reached it at most five times in 8,000 cycles, never on port 2, so no run
 was added for it. The hold stays without cover from the bench.
 
 Mutant 17 keeps port 3 first among the link writes at next bank 6 after
-each grant of its own. Every link write is still served, in order for each
-port, and only the cycle in which another port's write to that bank is
-served can change. The interface bounds no such delay. The slowest port of
-the backlog run sends 727 descriptors in 1,000 cycles on the mutant
-against 742 on the RTL, both well above 666.
+each grant of its own. It differs from the round robin only in a cycle
+right after such a grant, when the next write in port 3's lane is again
+for bank 6 and another port's link write waits there. That write is then
+served a cycle or more later, which reaches the pins only if its lane fills
+and holds back the partition's appends. The bank of a link write is that
+of the tail descriptor's ID, which the allocator draws pseudo-randomly
+(Karst-EGS Specification, section 3.1) and which no pin shows, so the
+testbench can not aim a port's writes at one bank. On a copy of the RTL
+that counts these cycles, the eleven runs together give 40 of them at
+bank 6 for port 3, 21 in the backlog run against 482 link writes granted
+at that bank. The other 31 pairs of bank and port give 16 to 45 each.
+
+The interface bounds no wait of a link write. A promise on each port's
+share under the same load was considered and measured on the backlog run,
+in which every port is offered the same traffic. The RTL's ports send 742
+to 762 descriptors in 1,000 cycles and the mutant's 727 to 760, with port 3
+at 738. The same change applied by hand to the copy gives these figures
+exactly at bank 6 for port 3, and 745 to 760 at bank 0 for port 0 and 737
+to 762 at bank 3 for port 2. The spread of the RTL itself is
+as large as the effect, so no bound that the design is built to keep
+separates them, and the mutant stays a miss.
 
 Mutants 21 and 100 let port 3 free a dequeued ID before every
 next-pointer read that the port had queued at its dequeue read is served.
@@ -471,11 +490,29 @@ the stress runs above gave no such write in 700 to 4,100 free-list writes
 a run. Mutant 21 also delays the free of IDs in the other entries, which
 changes only timing.
 
-Mutant 112 stops the output queue of port 1 from reading a descriptor's
-bank in the cycle of its pick when the queue is empty, so the descriptor
-waits one cycle in the queue. A packet that enters an empty port takes its
-descriptor from the write queue instead, which the mutant leaves as it is,
-and the latency run takes no direct bank read on any port. The interface
-bounds no other delay between a pick and ``deqP_valid``, and the order is
-unchanged. The slowest port of the backlog run sends 753 descriptors in
-1,000 cycles on the mutant against 742 on the RTL.
+9.6 Credit round trip
+---------------------
+
+The latency run ends with a credit round trip on each port in turn, which
+checks the bound of Karst-EGS Interface, section 3.4. The port takes 16
+packets with its credit withheld, and 16 cycles after the last one it is
+sent one credit, then another in each cycle in which a descriptor leaves.
+Every pick therefore meets an empty output queue and a descriptor already
+in its bank, and is read from the bank in the cycle that the top takes it.
+In the sign-off runs of both levels on the RTL, all 64 descriptors left
+exactly 5 cycles after their credits, and the run prints the worst as
+``FIGURE credit_latency_cycles 5``. The bound has no margin and needs none,
+because with the other ports idle and no write of the port still queued,
+nothing on the path can make the pick wait. The round trips add 543 cycles
+to the 11,532 of the run.
+
+Mutant 112 holds each of these picks of port 1 for a cycle in the output
+queue, and the run fails on all 16 of its descriptors, the first with the
+line below.
+
+.. code-block:: text
+
+   BENCH FAIL port 1 cycle 11728: descriptor left 6 cycles after its credit, limit 5
+
+The same change applied by hand to a copy of the RTL on port 0, 2 or 3
+failed the run in the same way on that port.
