@@ -125,7 +125,7 @@ Layer  Direction  Width    Gap      Pitch    First VSS, VDD   Per net    Use
 M1     horizontal 0.018    rows     0.540    1.080, 1.350     461, 460   cell rails
 M2     horizontal 0.018    rows     0.540    1.080, 1.350     461, 460   over the M1 rails
 M5     vertical   0.120    0.072    4.320    3.240, 3.432     74         rails to M6, spine and corridor
-M6     horizontal 0.288    0.096    8.640    5.448, 5.832     29 + 1     to M7, spine and corridor
+M6     horizontal 0.288    0.096    8.640    5.592, 5.976     29 + 1     to M7, spine and corridor
 M7     vertical   0.544    0.128    5.400    2.160, 2.832     59         whole die, partitions included
 M8     horizontal 2.000    4.400    16.000   27.200, 20.800   14, 15     bump straps
 M9     vertical   2.000    4.400    16.000   27.200, 20.800   19         bump straps, feed points
@@ -155,31 +155,31 @@ of their 55 rails of each net has its V4 arrays.
 A bank edge inside an M6 strap had left M6 bends at the V5 arrays of the
 bank grid in run 010. ``flow/scripts/top_pdn.tcl`` therefore searches the
 M6 offset on a 0.024 um step for the largest clearance from every bank's
-lower and upper edge, and stops below 0.3 um. On this floorplan it chose
-4.368 um from the core's lower edge and logs a clearance of 0.500 um
-(FLW-0950). The routed DEF gives the clearances below (``make straps``).
+lower and upper edge, and stops below 0.3 um. The offset places the centre
+of a pair's first strap, so the pair spans 0.144 um below it to 0.528 um
+above it. On this floorplan the search chose 4.512 um from the core's
+lower edge and logs a clearance of 0.500 um (FLW-0950). The routed DEF of
+run 016 gives the clearances below (``make straps``).
 
 ================ ================================ ======================
 Bank edge, y     Banks                            Nearest M6 strap edge
 ================ ================================ ======================
-3.028 um         5 and 7, lower                   2.276 um
-45.028 um        5 and 7, upper                   3.476 um
-51.028 um        4 and 6, lower                   1.852 um
-93.028 um        4 and 6, upper                   0.652 um
-147.028 um       0 and 2, lower                   2.812 um
-189.028 um       0 and 2, upper                   1.612 um
-195.028 um       1 and 3, lower                   0.356 um
-237.028 um       1 and 3, upper                   1.556 um
+3.028 um         5 and 7, lower                   2.420 um
+45.028 um        5 and 7, upper                   3.620 um
+51.028 um        4 and 6, lower                   1.708 um
+93.028 um        4 and 6, upper                   0.508 um
+147.028 um       0 and 2, lower                   2.668 um
+189.028 um       0 and 2, upper                   1.468 um
+195.028 um       1 and 3, lower                   0.500 um
+237.028 um       1 and 3, upper                   1.700 um
 ================ ================================ ======================
 
-No bank edge now falls inside a strap. The nearest is the lower edge of
-banks 1 and 3, 0.356 um below a VSS strap, where the script logs
-0.500 um. Note that the script takes the offset as the lower edge of a
-strap pair, while the grid centres the first strap on it. Its clearance
-is therefore 0.144 um (half a strap) too large at an edge below a pair
-and as much too small at an edge above one. Five VSS and five VDD straps
-of M6 cross every bank, which reaches M6 through 40 V5 arrays on each net
-(20 on a 256x32).
+No bank edge falls inside a strap, and the nearest, the lower edge of
+banks 1 and 3, lies 0.500 um below a VSS strap, as logged. Release 1.0
+took the offset as a pair's lower edge and placed the pairs 0.144 um lower
+(offset 4.368 um), which left that edge 0.356 um from the strap where the
+script logged 0.500 um. Five VSS and five VDD straps of M6 cross every
+bank, which reaches M6 through 40 V5 arrays on each net (20 on a 256x32).
 
 3.3 Partitions
 --------------
@@ -479,12 +479,5 @@ unchanged.
 - The project's analysis of the top reads the partitions' nodes 30 to 45%
   below sign-off on the same powers (section 6.1). Until that is
   resolved, the requirement's case rests on the bound of section 6.4.
-- The M6 offset search of ``flow/scripts/top_pdn.tcl`` places the pairs
-  0.144 um off the positions that it assumes (section 3.2). The clearance
-  as built is 0.356 um, not the logged 0.500 um, and the script's floor
-  of 0.3 um holds only 0.156 um at an edge below a pair. Whether 0.356 um
-  leaves no M6 bends at the V5 arrays of banks 1 and 3 is shown only by a
-  ``drc`` run over every window of the spine's north end. The release
-  run's deck ran on 172 of 858 windows.
 - The lowest VSS rail of counter banks 1 and 3 meets no V4 array
   (section 2.2).
