@@ -12,7 +12,9 @@ dequeue streams under credit, and acts as AHB-Lite master and JTAG
 controller. Its reference model (``egs_model``) follows Karst-EGS
 Interface alone and is written by an engineer who did not write the RTL.
 The partition is tested where it stands, inside the top, so the same
-bench serves both levels. Assertions in the RTL cover the pool's ordering
+bench serves both levels. A second, smaller testbench places the partition
+alone on the top's pool to check what only its pins show (section 1.1).
+Assertions in the RTL cover the pool's ordering
 rules and the calendar's invariants. Sign-off and the project's
 scripts cover the rest.
 
