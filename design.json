@@ -68,6 +68,7 @@
       "+test=order",
       "+test=registers",
       "+test=calendar",
+      "+test=contention +seed=2",
       "+test=bist_length"
     ]
   },
