@@ -160,6 +160,15 @@ the findings of Karst-EGS Design Review.
 |                        | bucket full, and credits returned before the     | and the slowest port takes at least 666 per      |            |
 |                        | first CREDIT write.                              | 1,000 cycles at interval 5 under full load.      |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=contention``   | Sixteen rounds with bench seed 2, each port in   | Scoreboard in full, the strict priority of level |            |
+|                        | turn the victim. The other three ports build a   | 0 over level 7 among its checks, and every port  |            |
+|                        | backlog of 300 packets of one flow in level 7    | drains after each round.                         |            |
+|                        | and then send it at full rate. The victim takes  |                                                  |            |
+|                        | frames at full rate, half of them of its own     |                                                  |            |
+|                        | backlog flow and half short frames of new flows  |                                                  |            |
+|                        | in level 0, and gets one credit for each short   |                                                  |            |
+|                        | frame taken, eight frames behind.                |                                                  |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=bist_length``  | Six BIST runs in a row over JTAG with the ports  | Every read finds the done bits of the four port  |            |
 |                        | closed. Each run reads BIST_STATUS over AHB-Lite | engines all clear or all set. All five engines   |            |
 |                        | back to back from cycle 2,520 after the start,   | are done within 2,600 cycles, with 40 more for   |            |
@@ -388,15 +397,15 @@ egs_port  28     all     level 2 sees the bucket before the head as occupied   c
 egs_port  102    control pop-turn sub-list of level 7, bucket 1 always valid   equivalent, section 9.4
 egs_port  104    control head gate of level 0, bucket 4, sub-list 2 not        equivalent, section 9.4
                          opened by the scheduler reset
-egs_top   9      all     port 2 read hold compares the skid link ID without    miss, section 9.5
-                         bit 0
+egs_top   9      all     port 2 read hold compares the skid link ID without    caught by ``+test=contention``
+                         bit 0                                                 (section 9.5)
 egs_top   17     all     next bank 6 keeps port 3 first among link writes      miss, section 9.5
-egs_top   21     all     port 3 free queue ignores the read count of entry 1   miss, section 9.5
-                         at its head and waits on it elsewhere
+egs_top   21     all     port 3 free queue ignores the read count of entry 1   caught by ``+test=contention``
+                         at its head and waits on it elsewhere                 with bench seed 2 (section 9.5)
 egs_top   91     control pop-turn sub-list of port 3, level 3, bucket 4        equivalent, section 9.4
                          always valid
-egs_top   100    control port 3 free queue reads a count of 2 or 3 in entry    miss, section 9.5
-                         2 as 0 or 1
+egs_top   100    control port 3 free queue reads a count of 2 or 3 in entry    caught by ``+test=contention``
+                         2 as 0 or 1                                           with bench seed 2 (section 9.5)
 egs_top   107    control port 2 BIST engine ends DRAIN after one cycle, so     caught by ``+test=bist_length``
                          done rises three cycles early                         (runs 3 and 4)
 egs_top   112    control port 1 output queue never reads a bank in the cycle   caught by ``+test=latency``,
@@ -429,8 +438,8 @@ the reset is never read. Note that the mutant breaks the rule of Karst-EGS
 Specification, section 6.3, that every clock gate in front of scheduler
 state has the scheduler reset in its enable, but no output can show it.
 
-9.5 Misses
-----------
+9.5 Misses and the contention run
+---------------------------------
 
 Mutant 28 moves the head of level 2 one bucket back when the level's last
 packet leaves, where the RTL keeps it. The next packet appended to the
@@ -448,17 +457,38 @@ ends with BENCH FAIL. ``+test=rotation +seed=2`` fails in the same round.
 
 The read hold keeps the next-pointer read of X off the pins while the link
 write next[X] waits in the second entry of the partition's link request
-buffer. Mutant 9 compares the IDs without bit 0, so for an odd X the read
-leaves early and returns the old next word, and for an even X the read of
-X + 1 waits for a write that never comes. The odd case needs the link
-request buffer to be full, which takes a full link-write lane in the pool,
-in the cycle that X is popped. X must then be the oldest of four packets in
-its bucket, with the fourth appended just before. The even case needs the
-same full buffer and a pop of X + 1 in that cycle. On an instrumented copy
-no run reaches the hold at all. Stress runs with three backlogged ports and
-the fourth taking short bursts into level 0 over a backlog in level 7
-reached it at most five times in 8,000 cycles, never on port 2, so no run
-was added for it. The hold stays without cover from the bench.
+buffer. Mutant 9 compares the IDs there without bit 0. For an odd X the
+read then leaves early and returns the old next word, and for an even X
+the read of X + 1 is held for a write that never comes. The hold is
+reached when a pop takes the oldest packet of a bucket just after a
+fourth packet was appended behind it, while the pool's link-write lane of
+the port is full. ``+test=contention`` builds this case on each port in
+turn (section 2). The level 0 bucket of the victim port stays a few
+packets deep, so pops meet appends, and the appends to its backlog keep
+its link-write lanes full while the other ports keep the next banks busy.
+In the top's bench check the run takes 5.8 s of CPU time, of 33.2 s for
+all twelve runs, and in the partition's check 4.7 s of 23.9 s for eleven.
+
+The events below were counted for mutants 9, 21 and 100 on a copy of the
+RTL outside the repository, with counters added and no other change, in
+the run as the run list gives it.
+
+=================================================== ====== ====== ====== ======
+Event in ``+test=contention``                       Port 0 Port 1 Port 2 Port 3
+=================================================== ====== ====== ====== ======
+pops with a next-pointer read                        3,940  3,940  3,975  3,911
+pops whose read is held for a link write                24     20     23     21
+held with the write in the second entry, X odd           6      4      2      5
+X + 1 popped with the write of even X there              0      0      0      1
+dequeue reads while the ID's read waits on a link       26     22     28     31
+the same, into entry 1 of the free queue                 6      7      5      9
+the same, into entry 2, two or more reads queued         2      1      0      1
+=================================================== ====== ====== ====== ======
+
+On the mutant the run fails at cycle 8,038 with
+``port 2 cycle 8038: descriptor f0b815204000200c has a handle that is not
+queued (lost, duplicate or foreign)``. With bench seeds 1, 4 and 5 it
+fails as well, between cycles 3,582 and 12,270, and with seed 3 it passes.
 
 Mutant 17 keeps port 3 first among the link writes at next bank 6 after
 each grant of its own. It differs from the round robin only in a cycle
@@ -483,13 +513,40 @@ to 762 at bank 3 for port 2. The spread of the RTL itself is
 as large as the effect, so no bound that the design is built to keep
 separates them, and the mutant stays a miss.
 
-Mutants 21 and 100 let port 3 free a dequeued ID before every
+Mutants 21 and 100 let port 3 free a dequeued ID X before every
 next-pointer read that the port had queued at its dequeue read is served.
-A fault needs the old owner's read of the ID's next word to wait behind
-another read of the port while a free-list write to that word wins its
-bank first. On instrumented copies the backlog, order and resets runs and
-the stress runs above gave no such write in 700 to 4,100 free-list writes
-a run. Mutant 21 also delays the free of IDs in the other entries, which
+This matters only when the read of next[X] still waits in the pool's read
+queue for the port's own link write next[X] = W, which a full link-write
+lane keeps from its head. X then finds the stash of its bank full and is
+pushed on the bank's free list, and a later push writes next[X] for the
+list. When the port's link write next[X] = W reaches the bank after that,
+the list links to W, and a later pop of the list hands out descriptors
+that are still queued. ``+test=contention`` reaches this window with the same
+stimulus as for mutant 9, while the other ports fill the stashes. The
+table above gives how often. Entry 1 of the free queue is the window of
+mutant 21, and entry 2 with two reads or more queued that of mutant 100.
+The free lists make 12,736 writes in the run.
+
+On a copy with the change of mutant 21 on all four ports, an earlier form
+of the run, which differs in the credits at the start of each round, made
+the free list's own assertion fail with each of bench seeds 1 to 4,
+between 3,520 and 16,704 ns, when a pop read a next word that names
+another bank. Without assertions, seed 1 of that copy passed the bench and
+seed 2 failed. The same change of mutant 100 made the assertion fail with
+one of the four seeds.
+
+On the mutants themselves the run as listed, with bench seed 2, fails on
+both. Mutant 21 fails at cycle 15,633 with ``port 2 cycle 15633:
+descriptor ee2db02040004340 has a handle that is not queued (lost,
+duplicate or foreign)``. Mutant 100 fails at cycle 7,076 with ``port 1
+cycle 7076: level 7 served while level 0 held handle 001e7a since cycle
+7035``, which is the scoreboard's check of strict priority, and no other
+check fails. The delay behind it was not traced to a bank access. The catch depends on the seed. With bench seeds 1 to 4 the run
+fails on mutant 21 with seeds 2 and 3 and on mutant 100 with seeds 1 and
+2, and it passes on each with the other two. The unmutated RTL passes the
+run with seeds 1 to 4, and with seed 2 it also passes when the model's
+allowance from the west transfer to the bucket is cut from 20 to 14
+cycles. Mutant 21 also delays the free of IDs in the other entries, which
 changes only timing.
 
 9.6 Credit round trip
