@@ -324,17 +324,23 @@ sign-off at each level and the scripts of section 5. It runs outside CI.
 8 Status
 ========
 
-The results so far are listed below.
+The results of run 016, the release sign-off of commit ``9b5fbd5``, are
+listed below.
 
 =============================================== ==============================
-Item                                            Result (run 010)
+Item                                            Result (run 016)
 =============================================== ==============================
-Bench runs on RTL                               10 of 10 pass
-Project scripts, with their failing inputs      pass, but the top's floorplan
-                                                check (utilization 48.0%,
-                                                four macro orientations)
-Sign-off of ``egs_port``                        SIGNOFF PASS
-Sign-off of ``egs_top``                         SIGNOFF PASS
+Bench runs on RTL                               12 of 12 pass at each level
+Partition testbench runs                        2 of 2 pass
+Gate-level runs, both netlists, four starts     24 of 24 at each level
+Coverage, lines and branches                    99.4%, 99.1% partition;
+                                                97.1%, 93.9% top
+Mutants, all and control, release bars          29/30, 18/20 partition;
+                                                29/30, 19/20 top
+Mutants of the partition with its extra bench   30/30, 18/20
+Project scripts, with their failing inputs      pass
+Sign-off of ``egs_port``                        SIGNOFF PASS, release bars
+Sign-off of ``egs_top``                         SIGNOFF PASS, release bars
 =============================================== ==============================
 
 9 Mutants
@@ -346,17 +352,18 @@ Sign-off of ``egs_top``                         SIGNOFF PASS
 Sign-off's mutants check draws 30 mutants over all modules and 20 in
 control logic at each level, and a mutant counts as caught when a bench
 run fails or hangs. The partition is judged with the same bench, standing
-inside the top. This section covers what the whole sign-off runs of run 010
-left. Each survivor was applied by hand to a copy of the RTL outside the
-repository, on the named instance only, and the bench was built and run on
-that copy as sign-off builds it. The unmutated RTL passes all eleven runs,
-and of the ten copies only the one of mutant 107 fails a run. The top's
-mutants check was not run again, so the copies stand for it. The
-partition's mutants check, run again with this bench, catches the same 29
-of 30 and 18 of 20 and leaves the same three survivors. The partition's
-sign-off takes its own list of runs, which does not include
-``+test=bist_length``. In the top's bench check the new run takes 4.6 s of
-the 22.4 s that all eleven runs take.
+inside the top, and outside a release also with the partition testbench
+(section 1.1). The survivors of run 010 and run 013 were each applied by
+hand to a copy of the RTL outside the repository, on the named instance
+only, and the bench was built and run on that copy as sign-off builds it,
+or the mutant was run on sign-off's mutant bench rebuilt with the new
+bench. The whole mutants check of both levels then ran in run 016 with
+the bench of release 1.1. It left the top's 17 and 91 and the partition's
+28, 102 and 104 at the release, and a mutants run of the partition without
+the release bars caught 28 with the partition testbench. Both levels run
+the same twelve runs of ``egs_tb``. In the release sign-off they took
+39.7 s together at the top and 37.8 s at the partition, with twelve jobs
+running at once, against the bench's 40 s.
 
 9.2 Mutants proved equivalent
 -----------------------------
@@ -386,8 +393,11 @@ counter first. Done, fail and every macro access keep their timing.
 9.3 Survivors
 -------------
 
-The survivors of run 010 are listed below with the run that now catches
-each one, or the section that gives the argument or the reason for a miss.
+The survivors of runs 010 and 013 are listed below with the run that now
+catches each one, or the section that gives the argument or the reason for
+a miss. Every catch of the top was confirmed by the whole mutants check of
+run 016, and the catch of 28 by the partition's mutants run without the
+release bars.
 
 ========= ====== ======= ===================================================== ================================
 Level     Number Draw    Change                                                Result
