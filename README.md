@@ -18,9 +18,9 @@ BIST and a JTAG port. The RTL is SystemVerilog, the layout is built with
 OpenROAD-flow-scripts and the project's Tcl hooks, and the `signoff`
 command judges both levels.
 
-![Top by unit, run 013](runs/egs_top-units.png)
+![Top by unit, run 016](runs/egs_top-units.png)
 
-The routed top of release 1.0 (320.112 x 250.560 um), drawn by
+The routed top of release 1.1 (320.112 x 250.560 um), drawn by
 `make unit-pictures` with the power straps and layout buffers left out.
 The four partitions are hatched and named at the corners and the 16 pool
 SRAM banks are outlined in the spine. The top's own cells are coloured by
@@ -29,7 +29,7 @@ allocator dark green, west slices cyan, east queues and output registers
 magenta, AHB-Lite slave, bridge and registers red, TAP yellow and BIST
 blue.
 
-![Partition by unit, run 013](runs/egs_port-units.png)
+![Partition by unit, run 016](runs/egs_port-units.png)
 
 The routed partition `egs_port` (117.072 x 112.320 um), pins on its east
 edge and its corridor end at the bottom, with the four counter banks in
@@ -38,43 +38,52 @@ heads and picker yellow, hash, counters and aging cyan, classifier
 magenta, ingress and append queue blue, pool interface green, registers
 and statistics red and BIST purple.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `7ef7306`. A clean clone of it ran
-`make signoff SIGNOFF_FLAGS="--release -j 12"`: both levels synthesized
-and laid out to GDS, the whole `signoff run` of the partition and then
-the top under the release bars, the project's own checks and the hand-off
-views ([runs/013-release-signoff.rst](runs/013-release-signoff.rst)).
+Release 1.1 is commit `9b5fbd5`. A clean clone of it ran
+`make signoff SIGNOFF_FLAGS="--release -j 12"` in 40 minutes: both levels
+synthesized and laid out to GDS, the whole `signoff run` of the partition
+and then the top under the release bars, the project's own checks and the
+hand-off views ([runs/016-release-1.1.rst](runs/016-release-1.1.rst)).
 Both levels gave SIGNOFF PASS with nothing pending, and every own check
 passed on the same layouts. The sign-off record (runs/signoff.csv) was
 written for these layouts in runs of its own before the release run, as
-the command requires. Two builds of this commit give byte-identical
-netlists, DEF and GDS ([runs/014-reproducible-builds.rst](runs/014-reproducible-builds.rst)).
-RTL freeze is declared at commit `2b8d961`; since then an RTL change
-needs a reason from a report, a review or a failing test, and none was
-made. Later commits change documents and records only.
+the command requires. The clone's GDS of both levels equals that of a
+step-by-step build by sha256, as two builds did for release 1.0
+([runs/014-reproducible-builds.rst](runs/014-reproducible-builds.rst)).
+
+Release 1.1 differs from release 1.0 (commit `7ef7306`, run 013) in the
+top's M6 straps, which now lie 0.500 um from the nearest pool bank edge as
+the grid script logs (0.356 um in 1.0), and in four bench checks that
+catch mutants that 1.0 left: a credit round trip in `+test=latency`, the
+run `+test=contention +seed=2`, `+test=bist_length` at the partition, and
+the partition testbench `egs_port_tb`. The partition's layout is the same.
+RTL freeze is declared at commit `2b8d961`; since then an RTL change needs
+a reason from a report, a review or a failing test, and none was made.
+Later commits change documents and records only.
 
 ## Targets and results
 
-Figures come from run 013 on the layouts of release 1.0: the release
+Figures come from run 016 on the layouts of release 1.1: the release
 sign-off of each level (`build/signoff/NAME/report.json`), `make
 own-checks` and the testbench that sign-off runs.
 
-| Target                                  | Specification               | Measured (run 013)                         |
+| Target                                  | Specification               | Measured (run 016)                         |
 |-----------------------------------------|-----------------------------|--------------------------------------------|
 | Sign-off, `egs_port`                    | SIGNOFF PASS                | SIGNOFF PASS, 30 checks, release bars      |
 | Sign-off, `egs_top`                     | SIGNOFF PASS                | SIGNOFF PASS, 31 checks, release bars      |
-| Setup, every mode, slow corner          | not negative                | +32.7 ps partition, +62.7 ps top           |
-| Hold, every mode, fast corner           | not negative                | +17.4 ps partition, +13.1 ps top           |
-| Flat timing across the hierarchy        | not negative                | setup +32.0 ps, hold +11.9 ps (`make check-flat`) |
-| Clock arrival across levels             | within 56 ps of the mean    | 51.7 ps at most (`make check-clock-levels`) |
+| Setup, every mode, slow corner          | not negative                | +32.7 ps partition, +40.8 ps top           |
+| Hold, every mode, fast corner           | not negative                | +17.4 ps partition, +26.3 ps top           |
+| Flat timing across the hierarchy        | not negative                | setup +32.0 ps, hold +17.5 ps (`make check-flat`) |
+| Clock arrival across levels             | within 56 ps of the mean    | 31.0 ps at most (`make check-clock-levels`) |
 | Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)             |
 | Dequeue rate, two and three stalled     | at least 666 per 1,000      | 666 and 666 (`+test=stalls`)               |
 | Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)                       |
+| Credit to dequeue, stalled port         | at most 5 cycles (Interface 3.4) | 5 (`+test=latency`)                   |
 | Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.1% and 93.9% top |
-| Mutants caught, all and control         | 85% and 70%                 | 29/30 and 18/20 partition, 27/30 and 17/20 top |
+| Mutants caught, all and control         | 85% and 70%                 | 29/30 and 18/20 partition (30/30 with its testbench), 29/30 and 19/20 top |
 | Planted faults caught                   | every `[[fault]]`           | 3 of 3 partition, 2 of 2 top               |
-| Gate-level bench                        | passes on both netlists     | 20 of 20 and 22 of 22 runs (`gatesim`)     |
+| Gate-level bench                        | passes on both netlists     | 24 of 24 runs at each level (`gatesim`)    |
 | Memory BIST of the routed netlists      | every macro passes          | 5 engines, 32 banks, over JTAG (`make bist-final`) |
 | Static drop, workload power             | 0.5% partition, 1.9% top    | 0.24% partition, 1.80% top                 |
 | Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.40% + 1.59% = 1.99% (`make ir-port ir-top`) |
@@ -87,44 +96,46 @@ own-checks` and the testbench that sign-off runs.
 | Utilization, `egs_top`                  | 52%                         | 52.4% (`make check-floorplan-top`)         |
 | Die area, `egs_port` and `egs_top`      | at most 13,230 and 80,550 um2 | 13,150 and 80,207 um2                    |
 | Aspect                                  | 1.0 to 1.3                  | 1.04 partition, 1.28 top                   |
-| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 110.0 mW the block    |
+| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 110.1 mW the block    |
 
 ## Status
 
 Closed: the specification, interface, design review (with the review of
 the second floorplan), verification plan, power plan and integration
 notes, all brought to the design as built; the full RTL of both levels
-with all 32 SRAMs; the self-checking bench (11 runs); both levels signed
-off under the release bars on the second floorplan, which meets the
-utilization and die-area targets of both levels (runs 011 and 012 hold
-the attempts); the project's own checks, each with a case on which it
-fails; the hand-off views of both levels (`make views`); reproducible
-builds.
+with all 32 SRAMs; the self-checking bench (12 runs at each level) and the
+partition testbench; both levels signed off under the release bars on the
+second floorplan, which meets the utilization and die-area targets of both
+levels (runs 011 and 012 hold the attempts); the project's own checks,
+each with a case on which it fails; the hand-off views of both levels
+(`make views`); reproducible builds; the top's M6 clearance as logged.
 
 Open:
 
 - Sign-off's DRC deck ran on the windows that it draws (36 of 144 in the
-  partition, 172 of 858 in the top), and a second draw (`--seed 2`)
-  passed as well. The other windows were not run.
-- The top's grid script reports its M6 straps 0.500 um from the nearest
-  bank edge, but it takes the offset as a strap pair's lower edge where
-  the grid centres the first strap, so the routed clearance is 0.356 um
-  (banks 1 and 3). No bank edge lies inside a strap; the figure and the
-  script's floor are to be corrected.
+  partition, 172 of 858 in the top). On release 1.0's layouts a second
+  draw (`--seed 2`) passed as well; on release 1.1's only the first draw
+  was run. The other windows were not run.
 - The top's VSS drop at the workload is 1.80% against its 1.9% share,
   0.7 mV of margin, at `u_port2`.
-- Mutant survivors: three in the partition (102 and 104 argued
-  equivalent, 28 changes only a tag bit that the top returns unchanged)
-  and six in the top (91 equivalent; 9, 17, 21, 100 and 112 listed as
-  misses with their reasons), in Karst-EGS Verification Plan, section 9.
+- Mutant survivors at the release: the top's 17 (a miss: only a grant's
+  timing at one bank changes, and no pin steers link writes to a bank)
+  and 91 (argued equivalent), and the partition's 102 and 104 (argued
+  equivalent) and 28, which only the partition testbench catches, and
+  sign-off does not run that at a release (Karst-EGS Verification Plan,
+  section 9).
+- The contention run catches mutants 21 and 100 with its seed 2; other
+  seeds miss one or both.
+- The bench's twelve runs took 39.7 s together at the top in the release
+  sign-off, with twelve jobs running, against the 40 s that the bench is
+  held to.
 - Two equivalents proved by sign-off and one mutant set aside by its rule
   are not counted above.
-- The new bench run `+test=bist_length` is in the top's run list only;
-  the partition's sign-off does not run it.
 - Timing that touches an SRAM rests on the macros' typical-only views and
-  is an estimate, as are the hand-off Liberty views.
-- The routed-layout checks and whole sign-off runs take about half an
-  hour with 12 cores and run outside CI.
+  is an estimate, as are the hand-off Liberty views. The top's worst
+  setup path ends at a descriptor bank's write data.
+- The routed-layout checks and whole sign-off runs take about 40 minutes
+  with 12 cores and run outside CI.
 
 ## Use
 
@@ -135,8 +146,8 @@ the partition and then the top, the project's own checks
 hand-off views (`make views`). `SIGNOFF_FLAGS=--release` applies the
 release bars, which compare figures with runs/signoff.csv; `--record`
 renews that file in a run of its own. Both levels lay out in about 5
-minutes, and run 013's second `make signoff` took 31 minutes with
-`-j 12`. `make help` lists the other targets.
+minutes, and run 016's `make signoff` in a clean clone took 40 minutes
+with `-j 12`. `make help` lists the other targets.
 
 ## Required tools
 
