@@ -1311,18 +1311,19 @@ block is listed below.
 ==================================== ============ ============
 Case                                 Power        At 0.7 V
 ==================================== ============ ============
-Workload, Liberty SRAMs (estimate)   110.0 mW     157 mA
-Workload, requirement's SRAMs        86.0 mW      123 mA
-1.25 x, requirement's SRAMs          107.5 mW     154 mA
+Workload, Liberty SRAMs (estimate)   110.1 mW     157 mA
+Workload, requirement's SRAMs        86.1 mW      123 mA
+1.25 x, requirement's SRAMs          107.7 mW     154 mA
 ==================================== ============ ============
 
 9.4 Measured drop
 -----------------
 
-The figures of this section and of section 9.3 are taken from the
-layouts of commit ``e4c3b23``, whose top places its M6 straps from the
-bank edges. The project's drop runs (``make ir-port``, ``make ir-top``
-and ``make ir-top-workload``) take the workload's cell power and the
+The figures of this section and of section 9.3 are taken from run 016,
+on the layouts of commit ``9b5fbd5``. Its top centres the first M6 strap
+on the offset that the grid script finds from the bank edges. The
+project's drop runs (``make ir-port``, ``make ir-top`` and
+``make ir-top-workload``) take the workload's cell power and the
 requirement's SRAM figures. Their worst nodes are listed below.
 
 =============================== ====== ================ ================ ==========
@@ -1331,10 +1332,10 @@ Figure                          Net    At 1.0x          At 1.25x         Limit a
 =============================== ====== ================ ================ ==========
 ``egs_port``                    VDD    0.324%           0.405%           0.625%
 ``egs_port``                    VSS    0.172%           0.215%           0.625%
-``egs_top``                     VDD    1.13%            1.41%            2.375%
+``egs_top``                     VDD    1.12%            1.41%            2.375%
 ``egs_top``                     VSS    1.27%            1.59%            2.375%
 Partition cell, both levels     VSS    8.67 mV, 1.24%   10.84 mV, 1.55%  3.0%
-Worst instance of the block     VSS    8.90 mV, 1.27%   11.12 mV, 1.59%  3.0%
+Worst instance of the block     VSS    8.90 mV, 1.27%   11.13 mV, 1.59%  3.0%
 =============================== ====== ================ ================ ==========
 
 The partition cell's figure adds the top's drop at the partition to the
@@ -1346,8 +1347,8 @@ sign-off does on the same powers, so the requirement's case is also
 bounded with sign-off's own figures. With the SRAMs' Liberty power, which
 draws at least the requirement's current at every load, sign-off gives the
 partition 0.243% (VDD) and the top 1.80% (VSS, at ``u_port2``) on the
-workload, against 0.5% and 1.9%. Both are the figures of the release
-build's whole sign-off runs (run 013), in which each partition counts in
+workload, against 0.5% and 1.9%. Both are the figures of the whole
+sign-off runs of release 1.1 (run 016), in which each partition counts in
 the top with its own run's power. Scaled by 1.25 and added, sign-off's
 figures bound the requirement's case at 17.01 mV (2.43%) against 21 mV.
 The analyses, the worst nodes and the drop maps are given in Karst-EGS
@@ -1418,33 +1419,35 @@ flop to pin hold no logic, about 100 ps, which leaves room for that wire.
 11 Figures from runs
 ====================
 
-The figures below come from run 013, the release sign-off of the layouts
-of commit ``e4c3b23`` on the RTL of commit ``2b8d961``. They are read from
+The figures below come from run 016, the sign-off of release 1.1 on the
+layouts of commit ``9b5fbd5`` and the RTL of commit ``2b8d961``. Both
+levels were built from an empty build folder. The figures are read from
 the whole sign-off run of each level under the release bars, which ended
 SIGNOFF PASS, from the synthesis reports and from the project's own checks
-named.
+named. The partition's layout is that of release 1.0 byte for byte, so
+its figures are those of run 013.
 
 ============================================ ===================== =====================
 Figure                                       ``egs_port``          ``egs_top``
 ============================================ ===================== =====================
 Cells and flops of the synthesis             22,531 and 5,628      24,252 and 5,524
 Mean cell area of the synthesis              0.154 um2             0.147 um2
-Cells after layout                           26,720                47,229
+Cells after layout                           26,720                48,029
 Outline                                      117.072 x 112.320 um  320.112 x 250.560 um
 Utilization (``make check-floorplan``,       54.3%                 52.4%
 ``make check-floorplan-top``)
-Clock insertion, SS                          241 ps                417 ps
-Setup slack, worst mode, SS                  +32.7 ps              +62.7 ps
-Hold slack, worst mode and corner            +17.4 ps              +13.1 ps
-Power of the sustained workload              14.6 mW               110.0 mW, whole block
-Static drop at that power, VDD and VSS       0.24% and 0.15%       1.67% and 1.80%
+Clock insertion, SS                          241 ps                420 ps
+Setup slack, worst mode, SS                  +32.7 ps              +40.8 ps
+Hold slack, worst mode and corner            +17.4 ps              +26.3 ps
+Power of the sustained workload              14.6 mW               110.1 mW, whole block
+Static drop at that power, VDD and VSS       0.24% and 0.15%       1.66% and 1.80%
 Static drop at 1.25 times, SRAM figures of   0.40%                 1.59%
 the specification (``make ir-port``,
 ``make ir-top``)
 ============================================ ===================== =====================
 
 The testbench, run by sign-off on the RTL, measured the rates and the
-latency below, the same at both levels.
+latencies below, the same at both levels.
 
 ============================================ ==============================
 Figure                                       Result
@@ -1456,4 +1459,5 @@ Enqueue rate on one counter bank             504 per 1,000 cycles
 Enqueue rate at aging intervals 1 and 3      481 and 614 per 1,000 cycles
 Enqueue rate at aging interval 5, full load  728 per 1,000 cycles
 Empty-port latency                           10 cycles
+Latency after a returned credit              5 cycles
 ============================================ ==============================
