@@ -13,13 +13,15 @@ rails of its own cells, to its 16 pool SRAMs and to the four copies of the
 port partition, ``egs_port`` (117.072 x 112.320 um), whose own grid ends in
 M6 supply pins. Each partition holds four counter SRAMs on its grid.
 
-Every figure below is taken from the layouts of commit ``e4c3b23``, the
-second floorplan of run 012 with the top's M6 straps placed from the bank
-edges. Both levels of that commit built twice gave the same netlists, DEF
-and GDS (run 014, section 5). The static drop is required to
-stay within 3% of the supply (21 mV) on each net at every instance, at
-1.25 times the peak workload's power and with the SRAMs at 2.0 mW for a
-256x64 and 1.2 mW for a 256x32. The drops of the two levels add. How that
+Every figure below is taken from the layouts of commit ``9b5fbd5``
+(release 1.1, run 016), the second floorplan of run 012 with the top's
+first M6 strap centred on the offset found from the bank edges. The
+partition's layout is that of release 1.0 byte for byte. The project's
+build and the clean build of run 016 hold the same DEF and GDS of both
+levels, as two builds of one commit did in run 014 (section 5). The
+static drop is required to stay within 3% of the supply (21 mV) on each
+net at every instance, at 1.25 times the peak workload's power and with
+the SRAMs at 2.0 mW for a 256x64 and 1.2 mW for a 256x32. The drops of the two levels add. How that
 limit is shared between the levels is derived in Karst-EGS Specification,
 section 9.2.
 
@@ -247,16 +249,16 @@ Load                             Workload,         Workload,         1.25 x,
 Partition cells                  4.42 mW           4.42 mW           5.53 mW
 Counter SRAM, each               2.55 mW           2.00 mW           2.50 mW
 Partition, each                  14.63 mW          12.42 mW          15.53 mW
-Top cells                        10.75 mW          10.75 mW          13.44 mW
+Top cells                        10.85 mW          10.85 mW          13.56 mW
 Pool 256x64, each                2.56 mW           2.00 mW           2.50 mW
 Pool 256x32, each                2.53 mW           1.20 mW           1.50 mW
-Whole block                      110.0 mW          86.0 mW           107.5 mW
+Whole block                      110.1 mW          86.1 mW           107.7 mW
 Current at 0.70 V                157 mA            123 mA            154 mA
 ================================ ================= ================= =================
 
-The Liberty figures are the power tables of the release build's whole
-sign-off runs of both levels (run 013). The top's cells draw 0.29 mW
-less than on the layout with the earlier M6 offset. The two
+The Liberty figures are the power tables of the whole sign-off runs of
+both levels in run 016. The top's cells draw about 0.1 mW more than on
+the layout of release 1.0, and the partition's power is unchanged. The two
 right columns are the totals that ``make ir-top-workload``
 and ``make ir-top`` print, and ``make ir-port`` for the partition. The
 Liberty gives a 256x32 twice the requirement's figure, so the banks' share
@@ -291,9 +293,11 @@ Sign-off ``ir``            Sign-off's own check at the workload, with the SRAMs 
                            top.
 ========================== =================================================================
 
-The figures of ``make ir-port`` and ``make ir-top`` below were made in a
-scratch copy of the final build. The release build's own checks gave the
-same worst nodes to the last digit of their logs.
+The figures of ``make ir-port`` and ``make ir-top`` below are those of
+the own checks of run 016. The other analyses were run afterwards on the
+same layouts and power tables, together with ``make ir-port`` and
+``make ir-top`` once more, which gave the same worst nodes to the last
+digit of their logs.
 
 Static drop is linear in the currents, so each figure at 1.25 times is the
 one at 1.00 times scaled by 1.25, to the rounding of the solver. An SRAM
@@ -304,18 +308,19 @@ The project's analyses take the flow's layer and via resistances, with M8
 and M9 at the extraction rules' figures, and sign-off takes the kit's.
 The table below sets them side by side on the same powers, the SRAMs at
 their Liberty figure (``make ir-port-liberty``, ``make ir-top-liberty``
-with the banks at their mean Liberty power of 2.556 and 2.532 mW) and the
-partitions at 14.63 mW in sign-off (section 6.5).
+with the banks at 2.556 and 2.532 mW, against a mean Liberty power of
+2.558 and 2.532 mW in run 016) and the partitions at 14.63 mW in sign-off
+(section 6.5).
 
 ====================================== ============ ============ ==========
 Node                                   Project's    Sign-off     Ratio
 ====================================== ============ ============ ==========
 Partition, ``clkbuf_sram_0``, VDD      2.27 mV      1.70 mV      1.33
-Top, ``u_pool.g_bank[7].u_next_ram``,  12.98 mV     11.67 mV     1.11
+Top, ``u_pool.g_bank[7].u_next_ram``,  12.98 mV     11.65 mV     1.11
 VDD
-Top, ``u_pool.g_bank[5].u_next_ram``,  12.96 mV     10.83 mV     1.20
+Top, ``u_pool.g_bank[5].u_next_ram``,  12.96 mV     10.80 mV     1.20
 VSS
-Top, ``u_port2``, VDD                  6.12 mV      11.02 mV     0.56
+Top, ``u_port2``, VDD                  6.12 mV      11.03 mV     0.56
 Top, ``u_port2``, VSS                  8.84 mV      12.57 mV     0.70
 ====================================== ============ ============ ==========
 
@@ -352,19 +357,19 @@ and the upper banks.
 -------
 
 The top's worst node of each kind of load is listed below. A partition's
-figure is the drop at its node, where its current is drawn. Against the
-layout of the earlier M6 offset, the top's cells on VSS gain 0.23 mV at
-1.25 times, the other loads of the top lose up to 0.06 mV, and the
-partitions' nodes are unchanged.
+figure is the drop at its node, where its current is drawn. Against
+release 1.0, the top's worst cell on VSS moves to the upper edge of banks
+0 and 2 and loses 0.26 mV at 1.25 times, the SRAMs and the cells on VDD
+change by at most 0.02 mV, and the partitions' nodes are unchanged.
 
 ======= ============ ================= ================= ==========================================
 Net     Load         Workload          1.25 x            Worst node at 1.25 x
 ======= ============ ================= ================= ==========================================
-VDD     cells        7.81 mV, 1.12%    9.77 mV, 1.40%    row end cap at (166.0, 236.8) um
-VDD     SRAMs        7.88 mV, 1.13%    9.85 mV, 1.41%    ``u_pool.g_bank[7].u_next_ram``
+VDD     cells        7.80 mV, 1.11%    9.75 mV, 1.39%    row end cap at (166.0, 236.8) um
+VDD     SRAMs        7.87 mV, 1.12%    9.84 mV, 1.41%    ``u_pool.g_bank[7].u_next_ram``
 VDD     partitions   5.09 mV, 0.73%    6.36 mV, 0.91%    ``u_port2``
-VSS     cells        7.09 mV, 1.01%    8.87 mV, 1.27%    ``clkbuf_sram_13`` at (165.1, 92.3) um
-VSS     SRAMs        8.90 mV, 1.27%    11.12 mV, 1.59%   ``u_pool.g_bank[5].u_desc_ram``
+VSS     cells        6.89 mV, 0.98%    8.61 mV, 1.23%    ``clkbuf_sram_5`` at (165.3, 189.0) um
+VSS     SRAMs        8.90 mV, 1.27%    11.13 mV, 1.59%   ``u_pool.g_bank[5].u_desc_ram``
 VSS     partitions   7.46 mV, 1.07%    9.33 mV, 1.33%    ``u_port2``
 Limit                1.9%              2.375%
 ======= ============ ================= ================= ==========================================
@@ -374,8 +379,8 @@ net's bumps. Bank 7's 256x32, with the VDD figure, lies under the VSS bump
 at (168, 24) um, and its node is 43 um or more from a VDD bump. Bank 5's
 256x64, with the VSS figure, lies beside the VDD bump at (120, 24) um, and
 its node is 37 um or more from a VSS bump. The worst cells of the top lie
-likewise 20 um from a bump of the other net, at the spine's north end
-(VDD) and at the upper edge of banks 4 and 6 (VSS).
+likewise about 20 um from a bump of the other net, at the spine's north
+end (VDD) and at the upper edge of banks 0 and 2 (VSS).
 
 6.4 Both levels
 ---------------
@@ -389,14 +394,14 @@ own worst load.
 Net     Scale          Top at         Partition      Sum            Top's own      Limit
                        ``u_port2``                                  worst
 ======= ============== ============== ============== ============== ============== ============
-VDD     1.00           5.09 mV        2.27 mV        7.36 mV        7.88 mV        16.8 mV
+VDD     1.00           5.09 mV        2.27 mV        7.36 mV        7.87 mV        16.8 mV
 VSS     1.00           7.46 mV        1.21 mV        8.67 mV        8.90 mV        16.8 mV
-VDD     1.25           6.36 mV        2.83 mV        9.19 mV        9.85 mV        21.0 mV
-VSS     1.25           9.33 mV        1.51 mV        10.84 mV       11.12 mV       21.0 mV
+VDD     1.25           6.36 mV        2.83 mV        9.19 mV        9.84 mV        21.0 mV
+VSS     1.25           9.33 mV        1.51 mV        10.84 mV       11.13 mV       21.0 mV
 ======= ============== ============== ============== ============== ============== ============
 
 At 1.25 times the project's analyses give the block's worst instance
-11.12 mV (1.59%) on VSS and 9.85 mV (1.41%) on VDD, against 21 mV (3%).
+11.13 mV (1.59%) on VSS and 9.84 mV (1.41%) on VDD, against 21 mV (3%).
 Each level also stays within its own share at 1.25 times, with 5.5 mV left
 at the top (VSS) and 1.5 mV at the partition (VDD).
 
@@ -411,7 +416,7 @@ same way.
 Net     Top at             Partition          Sum at 1.25 x      Top's own worst
         ``u_port2``                                              at 1.25 x
 ======= ================== ================== ================== ==================
-VDD     13.78 mV           2.13 mV            15.90 mV, 2.27%    14.59 mV, 2.08%
+VDD     13.78 mV           2.13 mV            15.91 mV, 2.27%    14.56 mV, 2.08%
 VSS     15.71 mV           1.30 mV            17.01 mV, 2.43%    15.71 mV, 2.24%
 ======= ================== ================== ================== ==================
 
@@ -421,17 +426,17 @@ the cells of ``u_port2``.
 6.5 Sign-off's own figure
 -------------------------
 
-Sign-off's ``ir`` check passed in the release build's whole runs of both
-levels on these layouts (run 013), at the workload with the SRAMs'
-Liberty power. Each partition counts in the top's run with the 14.63 mW
-of its own run, 110.0 mW in all. The figures are listed below.
+Sign-off's ``ir`` check passed in the whole runs of both levels on these
+layouts (run 016), at the workload with the SRAMs' Liberty power. Each
+partition counts in the top's run with the 14.63 mW of its own run,
+110.1 mW in all. The figures are listed below.
 
 =========== ===== ================= ================================= ==========
 Level       Net   Drop              Worst node                        Limit
 =========== ===== ================= ================================= ==========
 egs_port    VDD   1.70 mV, 0.243%   ``clkbuf_sram_0``                 0.5%
 egs_port    VSS   1.04 mV, 0.149%   ``clkbuf_sram_2``                 0.5%
-egs_top     VDD   11.67 mV, 1.67%   ``u_pool.g_bank[7].u_next_ram``   1.9%
+egs_top     VDD   11.65 mV, 1.66%   ``u_pool.g_bank[7].u_next_ram``   1.9%
 egs_top     VSS   12.57 mV, 1.80%   ``u_port2``                       1.9%
 =========== ===== ================= ================================= ==========
 
@@ -439,11 +444,11 @@ The top passes on VSS by 0.7 mV, at the node of a west partition, which
 lies under two bumps of each net. Both levels added come to 13.61 mV
 (1.94%) on VSS at the workload, against the 2.4% of Karst-EGS
 Specification, section 9.2. The figures are estimates, because the SRAMs'
-power rests on their typical-only models. An earlier run of the top's
-``ir`` check on the same layout, with the partitions' power set by hand
-in its ``[power]`` table, gave the same figures. The release run of the
-top also passed ``grid``, ``macros`` and ``drc``, whose deck ran on 172
-of the die's 858 windows.
+power rests on their typical-only models. On the layout of release 1.0,
+a run of the top's ``ir`` check with the partitions' power set by hand in
+its ``[power]`` table gave the same figures as the whole run. The top's
+run of release 1.1 also passed ``grid``, ``macros`` and ``drc``, whose
+deck ran on 172 of the die's 858 windows.
 
 6.6 Drop maps
 -------------
@@ -458,7 +463,7 @@ top's feed points of that net. The top's map carries the project's
 analysis, which reads the partitions low against sign-off (section 6.1).
 ``DROP_TOP_IR`` and ``DROP_TOP_TITLE`` draw a sign-off run's ``ir``
 folder instead, in which the partitions carry the top's largest drop on VSS.
-Both maps were drawn again on the layouts of ``e4c3b23``. The partition's
+Both maps were drawn again on the layouts of run 016. The partition's
 map came out byte for byte as before, because its layout and power are
 unchanged.
 
