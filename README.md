@@ -137,6 +137,21 @@ Open:
 - The routed-layout checks and whole sign-off runs take about 40 minutes
   with 12 cores and run outside CI.
 
+Weaknesses known and not yet addressed:
+
+- The partition testbench repeats the top bench's clock generator and
+  `egs_top`'s wiring of a port, and the contention run's wait for taken
+  offers repeats the calendar batches'. The partition's and the top's drop
+  scripts share same-shape code.
+- The project's own drop analysis reads the partitions' nodes 30 to 45%
+  below sign-off on the same powers, so sign-off's figures bound the 1.25 x
+  case (Karst-EGS Power Plan, section 6).
+- The credit round trip takes exactly the promised 5 cycles, and the bound
+  holds only with the other ports idle. The S1 test of the order run
+  depends on the present credit-to-pick timing. Mutant 100 is caught only
+  by the scoreboard's strict-priority check.
+- The partition testbench's two seeds change only the random offsets.
+
 ## Use
 
 `make ci` runs the checks of continuous integration. `make signoff`
