@@ -117,8 +117,10 @@ alone. The margin is thin on a loaded machine.
 4 Not checked
 =============
 
-Sign-off's DRC deck ran on the windows that it drew, and no other draw was
-run on this layout. The top's VSS drop still leaves 0.7 mV to its 1.9%
+Sign-off's DRC deck ran on the windows that it drew. A second draw on the
+same layouts, ``signoff run --only drc --seed 2`` at 8 jobs, passed at
+both levels (36 of 144 and 172 of 858 windows); how far the draws overlap
+was not read, and the remaining windows were not run. The top's VSS drop still leaves 0.7 mV to its 1.9%
 share, at ``u_port2``. The catches of mutants 21 and 100 depend on the
 contention run's seed, and seed 2 is the one of the four tried that
 catches all three of its mutants.

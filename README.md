@@ -113,9 +113,8 @@ each with a case on which it fails; the hand-off views of both levels
 Open:
 
 - Sign-off's DRC deck ran on the windows that it draws (36 of 144 in the
-  partition, 172 of 858 in the top). On release 1.0's layouts a second
-  draw (`--seed 2`) passed as well; on release 1.1's only the first draw
-  was run. The other windows were not run.
+  partition, 172 of 858 in the top), and a second draw (`--seed 2`) on
+  release 1.1's layouts passed as well. The other windows were not run.
 - The top's VSS drop at the workload is 1.80% against its 1.9% share,
   0.7 mV of margin, at `u_port2`.
 - Mutant survivors at the release: the top's 17 (a miss: only a grant's
