@@ -9,7 +9,7 @@ import sys
 PITCH = 48.0
 OFFSET = 24.0
 PAD = 16.0
-STRAP_SHIFT = 3.2
+STRAP_SHIFT = 3.0
 STEPS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
 def die_size(def_path):

@@ -18,19 +18,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps lie on a checkerboard at BUMP_PITCH, the first BUMP_OFFSET from the
 # die's lower-left corner. Every bump line holds both nets, so each gets a
-# VDD and a VSS strap, 3.2 um either side of its centre and both under the
-# 16 um pad. A pad feeds only its own net's strap. Two more pairs run
-# between bump lines, 16 um apart, at the deck's 2.0 um width limit. M8 and
+# VDD and a VSS strap, 3.0 um either side of its centre and both under the
+# 16 um pad. A pad feeds only its own net's strap. Three more pairs run
+# between bump lines, 12 um apart, at the deck's 2.0 um width limit. M8 and
 # M9 carry power only, and at 0.4 ohm a square their spread from the bumps
-# set most of the drop: with one pair of 1.6 um straps per bump line the
-# banks at the far end of the spine dropped 2.13% (limit 1.9%, run 010).
+# sets most of the drop: with a pair every 16 um the top's VSS reached
+# 1.80% at u_port2 (limit 1.9%, run 016). 12 um is the smallest pitch that
+# pdngen takes for two 2.0 um straps 3.0 um off the bump centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pitch $::env(BUMP_PITCH)
 set strap_width 2.0
-set strap_spacing [expr { 2 * 3.2 - $strap_width }]
-set first_center [expr { $::env(BUMP_OFFSET) - 3.2 }]
+set strap_spacing [expr { 2 * 3.0 - $strap_width }]
+set first_center [expr { $::env(BUMP_OFFSET) - 3.0 }]
 set offset_x [expr { $first_center - [$core xMin] / double($dbu) }]
 set offset_y [expr { $first_center - [$core yMin] / double($dbu) }]
 
@@ -87,9 +88,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
-  -pitch [expr { $pitch / 3.0 }] -offset $offset_y -starts_with POWER
+  -pitch [expr { $pitch / 4.0 }] -offset $offset_y -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch [expr { $pitch / 3.0 }] -offset $offset_x -starts_with POWER
+  -pitch [expr { $pitch / 4.0 }] -offset $offset_x -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
