@@ -282,9 +282,11 @@ sources-top: $(call flow_stamps,egs_top)/final.done
 ir-top: $(call flow_stamps,egs_top)/final.done
 	$(call IR_CHECK,1.25) RUN_LOG_NAME_STEM=ir
 
-# The check must fail at four times the power
+# The check must fail at five times the power. The case writes its own
+# report folder, so that the drop maps still read the run at 1.25 times.
 ir-top-cases: $(call flow_stamps,egs_top)/final.done
-	@if $(call IR_CHECK,5.0) RUN_LOG_NAME_STEM=case_ir > build/egs_top/case_ir.log 2>&1; then \
+	@if $(call IR_CHECK,5.0) RUN_LOG_NAME_STEM=case_ir \
+	  REPORTS_DIR=$(FLOW_ROOT)/$(call flow_reports,egs_top)/case > build/egs_top/case_ir.log 2>&1; then \
 	  echo "FAIL  drop check passed at 5.0 x"; exit 1; \
 	fi
 	$(call expect_lines,tests/cases/ir_overload.expected,build/egs_top/case_ir.log)
