@@ -129,8 +129,8 @@ M2     horizontal 0.018    rows     0.540    1.080, 1.350     461, 460   over th
 M5     vertical   0.120    0.072    4.320    3.240, 3.432     74         rails to M6, spine and corridor
 M6     horizontal 0.288    0.096    8.640    5.592, 5.976     29 + 1     to M7, spine and corridor
 M7     vertical   0.544    0.128    5.400    2.160, 2.832     59         whole die, partitions included
-M8     horizontal 2.000    4.400    16.000   27.200, 20.800   14, 15     bump straps
-M9     vertical   2.000    4.400    16.000   27.200, 20.800   19         bump straps, feed points
+M8     horizontal 2.000    4.000    12.000   27.000, 21.000   19, 20     bump straps
+M9     vertical   2.000    4.000    12.000   27.000, 21.000   25         bump straps, feed points
 ====== ========== ======== ======== ======== ================ ========== ===========================================
 
 The M6 offset is taken from the bank edges (section 3.2). One more M6
@@ -139,12 +139,15 @@ the 6 um channel between the rows of banks 0 and 2 and of banks 1 and 3,
 which no strap of the pitch crosses. It is laid in two pieces that leave
 x = 154.7 to 163.0 um open.
 
-M8 and M9 carry power only. On each bump line a VDD strap runs 3.2 um
-below (M8) or west of (M9) the bump centre and a VSS strap 3.2 um above or
-east of it, both under the pad. Two more pairs run between neighbouring
-bump lines, so a pair follows every 16 um. M7 meets M8 with 885 V7 arrays
-on VDD and 826 on VSS, and M8 meets M9 at each crossing of the same net
-with an array of 17 x 18 cuts at 0.114 um (285 on VDD, 266 on VSS).
+M8 and M9 carry power only. On each bump line a VDD strap runs 3.0 um
+below (M8) or west of (M9) the bump centre and a VSS strap 3.0 um above or
+east of it, both under the pad. Three more pairs run between neighbouring
+bump lines, so a pair follows every 12 um, the least pitch that pdngen
+takes for two 2.0 um straps 4.0 um apart. Release 1.1 had a pair every
+16 um (3.2 um off the centre), and its top passed on VSS by 0.7 mV
+(section 6.5). M7 meets M8 with 1,180 V7 arrays on VDD and 1,121 on VSS,
+and M8 meets M9 at each crossing of the same net with an array of
+17 x 18 cuts at 0.114 um (500 on VDD, 475 on VSS).
 
 3.2 Pool SRAMs
 --------------
@@ -219,9 +222,9 @@ Level       Net     Feed                                                  Points
 =========== ======= ===================================================== ============
 egs_port    VDD     the 13 M6 pin straps, over their whole length          13 shapes
 egs_port    VSS     the same on VSS                                        13 shapes
-egs_top     VDD     M9 strap at x = bump - 3.2 um, at y = bump -6 to +6   90
+egs_top     VDD     M9 strap at x = bump - 3.0 um, at y = bump -6 to +6   90
                     um in 3 um steps, under each of the 18 VDD pads
-egs_top     VSS     M9 strap at x = bump + 3.2 um, the same five points    85
+egs_top     VSS     M9 strap at x = bump + 3.0 um, the same five points    85
                     under each of the 17 VSS pads
 =========== ======= ===================================================== ============
 

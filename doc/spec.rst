@@ -1258,7 +1258,7 @@ seven columns and five rows, 35 bumps, of which 18 are VDD and 17 VSS.
 
 Each bump line holds both nets, so the top runs a pair of 2.0 um straps
 (VDD and VSS) under each bump column on M9 and under each bump row on M8,
-with two more pairs between neighbouring lines, a pair every 16 um. Each
+with three more pairs between neighbouring lines, a pair every 12 um. Each
 pad feeds only its own net's strap. M7 straps of 0.544 um at 5.4 um run
 over everything and join the partitions' M6 straps with V6 arrays. The
 partitions have M1 and M2 rails, M5 straps of 0.12 um at 4.32 um and M6

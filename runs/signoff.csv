@@ -67,16 +67,16 @@ egs_top,bench_stall3_window_end_ns,6666
 egs_top,bench_stall3_window_start_ns,4972
 egs_top,bench_workload_window_end_ns,4878
 egs_top,bench_workload_window_start_ns,1505
-egs_top,cell_area_um2,6146.64
+egs_top,cell_area_um2,6187.04
 egs_top,core_area_um2,78979.3
 egs_top,die_area_um2,80207.3
 egs_top,excepted_endpoints,1260
 egs_top,exceptions,36
-egs_top,hold_slack_ns,0.026309
+egs_top,hold_slack_ns,0.024907
 egs_top,max_delays_ns,1.12
 egs_top,period_ns,1.12
-egs_top,power_mw,110.097
-egs_top,setup_slack_ns,0.04081
+egs_top,power_mw,109.987
+egs_top,setup_slack_ns,0.042236
 egs_top,synth_cells,24252
 egs_top,timed_endpoints,39303
-egs_top,wire_length_um,572401
+egs_top,wire_length_um,561195
