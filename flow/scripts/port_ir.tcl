@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/ir_tables.tcl
 load_design $::env(IR_STAGE).odb $::env(IR_STAGE).sdc
 
 set block [ord::get_db_block]
@@ -17,25 +18,9 @@ file mkdir $out
 # The banks take IR_SRAM_WIDE_MW, or with "liberty" their Liberty's figure
 # from the same table.
 set table_path $::env(IR_PORT_POWER)
-if { ![file exists $table_path] } {
-  error "no power table at $table_path"
-}
-set table [open $table_path]
-gets $table header
-if { $header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w" } {
-  error "unexpected header in $table_path: $header"
-}
 set table_mw [dict create]
-while { [gets $table line] >= 0 } {
-  set fields [split $line \t]
-  if { [llength $fields] != 6 || ![string is double -strict [lindex $fields 5]] } {
-    error "unparsed line in $table_path: $line"
-  }
-  dict set table_mw [string map {\\ {}} [lindex $fields 0]] [expr { 1e3 * [lindex $fields 5] }]
-}
-close $table
-if { [dict size $table_mw] == 0 } {
-  error "no rows in $table_path"
+dict for {name entry} [read_power_table $table_path] {
+  dict set table_mw $name [expr { 1e3 * [lindex $entry 1] }]
 }
 
 set scale $::env(IR_SCALE)
@@ -116,26 +101,12 @@ set failed 0
 foreach net {VDD VSS} {
   set worst -1.0
   set where -
-  set csv [open $out/$net.voltage.csv]
-  gets $csv header
-  if { ![string match Instance,* $header] } {
-    error "unexpected header in $net.voltage.csv: $header"
-  }
-  while { [gets $csv line] >= 0 } {
-    set fields [split $line ,]
-    if { [llength $fields] != 6 } {
-      error "unparsed line in $net.voltage.csv: $line"
-    }
-    lassign $fields name terminal layer x y node_volts
-    set drop [expr { $net eq "VDD" ? $volts - $node_volts : $node_volts }]
+  foreach node [read_node_drops $out/$net.voltage.csv $net $volts] {
+    lassign $node name x y drop
     if { $drop > $worst } {
       set worst $drop
-      set where "[string map {\\ {}} $name] ($x, $y)"
+      set where "$name ($x, $y)"
     }
-  }
-  close $csv
-  if { $where eq "-" } {
-    error "no node in $net.voltage.csv"
   }
   set pct [expr { 100.0 * $worst / $volts }]
   set verdict [expr { $pct <= $limit_pct ? "pass" : "FAIL" }]

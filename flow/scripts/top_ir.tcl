@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/ir_tables.tcl
 load_design $::env(IR_STAGE).odb $::env(IR_STAGE).sdc
 
 set block [ord::get_db_block]
@@ -46,35 +47,11 @@ foreach net {VDD VSS} {
 # size in place of their Liberty's, and each partition its own run's logic
 # power and four banks at that figure. Everything is then scaled by the
 # margin factor of the drop limit.
-proc read_powers { path } {
-  if { ![file exists $path] } {
-    error "no power table at $path"
-  }
-  set table [open $path]
-  gets $table header
-  if { $header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w" } {
-    error "unexpected header in $path: $header"
-  }
-  set powers [dict create]
-  while { [gets $table line] >= 0 } {
-    set fields [split $line \t]
-    if { [llength $fields] != 6 || ![string is double -strict [lindex $fields 5]] } {
-      error "unparsed line in $path: $line"
-    }
-    dict set powers [string map {\\ {}} [lindex $fields 0]] [list [lindex $fields 1] [lindex $fields 5]]
-  }
-  close $table
-  if { [dict size $powers] == 0 } {
-    error "no rows in $path"
-  }
-  return $powers
-}
-
 set scale $::env(IR_SCALE)
 set bank_mw [dict create fakeram_256x64 $::env(IR_SRAM_WIDE_MW) fakeram7_256x32 $::env(IR_SRAM_NARROW_MW)]
 
 set port_logic_mw 0.0
-dict for {name entry} [read_powers $::env(IR_PORT_POWER)] {
+dict for {name entry} [read_power_table $::env(IR_PORT_POWER)] {
   lassign $entry cell watts
   if { ![dict exists $bank_mw $cell] } {
     set port_logic_mw [expr { $port_logic_mw + 1e3 * $watts }]
@@ -82,7 +59,7 @@ dict for {name entry} [read_powers $::env(IR_PORT_POWER)] {
 }
 set port_mw [expr { $port_logic_mw + 4 * [dict get $bank_mw fakeram_256x64] }]
 
-set top_powers [read_powers $::env(IR_TOP_POWER)]
+set top_powers [read_power_table $::env(IR_TOP_POWER)]
 set powers {}
 set kinds [dict create]
 set logic_mw 0.0
@@ -147,26 +124,14 @@ set failed 0
 foreach net {VDD VSS} {
   set worst [dict create cells -1.0 banks -1.0 partitions -1.0]
   set where [dict create cells - banks - partitions -]
-  set csv [open $out/$net.voltage.csv]
-  gets $csv header
-  if { ![string match Instance,* $header] } {
-    error "unexpected header in $net.voltage.csv: $header"
-  }
-  while { [gets $csv line] >= 0 } {
-    set fields [split $line ,]
-    if { [llength $fields] != 6 } {
-      error "unparsed line in $net.voltage.csv: $line"
-    }
-    lassign $fields name terminal layer x y volts
-    set name [string map {\\ {}} $name]
-    set drop [expr { $net eq "VDD" ? $::env(IR_VOLTS) - $volts : $volts }]
+  foreach node [read_node_drops $out/$net.voltage.csv $net $::env(IR_VOLTS)] {
+    lassign $node name x y drop
     set kind [expr { [dict exists $kinds $name] ? [dict get $kinds $name] : "cells" }]
     if { $drop > [dict get $worst $kind] } {
       dict set worst $kind $drop
       dict set where $kind "$name ($x, $y)"
     }
   }
-  close $csv
   foreach kind {cells banks partitions} {
     if { [dict get $where $kind] eq "-" } {
       error "no node of the $kind in $net.voltage.csv"
