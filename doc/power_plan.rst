@@ -13,12 +13,13 @@ rails of its own cells, to its 16 pool SRAMs and to the four copies of the
 port partition, ``egs_port`` (117.072 x 112.320 um), whose own grid ends in
 M6 supply pins. Each partition holds four counter SRAMs on its grid.
 
-Every figure below is taken from the layouts of commit ``9b5fbd5``
-(release 1.1, run 016), the second floorplan of run 012 with the top's
-first M6 strap centred on the offset found from the bank edges. The
-partition's layout is that of release 1.0 byte for byte. The project's
-build and the clean build of run 016 hold the same DEF and GDS of both
-levels, as two builds of one commit did in run 014 (section 5). The
+Every figure below is taken from the layouts of commit ``7e2ff48``
+(release 1.2, run 017), the second floorplan of run 012 with the top's
+first M6 strap centred on the offset found from the bank edges and its
+M8 and M9 pairs every 12 um. The partition's layout is that of release 1.0
+byte for byte. The project's build and the clean build of run 017 hold the
+same GDS of both levels, as two builds of one commit did in run 014
+(section 5). The
 static drop is required to stay within 3% of the supply (21 mV) on each
 net at every instance, at 1.25 times the peak workload's power and with
 the SRAMs at 2.0 mW for a 256x64 and 1.2 mW for a 256x32. The drops of the two levels add. How that
@@ -164,7 +165,7 @@ lower and upper edge, and stops below 0.3 um. The offset places the centre
 of a pair's first strap, so the pair spans 0.144 um below it to 0.528 um
 above it. On this floorplan the search chose 4.512 um from the core's
 lower edge and logs a clearance of 0.500 um (FLW-0950). The routed DEF of
-run 016 gives the clearances below (``make straps``).
+run 017 gives the clearances below (``make straps``).
 
 ================ ================================ ======================
 Bank edge, y     Banks                            Nearest M6 strap edge
@@ -252,16 +253,16 @@ Load                             Workload,         Workload,         1.25 x,
 Partition cells                  4.42 mW           4.42 mW           5.53 mW
 Counter SRAM, each               2.55 mW           2.00 mW           2.50 mW
 Partition, each                  14.63 mW          12.42 mW          15.53 mW
-Top cells                        10.85 mW          10.85 mW          13.56 mW
+Top cells                        10.74 mW          10.74 mW          13.42 mW
 Pool 256x64, each                2.56 mW           2.00 mW           2.50 mW
 Pool 256x32, each                2.53 mW           1.20 mW           1.50 mW
-Whole block                      110.1 mW          86.1 mW           107.7 mW
+Whole block                      110.0 mW          86.0 mW           107.5 mW
 Current at 0.70 V                157 mA            123 mA            154 mA
 ================================ ================= ================= =================
 
 The Liberty figures are the power tables of the whole sign-off runs of
-both levels in run 016. The top's cells draw about 0.1 mW more than on
-the layout of release 1.0, and the partition's power is unchanged. The two
+both levels in run 017. The top's cells draw 0.11 mW less than on the
+layout of release 1.1, and the partition's power is unchanged. The two
 right columns are the totals that ``make ir-top-workload``
 and ``make ir-top`` print, and ``make ir-port`` for the partition. The
 Liberty gives a 256x32 twice the requirement's figure, so the banks' share
@@ -297,7 +298,7 @@ Sign-off ``ir``            Sign-off's own check at the workload, with the SRAMs 
 ========================== =================================================================
 
 The figures of ``make ir-port`` and ``make ir-top`` below are those of
-the own checks of run 016. The other analyses were run afterwards on the
+the own checks of run 017. The other analyses were run afterwards on the
 same layouts and power tables, together with ``make ir-port`` and
 ``make ir-top`` once more, which gave the same worst nodes to the last
 digit of their logs.
@@ -312,19 +313,19 @@ and M9 at the extraction rules' figures, and sign-off takes the kit's.
 The table below sets them side by side on the same powers, the SRAMs at
 their Liberty figure (``make ir-port-liberty``, ``make ir-top-liberty``
 with the banks at 2.556 and 2.532 mW, against a mean Liberty power of
-2.558 and 2.532 mW in run 016) and the partitions at 14.63 mW in sign-off
+2.558 and 2.532 mW in run 017) and the partitions at 14.63 mW in sign-off
 (section 6.5).
 
 ====================================== ============ ============ ==========
 Node                                   Project's    Sign-off     Ratio
 ====================================== ============ ============ ==========
 Partition, ``clkbuf_sram_0``, VDD      2.27 mV      1.70 mV      1.33
-Top, ``u_pool.g_bank[7].u_next_ram``,  12.98 mV     11.65 mV     1.11
+Top, ``u_pool.g_bank[7].u_next_ram``,  11.24 mV     9.88 mV      1.14
 VDD
-Top, ``u_pool.g_bank[5].u_next_ram``,  12.96 mV     10.80 mV     1.20
+Top, ``u_pool.g_bank[5].u_next_ram``,  11.69 mV     9.79 mV      1.19
 VSS
-Top, ``u_port2``, VDD                  6.12 mV      11.03 mV     0.56
-Top, ``u_port2``, VSS                  8.84 mV      12.57 mV     0.70
+Top, ``u_port2``, VDD                  5.29 mV      9.82 mV      0.54
+Top, ``u_port2``, VSS                  7.77 mV      11.09 mV     0.70
 ====================================== ============ ============ ==========
 
 The project's figures lie above sign-off's at the partition's cells and
@@ -368,12 +369,12 @@ change by at most 0.02 mV, and the partitions' nodes are unchanged.
 ======= ============ ================= ================= ==========================================
 Net     Load         Workload          1.25 x            Worst node at 1.25 x
 ======= ============ ================= ================= ==========================================
-VDD     cells        7.80 mV, 1.11%    9.75 mV, 1.39%    row end cap at (166.0, 236.8) um
-VDD     SRAMs        7.87 mV, 1.12%    9.84 mV, 1.41%    ``u_pool.g_bank[7].u_next_ram``
-VDD     partitions   5.09 mV, 0.73%    6.36 mV, 0.91%    ``u_port2``
-VSS     cells        6.89 mV, 0.98%    8.61 mV, 1.23%    ``clkbuf_sram_5`` at (165.3, 189.0) um
-VSS     SRAMs        8.90 mV, 1.27%    11.13 mV, 1.59%   ``u_pool.g_bank[5].u_desc_ram``
-VSS     partitions   7.46 mV, 1.07%    9.33 mV, 1.33%    ``u_port2``
+VDD     cells        6.40 mV, 0.91%    8.00 mV, 1.14%    row end cap at (166.0, 236.8) um
+VDD     SRAMs        6.74 mV, 0.96%    8.43 mV, 1.20%    ``u_pool.g_bank[7].u_next_ram``
+VDD     partitions   4.40 mV, 0.63%    5.50 mV, 0.79%    ``u_port2``
+VSS     cells        5.95 mV, 0.85%    7.44 mV, 1.06%    ``clkbuf_sram_13`` at (165.2, 92.9) um
+VSS     SRAMs        7.90 mV, 1.13%    9.88 mV, 1.41%    ``u_pool.g_bank[5].u_desc_ram``
+VSS     partitions   6.56 mV, 0.94%    8.20 mV, 1.17%    ``u_port2``
 Limit                1.9%              2.375%
 ======= ============ ================= ================= ==========================================
 
@@ -383,7 +384,7 @@ at (168, 24) um, and its node is 43 um or more from a VDD bump. Bank 5's
 256x64, with the VSS figure, lies beside the VDD bump at (120, 24) um, and
 its node is 37 um or more from a VSS bump. The worst cells of the top lie
 likewise about 20 um from a bump of the other net, at the spine's north
-end (VDD) and at the upper edge of banks 0 and 2 (VSS).
+end (VDD) and at the upper edge of banks 4 and 6 (VSS).
 
 6.4 Both levels
 ---------------
@@ -397,15 +398,15 @@ own worst load.
 Net     Scale          Top at         Partition      Sum            Top's own      Limit
                        ``u_port2``                                  worst
 ======= ============== ============== ============== ============== ============== ============
-VDD     1.00           5.09 mV        2.27 mV        7.36 mV        7.87 mV        16.8 mV
-VSS     1.00           7.46 mV        1.21 mV        8.67 mV        8.90 mV        16.8 mV
-VDD     1.25           6.36 mV        2.83 mV        9.19 mV        9.84 mV        21.0 mV
-VSS     1.25           9.33 mV        1.51 mV        10.84 mV       11.13 mV       21.0 mV
+VDD     1.00           4.40 mV        2.27 mV        6.67 mV        6.74 mV        16.8 mV
+VSS     1.00           6.56 mV        1.21 mV        7.77 mV        7.90 mV        16.8 mV
+VDD     1.25           5.50 mV        2.83 mV        8.33 mV        8.43 mV        21.0 mV
+VSS     1.25           8.20 mV        1.51 mV        9.71 mV        9.88 mV        21.0 mV
 ======= ============== ============== ============== ============== ============== ============
 
 At 1.25 times the project's analyses give the block's worst instance
-11.13 mV (1.59%) on VSS and 9.84 mV (1.41%) on VDD, against 21 mV (3%).
-Each level also stays within its own share at 1.25 times, with 5.5 mV left
+9.88 mV (1.41%) on VSS and 8.43 mV (1.20%) on VDD, against 21 mV (3%).
+Each level also stays within its own share at 1.25 times, with 6.7 mV left
 at the top (VSS) and 1.5 mV at the partition (VDD).
 
 Sign-off's own figures bound the requirement's case from above. Every
@@ -419,38 +420,39 @@ same way.
 Net     Top at             Partition          Sum at 1.25 x      Top's own worst
         ``u_port2``                                              at 1.25 x
 ======= ================== ================== ================== ==================
-VDD     13.78 mV           2.13 mV            15.91 mV, 2.27%    14.56 mV, 2.08%
-VSS     15.71 mV           1.30 mV            17.01 mV, 2.43%    15.71 mV, 2.24%
+VDD     12.27 mV           2.13 mV            14.40 mV, 2.06%    12.35 mV, 1.76%
+VSS     13.86 mV           1.30 mV            15.16 mV, 2.17%    13.86 mV, 1.98%
 ======= ================== ================== ================== ==================
 
-The worst case of the block stays 4.0 mV under 21 mV on VSS even so, at
+The worst case of the block stays 5.8 mV under 21 mV on VSS even so, at
 the cells of ``u_port2``.
 
 6.5 Sign-off's own figure
 -------------------------
 
 Sign-off's ``ir`` check passed in the whole runs of both levels on these
-layouts (run 016), at the workload with the SRAMs' Liberty power. Each
+layouts (run 017), at the workload with the SRAMs' Liberty power. Each
 partition counts in the top's run with the 14.63 mW of its own run,
-110.1 mW in all. The figures are listed below.
+110.0 mW in all. The figures are listed below.
 
 =========== ===== ================= ================================= ==========
 Level       Net   Drop              Worst node                        Limit
 =========== ===== ================= ================================= ==========
 egs_port    VDD   1.70 mV, 0.243%   ``clkbuf_sram_0``                 0.5%
 egs_port    VSS   1.04 mV, 0.149%   ``clkbuf_sram_2``                 0.5%
-egs_top     VDD   11.65 mV, 1.66%   ``u_pool.g_bank[7].u_next_ram``   1.9%
-egs_top     VSS   12.57 mV, 1.80%   ``u_port2``                       1.9%
+egs_top     VDD   9.88 mV, 1.41%    ``u_pool.g_bank[7].u_next_ram``   1.9%
+egs_top     VSS   11.09 mV, 1.58%   ``u_port2``                       1.9%
 =========== ===== ================= ================================= ==========
 
-The top passes on VSS by 0.7 mV, at the node of a west partition, which
-lies under two bumps of each net. Both levels added come to 13.61 mV
-(1.94%) on VSS at the workload, against the 2.4% of Karst-EGS
-Specification, section 9.2. The figures are estimates, because the SRAMs'
+The top passes on VSS by 2.2 mV, at the node of a west partition, which
+lies under two bumps of each net. With M8 and M9 pairs every 16 um
+(release 1.1) the same node read 12.57 mV (1.80%), 0.7 mV under the
+share. Both levels added come to 12.13 mV (1.73%) on VSS at the workload,
+against the 2.4% of Karst-EGS Specification, section 9.2. The figures are estimates, because the SRAMs'
 power rests on their typical-only models. On the layout of release 1.0,
 a run of the top's ``ir`` check with the partitions' power set by hand in
 its ``[power]`` table gave the same figures as the whole run. The top's
-run of release 1.1 also passed ``grid``, ``macros`` and ``drc``, whose
+run of release 1.2 also passed ``grid``, ``macros`` and ``drc``, whose
 deck ran on 172 of the die's 858 windows.
 
 6.6 Drop maps
@@ -466,7 +468,7 @@ top's feed points of that net. The top's map carries the project's
 analysis, which reads the partitions low against sign-off (section 6.1).
 ``DROP_TOP_IR`` and ``DROP_TOP_TITLE`` draw a sign-off run's ``ir``
 folder instead, in which the partitions carry the top's largest drop on VSS.
-Both maps were drawn again on the layouts of run 016. The partition's
+Both maps were drawn again on the layouts of run 017. The partition's
 map came out byte for byte as before, because its layout and power are
 unchanged.
 
@@ -482,8 +484,6 @@ unchanged.
 7 Open items
 ============
 
-- Sign-off's ``ir`` of the top leaves 0.7 mV of margin on VSS at
-  ``u_port2`` at the workload (section 6.5).
 - The project's analysis of the top reads the partitions' nodes 30 to 45%
   below sign-off on the same powers (section 6.1). Until that is
   resolved, the requirement's case rests on the bound of section 6.4.
