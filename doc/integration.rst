@@ -16,11 +16,11 @@ registers are specified in Karst-EGS Interface, and its structure and
 budgets in Karst-EGS Specification.
 
 Both levels passed sign-off with the release bars (SIGNOFF PASS on the
-whole run of each) in the build of release 1.1, run 016, at commit
-``9b5fbd5``. That build made both levels from an empty build folder, and
-its layouts are those of commit ``9b5fbd5``, the second floorplan of run
+whole run of each) in the build of release 1.2, run 017, at commit
+``7e2ff48``. That build made both levels from an empty build folder, and
+its layouts are those of commit ``7e2ff48``, the second floorplan of run
 012 with the top's first M6 strap centred on the offset found from the
-bank edges. The partition's layout is that of release 1.0 byte for byte.
+bank edges and its M8 and M9 pairs every 12 um. The partition's layout is that of release 1.0 byte for byte.
 Every view and figure below is taken from that build, unless a section
 names another run.
 
@@ -93,22 +93,22 @@ comment in its first line that marks it as an estimate.
 1.2 Figures of the build
 ------------------------
 
-The folders of section 1.1 were built by ``make views`` in run 016, at
-commit ``9b5fbd5``, from an empty ``build/views`` after both sign-off runs
+The folders of section 1.1 were built by ``make views`` in run 017, at
+commit ``7e2ff48``, from an empty ``build/views`` after both sign-off runs
 and the own checks. The top's four router sessions ran on two threads
-each, and the last view was written 17 s after the first. The check that ends the target (also
+each, and the last view was written 14 s after the first. The check that ends the target (also
 ``make check-views``) passed with the results below.
 
 =========== ======== ============= ============= ================ ==========
 Level       Files    Signal pins   Supply pins   Supply pin layer Size
 =========== ======== ============= ============= ================ ==========
 egs_port    12       375           VDD, VSS      M6               182.6 MB
-egs_top     12       825           VDD, VSS      M9               385.8 MB
+egs_top     12       825           VDD, VSS      M9               375.4 MB
 =========== ======== ============= ============= ================ ==========
 
 Most of it is layout and parasitics. A GDS file takes 38.2 MB
-(``egs_port``) or 109.4 MB (``egs_top``), and one SPEF file 45.9 MB or
-88.0 MB.
+(``egs_port``) or 108.0 MB (``egs_top``), and one SPEF file 45.9 MB or
+85.1 MB.
 
 The check found every file present and not empty, each Liberty view named
 and characterized for its own corner, each holding every pin of its
@@ -128,15 +128,15 @@ rise and fall.
 Arc                                     slow       typical    fast
 ======================================= ========== ========== ==========
 ``egs_port``, clk to enq_ready          437.2 ps   296.2 ps   217.4 ps
-``egs_top``, clk to deq0_valid          571.3 ps   406.7 ps   312.8 ps
-``egs_top``, clk to enq0_ready          649.8 ps   448.5 ps   334.5 ps
-``egs_top``, hclk to ahb_hrdata[0]      239.7 ps   161.9 ps   118.2 ps
-``egs_top``, enq0_valid setup to clk    -22.5 ps   -33.5 ps   -38.1 ps
-``egs_top``, enq0_valid hold to clk     284.9 ps   207.9 ps   164.7 ps
+``egs_top``, clk to deq0_valid          544.5 ps   386.5 ps   297.9 ps
+``egs_top``, clk to enq0_ready          631.2 ps   440.9 ps   333.3 ps
+``egs_top``, hclk to ahb_hrdata[0]      238.3 ps   160.5 ps   116.9 ps
+``egs_top``, enq0_valid setup to clk    +0.7 ps    -17.5 ps   -28.7 ps
+``egs_top``, enq0_valid hold to clk     246.0 ps   186.7 ps   154.0 ps
 ======================================= ========== ========== ==========
 
-The negative setup and the large hold at the west inputs come from the
-clock insertion delay inside the block (section 4.1), which the models
+The small or negative setup and the large hold at the west inputs come
+from the clock insertion delay inside the block (section 4.1), which the models
 count from the ``clk`` pin.
 
 1.3 How the timing views are made
@@ -195,13 +195,13 @@ session, as below at the slow corner.
    }
    read_sdc egs_top/egs_top_func.sdc
 
-Flat timing of this kind, run by the project on the build of run 016
+Flat timing of this kind, run by the project on the build of run 017
 (``make check-flat``), gave a setup slack of +32.0 ps at the slow corner
 in the func and bist modes, on a path from a counter bank inside a
 partition, and a hold slack of +17.5 ps at the fast corner in every mode,
 on a scan path inside a partition. At every flop on a port or a partition
-pin, ``clk`` arrived within 31.0 ps of the mean of all flops at the slow
-corner and within 16.6 ps at the fast corner, against 56 ps allowed
+pin, ``clk`` arrived within 31.3 ps of the mean of all flops at the slow
+corner and within 21.7 ps at the fast corner, against 56 ps allowed
 (``make check-clock-levels``).
 
 The partition's SDC files time it alone, with the budgets that its pins
@@ -242,15 +242,15 @@ its LEF obstructs with the rest, so chip signals do not cross it.
 
 The block has three clocks, asynchronous to each other, which all enter
 at the north edge. They are listed below with the clock arrival at the
-top's own registers behind each pin, as the top's sign-off of run 016
+top's own registers behind each pin, as the top's sign-off of run 017
 recorded it.
 
 ====== ============= =========== =========== ============ ============ ============
 Clock  Period        Setup unc.  Hold unc.   Arrival SS   Arrival TT   Arrival FF
 ====== ============= =========== =========== ============ ============ ============
-clk    1.12 ns       34 ps       8 ps        420 ps       297 ps       228 ps
-hclk   2.0 ns        34 ps       8 ps        79 ps        56 ps        44 ps
-tck    20 ns         34 ps       8 ps        187 ps       133 ps       103 ps
+clk    1.12 ns       34 ps       8 ps        392 ps       283 ps       222 ps
+hclk   2.0 ns        34 ps       8 ps        75 ps        54 ps        41 ps
+tck    20 ns         34 ps       8 ps        191 ps       136 ps       106 ps
 ====== ============= =========== =========== ============ ============ ============
 
 In the shift mode ``clk`` and ``hclk`` run at 10 ns. ``tck`` may be
@@ -343,7 +343,7 @@ section 5.1.
 6 Power
 =======
 
-Sign-off's power analysis in run 016 gives the figures below, on the
+Sign-off's power analysis in run 017 gives the figures below, on the
 bench's workload run (``+test=workload``, 4,896 ns) at the typical
 corner. The top's figure is that of the whole block, in which each
 partition counts with its own run's power.
@@ -352,7 +352,7 @@ partition counts with its own run's power.
 Level                        Total      Macros     Clock      Leakage
 ============================ ========== ========== ========== ==========
 ``egs_port``, one copy       14.6 mW    10.2 mW    1.5 mW     0.52 mW
-``egs_top``, whole block     110.1 mW   99.3 mW    2.2 mW     2.09 mW
+``egs_top``, whole block     110.0 mW   99.3 mW    2.1 mW     2.09 mW
 ============================ ========== ========== ========== ==========
 
 The macros of the top are its 16 SRAMs and the four partitions. At
@@ -380,7 +380,7 @@ Memory BIST of all 32 SRAMs runs in five engines, as follows.
 5. Write CREDIT for each port.
 
 Memory BIST started and read over JTAG in this way is one of the bench's
-runs (``+test=bist``). In run 016 it passed on the routed netlists of
+runs (``+test=bist``). In run 017 it passed on the routed netlists of
 both levels in sign-off's gate-level simulation, with the
 SRAMs' simulation models, and so did the run that checks the length of
 BIST (``+test=bist_length``).
@@ -400,7 +400,7 @@ Chains       Flops of                           Clock
 ============ ================================== ============
 
 The chains hold 27,966 flops, at most 1,066 in one chain, and every chain
-shifted in the simulation of the routed netlists of run 016
+shifted in the simulation of the routed netlists of run 017
 (``make check-scan-top-final``). Shift runs at 10 ns on ``clk`` and
 ``hclk`` with ``scan_en`` and ``test_mode`` high, and ``test_mode`` then
 takes the resets straight from the pins. Each flop inverts the bit it
@@ -441,9 +441,11 @@ arcs, which need it, and its setup and hold arcs a second time
 Sign-off's DRC deck ran on a sample of windows, 36 of 144 in the
 partition and 172 of 858 in the top, and found no violation there. The
 other windows have not been run. Markers in rules that the kit's own
-cells break (16,288 in the partition and 173,346 in the top) are not
+cells break (16,288 in the partition and 191,587 in the top) are not
 judged by sign-off, and a chip run of the same deck will report them.
-Every pool bank edge lies at least 0.500 um from an M6 strap of the top
+The largest share of the top's lies in V7.M8.AUX.2 at the V7 arrays
+under the M8 straps (88,409 in the windows run), which rose by 20,558
+when the M8 pairs went from every 16 um to every 12 um. Every pool bank edge lies at least 0.500 um from an M6 strap of the top
 (Karst-EGS Power Plan, section 3.2).
 
 8.4 Rebuilds

@@ -1311,17 +1311,18 @@ block is listed below.
 ==================================== ============ ============
 Case                                 Power        At 0.7 V
 ==================================== ============ ============
-Workload, Liberty SRAMs (estimate)   110.1 mW     157 mA
-Workload, requirement's SRAMs        86.1 mW      123 mA
-1.25 x, requirement's SRAMs          107.7 mW     154 mA
+Workload, Liberty SRAMs (estimate)   110.0 mW     157 mA
+Workload, requirement's SRAMs        86.0 mW      123 mA
+1.25 x, requirement's SRAMs          107.5 mW     154 mA
 ==================================== ============ ============
 
 9.4 Measured drop
 -----------------
 
-The figures of this section and of section 9.3 are taken from run 016,
-on the layouts of commit ``9b5fbd5``. Its top centres the first M6 strap
-on the offset that the grid script finds from the bank edges. The
+The figures of this section and of section 9.3 are taken from run 017,
+on the layouts of commit ``7e2ff48``. Its top centres the first M6 strap
+on the offset that the grid script finds from the bank edges and runs its
+M8 and M9 pairs every 12 um. The
 project's drop runs (``make ir-port``, ``make ir-top`` and
 ``make ir-top-workload``) take the workload's cell power and the
 requirement's SRAM figures. Their worst nodes are listed below.
@@ -1332,10 +1333,10 @@ Figure                          Net    At 1.0x          At 1.25x         Limit a
 =============================== ====== ================ ================ ==========
 ``egs_port``                    VDD    0.324%           0.405%           0.625%
 ``egs_port``                    VSS    0.172%           0.215%           0.625%
-``egs_top``                     VDD    1.12%            1.41%            2.375%
-``egs_top``                     VSS    1.27%            1.59%            2.375%
-Partition cell, both levels     VSS    8.67 mV, 1.24%   10.84 mV, 1.55%  3.0%
-Worst instance of the block     VSS    8.90 mV, 1.27%   11.13 mV, 1.59%  3.0%
+``egs_top``                     VDD    0.96%            1.20%            2.375%
+``egs_top``                     VSS    1.13%            1.41%            2.375%
+Partition cell, both levels     VSS    7.77 mV, 1.11%   9.71 mV, 1.39%   3.0%
+Worst instance of the block     VSS    7.90 mV, 1.13%   9.88 mV, 1.41%   3.0%
 =============================== ====== ================ ================ ==========
 
 The partition cell's figure adds the top's drop at the partition to the
@@ -1346,11 +1347,11 @@ The project's analysis of the top reads the partitions' nodes lower than
 sign-off does on the same powers, so the requirement's case is also
 bounded with sign-off's own figures. With the SRAMs' Liberty power, which
 draws at least the requirement's current at every load, sign-off gives the
-partition 0.243% (VDD) and the top 1.80% (VSS, at ``u_port2``) on the
+partition 0.243% (VDD) and the top 1.58% (VSS, at ``u_port2``) on the
 workload, against 0.5% and 1.9%. Both are the figures of the whole
-sign-off runs of release 1.1 (run 016), in which each partition counts in
+sign-off runs of release 1.2 (run 017), in which each partition counts in
 the top with its own run's power. Scaled by 1.25 and added, sign-off's
-figures bound the requirement's case at 17.01 mV (2.43%) against 21 mV.
+figures bound the requirement's case at 15.16 mV (2.17%) against 21 mV.
 The analyses, the worst nodes and the drop maps are given in Karst-EGS
 Power Plan, sections 5 and 6.
 
@@ -1419,8 +1420,8 @@ flop to pin hold no logic, about 100 ps, which leaves room for that wire.
 11 Figures from runs
 ====================
 
-The figures below come from run 016, the sign-off of release 1.1 on the
-layouts of commit ``9b5fbd5`` and the RTL of commit ``2b8d961``. Both
+The figures below come from run 017, the sign-off of release 1.2 on the
+layouts of commit ``7e2ff48`` and the RTL of commit ``2b8d961``. Both
 levels were built from an empty build folder. The figures are read from
 the whole sign-off run of each level under the release bars, which ended
 SIGNOFF PASS, from the synthesis reports and from the project's own checks
@@ -1432,16 +1433,16 @@ Figure                                       ``egs_port``          ``egs_top``
 ============================================ ===================== =====================
 Cells and flops of the synthesis             22,531 and 5,628      24,252 and 5,524
 Mean cell area of the synthesis              0.154 um2             0.147 um2
-Cells after layout                           26,720                48,029
+Cells after layout                           26,720                48,141
 Outline                                      117.072 x 112.320 um  320.112 x 250.560 um
 Utilization (``make check-floorplan``,       54.3%                 52.4%
 ``make check-floorplan-top``)
-Clock insertion, SS                          241 ps                420 ps
-Setup slack, worst mode, SS                  +32.7 ps              +40.8 ps
-Hold slack, worst mode and corner            +17.4 ps              +26.3 ps
-Power of the sustained workload              14.6 mW               110.1 mW, whole block
-Static drop at that power, VDD and VSS       0.24% and 0.15%       1.66% and 1.80%
-Static drop at 1.25 times, SRAM figures of   0.40%                 1.59%
+Clock insertion, SS                          241 ps                392 ps
+Setup slack, worst mode, SS                  +32.7 ps              +42.2 ps
+Hold slack, worst mode and corner            +17.4 ps              +24.9 ps
+Power of the sustained workload              14.6 mW               110.0 mW, whole block
+Static drop at that power, VDD and VSS       0.24% and 0.15%       1.41% and 1.58%
+Static drop at 1.25 times, SRAM figures of   0.40%                 1.41%
 the specification (``make ir-port``,
 ``make ir-top``)
 ============================================ ===================== =====================

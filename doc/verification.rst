@@ -324,11 +324,12 @@ sign-off at each level and the scripts of section 5. It runs outside CI.
 8 Status
 ========
 
-The results of run 016, the release sign-off of commit ``9b5fbd5``, are
-listed below.
+The results of run 017, the release sign-off of commit ``7e2ff48``, are
+listed below. The partition's mutants run with its extra bench is that of
+run 016, on the same partition RTL, bench and layout.
 
 =============================================== ==============================
-Item                                            Result (run 016)
+Item                                            Result (run 017)
 =============================================== ==============================
 Bench runs on RTL                               12 of 12 pass at each level
 Partition testbench runs                        2 of 2 pass
@@ -357,13 +358,16 @@ inside the top, and outside a release also with the partition testbench
 hand to a copy of the RTL outside the repository, on the named instance
 only, and the bench was built and run on that copy as sign-off builds it,
 or the mutant was run on sign-off's mutant bench rebuilt with the new
-bench. The whole mutants check of both levels then ran in run 016 with
-the bench of release 1.1. It left the top's 17 and 91 and the partition's
-28, 102 and 104 at the release, and a mutants run of the partition without
-the release bars caught 28 with the partition testbench. Both levels run
-the same twelve runs of ``egs_tb``. In the release sign-off they took
-39.7 s together at the top and 37.8 s at the partition, with twelve jobs
-running at once, against the bench's 40 s.
+bench. The whole mutants check of both levels then ran in runs 016 and
+017 with the bench of release 1.1, which release 1.2 keeps. It left the
+top's 17 and 91 and the partition's 28, 102 and 104 at the release, and a
+mutants run of the partition without the release bars caught 28 with the
+partition testbench (run 016). Both levels run the same twelve runs of
+``egs_tb``. Their run times add up to between 28 and 40 s, as the load of
+the machine varies: 30.1 s at the top and 28.1 s at the partition in the
+release sign-off of run 017, 38.4 s at the top in its whole run with
+``--record``, 39.7 s in run 016, and 29.0 s for a bench check of the top
+alone on an idle machine. The bench is held to 40 s.
 
 9.2 Mutants proved equivalent
 -----------------------------
@@ -395,8 +399,8 @@ counter first. Done, fail and every macro access keep their timing.
 
 The survivors of runs 010 and 013 are listed below with the run that now
 catches each one, or the section that gives the argument or the reason for
-a miss. Every catch of the top was confirmed by the whole mutants check of
-run 016, and the catch of 28 by the partition's mutants run without the
+a miss. Every catch of the top was confirmed by the whole mutants checks
+of runs 016 and 017, and the catch of 28 by the partition's mutants run without the
 release bars.
 
 ========= ====== ======= ===================================================== ================================
