@@ -18,9 +18,9 @@ BIST and a JTAG port. The RTL is SystemVerilog, the layout is built with
 OpenROAD-flow-scripts and the project's Tcl hooks, and the `signoff`
 command judges both levels.
 
-![Top by unit, run 016](runs/egs_top-units.png)
+![Top by unit, run 017](runs/egs_top-units.png)
 
-The routed top of release 1.1 (320.112 x 250.560 um), drawn by
+The routed top of release 1.2 (320.112 x 250.560 um), drawn by
 `make unit-pictures` with the power straps and layout buffers left out.
 The four partitions are hatched and named at the corners and the 16 pool
 SRAM banks are outlined in the spine. The top's own cells are coloured by
@@ -29,7 +29,7 @@ allocator dark green, west slices cyan, east queues and output registers
 magenta, AHB-Lite slave, bridge and registers red, TAP yellow and BIST
 blue.
 
-![Partition by unit, run 016](runs/egs_port-units.png)
+![Partition by unit, run 017](runs/egs_port-units.png)
 
 The routed partition `egs_port` (117.072 x 112.320 um), pins on its east
 edge and its corridor end at the bottom, with the four counter banks in
@@ -38,44 +38,46 @@ heads and picker yellow, hash, counters and aging cyan, classifier
 magenta, ingress and append queue blue, pool interface green, registers
 and statistics red and BIST purple.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `9b5fbd5`. A clean clone of it ran
-`make signoff SIGNOFF_FLAGS="--release -j 12"` in 40 minutes: both levels
+Release 1.2 is commit `7e2ff48`. A clean clone of it ran
+`make signoff SIGNOFF_FLAGS="--release -j 12"` in 34 minutes: both levels
 synthesized and laid out to GDS, the whole `signoff run` of the partition
 and then the top under the release bars, the project's own checks and the
-hand-off views ([runs/016-release-1.1.rst](runs/016-release-1.1.rst)).
+hand-off views ([runs/017-top-grid-release-1.2.rst](runs/017-top-grid-release-1.2.rst)).
 Both levels gave SIGNOFF PASS with nothing pending, and every own check
 passed on the same layouts. The sign-off record (runs/signoff.csv) was
-written for these layouts in runs of its own before the release run, as
-the command requires. The clone's GDS of both levels equals that of a
-step-by-step build by sha256, as two builds did for release 1.0
-([runs/014-reproducible-builds.rst](runs/014-reproducible-builds.rst)).
+written for the new top layout in a whole run of its own before the
+release run, as the command requires. The clone's GDS of both levels
+equals that of a step-by-step build by sha256, as two builds did for
+release 1.0 ([runs/014-reproducible-builds.rst](runs/014-reproducible-builds.rst)).
 
-Release 1.1 differs from release 1.0 (commit `7ef7306`, run 013) in the
-top's M6 straps, which now lie 0.500 um from the nearest pool bank edge as
-the grid script logs (0.356 um in 1.0), and in four bench checks that
-catch mutants that 1.0 left: a credit round trip in `+test=latency`, the
-run `+test=contention +seed=2`, `+test=bist_length` at the partition, and
-the partition testbench `egs_port_tb`. The partition's layout is the same.
-RTL freeze is declared at commit `2b8d961`; since then an RTL change needs
-a reason from a report, a review or a failing test, and none was made.
-Later commits change documents and records only.
+Release 1.2 differs from release 1.1 (commit `9b5fbd5`, run 016) in the
+top's M8 and M9 bump straps, which now run a pair every 12 um in place of
+every 16 um. The top's VSS drop at the workload fell from 1.80% to 1.58%
+against its 1.9% share (2.2 mV of margin, from 0.7 mV), and VDD from
+1.66% to 1.41%. The partition's layout, the RTL and the bench are those
+of release 1.1. Release 1.0 is commit `7ef7306` (run 013). RTL freeze is
+declared at commit `2b8d961`; since then an RTL change needs a reason
+from a report, a review or a failing test, and none was made. Later
+commits change documents and records, and move the drop runs' reading of
+the power table and voltage file into one script, after which the drop
+runs gave the same worst nodes on the release layouts.
 
 ## Targets and results
 
-Figures come from run 016 on the layouts of release 1.1: the release
+Figures come from run 017 on the layouts of release 1.2: the release
 sign-off of each level (`build/signoff/NAME/report.json`), `make
 own-checks` and the testbench that sign-off runs.
 
-| Target                                  | Specification               | Measured (run 016)                         |
+| Target                                  | Specification               | Measured (run 017)                         |
 |-----------------------------------------|-----------------------------|--------------------------------------------|
 | Sign-off, `egs_port`                    | SIGNOFF PASS                | SIGNOFF PASS, 30 checks, release bars      |
 | Sign-off, `egs_top`                     | SIGNOFF PASS                | SIGNOFF PASS, 31 checks, release bars      |
-| Setup, every mode, slow corner          | not negative                | +32.7 ps partition, +40.8 ps top           |
-| Hold, every mode, fast corner           | not negative                | +17.4 ps partition, +26.3 ps top           |
+| Setup, every mode, slow corner          | not negative                | +32.7 ps partition, +42.2 ps top           |
+| Hold, every mode, fast corner           | not negative                | +17.4 ps partition, +24.9 ps top           |
 | Flat timing across the hierarchy        | not negative                | setup +32.0 ps, hold +17.5 ps (`make check-flat`) |
-| Clock arrival across levels             | within 56 ps of the mean    | 31.0 ps at most (`make check-clock-levels`) |
+| Clock arrival across levels             | within 56 ps of the mean    | 31.3 ps at most (`make check-clock-levels`) |
 | Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)             |
 | Dequeue rate, two and three stalled     | at least 666 per 1,000      | 666 and 666 (`+test=stalls`)               |
 | Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)                       |
@@ -85,8 +87,8 @@ own-checks` and the testbench that sign-off runs.
 | Planted faults caught                   | every `[[fault]]`           | 3 of 3 partition, 2 of 2 top               |
 | Gate-level bench                        | passes on both netlists     | 24 of 24 runs at each level (`gatesim`)    |
 | Memory BIST of the routed netlists      | every macro passes          | 5 engines, 32 banks, over JTAG (`make bist-final`) |
-| Static drop, workload power             | 0.5% partition, 1.9% top    | 0.24% partition, 1.80% top                 |
-| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.40% + 1.59% = 1.99% (`make ir-port ir-top`) |
+| Static drop, workload power             | 0.5% partition, 1.9% top    | 0.24% partition, 1.58% top                 |
+| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.40% + 1.41% = 1.81% (`make ir-port ir-top`) |
 | Scan chains, flops per chain            | at most 1,200               | 34 chains, 1,066 at most, all shift (`make check-scan-top-final`) |
 | Control outputs after reset, `tck` stopped | never unknown            | none unknown from four starts (`make check-reset-final`) |
 | SLVT share of cells                     | at most 28%                 | 0% (`make check-slvt`)                     |
@@ -96,7 +98,7 @@ own-checks` and the testbench that sign-off runs.
 | Utilization, `egs_top`                  | 52%                         | 52.4% (`make check-floorplan-top`)         |
 | Die area, `egs_port` and `egs_top`      | at most 13,230 and 80,550 um2 | 13,150 and 80,207 um2                    |
 | Aspect                                  | 1.0 to 1.3                  | 1.04 partition, 1.28 top                   |
-| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 110.1 mW the block    |
+| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 110.0 mW the block    |
 
 ## Status
 
@@ -108,15 +110,16 @@ partition testbench; both levels signed off under the release bars on the
 second floorplan, which meets the utilization and die-area targets of both
 levels (runs 011 and 012 hold the attempts); the project's own checks,
 each with a case on which it fails; the hand-off views of both levels
-(`make views`); reproducible builds; the top's M6 clearance as logged.
+(`make views`); reproducible builds; the top's M6 clearance as logged;
+the top's VSS drop, now 2.2 mV under its 1.9% share (run 017).
 
 Open:
 
 - Sign-off's DRC deck ran on the windows that it draws (36 of 144 in the
-  partition, 172 of 858 in the top), and a second draw (`--seed 2`) on
-  release 1.1's layouts passed as well. The other windows were not run.
-- The top's VSS drop at the workload is 1.80% against its 1.9% share,
-  0.7 mV of margin, at `u_port2`.
+  partition, 172 of 858 in the top). A second draw (`--seed 2`) of the
+  release 1.2 top and draws 2 and 3 of the partition, whose layout is
+  unchanged since release 1.0, passed as well. The other windows were not
+  run.
 - Mutant survivors at the release: the top's 17 (a miss: only a grant's
   timing at one bank changes, and no pin steers link writes to a bank)
   and 91 (argued equivalent), and the partition's 102 and 104 (argued
@@ -125,9 +128,9 @@ Open:
   section 9).
 - The contention run catches mutants 21 and 100 with its seed 2; other
   seeds miss one or both.
-- The bench's twelve runs took 39.7 s together at the top in the release
-  sign-off, with twelve jobs running, against the 40 s that the bench is
-  held to.
+- The bench's twelve runs add up to 28 to 40 s with the machine's load
+  (30.1 s at the top in the release sign-off of run 017, 38.4 s in its
+  whole run with `--record`), against the 40 s that the bench is held to.
 - Two equivalents proved by sign-off and one mutant set aside by its rule
   are not counted above.
 - Timing that touches an SRAM rests on the macros' typical-only views and
@@ -140,8 +143,7 @@ Weaknesses known and not yet addressed:
 
 - The partition testbench repeats the top bench's clock generator and
   `egs_top`'s wiring of a port, and the contention run's wait for taken
-  offers repeats the calendar batches'. The partition's and the top's drop
-  scripts share same-shape code.
+  offers repeats the calendar batches'.
 - The project's own drop analysis reads the partitions' nodes 30 to 45%
   below sign-off on the same powers, so sign-off's figures bound the 1.25 x
   case (Karst-EGS Power Plan, section 6).
@@ -160,7 +162,7 @@ the partition and then the top, the project's own checks
 hand-off views (`make views`). `SIGNOFF_FLAGS=--release` applies the
 release bars, which compare figures with runs/signoff.csv; `--record`
 renews that file in a run of its own. Both levels lay out in about 5
-minutes, and run 016's `make signoff` in a clean clone took 40 minutes
+minutes, and run 017's `make signoff` in a clean clone took 34 minutes
 with `-j 12`. `make help` lists the other targets.
 
 ## Required tools
