@@ -484,7 +484,7 @@ unchanged.
 7 Open items
 ============
 
-- The project's analysis of the top reads the partitions' nodes 30 to 45%
+- The project's analysis of the top reads the partitions' nodes 30 to 46%
   below sign-off on the same powers (section 6.1). Until that is
   resolved, the requirement's case rests on the bound of section 6.4.
 - The lowest VSS rail of counter banks 1 and 3 meets no V4 array

@@ -144,7 +144,7 @@ Weaknesses known and not yet addressed:
 - The partition testbench repeats the top bench's clock generator and
   `egs_top`'s wiring of a port, and the contention run's wait for taken
   offers repeats the calendar batches'.
-- The project's own drop analysis reads the partitions' nodes 30 to 45%
+- The project's own drop analysis reads the partitions' nodes 30 to 46%
   below sign-off on the same powers, so sign-off's figures bound the 1.25 x
   case (Karst-EGS Power Plan, section 6).
 - The credit round trip takes exactly the promised 5 cycles, and the bound
