@@ -1,16 +1,16 @@
 name,figure,value
-egs_port,bench_aging_interval_1_enq_rate_permille,481
-egs_port,bench_aging_interval_1_window_end_ns,16426
-egs_port,bench_aging_interval_1_window_start_ns,15405
+egs_port,bench_aging_interval_1_enq_rate_permille,477
+egs_port,bench_aging_interval_1_window_end_ns,17246
+egs_port,bench_aging_interval_1_window_start_ns,16225
 egs_port,bench_aging_interval_3_enq_rate_permille,614
-egs_port,bench_aging_interval_3_window_end_ns,18540
-egs_port,bench_aging_interval_3_window_start_ns,16846
-egs_port,bench_aging_interval_5_full_load_enq_rate_permille,728
-egs_port,bench_aging_interval_5_window_end_ns,19713
-egs_port,bench_aging_interval_5_window_start_ns,18691
-egs_port,bench_backlog_deq_rate_permille,742
-egs_port,bench_backlog_window_end_ns,3544
-egs_port,bench_backlog_window_start_ns,1851
+egs_port,bench_aging_interval_3_window_end_ns,19360
+egs_port,bench_aging_interval_3_window_start_ns,17666
+egs_port,bench_aging_interval_5_full_load_enq_rate_permille,727
+egs_port,bench_aging_interval_5_window_end_ns,20536
+egs_port,bench_aging_interval_5_window_start_ns,19514
+egs_port,bench_backlog_deq_rate_permille,738
+egs_port,bench_backlog_window_end_ns,3635
+egs_port,bench_backlog_window_start_ns,1942
 egs_port,bench_counter_bank_enq_rate_permille,504
 egs_port,bench_counter_bank_window_end_ns,2546
 egs_port,bench_counter_bank_window_start_ns,853
@@ -19,6 +19,7 @@ egs_port,bench_cycles,4372
 egs_port,bench_deq_rate_permille,666
 egs_port,bench_empty_latency_cycles,10
 egs_port,bench_enq_rate_permille,666
+egs_port,bench_lone_bucket_sent,62
 egs_port,bench_stall2_rate_permille,666
 egs_port,bench_stall2_window_end_ns,4260
 egs_port,bench_stall2_window_start_ns,2566
@@ -39,18 +40,18 @@ egs_port,setup_slack_ns,0.032739
 egs_port,synth_cells,22531
 egs_port,timed_endpoints,36129
 egs_port,wire_length_um,174546
-egs_top,bench_aging_interval_1_enq_rate_permille,481
-egs_top,bench_aging_interval_1_window_end_ns,16426
-egs_top,bench_aging_interval_1_window_start_ns,15405
+egs_top,bench_aging_interval_1_enq_rate_permille,477
+egs_top,bench_aging_interval_1_window_end_ns,17246
+egs_top,bench_aging_interval_1_window_start_ns,16225
 egs_top,bench_aging_interval_3_enq_rate_permille,614
-egs_top,bench_aging_interval_3_window_end_ns,18540
-egs_top,bench_aging_interval_3_window_start_ns,16846
-egs_top,bench_aging_interval_5_full_load_enq_rate_permille,728
-egs_top,bench_aging_interval_5_window_end_ns,19713
-egs_top,bench_aging_interval_5_window_start_ns,18691
-egs_top,bench_backlog_deq_rate_permille,742
-egs_top,bench_backlog_window_end_ns,3544
-egs_top,bench_backlog_window_start_ns,1851
+egs_top,bench_aging_interval_3_window_end_ns,19360
+egs_top,bench_aging_interval_3_window_start_ns,17666
+egs_top,bench_aging_interval_5_full_load_enq_rate_permille,727
+egs_top,bench_aging_interval_5_window_end_ns,20536
+egs_top,bench_aging_interval_5_window_start_ns,19514
+egs_top,bench_backlog_deq_rate_permille,738
+egs_top,bench_backlog_window_end_ns,3635
+egs_top,bench_backlog_window_start_ns,1942
 egs_top,bench_counter_bank_enq_rate_permille,504
 egs_top,bench_counter_bank_window_end_ns,2546
 egs_top,bench_counter_bank_window_start_ns,853
@@ -59,6 +60,7 @@ egs_top,bench_cycles,4372
 egs_top,bench_deq_rate_permille,666
 egs_top,bench_empty_latency_cycles,10
 egs_top,bench_enq_rate_permille,666
+egs_top,bench_lone_bucket_sent,62
 egs_top,bench_stall2_rate_permille,666
 egs_top,bench_stall2_window_end_ns,4260
 egs_top,bench_stall2_window_start_ns,2566
