@@ -133,17 +133,26 @@ the findings of Karst-EGS Design Review.
 | ``+test=stalls``       | Full offered load with credits withheld on two   | The ports with credit keep at least 666          | R6, S3, S5 |
 |                        | and then three ports, at OCC_SCALE 0 and above.  | descriptors in 1,000 cycles. Stalled ports stop  |            |
 |                        | Credits offered while return is disabled, and    | near 2,048 / 5. The count saturates at 255 and   |            |
-|                        | more than 255 credits.                           | drops credits while disabled.                    |            |
+|                        | more than 255 credits. A stalled port is then    | drops credits while disabled. The port over its  |            |
+|                        | put over its occupancy limit with its ingress    | limit takes exactly three words, two in the west |            |
+|                        | empty and offered eight words.                   | slice and one at the ingress head.               |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=backlog``      | One backlogged bucket on each port, all ports in | Each port dequeues at least 666 descriptors in   | R1, S5     |
-|                        | step.                                            | 1,000 cycles.                                    |            |
+|                        | step. Then all four ports fill the whole pool at | 1,000 cycles. The fill settles within 2,000      |            |
+|                        | OCC_SCALE 7 with credits withheld, and each port | cycles with POOL_FREE at 16 or less, so every    |            |
+|                        | in turn drains its bucket with the other ports   | descriptor freed into a bank's list is handed    |            |
+|                        | holding their credits.                           | out again. A port alone sends at least 56        |            |
+|                        |                                                  | descriptors in the 64 cycles from its first.     |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=order``        | The cases of Karst-EGS Interface, section 8, one | Scoreboard in full, with the order left free     | R2, R3,    |
 |                        | at a time: pop and append on a one-entry         | where the interface says so.                     | R5, S1, S3 |
-|                        | sub-list, append in a rotation cycle, aging      |                                                  |            |
-|                        | decay and threshold writes on a live flow,       |                                                  |            |
-|                        | descriptors crowded on few banks, back-to-back   |                                                  |            |
-|                        | packets of one flow.                             |                                                  |            |
+|                        | sub-list, in every level and bucket with the     |                                                  |            |
+|                        | append from the cycle before the pop to two      |                                                  |            |
+|                        | cycles after it, append in a rotation cycle at   |                                                  |            |
+|                        | seven distances and offsets, aging decay and     |                                                  |            |
+|                        | threshold writes on a live flow, descriptors     |                                                  |            |
+|                        | crowded on few banks, back-to-back packets of    |                                                  |            |
+|                        | one flow.                                        |                                                  |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=registers``    | All registers of the top and of each port over   | Reset values, read and write, writes to          |            |
 |                        | AHB-Lite, and each TAP instruction.              | read-only registers ignored, ERROR for a wrong   |            |
@@ -154,11 +163,13 @@ the findings of Karst-EGS Design Review.
 |                        | bank.                                            | packet lost.                                     |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=calendar``     | Every level and bucket filled, then rotations    | Scoreboard in full. Each level serves its        | R2, R5, S2 |
-|                        | from every head. Threshold writes on counts with | buckets in rotation order, every threshold edge  |            |
-|                        | low bits set, aging down to zero, aging          | selects the level the interface gives, the       |            |
-|                        | intervals of 1, 3 and 5, a core reset with every | credit count stays 0 until CREDIT is written,    |            |
-|                        | bucket full, and credits returned before the     | and the slowest port takes at least 666 per      |            |
-|                        | first CREDIT write.                              | 1,000 cycles at interval 5 under full load.      |            |
+|                        | from every head. A count of 6,400 bytes on       | buckets in rotation order, every threshold edge  |            |
+|                        | counter word 256 of each port, AGING at interval | selects the level the interface gives, the probe |            |
+|                        | 3, and a probe packet of that flow 640 cycles    | still finds its count whole (the sweep has not   |            |
+|                        | later. Threshold writes on counts with low bits  | reached its word), the credit count stays 0      |            |
+|                        | set, aging down to zero, aging intervals of 1, 3 | until CREDIT is written, and the slowest port    |            |
+|                        | and 5, a core reset with every bucket full, and  | takes at least 666 per 1,000 cycles at interval  |            |
+|                        | credits returned before the first CREDIT write.  | 5 under full load.                               |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=contention``   | Sixteen rounds with bench seed 2, each port in   | Scoreboard in full, the strict priority of level |            |
 |                        | turn the victim. The other three ports build a   | 0 over level 7 among its checks, and every port  |            |
@@ -170,9 +181,11 @@ the findings of Karst-EGS Design Review.
 |                        | frame taken, eight frames behind.                |                                                  |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=bist_length``  | Six BIST runs in a row over JTAG with the ports  | Every read finds the done bits of the four port  |            |
-|                        | closed. Each run reads BIST_STATUS over AHB-Lite | engines all clear or all set. All five engines   |            |
-|                        | back to back from cycle 2,520 after the start,   | are done within 2,600 cycles, with 40 more for   |            |
-|                        | three cycles later than the run before.          | the last read, and fail stays clear.             |            |
+|                        | closed. Each run reads BIST_STATUS over AHB-Lite | engines all clear or all set. No engine is done  |            |
+|                        | back to back from cycle 2,520 after the start,   | before 2,560 cycles, the ten accesses of March   |            |
+|                        | three cycles later than the run before.          | C- to each of 256 words. All five engines are    |            |
+|                        |                                                  | done within 2,600 cycles, with 40 more for the   |            |
+|                        |                                                  | last read, and fail stays clear.                 |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 
 3 Figures
@@ -589,3 +602,103 @@ line below.
 
 The same change applied by hand to a copy of the RTL on port 0, 2 or 3
 failed the run in the same way on that port.
+
+9.7 Second draw
+---------------
+
+Sign-off's mutants check was run at both levels with ``--seed 2``, which
+draws another 50 mutants a level, to probe the bench (run 018). On the
+bench of release 1.2 it left five survivors at the top and eight at the
+partition, where mutant 1 was also caught only by the partition testbench.
+Both levels still passed the bars (top 28 of 30 and 17 of 20, partition
+26 of 30 and 16 of 20 with both benches). The runs of section 2 were
+extended for them, and the same draw run again on the new bench gives the
+results below.
+
+========= ====== ======= ===================================================== ================================
+Level     Number Draw    Change                                                Result
+========= ====== ======= ===================================================== ================================
+egs_top   15     all     next bank 6 never puts port 3 above the last read     miss, see below
+                         grant
+egs_top   27     all     port 2 takes an odd aging interval one cycle short    caught by ``+test=calendar``
+egs_top   91     control the free list of bank 3 never becomes valid           caught by ``+test=backlog``
+egs_top   97     control port 3 next-pointer reads never ask in the cycle      caught by ``+test=backlog``
+                         they are taken
+egs_top   106    control port 0 releases a held next-pointer read on any       miss, see below
+                         link write taken
+egs_port  1      all     level 3 never sees a one-entry head sub-list          caught by ``+test=order``
+egs_port  3      all     the allocation queue writes its last entry on a take  equivalent, see below
+                         without a push
+egs_port  7      all     a head register of level 7 clocked on the falling     caught by ``+test=order``
+                         edge
+egs_port  10     all     BIST runs every March element downwards               caught by ``+test=bist_length``
+egs_port  17     all     level 0 takes offsets from 1 as ahead of the target   caught by ``+test=order``
+                         bucket in a rotation cycle, where the rule says 3
+egs_port  90     control level 7 never targets offset 7                        equivalent, see below
+egs_port  96     control a next-pointer read moved from the skid entry to      not reached, see below
+                         the head stays held
+egs_port  101    control BIST never sets fail on a mismatch                    miss, see below
+egs_port  109    control the ingress takes a second word while blocked         caught by ``+test=stalls``
+========= ====== ======= ===================================================== ================================
+
+The failing lines are these. Mutant 27 fails at cycle 10,132 with a probe
+of port 2 at level 3 where level 6 is expected, 91 with POOL_FREE at 207
+after the whole-pool fill (limit 16), 97 with 48 descriptors of port 3 in
+64 cycles (at least 56), 1 and 7 with descriptors that are not queued or
+leave out of bucket order, 17 with a flow's second packet ahead of its
+first, 10 with the port engines done 2,535 cycles after the start (not
+before 2,560), and 109 with four words taken over the occupancy limit
+where three are expected.
+
+Mutant 3 writes the pin value ``pool_alloc_id`` into the entry at the
+old count on a take without a push. After the take that entry lies outside
+the queue, the shift reads an entry only below the count, and an entry
+rejoins the queue only when a push writes it. Entry 0 with the count at 0
+reaches only the lookup register, which takes a packet only with an ID
+valid and is written again by the next packet. No pin can differ.
+
+Mutant 90 removes offset 7 from the targets of level 7. The classifier
+saturates every offset at 5 with six buckets (Karst-EGS Specification,
+section 2.3), and every use of the target is gated by an append, so the
+change is never reached.
+
+Mutant 96 differs from the RTL only when a next-pointer read waits at the
+partition's pins with ``pool_nrd_ready`` low and a second read stands in
+the skid entry. That ready falls only when the pool's read queue of three
+for the port is full, so a fourth unserved read must be at the pins and a
+fifth in the skid. On a copy of the RTL with counters, outside the
+repository, no run of the twelve (and the contention run with bench seeds
+1 to 9) offered a read with that ready low. Where the state is reached,
+the read waits for a link write that never comes and the port stops, which
+the drain checks would show.
+
+Mutant 101 cuts the mismatch term from the BIST fail flag. With the
+fault-free memories of the bench, the engine never reads a value other
+than the one written: element 0 writes every word before any read, and
+the engine is the only user of the banks while it runs. The copy with
+counters saw 1,280 compares per engine per run and no mismatch after
+reset. Only a faulty macro shows this mutant, and the bench builds none.
+Sign-off's faults check plants a stuck bit in the counter banks' model
+(``tests/cases/fault_port_stuck_bit.patch``), and ``+test=bist`` then
+fails with the fail bits of the four port engines set, so the fail path
+itself is exercised there, though not by the mutants check.
+
+Mutant 15 is of the kind of mutant 17 (section 9.5). Port 3 loses a
+next-pointer read at bank 6 whenever another port at or below the last
+grant asks in the same cycle. The copy with counters gave port 3 at most
+4 cycles of wait at the bank, against 2 on the RTL, and 112 cycles of wait
+in all in the contention run against 49. A port alone never meets it, and
+with all ports in step the backlog rates of the RTL spread from 742 to 762
+per 1,000 cycles, while the mutant's port 3 sends 746. The bank of a read
+can't be aimed from the pins, so the mutant stays a miss.
+
+Mutant 106 releases port 0's read of ``next[X]`` when any link write is
+taken. The read is held only while the link write to X stands in the
+partition's link-write buffer, and it differs only when that write is the
+second entry. Taking the head then moves the write to X to the head in the
+same cycle, so the read and the write reach the pins together, never the
+read first, and the pool's read queue takes the write's data as in
+Karst-EGS Specification, section 3.2. Only timing changes: with bench seed
+2 the traces of the contention run first differ at cycle 5,715, where port
+0 sends a descriptor two cycles earlier. No bound of the interface limits
+how early a descriptor may leave, so the mutant stays a miss.
