@@ -1447,18 +1447,20 @@ the specification (``make ir-port``,
 ``make ir-top``)
 ============================================ ===================== =====================
 
-The testbench, run by sign-off on the RTL, measured the rates and the
-latencies below, the same at both levels.
+The testbench of release 1.3, run by sign-off on the RTL in the whole
+runs of run 018, measured the rates and the latencies below, the same at
+both levels.
 
 ============================================ ==============================
 Figure                                       Result
 ============================================ ==============================
 Enqueue and dequeue rate, slowest port       666 and 666 per 1,000 cycles
 Dequeue rate, two and three ports stalled    666 and 666 per 1,000 cycles
-Dequeue rate from one bucket                 742 per 1,000 cycles
+Dequeue rate from one bucket                 738 per 1,000 cycles
+Descriptors from one bucket, one port alone  62 in 64 cycles
 Enqueue rate on one counter bank             504 per 1,000 cycles
-Enqueue rate at aging intervals 1 and 3      481 and 614 per 1,000 cycles
-Enqueue rate at aging interval 5, full load  728 per 1,000 cycles
+Enqueue rate at aging intervals 1 and 3      477 and 614 per 1,000 cycles
+Enqueue rate at aging interval 5, full load  727 per 1,000 cycles
 Empty-port latency                           10 cycles
 Latency after a returned credit              5 cycles
 ============================================ ==============================

@@ -337,21 +337,24 @@ sign-off at each level and the scripts of section 5. It runs outside CI.
 8 Status
 ========
 
-The results of run 017, the release sign-off of commit ``7e2ff48``, are
-listed below. The partition's mutants run with its extra bench is that of
-run 016, on the same partition RTL, bench and layout.
+The results of run 018, the release sign-off of commit ``320f124``, are
+listed below. The partition's mutants with its extra bench come from the
+whole run of run 018 with ``--record``, on the same RTL, bench and
+layout.
 
 =============================================== ==============================
-Item                                            Result (run 017)
+Item                                            Result (run 018)
 =============================================== ==============================
 Bench runs on RTL                               12 of 12 pass at each level
 Partition testbench runs                        2 of 2 pass
 Gate-level runs, both netlists, four starts     24 of 24 at each level
 Coverage, lines and branches                    99.4%, 99.1% partition;
-                                                97.1%, 93.9% top
+                                                97.3%, 94.1% top
 Mutants, all and control, release bars          29/30, 18/20 partition;
                                                 29/30, 19/20 top
 Mutants of the partition with its extra bench   30/30, 18/20
+Mutants of the second draw (``--seed 2``)       29/30, 17/20 partition;
+                                                29/30, 19/20 top (9.7)
 Project scripts, with their failing inputs      pass
 Sign-off of ``egs_port``                        SIGNOFF PASS, release bars
 Sign-off of ``egs_top``                         SIGNOFF PASS, release bars
@@ -372,15 +375,17 @@ hand to a copy of the RTL outside the repository, on the named instance
 only, and the bench was built and run on that copy as sign-off builds it,
 or the mutant was run on sign-off's mutant bench rebuilt with the new
 bench. The whole mutants check of both levels then ran in runs 016 and
-017 with the bench of release 1.1, which release 1.2 keeps. It left the
-top's 17 and 91 and the partition's 28, 102 and 104 at the release, and a
-mutants run of the partition without the release bars caught 28 with the
-partition testbench (run 016). Both levels run the same twelve runs of
-``egs_tb``. Their run times add up to between 28 and 40 s, as the load of
-the machine varies: 30.1 s at the top and 28.1 s at the partition in the
-release sign-off of run 017, 38.4 s at the top in its whole run with
-``--record``, 39.7 s in run 016, and 29.0 s for a bench check of the top
-alone on an idle machine. The bench is held to 40 s.
+017 with the bench of release 1.1, and in run 018 with that of release
+1.3. Each left the top's 17 and 91 and the partition's 28, 102 and 104 at
+the release, and the partition's whole runs without the release bars
+caught 28 with the partition testbench (runs 016 and 018). Both levels run
+the same twelve runs of ``egs_tb``. Their run times add up to between 28
+and 40 s, as the load of the machine varies: 34.2 s at the top and 34.8 s
+at the partition in the release sign-off of run 018, 28.6 s and 32.7 s in
+its whole runs with ``--record``, 30.1 s at the top in the release
+sign-off of run 017 (bench of release 1.2), and 29.0 s for a bench check
+of that bench at the top alone on an idle machine. The bench is held to
+40 s.
 
 9.2 Mutants proved equivalent
 -----------------------------

@@ -85,3 +85,23 @@ Sign-off's DRC was also drawn again on the layouts of release 1.2 with
 ``--seed 4`` and ``--seed 5`` at the partition (36 of 144 each). All four
 passed. The draw favours windows with more signal wires, so successive
 draws overlap, and the windows that no draw took were not run.
+
+4 Release 1.3
+=============
+
+A clean clone of commit ``320f124`` ran ``make signoff SIGNOFF_FLAGS="--release
+-j 12"`` in 39 minutes: synthesis and layout of both levels, the release
+sign-off of the partition and then the top, ``make own-checks`` and
+``make views``.
+
+.. code-block:: text
+
+   SIGNOFF PASS egs_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS egs_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Every own check passed, each with its failing case. The clone's GDS of
+both levels equals that of the step-by-step build by sha256. The first
+mutant draw left the same survivors as in run 017 (top 17 and 91,
+partition 28, 102 and 104). The bench's twelve runs took 34.2 s at the
+top and 34.8 s at the partition, with the other checks of the run sharing
+the machine.

@@ -20,7 +20,7 @@ command judges both levels.
 
 ![Top by unit, run 017](runs/egs_top-units.png)
 
-The routed top of release 1.2 (320.112 x 250.560 um), drawn by
+The routed top of releases 1.2 and 1.3 (320.112 x 250.560 um), drawn by
 `make unit-pictures` with the power straps and layout buffers left out.
 The four partitions are hatched and named at the corners and the 16 pool
 SRAM banks are outlined in the spine. The top's own cells are coloured by
@@ -38,39 +38,43 @@ heads and picker yellow, hash, counters and aging cyan, classifier
 magenta, ingress and append queue blue, pool interface green, registers
 and statistics red and BIST purple.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `7e2ff48`. A clean clone of it ran
-`make signoff SIGNOFF_FLAGS="--release -j 12"` in 34 minutes: both levels
-synthesized and laid out to GDS, the whole `signoff run` of the partition
-and then the top under the release bars, the project's own checks and the
-hand-off views ([runs/017-top-grid-release-1.2.rst](runs/017-top-grid-release-1.2.rst)).
+Release 1.3 is commit `320f124`. A clean clone of it ran
+`make signoff SIGNOFF_FLAGS="--release -j 12"` in 39 minutes: both levels synthesized
+and laid out to GDS, the whole `signoff run` of the partition and then the
+top under the release bars, the project's own checks and the hand-off
+views ([runs/018-second-mutant-draw.rst](runs/018-second-mutant-draw.rst)).
 Both levels gave SIGNOFF PASS with nothing pending, and every own check
 passed on the same layouts. The sign-off record (runs/signoff.csv) was
-written for the new top layout in a whole run of its own before the
+renewed for the new bench figures in whole runs of both levels before the
 release run, as the command requires. The clone's GDS of both levels
-equals that of a step-by-step build by sha256, as two builds did for
-release 1.0 ([runs/014-reproducible-builds.rst](runs/014-reproducible-builds.rst)).
+equals that of the step-by-step build by sha256.
 
-Release 1.2 differs from release 1.1 (commit `9b5fbd5`, run 016) in the
-top's M8 and M9 bump straps, which now run a pair every 12 um in place of
-every 16 um. The top's VSS drop at the workload fell from 1.80% to 1.58%
-against its 1.9% share (2.2 mV of margin, from 0.7 mV), and VDD from
-1.66% to 1.41%. The partition's layout, the RTL and the bench are those
-of release 1.1. Release 1.0 is commit `7ef7306` (run 013). RTL freeze is
-declared at commit `2b8d961`; since then an RTL change needs a reason
-from a report, a review or a failing test, and none was made. Later
-commits change documents and records, and move the drop runs' reading of
-the power table and voltage file into one script, after which the drop
-runs gave the same worst nodes on the release layouts.
+Release 1.3 differs from release 1.2 (commit `7e2ff48`, run 017) in the
+bench alone. A second draw of sign-off's mutants (`--seed 2`) left
+thirteen survivors on the bench of release 1.2, and five runs were
+extended for them: the whole pool filled and drained port by port
+(backlog), pop and append on one-entry sub-lists of every level and bucket
+and one more rotation case (order), the aging sweep's pace (calendar), a
+port over its occupancy limit with an empty ingress (stalls) and a lower
+bound on BIST's length (bist_length). The backlog run's stall check now
+waits until the ports stop taking words, after it failed on the RTL with
+bench seed 3. The layouts of both levels, and so every layout figure, are
+those of release 1.2, whose top differs from release 1.1 (`9b5fbd5`, run
+016) in its M8 and M9 bump straps. Release 1.0 is commit `7ef7306` (run
+013). RTL freeze is declared at commit `2b8d961`; since then an RTL change
+needs a reason from a report, a review or a failing test, and none was
+made.
 
 ## Targets and results
 
-Figures come from run 017 on the layouts of release 1.2: the release
-sign-off of each level (`build/signoff/NAME/report.json`), `make
-own-checks` and the testbench that sign-off runs.
+Figures come from run 018 on the layouts of release 1.2, which release
+1.3 keeps: the release sign-off of each level
+(`build/signoff/NAME/report.json`), `make own-checks` and the testbench
+that sign-off runs. Layout figures equal those of run 017.
 
-| Target                                  | Specification               | Measured (run 017)                         |
+| Target                                  | Specification               | Measured (run 018)                         |
 |-----------------------------------------|-----------------------------|--------------------------------------------|
 | Sign-off, `egs_port`                    | SIGNOFF PASS                | SIGNOFF PASS, 30 checks, release bars      |
 | Sign-off, `egs_top`                     | SIGNOFF PASS                | SIGNOFF PASS, 31 checks, release bars      |
@@ -82,8 +86,9 @@ own-checks` and the testbench that sign-off runs.
 | Dequeue rate, two and three stalled     | at least 666 per 1,000      | 666 and 666 (`+test=stalls`)               |
 | Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)                       |
 | Credit to dequeue, stalled port         | at most 5 cycles (Interface 3.4) | 5 (`+test=latency`)                   |
-| Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.1% and 93.9% top |
+| Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.3% and 94.1% top |
 | Mutants caught, all and control         | 85% and 70%                 | 29/30 and 18/20 partition (30/30 with its testbench), 29/30 and 19/20 top |
+| Mutants of a second draw (`--seed 2`)   | 85% and 70%                 | 29/30 and 17/20 partition, 29/30 and 19/20 top (run 018) |
 | Planted faults caught                   | every `[[fault]]`           | 3 of 3 partition, 2 of 2 top               |
 | Gate-level bench                        | passes on both netlists     | 24 of 24 runs at each level (`gatesim`)    |
 | Memory BIST of the routed netlists      | every macro passes          | 5 engines, 32 banks, over JTAG (`make bist-final`) |
@@ -116,28 +121,37 @@ the top's VSS drop, now 2.2 mV under its 1.9% share (run 017).
 Open:
 
 - Sign-off's DRC deck ran on the windows that it draws (36 of 144 in the
-  partition, 172 of 858 in the top). A second draw (`--seed 2`) of the
-  release 1.2 top and draws 2 and 3 of the partition, whose layout is
-  unchanged since release 1.0, passed as well. The other windows were not
-  run.
+  partition, 172 of 858 in the top), which favour windows with more
+  signal wires. Draws 1 to 4 of the top of release 1.2 and draws 1 to 5 of
+  the partition, whose layout is unchanged since release 1.0, passed
+  (runs 017 and 018). The other windows were not run.
 - Mutant survivors at the release: the top's 17 (a miss: only a grant's
   timing at one bank changes, and no pin steers link writes to a bank)
   and 91 (argued equivalent), and the partition's 102 and 104 (argued
   equivalent) and 28, which only the partition testbench catches, and
   sign-off does not run that at a release (Karst-EGS Verification Plan,
   section 9).
+- Survivors of the second draw (`--seed 2`, run 018): the top's 15 and 106
+  (misses: only the timing of pool accesses changes, which no bound of
+  the interface limits), and the partition's 3 and 90 (argued
+  equivalent), 96 (needs four unserved next-pointer reads of one port,
+  which no run reaches) and 101 (shows only with a faulty macro, which
+  the bench never builds).
 - The contention run catches mutants 21 and 100 with its seed 2; other
   seeds miss one or both.
 - The bench's twelve runs add up to 28 to 40 s with the machine's load
-  (30.1 s at the top in the release sign-off of run 017, 38.4 s in its
-  whole run with `--record`), against the 40 s that the bench is held to.
+  (28.6 s at the top and 32.7 s at the partition in the whole runs of run
+  018 with `--record`, 34.2 s and 34.8 s in its release run), against the 40 s that the bench is held to. The
+  runs extended in release 1.3 add 5,791 cycles to the 110,067 of the
+  twelve.
 - Two equivalents proved by sign-off and one mutant set aside by its rule
   are not counted above.
 - Timing that touches an SRAM rests on the macros' typical-only views and
   is an estimate, as are the hand-off Liberty views. The top's worst
   setup path ends at a descriptor bank's write data.
 - The routed-layout checks and whole sign-off runs take about 40 minutes
-  with 12 cores and run outside CI.
+  with 12 cores and run outside CI. The second mutant draw is not part of
+  sign-off and was run by hand (run 018).
 
 Weaknesses known and not yet addressed:
 
@@ -162,8 +176,8 @@ the partition and then the top, the project's own checks
 hand-off views (`make views`). `SIGNOFF_FLAGS=--release` applies the
 release bars, which compare figures with runs/signoff.csv; `--record`
 renews that file in a run of its own. Both levels lay out in about 5
-minutes, and run 017's `make signoff` in a clean clone took 34 minutes
-with `-j 12`. `make help` lists the other targets.
+minutes, and `make signoff` in a clean clone took 34 minutes with
+`-j 12` (run 017). `make help` lists the other targets.
 
 ## Required tools
 
