@@ -156,8 +156,10 @@ Open:
 Weaknesses known and not yet addressed:
 
 - The partition testbench repeats the top bench's clock generator and
-  `egs_top`'s wiring of a port, and the contention run's wait for taken
-  offers repeats the calendar batches'.
+  `egs_top`'s wiring of a port. The wait for taken offers stands in the
+  calendar batches, the contention run and both sweeps of the order run
+  alike, and the one-entry sub-list sweep of release 1.3 repeats the
+  rotation sweep's frame, where one task could serve.
 - The project's own drop analysis reads the partitions' nodes 30 to 46%
   below sign-off on the same powers, so sign-off's figures bound the 1.25 x
   case (Karst-EGS Power Plan, section 6).
