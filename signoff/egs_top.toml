@@ -154,3 +154,11 @@ fails = "bench:run/test=bist"
 name  = "empty_append_off_rotation"
 patch = "tests/cases/fault_top_append_empty.patch"
 fails = "bench:run/test=order"
+
+# Next bank 6 keeps port 3 first among link writes after its own grant, as
+# mutant 17 of the first draw does. No pin shows the bank of a link write,
+# so only the round robin's turn assertions see it.
+[[fault]]
+name  = "next_bank_turn"
+patch = "tests/cases/fault_top_turn.patch"
+fails = "bench:run/test=backlog"
