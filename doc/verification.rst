@@ -10,12 +10,12 @@ Karst-EGS is verified at the ports of ``egs_top``. One self-checking
 testbench (``egs_tb``) drives the four enqueue streams, consumes the four
 dequeue streams under credit, and acts as AHB-Lite master and JTAG
 controller. Its reference model (``egs_model``) follows Karst-EGS
-Interface alone and is written by an engineer who did not write the RTL.
+Interface alone, not the RTL.
 The partition is tested where it stands, inside the top, so the same
 bench serves both levels. A second, smaller testbench places the partition
 alone on the top's pool to check what only its pins show (section 1.1).
 Assertions in the RTL cover the pool's ordering
-rules and the calendar's invariants. Sign-off and the project's
+rules, the turns at its banks and the calendar's invariants. Sign-off and the project's
 scripts cover the rest.
 
 1 Testbench
@@ -218,6 +218,10 @@ pool                        no cycle reads and writes one next entry
 pool                        allocated equals queued plus in flight
 pool                        no ID is handed out while a free-list access to
                             its next entry is pending
+pool arbiters               inputs of one class take turns: an input is not
+                            granted again, within four cycles of its last
+                            grant, while an input that asked at that grant
+                            still asks and has not been granted
 calendar                    a sub-list is popped again no later than the
                             cycle after its response arrives
 partition and top edges     no ready or valid while the logic behind the
@@ -337,13 +341,14 @@ sign-off at each level and the scripts of section 5. It runs outside CI.
 8 Status
 ========
 
-The results of run 018, the release sign-off of commit ``320f124``, are
-listed below. The partition's mutants with its extra bench come from the
-whole run of run 018 with ``--record``, on the same RTL, bench and
-layout.
+The results of run 019, the release sign-off of commit ``dcb88e7``, are
+listed below. The partition's mutants with its extra bench and the second
+draw come from run 018, whose RTL differs only by the turn assertion,
+which the mutants check does not read, and whose bench and layouts are
+the same.
 
 =============================================== ==============================
-Item                                            Result (run 018)
+Item                                            Result (run 019)
 =============================================== ==============================
 Bench runs on RTL                               12 of 12 pass at each level
 Partition testbench runs                        2 of 2 pass
@@ -355,6 +360,7 @@ Mutants, all and control, release bars          29/30, 18/20 partition;
 Mutants of the partition with its extra bench   30/30, 18/20
 Mutants of the second draw (``--seed 2``)       29/30, 17/20 partition;
                                                 29/30, 19/20 top (9.7)
+Planted faults (sign-off's faults check)        3 of 3 partition, 3 of 3 top
 Project scripts, with their failing inputs      pass
 Sign-off of ``egs_port``                        SIGNOFF PASS, release bars
 Sign-off of ``egs_top``                         SIGNOFF PASS, release bars
@@ -376,16 +382,18 @@ only, and the bench was built and run on that copy as sign-off builds it,
 or the mutant was run on sign-off's mutant bench rebuilt with the new
 bench. The whole mutants check of both levels then ran in runs 016 and
 017 with the bench of release 1.1, and in run 018 with that of release
-1.3. Each left the top's 17 and 91 and the partition's 28, 102 and 104 at
-the release, and the partition's whole runs without the release bars
-caught 28 with the partition testbench (runs 016 and 018). Both levels run
+1.3, and in the release run of run 019. Each left the top's 17 and 91 and
+the partition's 28, 102 and 104 at the release, and the partition's
+whole runs without the release bars caught 28 with the partition testbench (runs 016 and 018). Both levels run
 the same twelve runs of ``egs_tb``. Their run times add up to between 28
-and 40 s, as the load of the machine varies: 34.2 s at the top and 34.8 s
-at the partition in the release sign-off of run 018, 28.6 s and 32.7 s in
-its whole runs with ``--record``, 30.1 s at the top in the release
-sign-off of run 017 (bench of release 1.2), and 29.0 s for a bench check
-of that bench at the top alone on an idle machine. The bench is held to
-40 s.
+and 41 s, as the load of the machine varies: 31.7 s at the top and 40.6 s
+at the partition in the release sign-off of run 019, with the turn
+assertion of section 9.5, 34.2 s and 34.8 s in that of run 018, 28.6 s
+and 32.7 s in run 018's whole runs with ``--record``, 30.1 s at the top in
+the release sign-off of run 017 (bench of release 1.2), and 29.0 s for a
+bench check of that bench at the top alone on an idle machine. Sign-off
+advises 40 s at most, and the partition's release run of run 019 went
+0.6 s over.
 
 9.2 Mutants proved equivalent
 -----------------------------
@@ -431,7 +439,8 @@ egs_port  104    control head gate of level 0, bucket 4, sub-list 2 not        e
                          opened by the scheduler reset
 egs_top   9      all     port 2 read hold compares the skid link ID without    caught by ``+test=contention``
                          bit 0                                                 (section 9.5)
-egs_top   17     all     next bank 6 keeps port 3 first among link writes      miss, section 9.5
+egs_top   17     all     next bank 6 keeps port 3 first among link writes      miss at the pins; caught by the
+                                                                               turn assertion (section 9.5)
 egs_top   21     all     port 3 free queue ignores the read count of entry 1   caught by ``+test=contention``
                          at its head and waits on it elsewhere                 with bench seed 2 (section 9.5)
 egs_top   91     control pop-turn sub-list of port 3, level 3, bucket 4        equivalent, section 9.4
@@ -543,7 +552,31 @@ at 738. The same change applied by hand to the copy gives these figures
 exactly at bank 6 for port 3, and 745 to 760 at bank 0 for port 0 and 737
 to 762 at bank 3 for port 2. The spread of the RTL itself is
 as large as the effect, so no bound that the design is built to keep
-separates them, and the mutant stays a miss.
+separates them, and the mutant stays a miss at the pins.
+
+The rule that the mutant breaks is stated in Karst-EGS Interface, section
+8.1: ports of one class take turns at a bank. The round robin
+(``egs_pool_round_robin``) now carries an assertion of it on each pair of
+inputs, ``a_turn``: an input is not granted again while an input that
+asked at its last grant still asks and has not been granted, where the two
+grants lie up to four cycles apart. It reads only the arbiter's request
+and grant, so it holds in every one of the 40 arbiters whatever their
+class logic. All twelve runs pass with it at the top, and the top's
+synthesized netlist is the same file as without it. On a copy of the RTL
+outside the repository with mutant 17 applied to its instance alone, the
+assertion fails in five of the twelve runs: backlog at 1,934 ns (port 3
+served again while port 0 waits), calendar at 1,739 ns, resets at
+4,381 ns, order at 8,114 ns and contention at 13,050 ns. The same copy
+with mutant 15 (section 9.7) fails it in backlog at 2,183 ns, contention
+at 2,779 ns, stalls at 6,961 ns, bist at 7,118 ns and order at 8,480 ns,
+each time with port 3 the input that waits. Sign-off's faults check holds
+the case as ``next_bank_turn`` (``tests/cases/fault_top_turn.patch``, the
+change of mutant 17 at next bank 6 alone), which must fail
+``+test=backlog``, and it does (run 019).
+
+Sign-off's mutants check builds its mutants from the RTL as Yosys reads
+it, without assertions, so it still counts 17 and 15 as survivors: only
+the bench's pins judge them there.
 
 Mutants 21 and 100 let port 3 free a dequeued ID X before every
 next-pointer read that the port had queued at its dequeue read is served.
@@ -623,8 +656,8 @@ results below.
 ========= ====== ======= ===================================================== ================================
 Level     Number Draw    Change                                                Result
 ========= ====== ======= ===================================================== ================================
-egs_top   15     all     next bank 6 never puts port 3 above the last read     miss, see below
-                         grant
+egs_top   15     all     next bank 6 never puts port 3 above the last read     miss at the pins; caught by the
+                         grant                                                 turn assertion (section 9.5)
 egs_top   27     all     port 2 takes an odd aging interval one cycle short    caught by ``+test=calendar``
 egs_top   91     control the free list of bank 3 never becomes valid           caught by ``+test=backlog``
 egs_top   97     control port 3 next-pointer reads never ask in the cycle      caught by ``+test=backlog``
@@ -695,7 +728,10 @@ grant asks in the same cycle. The copy with counters gave port 3 at most
 in all in the contention run against 49. A port alone never meets it, and
 with all ports in step the backlog rates of the RTL spread from 742 to 762
 per 1,000 cycles, while the mutant's port 3 sends 746. The bank of a read
-can't be aimed from the pins, so the mutant stays a miss.
+can't be aimed from the pins, so the mutant stays a miss at the pins. The
+turn assertion of section 9.5 catches it on a copy of the RTL in five runs,
+and sign-off's mutants check, which reads no assertion, counts it as a
+survivor.
 
 Mutant 106 releases port 0's read of ``next[X]`` when any link write is
 taken. The read is held only while the link write to X stands in the
