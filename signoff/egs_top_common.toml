@@ -1,0 +1,116 @@
+# ============================================================================
+# egs_top_common.toml   Modes, macros and crossings of the top
+# ============================================================================
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/egs_top_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/egs_top_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/egs_top_shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func", "bist"]
+reason = "Asserted asynchronously at the pins. Each reaches only its own two-flop reset synchroniser."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "Test mode bypasses the reset synchronisers, which leaves the resets to the tester. No reset is released during a shift."
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "Clears the TAP asynchronously, so it resets with tck stopped. The TAP leaves Test-Logic-Reset only on a tck edge with TMS low, and the release needs no synchroniser."
+
+# ============================================================================
+# AHB-Lite bridge
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_host", "u_bridge.clear_host"]
+reason = "Request and host-side clear levels into clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.acknowledge_core", "u_bridge.clear_core", "u_bridge.core_reset_flag"]
+reason = "Acknowledge, core-side clear and the stretched core reset into hclk."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.access_write", "u_ahb_slave.access_block", "u_ahb_slave.access_offset", "u_ahb_slave.access_wdata"]
+reason = "The access word is held stable while the request is up, and the core reads it only after the request synchroniser."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.rdata_core"]
+reason = "Read data is held while the acknowledge is up, and the host loads it only after the acknowledge synchroniser."
+
+# ============================================================================
+# BIST control
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_start"]
+reason = "BIST start level from the TAP into clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.done", "u_mbist.fail", "u_port*/bist_done", "u_port*/bist_fail"]
+reason = "Done and fail levels of the five engines into tck for BIST_STATUS."
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Flops become scan flops after the floorplan and are stitched after global placement. The RTL ties the top's own scan_out bits low."
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE. The slave takes every SEQ transfer as NONSEQ and answers BUSY as IDLE, so it reads HTRANS[1] alone."
