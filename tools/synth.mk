@@ -41,6 +41,18 @@ $(TOP_NETLIST): tools/synth.tcl design.json constraints/egs_top_func.sdc $(TOP_R
 synth-port: $(PORT_NETLIST)
 synth-top: $(TOP_NETLIST)
 
+# The same synthesis of either level from another copy of the RTL, for an
+# ECO's reference netlist: $(1) output folder, $(2) RTL files
+synth_port_copy = rm -rf $(1) && mkdir -p $(1) && \
+  $(GATESYN) tools/synth.tcl -top egs_port -sdc constraints/egs_port_func.sdc -out $(1) \
+    -threads $(SYNTH_THREADS) -reset rst_n $(2) > $(1)/synth.log 2>&1 \
+  || { tail -n 30 $(1)/synth.log; exit 1; }
+
+synth_top_copy = rm -rf $(1) && mkdir -p $(1) && \
+  $(GATESYN) tools/synth.tcl -top egs_top -sdc constraints/egs_top_func.sdc -out $(1) \
+    -threads $(SYNTH_THREADS) -reset rst_n -reset hresetn -reset trst_n -box egs_port $(2) > $(1)/synth.log 2>&1 \
+  || { tail -n 30 $(1)/synth.log; exit 1; }
+
 # ============================================================================
 # Equivalence of the partition
 # ============================================================================
