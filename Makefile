@@ -36,6 +36,7 @@ include tools/sim.mk
 include checks/checks.mk
 include flow/views.mk
 include flow/power.mk
+include eco/eco.mk
 
 # ============================================================================
 # RTL
