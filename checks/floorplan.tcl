@@ -3,7 +3,10 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+# The placed design by default. An ECO's routed layout is checked as
+# CHECK_STAGE=6_final, whose fill cells are left out.
+set stage [expr { [info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place" }]
+load_design $stage.odb $stage.sdc
 source $::env(FLOW_ROOT)/flow/scripts/util.tcl
 
 # A test case damages the loaded design here to show that each check fails.
@@ -118,6 +121,9 @@ set partitions {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" } {
+    continue
+  }
   if { [$master isBlock] && [string match fakeram* [$master getName]] } {
     lappend macros $inst
   } elseif { [$master isBlock] } {

@@ -20,7 +20,10 @@ FLOW_TRACKS    = $(FLOW_ROOT)/flow/scripts/tracks.tcl
 # Stock flow of one level
 # ----------------------------------------------------------------------------
 
-flow_results   = build/$(1)/results/asap7/$(1)/base
+# An ECO's checks run on its own flow variant, given as FLOW_VARIANT on the
+# command line, which the flow's own make calls take over as well
+FLOW_VARIANT  ?= base
+flow_results   = build/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
 flow_stamps    = build/$(1)/stamps
 
 flow_make      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

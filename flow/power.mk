@@ -2,7 +2,7 @@
 # flow/power.mk   Drop runs, drop maps and straps of both levels
 # ============================================================================
 
-flow_reports = build/$(1)/reports/asap7/$(1)/base
+flow_reports = build/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
 
 # ----------------------------------------------------------------------------
 # Partition drop

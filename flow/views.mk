@@ -10,6 +10,10 @@ VIEWS_CORNERS := slow typical fast
 VIEWS_MODES   := func bist shift
 VIEWS_CHECK   := tclsh flow/scripts/views_check.tcl
 
+# Sign-off run of each level whose layouts the views are taken from, as
+# $(BUILD)/signoff/LEVEL$(VIEWS_RUN); an ECO names its own runs
+VIEWS_RUN     ?=
+
 # Threads of each router session, apart from FLOW_CORES
 VIEWS_CORES   := 2
 
@@ -81,7 +85,7 @@ egs_top_SIGNED  := $(call flow_results,egs_top)/ $(call flow_results,egs_port)/ 
 
 $(VIEWS_KEYS)/%.signoff: flow-force
 	@mkdir -p $(@D)
-	@tclsh flow/scripts/views_signed.tcl $(BUILD)/signoff/$*/report.json $($*_SIGNED) > $@.new
+	@tclsh flow/scripts/views_signed.tcl $(BUILD)/signoff/$*$(VIEWS_RUN)/report.json $($*_SIGNED) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
@@ -112,10 +116,10 @@ $(VIEWS_DIR)/$(1)/$(1)_%.sdc: $(VIEWS_KEYS)/$(1)_%.sdc.key
 
 # Sign-off's extraction of each corner
 $(VIEWS_KEYS)/$(1)_%.spef.key: $(VIEWS_KEYS)/$(1).signoff flow-force
-	$$(call stage_key,$$@,$$< $(BUILD)/signoff/$(1)/parasitics/$$($$*_KIT).spef)
+	$$(call stage_key,$$@,$$< $(BUILD)/signoff/$(1)$(VIEWS_RUN)/parasitics/$$($$*_KIT).spef)
 
 $(VIEWS_DIR)/$(1)/$(1)_%.spef: $(VIEWS_KEYS)/$(1)_%.spef.key
-	$$(call views_copy,$(BUILD)/signoff/$(1)/parasitics/$$($$*_KIT).spef)
+	$$(call views_copy,$(BUILD)/signoff/$(1)$(VIEWS_RUN)/parasitics/$$($$*_KIT).spef)
 
 endef
 
