@@ -13,6 +13,7 @@ ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_SCRIPT   := eco/$(ECO)/eco.tcl
 
 eco_results   = build/$(1)/results/asap7/$(1)/$(ECO)
+base_results  = build/$(1)/results/asap7/$(1)/base
 eco_stamp     = $(call flow_stamps,$(1))/eco_$(ECO)
 
 # ----------------------------------------------------------------------------
@@ -53,9 +54,9 @@ $(call eco_stamp,egs_port).key: $(call flow_stamps,egs_port)/route.key flow-forc
 $(call eco_stamp,egs_port).done: $(call eco_stamp,egs_port).key $(call flow_stamps,egs_port)/final.done
 	rm -rf $(ECO_PORT) build/egs_port/logs/asap7/egs_port/$(ECO) build/egs_port/reports/asap7/egs_port/$(ECO)
 	mkdir -p $(ECO_PORT)
-	cp $(call flow_results,egs_port)/6_final.odb $(ECO_PORT)/6_eco_start.odb
-	cp $(call flow_results,egs_port)/6_final.sdc $(ECO_PORT)/6_eco_start.sdc
-	cp $(call flow_results,egs_port)/6_final.sdc $(ECO_PORT)/6_final.sdc
+	cp $(call base_results,egs_port)/6_final.odb $(ECO_PORT)/6_eco_start.odb
+	cp $(call base_results,egs_port)/6_final.sdc $(ECO_PORT)/6_eco_start.sdc
+	cp $(call base_results,egs_port)/6_final.sdc $(ECO_PORT)/6_final.sdc
 	$(call flow_make,egs_port) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(FLOW_ROOT)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco
 	$(call flow_make,egs_port) FLOW_VARIANT=$(ECO) do-6_report do-gds
 	python3 flow/scripts/gds_clear_dates.py $(ECO_PORT)/6_final.gds
@@ -63,7 +64,7 @@ $(call eco_stamp,egs_port).done: $(call eco_stamp,egs_port).key $(call flow_stam
 	  $(call flow_make,egs_port) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=6_final CORNERS=$(corner) &&) true
 	$(KLAYOUT_PYTHON) flow/scripts/gds_prefix.py $(ECO_PORT)/6_final.gds $(ECO_PORT)/egs_port_cells.gds egs_port
-	cmp $(call flow_results,egs_port)/egs_port.lef $(ECO_PORT)/egs_port.lef
+	cmp $(call base_results,egs_port)/egs_port.lef $(ECO_PORT)/egs_port.lef
 	touch $@
 
 eco-port: $(call eco_stamp,egs_port).done
@@ -84,12 +85,12 @@ $(call eco_stamp,egs_top).done: $(call eco_stamp,egs_top).key $(call flow_stamps
                                 $(call eco_stamp,egs_port).done
 	rm -rf $(ECO_TOP) build/egs_top/logs/asap7/egs_top/$(ECO) build/egs_top/reports/asap7/egs_top/$(ECO)
 	mkdir -p $(ECO_TOP)
-	cp $(call flow_results,egs_top)/6_final.odb $(ECO_TOP)/6_1_fill.odb
-	cp $(call flow_results,egs_top)/6_final.sdc $(ECO_TOP)/6_1_fill.sdc
-	cp $(call flow_results,egs_top)/6_final.sdc $(ECO_TOP)/6_final.sdc
+	cp $(call base_results,egs_top)/6_final.odb $(ECO_TOP)/6_1_fill.odb
+	cp $(call base_results,egs_top)/6_final.sdc $(ECO_TOP)/6_1_fill.sdc
+	cp $(call base_results,egs_top)/6_final.sdc $(ECO_TOP)/6_final.sdc
 	$(call flow_make,egs_top) FLOW_VARIANT=$(ECO) PORT_VIEWS=$(FLOW_ROOT)/$(ECO_PORT) do-6_report do-gds
 	python3 flow/scripts/gds_clear_dates.py $(ECO_TOP)/6_final.gds
-	cmp $(call flow_results,egs_top)/6_final.def $(ECO_TOP)/6_final.def
+	cmp $(call base_results,egs_top)/6_final.def $(ECO_TOP)/6_final.def
 	touch $@
 
 eco-top: $(call eco_stamp,egs_top).done
@@ -114,3 +115,53 @@ $(ECO_TOP_SYNTH)/egs_top.v: $(ECO_SOURCE)/source.done tools/synth.tcl constraint
 eco-synth: $(ECO_PORT_SYNTH)/egs_port.v $(ECO_TOP_SYNTH)/egs_top.v
 
 .PHONY: eco-synth
+
+# ----------------------------------------------------------------------------
+# Sign-off and checks of the ECO levels
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_PORT := $(BUILD)/signoff/egs_port_$(ECO)
+ECO_SIGNOFF_TOP  := $(BUILD)/signoff/egs_top_$(ECO)
+
+signoff-eco-port: eco-source eco-synth eco-port
+	signoff run signoff/egs_port_$(ECO).toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_PORT)
+
+signoff-eco-top: signoff-eco-port eco-top
+	signoff run signoff/egs_top_$(ECO).toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_TOP)
+
+# The project's checks of the routed levels, on the ECO's variant of both,
+# with their own output folders. The floorplan checks read the routed
+# layouts, since an ECO has no placement stage of its own.
+ECO_CHECKS := check-flat check-clock-levels check-scan-port-final check-scan-top-final \
+              check-reset-final bist-final ir-port ir-top check-slvt
+
+ECO_SETTINGS := FLOW_VARIANT=$(ECO) PORT_VIEWS=$(FLOW_ROOT)/$(ECO_PORT) \
+                FLAT_TOP_DIR=$(ECO_SIGNOFF_TOP) FLAT_PORT_DIR=$(ECO_SIGNOFF_PORT) \
+                FLAT_DIR=$(BUILD)/checks-$(ECO)/flat SIM_DIR=$(BUILD)/checks-$(ECO) \
+                IR_TOP_POWER=$(ECO_SIGNOFF_TOP)/power/instances.tsv \
+                IR_PORT_POWER=$(ECO_SIGNOFF_PORT)/power/instances.tsv
+
+own-checks-eco:
+	$(MAKE) $(ECO_CHECKS) $(ECO_SETTINGS)
+
+floorplan-checks-eco:
+	$(MAKE) check-floorplan check-floorplan-top $(ECO_SETTINGS) CHECK_STAGE=6_final
+
+# Hand-off views of release 1.5, taken from the ECO levels and their runs
+views-eco:
+	$(MAKE) views check-views-cases $(ECO_SETTINGS) VIEWS_RUN=_$(ECO)
+
+.PHONY: signoff-eco-port signoff-eco-top own-checks-eco floorplan-checks-eco views-eco
+
+# Partition picture with the ECO cells marked, and a detail around them
+runs/egs_port-$(ECO).png: $(call eco_stamp,egs_port).done eco/$(ECO)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call flow_make,egs_port) FLOW_VARIANT=$(ECO) OPENROAD_EXE=$(PICTURE_EXE) \
+	  OR_ARGS=-gui run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(ECO)/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_FILE=$(FLOW_ROOT)/$@ PICTURE_DETAIL=$(FLOW_ROOT)/runs/egs_port-$(ECO)-detail.png \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH)
+	convert $@ -colors 16 $@
+	convert runs/egs_port-$(ECO)-detail.png -colors 16 runs/egs_port-$(ECO)-detail.png
+
+eco-picture: runs/egs_port-$(ECO).png
+
+.PHONY: eco-picture
