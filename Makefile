@@ -132,11 +132,15 @@ check-slvt-cases:
 # Full sign-off
 # ============================================================================
 
-# Both levels from a clean tree to GDS, then the command on each and the
-# project's own checks, which read the sign-off runs' exports
+# Both levels of the release from a clean tree to GDS, the command on each
+# and the project's own checks, which read the sign-off runs' exports. Then
+# the ECO on the release's databases, the command on both ECO levels, the
+# own checks of the ECO layouts and the hand-off views, which are the ECO's.
 signoff: signoff-port signoff-top
 	$(MAKE) own-checks
-	$(MAKE) views check-views-cases
+	$(MAKE) signoff-eco-top
+	$(MAKE) own-checks-eco
+	$(MAKE) views-eco
 
 own-checks: check-floorplan check-floorplan-top check-cases check-cases-top \
             check-flat check-clock-levels check-flat-cases \
@@ -168,6 +172,8 @@ help:
 	@echo "ci             the steps that CI runs"
 	@echo "signoff        both levels to GDS, their sign-off and the own checks"
 	@echo "own-checks     flat timing, clocks, scan, reset, drop and SLVT on the routed levels"
+	@echo "eco-port       the ECO on the routed partition (eco-top: the top with it)"
+	@echo "own-checks-eco the own checks of the routed levels on the ECO layouts"
 
 .PHONY: help rtl-lint bench check-port check-top mutants-port mutants-top early-port early-top \
         signoff-early equiv-placed-port ci signoff own-checks signoff-port signoff-top \

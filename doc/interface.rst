@@ -88,13 +88,14 @@ handle       23:0     packet buffer handle, carried unchanged
 reset, while the port initialises after reset (section 6.4), while memory
 BIST is started (section 7), and whenever the port can not take a packet.
 A word offered while ``enqP_ready`` is low is not taken, and the source
-must hold it. With the aging interval 0 or at least 5, each port sustains
-two enqueues in every three cycles for every traffic pattern whose flows
-spread over the counter banks (section 5.2). Shorter intervals take
-counter pipeline cycles from enqueue, and at an interval of 3 a port takes
-only about 0.6 enqueues a cycle (Karst-EGS Specification, section 5.4).
-The worst pattern, every packet on a different word of one counter bank,
-still gets one enqueue in every two cycles.
+must hold it. Each port sustains two enqueues in every three cycles for
+every traffic pattern whose flows spread over the counter banks (section
+5.2), at every aging interval that AGING can hold. An interval of 1 to 4
+cycles would take counter pipeline cycles from enqueue (at 3 a port took
+only about 0.6 enqueues a cycle, Karst-EGS Specification, section 5.4), so
+a write of 1 to 4 stores 5. Releases up to 1.4 stored those values as
+written. The worst pattern, every packet on a different word of one
+counter bank, still gets one enqueue in every two cycles.
 
 3.2 Dequeue
 -----------
@@ -193,7 +194,7 @@ Offset Name         Type Reset        Function
 0x1C   SHIFT_LO     RW   0x0A0A_0A0A  offset shift of levels 0 to 3, bits 4:0, 12:8, 20:16, 28:24
 0x20   SHIFT_HI     RW   0x0A0A_0A0A  offset shift of levels 4 to 7, same fields
 0x24   HASH_SEED    RW   0x0000_0000  hash seed (section 5.1)
-0x28   AGING        RW   0x0001_0000  bits 15:0 interval in cycles (0 = off), bits 20:16 decay shift k
+0x28   AGING        RW   0x0001_0000  bits 15:0 interval in cycles (0 = off, a write of 1 to 4 stores 5), bits 20:16 decay shift k
 0x2C   OCC_SCALE    RW   0x0000_0000  bits 2:0 s, the occupancy limit is the pool's free count times 2^s
 0x30   CREDIT       RW   0x0000_0000  write: count = bits 7:0, enables credit return; read: bits 7:0 count, bit 8 enabled
 0x34   OCCUPANCY    RO   0x0000_0000  bits 11:0 descriptors held by the port

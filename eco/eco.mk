@@ -165,3 +165,21 @@ runs/egs_port-$(ECO).png: $(call eco_stamp,egs_port).done eco/$(ECO)/picture.tcl
 eco-picture: runs/egs_port-$(ECO).png
 
 .PHONY: eco-picture
+
+# Patched RTL and bench of the ECO, as CI runs them
+check-eco-port: eco-source
+	signoff run signoff/egs_port_$(ECO).toml --only lock,design,bench --out $(BUILD)/signoff-eco-port-check
+
+check-eco-top: eco-source
+	signoff run signoff/egs_top_$(ECO).toml --only lock,design,bench --out $(BUILD)/signoff-eco-top-check
+
+.PHONY: check-eco-port check-eco-top
+
+# Setup and hold into the interval registers, before and after the ECO
+eco-paths: $(call eco_stamp,egs_port).done
+	$(foreach variant,base $(ECO),\
+	  $(call flow_make,egs_port) FLOW_VARIANT=$(variant) run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(ECO)/paths.tcl \
+	    RUN_LOG_NAME_STEM=eco_paths && \
+	  echo "$(variant):" && cat build/egs_port/reports/asap7/egs_port/$(variant)/eco_paths.txt &&) true
+
+.PHONY: eco-paths
