@@ -183,3 +183,12 @@ eco-paths: $(call eco_stamp,egs_port).done
 	  echo "$(variant):" && cat build/egs_port/reports/asap7/egs_port/$(variant)/eco_paths.txt &&) true
 
 .PHONY: eco-paths
+
+# Which ECO cells and rerouted wires the DRC windows of the given sign-off
+# folders hold: make eco-drc-windows ECO_DRC_RUNS="build/signoff/... ..."
+ECO_DRC_RUNS ?= $(ECO_SIGNOFF_PORT)
+
+eco-drc-windows:
+	$(KLAYOUT_PYTHON) eco/$(ECO)/drc_windows.py $(ECO_SIGNOFF_PORT)/frozen $(addsuffix /drc,$(ECO_DRC_RUNS))
+
+.PHONY: eco-drc-windows
