@@ -40,6 +40,47 @@ egs_port,setup_slack_ns,0.032739
 egs_port,synth_cells,22531
 egs_port,timed_endpoints,36129
 egs_port,wire_length_um,174546
+egs_port_aging_floor,bench_aging_interval_1_enq_rate_permille,666
+egs_port_aging_floor,bench_aging_interval_1_window_end_ns,21934
+egs_port_aging_floor,bench_aging_interval_1_window_start_ns,20240
+egs_port_aging_floor,bench_aging_interval_3_enq_rate_permille,666
+egs_port_aging_floor,bench_aging_interval_3_window_end_ns,24047
+egs_port_aging_floor,bench_aging_interval_3_window_start_ns,22354
+egs_port_aging_floor,bench_aging_interval_5_full_load_enq_rate_permille,736
+egs_port_aging_floor,bench_aging_interval_5_window_end_ns,25220
+egs_port_aging_floor,bench_aging_interval_5_window_start_ns,24198
+egs_port_aging_floor,bench_backlog_deq_rate_permille,738
+egs_port_aging_floor,bench_backlog_window_end_ns,3635
+egs_port_aging_floor,bench_backlog_window_start_ns,1942
+egs_port_aging_floor,bench_counter_bank_enq_rate_permille,504
+egs_port_aging_floor,bench_counter_bank_window_end_ns,2546
+egs_port_aging_floor,bench_counter_bank_window_start_ns,853
+egs_port_aging_floor,bench_credit_latency_cycles,5
+egs_port_aging_floor,bench_cycles,4372
+egs_port_aging_floor,bench_deq_rate_permille,666
+egs_port_aging_floor,bench_empty_latency_cycles,10
+egs_port_aging_floor,bench_enq_rate_permille,666
+egs_port_aging_floor,bench_lone_bucket_sent,62
+egs_port_aging_floor,bench_stall2_rate_permille,666
+egs_port_aging_floor,bench_stall2_window_end_ns,4260
+egs_port_aging_floor,bench_stall2_window_start_ns,2566
+egs_port_aging_floor,bench_stall3_rate_permille,666
+egs_port_aging_floor,bench_stall3_window_end_ns,6666
+egs_port_aging_floor,bench_stall3_window_start_ns,4972
+egs_port_aging_floor,bench_workload_window_end_ns,4878
+egs_port_aging_floor,bench_workload_window_start_ns,1505
+egs_port_aging_floor,cell_area_um2,4286.02
+egs_port_aging_floor,core_area_um2,12658.7
+egs_port_aging_floor,die_area_um2,13149.5
+egs_port_aging_floor,excepted_endpoints,0
+egs_port_aging_floor,exceptions,3
+egs_port_aging_floor,hold_slack_ns,0.017436
+egs_port_aging_floor,period_ns,1.12
+egs_port_aging_floor,power_mw,14.6333
+egs_port_aging_floor,setup_slack_ns,0.032745
+egs_port_aging_floor,synth_cells,22394
+egs_port_aging_floor,timed_endpoints,36129
+egs_port_aging_floor,wire_length_um,174660
 egs_top,bench_aging_interval_1_enq_rate_permille,477
 egs_top,bench_aging_interval_1_window_end_ns,17246
 egs_top,bench_aging_interval_1_window_start_ns,16225
@@ -82,3 +123,45 @@ egs_top,setup_slack_ns,0.042236
 egs_top,synth_cells,24252
 egs_top,timed_endpoints,39303
 egs_top,wire_length_um,561195
+egs_top_aging_floor,bench_aging_interval_1_enq_rate_permille,666
+egs_top_aging_floor,bench_aging_interval_1_window_end_ns,21934
+egs_top_aging_floor,bench_aging_interval_1_window_start_ns,20240
+egs_top_aging_floor,bench_aging_interval_3_enq_rate_permille,666
+egs_top_aging_floor,bench_aging_interval_3_window_end_ns,24047
+egs_top_aging_floor,bench_aging_interval_3_window_start_ns,22354
+egs_top_aging_floor,bench_aging_interval_5_full_load_enq_rate_permille,736
+egs_top_aging_floor,bench_aging_interval_5_window_end_ns,25220
+egs_top_aging_floor,bench_aging_interval_5_window_start_ns,24198
+egs_top_aging_floor,bench_backlog_deq_rate_permille,738
+egs_top_aging_floor,bench_backlog_window_end_ns,3635
+egs_top_aging_floor,bench_backlog_window_start_ns,1942
+egs_top_aging_floor,bench_counter_bank_enq_rate_permille,504
+egs_top_aging_floor,bench_counter_bank_window_end_ns,2546
+egs_top_aging_floor,bench_counter_bank_window_start_ns,853
+egs_top_aging_floor,bench_credit_latency_cycles,5
+egs_top_aging_floor,bench_cycles,4372
+egs_top_aging_floor,bench_deq_rate_permille,666
+egs_top_aging_floor,bench_empty_latency_cycles,10
+egs_top_aging_floor,bench_enq_rate_permille,666
+egs_top_aging_floor,bench_lone_bucket_sent,62
+egs_top_aging_floor,bench_stall2_rate_permille,666
+egs_top_aging_floor,bench_stall2_window_end_ns,4260
+egs_top_aging_floor,bench_stall2_window_start_ns,2566
+egs_top_aging_floor,bench_stall3_rate_permille,666
+egs_top_aging_floor,bench_stall3_window_end_ns,6666
+egs_top_aging_floor,bench_stall3_window_start_ns,4972
+egs_top_aging_floor,bench_workload_window_end_ns,4878
+egs_top_aging_floor,bench_workload_window_start_ns,1505
+egs_top_aging_floor,cell_area_um2,6187.04
+egs_top_aging_floor,core_area_um2,78979.3
+egs_top_aging_floor,die_area_um2,80207.3
+egs_top_aging_floor,excepted_endpoints,1260
+egs_top_aging_floor,exceptions,36
+egs_top_aging_floor,hold_slack_ns,0.024907
+egs_top_aging_floor,max_delays_ns,1.12
+egs_top_aging_floor,period_ns,1.12
+egs_top_aging_floor,power_mw,109.988
+egs_top_aging_floor,setup_slack_ns,0.042173
+egs_top_aging_floor,synth_cells,24252
+egs_top_aging_floor,timed_endpoints,39303
+egs_top_aging_floor,wire_length_um,561195
