@@ -15,6 +15,16 @@ over AHB-Lite and tested over JTAG at its north edge. Its ports and
 registers are specified in Karst-EGS Interface, and its structure and
 budgets in Karst-EGS Specification.
 
+Release 1.5 is release 1.4 with the ECO ``aging_floor`` (run 020), which
+stores a written AGING interval of 1 to 4 as 5 (Karst-EGS Interface,
+section 3.1). The ECO adds 11 cells to the routed partition in fill sites
+and reroutes 31 of its nets. Nothing else moves, the partition's pins,
+outline and clock tree are those of release 1.4, and the top's own
+database is release 1.4's file. The hand-off views of release 1.5 are
+taken from the ECO partition and from the top's database with the ECO
+partition's GDS, LEF and Liberty (section 1). Every other figure of these
+notes is unchanged by the ECO, unless a section names run 020.
+
 Both levels passed sign-off with the release bars (SIGNOFF PASS on the
 whole run of each) in the build of release 1.2, run 017, at commit
 ``7e2ff48``. That build made both levels from an empty build folder, and
@@ -29,8 +39,13 @@ names another run.
 ================
 
 The views are built by ``make views`` into one folder for each level,
-``build/views/egs_top`` and ``build/views/egs_port``. ``make signoff``
-builds them after both sign-off runs. A view is rebuilt when the content
+``build/views/egs_top`` and ``build/views/egs_port``. In release 1.5
+``make signoff`` builds them with ``make views-eco`` after the sign-off
+runs of the ECO, from the flow variant ``aging_floor`` of both levels:
+the partition's GDS, netlist, LEF and Liberty are those of the ECO
+partition, its SPEF is the ECO run's extraction, and the top's GDS holds
+four copies of the ECO partition. ``make views`` alone still builds the
+views of release 1.4. A view is rebuilt when the content
 of a file it rests on changes. The build stops if such a file is missing,
 or if a layout or constraint file differs from the one that the level's
 last sign-off run read with a PASS.

@@ -689,12 +689,17 @@ and the append queue never held the lookup at that interval. A count of
 lookup cycles alone would allow an interval of 3, but it leaves out the
 write buffer.
 
-The slowest port's enqueue rate with the sustained workload is listed
-below for each interval, in windows of 3,000 cycles. The paced source
-offers two words in three cycles, so 666 is its highest figure, and the
-full-load source offers a word every cycle, which shows the margin. These
-were measured on the RTL with a copy of the testbench extended by these
+Release 1.5 therefore stores a written interval of 1 to 4 as 5 (the ECO
+``aging_floor``, run 020), so that no value of the register leaves a port
+below two enqueues in three cycles. The slowest port's enqueue rate with
+the sustained workload is listed below for each interval as release 1.4
+stored it, in windows of 3,000 cycles. The paced source offers two words
+in three cycles, so 666 is its highest figure, and the full-load source
+offers a word every cycle, which shows the margin. These were measured on
+the RTL of release 1.4 with a copy of the testbench extended by these
 intervals, the paced source with six seeds and the full load with three.
+In release 1.5 the rows of 3 and 4 no longer occur, since those writes
+store 5.
 
 ======== ========================= =========================
 Interval Paced source, per 1,000   Full load, per 1,000
@@ -709,12 +714,30 @@ Interval Paced source, per 1,000   Full load, per 1,000
 ======== ========================= =========================
 
 From an interval of 5 the port holds two enqueues in three cycles with at
-least 6% to spare. At 4 it has only 2% to 4%, and a paced window fell to
-656. The interval of 6 is slower than 5 and 8 because the append queue's
-four slots also filled in about 7% of its cycles, which was not analysed
-further. The testbench's calendar run checks at least 666 at an interval
-of 5 and full load, and prints the paced figure at an interval of 3
-without a bound. On the RTL it gave 728 and 614.
+least 6% to spare at full load. At 4 it has only 2% to 4%, and a paced
+window fell to 656, which is why 5 is the floor. The interval of 6 is
+slower than 5 and 8 because the append queue's four slots also filled in
+about 7% of its cycles, which was not analysed further.
+
+The testbench's calendar run of release 1.5 writes intervals of 1 and 3
+with the paced workload and requires at least 666 for each, in windows
+of 1,500 cycles, and requires at least 666 at an interval of 5 under full
+load. The table below gives its figures in the sign-off runs of release
+1.4 (run 019) and of the ECO (run 020).
+
+================================ ================ ================
+Written interval, source         Release 1.4      Release 1.5
+================================ ================ ================
+1, paced                         477              666
+3, paced                         614              666
+5, full load                     727              736
+================================ ================ ================
+
+A paced window can show no more than 666, so the bound of 666 has no
+margin at stored 5. With bench seeds 1 to 12 (run 020) one seed gave 665 at a
+written 1 in 1,500 cycles, and three gave 664 or 665 in windows of 3,000
+cycles, where one port lost four offers behind the source's eight-word
+buffer. Sign-off runs seed 1.
 
 5.5 Output queue
 ----------------
@@ -1460,7 +1483,9 @@ Dequeue rate from one bucket                 738 per 1,000 cycles
 Descriptors from one bucket, one port alone  62 in 64 cycles
 Enqueue rate on one counter bank             504 per 1,000 cycles
 Enqueue rate at aging intervals 1 and 3      477 and 614 per 1,000 cycles
+                                             (666 and 666 in release 1.5)
 Enqueue rate at aging interval 5, full load  727 per 1,000 cycles
+                                             (736 in release 1.5)
 Empty-port latency                           10 cycles
 Latency after a returned credit              5 cycles
 ============================================ ==============================
