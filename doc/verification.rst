@@ -341,8 +341,9 @@ sign-off at each level and the scripts of section 5. It runs outside CI.
 8 Status
 ========
 
-The results of run 019, the release sign-off of commit ``dcb88e7``, are
-listed below. The partition's mutants with its extra bench and the second
+The results of run 019, the release sign-off of commit ``dcb88e7``
+(release 1.4), are listed below. Those of the ECO of release 1.5 stand in
+section 10.3. The partition's mutants with its extra bench and the second
 draw come from run 018, whose RTL differs only by the turn assertion,
 which the mutants check does not read, and whose bench and layouts are
 the same.
@@ -743,3 +744,98 @@ Karst-EGS Specification, section 3.2. Only timing changes: with bench seed
 2 the traces of the contention run first differ at cycle 5,715, where port
 0 sends a descriptor two cycles earlier. No bound of the interface limits
 how early a descriptor may leave, so the mutant stays a miss.
+
+10 ECO aging_floor
+==================
+
+Release 1.5 adds the ECO ``aging_floor`` to release 1.4: a written AGING
+interval of 1 to 4 is stored as 5 (Karst-EGS Interface, section 3.1). The
+release's RTL and testbench stay as they are, and the ECO's changes are
+patches in ``eco/aging_floor/`` that make applies to a copy under
+``build/eco/aging_floor``. The ECO's sign-off configurations read that
+copy, so every check of section 6 runs on the patched RTL and bench.
+
+10.1 Changed runs
+-----------------
+
+The patch changes the reference model and the runs below. The model
+stores a written interval of 1 to 4 as 5 and times every sweep from the
+stored interval.
+
++------------------------+--------------------------------------------------+--------------------------------------------------+
+| Run                    | Change                                           | Check                                            |
++========================+==================================================+==================================================+
+| ``+test=registers``    | Nine writes of interval and decay shift to every | Each reads back with its shift: 1, 2, 3 and 4 as |
+|                        | port's AGING: 0, 1, 65,535, 2, 0xA5C3, 3, 5, 0   | 5, the others as written, bits 31:21 as 0. Each  |
+|                        | and 4, every other one with bits 31:21 set.      | 1 to 4 follows a value other than 5.             |
++------------------------+--------------------------------------------------+--------------------------------------------------+
+| ``+test=calendar``     | The probe packet is sent 1,152 cycles after the  | The probe still finds its count whole, and the   |
+|                        | write of interval 3 (256 words at the stored 5,  | slowest port takes at least 666 per 1,000 cycles |
+|                        | less 128). The decay to zero writes 5 and waits  | at written intervals 1 and 3, each in a window   |
+|                        | 5,600 cycles. Intervals 1 and 3 are measured in  | of 1,500 cycles.                                 |
+|                        | windows of 1,500 cycles.                         |                                                  |
++------------------------+--------------------------------------------------+--------------------------------------------------+
+| ``+test=order``        | Port 1 still writes 3, which is stored as 5.     | The model expects the sweep at 5.                |
++------------------------+--------------------------------------------------+--------------------------------------------------+
+
+On the RTL of release 1.4 with the patched bench, the register, calendar
+and order runs fail. With a written 4 stored as 4 (``aging_four_kept``,
+the faults check of both ECO configurations) the register run fails on
+every port and the other runs pass.
+
+10.2 Sign-off of the ECO
+------------------------
+
+``signoff/egs_port_aging_floor.toml`` and
+``signoff/egs_top_aging_floor.toml`` include the locked limits of their
+level and the common settings of the release's configurations. Their
+reference netlist is the patched RTL synthesized with the release's
+script. Beyond the checks of section 6 they hold the layout to release
+1.4's with ``[frozen]`` and set the goals below.
+
+=============================================== ============== ===========
+Goal                                            Bound          Run 020
+=============================================== ============== ===========
+Cells added to the partition                    at most 40     11
+Cells of the partition moved                    0              0
+Cells added to the top                          0              0
+Enqueue rate at written interval 1, paced       at least 666   666
+Enqueue rate at written interval 3, paced       at least 666   666
+=============================================== ============== ===========
+
+The top's frozen start is the release's routed netlist, because sign-off
+refuses a start DEF whose content equals the final one, and the top's DEF
+is release 1.4's file. Its layout items rest on the byte comparison of
+the ECO stage (run 020, section 5).
+
+10.3 Status
+-----------
+
+The results of run 020, the whole sign-off runs of both ECO
+configurations on the patched copy, are listed below.
+
+=============================================== ==============================
+Item                                            Result (run 020)
+=============================================== ==============================
+Bench runs on RTL                               12 of 12 pass at each level
+Partition testbench runs                        2 of 2 pass
+Gate-level runs, both netlists, four starts     24 of 24 at each level
+Coverage, lines and branches                    99.4%, 99.1% partition;
+                                                97.3%, 94.1% top
+Mutants, all and control, release bars          28/30, 18/20 partition;
+                                                29/30, 19/20 top
+Planted fault ``aging_four_kept``               caught at both levels
+Sign-off of ``egs_port_aging_floor``            SIGNOFF PASS
+Sign-off of ``egs_top_aging_floor``             SIGNOFF PASS
+=============================================== ==============================
+
+The partition's new survivor is mutant 24, which leaves
+``lookup_after_aging`` at 0, so that a packet that waited behind a sweep
+visit no longer goes ahead of the next visit (Karst-EGS Interface, the
+table of section 8). Release 1.4 caught it at an interval of 1, where a
+visit was due every cycle and starved the port. From a stored interval of
+5 a second visit is pending in the cycle after a visit only when a
+lookup hold ends just before the next tick, and the waiting packet is
+then one lookup cycle late. No bound of the interface limits that, so it
+is a miss, and the release bars pass without it. The other survivors are
+those of release 1.4 (section 9).

@@ -38,64 +38,82 @@ heads and picker yellow, hash, counters and aging cyan, classifier
 magenta, ingress and append queue blue, pool interface green, registers
 and statistics red and BIST purple.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit `dcb88e7`. A clean clone of it ran
-`make signoff SIGNOFF_FLAGS="--release -j 12"` in 38 minutes: both levels
-synthesized and laid out to GDS, the whole `signoff run` of the partition
-and then the top under the release bars, the project's own checks and
-the hand-off views ([runs/019-turn-assertion.rst](runs/019-turn-assertion.rst)).
-Both levels gave SIGNOFF PASS with nothing pending, and every own check
-passed on the same layouts.
+Release 1.5 is release 1.4 with the ECO `aging_floor`: a write of 1, 2, 3
+or 4 to the AGING interval (bits 15:0) stores 5, so that every value of
+the register leaves each port two enqueues in three cycles. Release 1.4
+held that rate only at an interval of 0 or at least 5, and its bench
+measured 477 and 614 per 1,000 cycles at 1 and 3. The ECO was made the way
+a block owner changes a signed-off block: the release's RTL, testbench,
+constraints and layout scripts are unchanged, and `make` still rebuilds
+release 1.4's databases from them. The RTL and testbench changes are
+patches in [eco/aging_floor](eco/aging_floor) that make applies to a copy
+under `build/eco/aging_floor`, the patched RTL synthesized with the
+release's settings is the equivalence reference, and `eco.tcl` adds 11
+cells to the routed partition in fill sites next to the interval
+registers and reroutes the 31 nets around them. Nothing is placed, clock
+tree built or routed again from scratch. The top's own database is release
+1.4's file and takes the ECO partition's GDS, LEF and Liberty, so the four
+partitions stay identical. Both ECO levels have their own sign-off
+configurations (`signoff/egs_port_aging_floor.toml`,
+`signoff/egs_top_aging_floor.toml`) with the same locked limits, a
+`[frozen]` table and the ECO's goals ([runs/020-eco-aging-floor.rst](runs/020-eco-aging-floor.rst)).
 
-Release 1.4 differs from release 1.3 (commit `320f124`, run 018) by one
-assertion. Karst-EGS Interface, section 8.1 promises that ports of one
-class take turns at a pool bank, and no check read that rule: mutants 17
-and 15 (second draw) break it at next bank 6 and change only the timing of
-pool accesses, which no pin shows. The pool's round robin now asserts the
-turn rule on each pair of inputs (`a_turn`), a planted fault of mutant
-17's kind joins the top's faults check, and on a copy of the RTL the
-assertion fails on mutant 17 in five of the twelve runs and on mutant 15
-in five. The synthesized netlists and the GDS of both levels are the same
-files as in release 1.3, so every layout figure is that of release 1.2.
-Release 1.3 extended five bench runs for a second mutant draw, release
-1.2 (`7e2ff48`, run 017) changed the top's M8 and M9 bump straps, and
-release 1.0 is commit `7ef7306` (run 013). RTL freeze is declared at
-commit `2b8d961`; since then the RTL changed only by the assertion above,
-for the surviving mutants, and its logic did not change.
+Both ECO levels gave SIGNOFF PASS in whole runs on the ECO layouts, and
+every project check of the routed levels passed on them (run 020).
+
+![Partition after the ECO, run 020](runs/egs_port-aging_floor.png)
+
+The routed partition of release 1.5 with the 11 ECO cells in red and
+their nets in yellow, near the interval registers at the east side
+(`make eco-picture`, which also draws a 30 um detail).
+
+Release 1.4 (commit `dcb88e7`, run 019) added the turn assertion of the
+pool banks. Release 1.3 (`320f124`, run 018) extended five bench runs
+for a second mutant draw, release 1.2 (`7e2ff48`, run 017) changed the
+top's M8 and M9 bump straps, and release 1.0 is commit `7ef7306` (run
+013). RTL freeze is declared at commit `2b8d961`. The RTL and testbench of
+release 1.4 now stand in the lock, and later changes to the design are
+made as ECOs.
 
 ## Targets and results
 
-Figures come from run 019 on the layouts of release 1.2, which releases
-1.3 and 1.4 keep: the release sign-off of each level
-(`build/signoff/NAME/report.json`), `make own-checks` and the testbench
-that sign-off runs. Layout figures equal those of run 017. The second
-mutant draw comes from run 018.
+Figures come from run 020: the whole sign-off runs of both ECO levels
+(`build/signoff/NAME_aging_floor/report.json`), `make own-checks-eco` on
+the ECO layouts and the patched testbench that sign-off runs. The
+hand-off views of release 1.5 are made from the ECO partition and from
+the top's release 1.4 database with the ECO partition's views
+(`make views-eco`). Figures of the top's own layout equal those of run
+017, and the second mutant draw comes from run 018 (release 1.3).
 
-| Target                                  | Specification               | Measured (run 019)                         |
+| Target                                  | Specification               | Measured (run 020)                         |
 |-----------------------------------------|-----------------------------|--------------------------------------------|
-| Sign-off, `egs_port`                    | SIGNOFF PASS                | SIGNOFF PASS, 30 checks, release bars      |
-| Sign-off, `egs_top`                     | SIGNOFF PASS                | SIGNOFF PASS, 31 checks, release bars      |
+| Sign-off, `egs_port_aging_floor`        | SIGNOFF PASS                | SIGNOFF PASS, 30 checks                    |
+| Sign-off, `egs_top_aging_floor`         | SIGNOFF PASS                | SIGNOFF PASS, 31 checks                    |
+| Sign-off, release 1.4 levels            | SIGNOFF PASS                | SIGNOFF PASS, 30 and 31 checks             |
+| ECO cells added, cells moved            | at most 40, none            | 11 and 0 (partition), 0 (top)              |
+| Enqueue rate at AGING intervals 1 and 3 | at least 666 per 1,000      | 666 and 666 (477 and 614 in release 1.4)   |
 | Setup, every mode, slow corner          | not negative                | +32.7 ps partition, +42.2 ps top           |
 | Hold, every mode, fast corner           | not negative                | +17.4 ps partition, +24.9 ps top           |
 | Flat timing across the hierarchy        | not negative                | setup +32.0 ps, hold +17.5 ps (`make check-flat`) |
-| Clock arrival across levels             | within 56 ps of the mean    | 31.3 ps at most (`make check-clock-levels`) |
+| Clock arrival across levels             | within 56 ps of the mean    | 31.4 ps at most (`make check-clock-levels`) |
 | Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)             |
 | Dequeue rate, two and three stalled     | at least 666 per 1,000      | 666 and 666 (`+test=stalls`)               |
 | Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)                       |
 | Credit to dequeue, stalled port         | at most 5 cycles (Interface 3.4) | 5 (`+test=latency`)                   |
 | Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.3% and 94.1% top |
-| Mutants caught, all and control         | 85% and 70%                 | 29/30 and 18/20 partition (30/30 with its testbench), 29/30 and 19/20 top |
+| Mutants caught, all and control         | 85% and 70%                 | 28/30 and 18/20 partition, 29/30 and 19/20 top |
 | Mutants of a second draw (`--seed 2`)   | 85% and 70%                 | 29/30 and 17/20 partition, 29/30 and 19/20 top (run 018) |
-| Planted faults caught                   | every `[[fault]]`           | 3 of 3 partition, 3 of 3 top               |
+| Planted faults caught                   | every `[[fault]]`           | 1 of 1 at each ECO level; 3 of 3 at each release 1.4 level |
 | Gate-level bench                        | passes on both netlists     | 24 of 24 runs at each level (`gatesim`)    |
 | Memory BIST of the routed netlists      | every macro passes          | 5 engines, 32 banks, over JTAG (`make bist-final`) |
 | Static drop, workload power             | 0.5% partition, 1.9% top    | 0.24% partition, 1.58% top                 |
-| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.40% + 1.41% = 1.81% (`make ir-port ir-top`) |
+| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.41% + 1.41% = 1.81% (`make ir-port ir-top`) |
 | Scan chains, flops per chain            | at most 1,200               | 34 chains, 1,066 at most, all shift (`make check-scan-top-final`) |
 | Control outputs after reset, `tck` stopped | never unknown            | none unknown from four starts (`make check-reset-final`) |
 | SLVT share of cells                     | at most 28%                 | 0% (`make check-slvt`)                     |
-| Cells, `egs_port`                       | 22,531 (specification, corrected from 22,000) | 22,531 (synthesis)       |
+| Cells, `egs_port`                       | 22,531 (specification, corrected from 22,000) | 22,531 (synthesis), 22,542 after the ECO |
 | Cells, `egs_top` alone                  | 24,252 (corrected from 15,000), at most 30,000 | 24,252 (synthesis)      |
 | Utilization, `egs_port`                 | 54%                         | 54.3% (`make check-floorplan`)             |
 | Utilization, `egs_top`                  | 52%                         | 52.4% (`make check-floorplan-top`)         |
@@ -107,17 +125,39 @@ mutant draw comes from run 018.
 
 Closed: the specification, interface, design review (with the review of
 the second floorplan), verification plan, power plan and integration
-notes, all brought to the design as built; the full RTL of both levels
-with all 32 SRAMs; the self-checking bench (12 runs at each level) and the
-partition testbench; both levels signed off under the release bars on the
-second floorplan, which meets the utilization and die-area targets of both
-levels (runs 011 and 012 hold the attempts); the project's own checks,
-each with a case on which it fails; the hand-off views of both levels
-(`make views`); reproducible builds; the top's M6 clearance as logged;
-the top's VSS drop, now 2.2 mV under its 1.9% share (run 017).
+notes, all brought to release 1.5; the full RTL of both levels with all
+32 SRAMs; the self-checking bench (12 runs at each level) and the
+partition testbench; both levels of release 1.4 signed off under the
+release bars on the second floorplan, which meets the utilization and
+die-area targets of both levels (runs 011 and 012 hold the attempts); the
+ECO `aging_floor` as patches and a script on release 1.4's databases,
+both ECO levels signed off with their `[frozen]` tables and goals, and
+the project's checks of the routed levels passing on the ECO layouts
+(run 020); the project's own checks, each with a case on which it fails;
+the hand-off views of both levels, taken from the ECO layouts
+(`make views-eco`); reproducible builds.
 
 Open:
 
+- The floorplan checks, run on the routed ECO layouts, each fail one item
+  that release 1.4's routed layouts fail in the same way: the partition's
+  widest `scan_en` net drives 65 pins (bar 64) and the top's utilisation
+  is 55.7% (52% within 3 points). Their targets are set for the placed
+  database, where both levels pass (signoff/pending, run 020).
+- The top's `[frozen]` table compares ports, netlist, clock tree and logic
+  only: sign-off refuses a start DEF equal to the final one, and the top's
+  DEF is release 1.4's file. The ECO stage's byte comparison of the DEF
+  stands in for the layout items.
+- The enqueue-rate bound of 666 at written AGING intervals 1 and 3 has no
+  margin: with other bench seeds one window of 1,500 cycles read 665, and
+  windows of 3,000 cycles read 664 or 665 in three of twelve seeds.
+- The ECO's DRC windows: draws 1 to 5 of the ECO partition passed and
+  together hold all 11 new cells and every rerouted wire
+  (`make eco-drc-windows`); the top's ECO layout ran its first draw only.
+- Mutant 24 of the partition survives with the ECO's bench: with the
+  sweep at 5 or slower it delays one packet by one lookup cycle, which no
+  bound of the interface limits (Karst-EGS Verification Plan, section
+  10.3).
 - Sign-off's DRC deck ran on the windows that it draws (36 of 144 in the
   partition, 172 of 858 in the top), which favour windows with more
   signal wires. Draws 1 to 4 of the top of release 1.2 and draws 1 to 5 of
@@ -176,14 +216,16 @@ Weaknesses known and not yet addressed:
 ## Use
 
 `make ci` runs the checks of continuous integration. `make signoff`
-builds both levels from a clean checkout to GDS, runs `signoff run` on
-the partition and then the top, the project's own checks
-(`make own-checks`), which read the sign-off runs' exports, and the
-hand-off views (`make views`). `SIGNOFF_FLAGS=--release` applies the
-release bars, which compare figures with runs/signoff.csv; `--record`
-renews that file in a run of its own. Both levels lay out in about 5
-minutes, and `make signoff` in a clean clone took 34 to 39 minutes with
-`-j 12` (runs 017 to 019). `make help` lists the other targets.
+builds both levels of release 1.4 from a clean checkout to GDS, runs
+`signoff run` on the partition and then the top and the project's own
+checks (`make own-checks`), then applies the ECO `aging_floor`
+(`make eco-port eco-top`), runs `signoff run` on both ECO levels, the
+own checks on the ECO layouts (`make own-checks-eco`) and builds the
+hand-off views from them (`make views-eco`). `SIGNOFF_FLAGS=--release`
+applies the release bars, which compare figures with runs/signoff.csv;
+`--record` renews that file in a run of its own. Both levels lay out in
+about 5 minutes, and the ECO stage takes half a minute. `make help` lists
+the other targets.
 
 ## Required tools
 
