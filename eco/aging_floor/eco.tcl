@@ -17,20 +17,11 @@ set report [open $::env(REPORTS_DIR)/eco_aging_floor.txt w]
 # Each interval register loads from one cell that selects the bus write data
 # on an AGING write. The pin of that cell that carries bit i is found by
 # following buffers and inverters back to the bus data register of bit i.
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc data_bit_of { net bit } {
   set inverted 0
   for { set depth 0 } { $depth < 8 } { incr depth } {
-    set driver [driver_of $net]
-    if { $driver eq "" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
       return ""
     }
     set inst [$driver getInst]
@@ -68,7 +59,7 @@ set data_pin  {}
 set joined    {}
 for { set bit 0 } { $bit < 16 } { incr bit } {
   set register [dict get $registers $bit]
-  set select   [[driver_of [[$register findITerm D] getNet]] getInst]
+  set select   [[[[$register findITerm D] getNet] getFirstOutput] getInst]
   set found    0
   foreach iterm [$select getITerms] {
     if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
