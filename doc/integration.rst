@@ -121,6 +121,10 @@ egs_port    12       375           VDD, VSS      M6               182.6 MB
 egs_top     12       825           VDD, VSS      M9               375.4 MB
 =========== ======== ============= ============= ================ ==========
 
+The release run of release 1.5 (run 020) built the views with
+``make views-eco`` from the ECO layouts, and the check passed with the
+same files and pins for both levels.
+
 Most of it is layout and parasitics. A GDS file takes 38.2 MB
 (``egs_port``) or 108.0 MB (``egs_top``), and one SPEF file 45.9 MB or
 85.1 MB.

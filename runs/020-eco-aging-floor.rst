@@ -270,6 +270,35 @@ layouts of release 1.4, so they come from the clock tree and the repair
 after placement, against targets that the checks set for the placed
 database, where both levels pass. The item stands in signoff/pending.
 
+9 Release 1.5
+=============
+
+A clean clone of commit ``7a3ed45`` ran ``make signoff SIGNOFF_FLAGS="--release
+-j 12"`` in 71 minutes: synthesis and layout of both levels of release
+1.4, their release sign-off and own checks, the ECO on the rebuilt
+databases, the release sign-off of both ECO levels, ``make own-checks-eco``
+and ``make views-eco``.
+
+.. code-block:: text
+
+   SIGNOFF PASS egs_port: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS egs_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+   SIGNOFF PASS egs_port_aging_floor: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS egs_top_aging_floor: 32 passed; not applicable: antenna, rebuilt
+   PASS  record       43 of 43 items passed        (egs_port_aging_floor)
+   VIEWS CHECK PASS
+
+The lock check had nothing to compare in the runs of release 1.4's
+levels, because the clone had no lock folder beside it until those runs
+had begun; it passed in both ECO runs and in the repository. Every own
+check passed, with its failing case, on the release's layouts and on the
+ECO's. The clone's synthesized netlists, routed netlists, DEF and GDS of
+both levels and of the ECO equal those of section 2 and of the ECO runs
+above by sha256 (ECO partition GDS ``128a552b...``, DEF ``499519e5...``,
+top GDS ``1df16447...``), so every figure of this record holds for the
+release. The mutants check left the survivors of section 6 at both
+levels.
+
 10 Not checked
 ==============
 

@@ -60,8 +60,16 @@ configurations (`signoff/egs_port_aging_floor.toml`,
 `signoff/egs_top_aging_floor.toml`) with the same locked limits, a
 `[frozen]` table and the ECO's goals ([runs/020-eco-aging-floor.rst](runs/020-eco-aging-floor.rst)).
 
-Both ECO levels gave SIGNOFF PASS in whole runs on the ECO layouts, and
-every project check of the routed levels passed on them (run 020).
+Release 1.5 is commit `7a3ed45`. A clean clone of it ran
+`make signoff SIGNOFF_FLAGS="--release -j 12"` in 71 minutes: both levels
+of release 1.4 to GDS with their release sign-off and own checks, then
+the ECO on the rebuilt databases, the release sign-off of both ECO levels,
+the own checks on the ECO layouts and the hand-off views. All four
+configurations gave SIGNOFF PASS under the release bars, and every own
+check passed (the one row of signoff/pending is the project's own item on
+the floorplan checks of the routed layouts, listed below) ([run 020](runs/020-eco-aging-floor.rst),
+section 9). The clone's layouts equal those of the step-by-step build by
+sha256.
 
 ![Partition after the ECO, run 020](runs/egs_port-aging_floor.png)
 
@@ -79,7 +87,8 @@ made as ECOs.
 
 ## Targets and results
 
-Figures come from run 020: the whole sign-off runs of both ECO levels
+Figures come from run 020 (release 1.5, commit `7a3ed45`): the whole
+sign-off runs of both ECO levels
 (`build/signoff/NAME_aging_floor/report.json`), `make own-checks-eco` on
 the ECO layouts and the patched testbench that sign-off runs. The
 hand-off views of release 1.5 are made from the ECO partition and from
