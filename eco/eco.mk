@@ -74,12 +74,16 @@ eco-port: $(call eco_stamp,egs_port).done
 # ----------------------------------------------------------------------------
 
 # The top's routed database is taken as it is. Its final report and GDS are
-# written again with the ECO partition's views, and its DEF must come out
-# equal to the release's.
+# written again with the ECO partition's views. Its DEF must come out equal
+# to the release's, and its GDS equal to the release's on every layer but
+# for the partition's cell, which must equal the ECO partition's GDS.
 ECO_TOP := $(call eco_results,egs_top)
 
+eco_top_gds = $(KLAYOUT_PYTHON) eco/top_gds.py $(call base_results,egs_top)/6_final.gds $(1) \
+              $(ECO_PORT)/egs_port_cells.gds egs_top egs_port
+
 $(call eco_stamp,egs_top).key: $(call flow_stamps,egs_top)/route.key $(call eco_stamp,egs_port).key flow-force
-	$(call stage_key,$@,$(call flow_stamps,egs_top)/route.key $(call eco_stamp,egs_port).key)
+	$(call stage_key,$@,$(call flow_stamps,egs_top)/route.key $(call eco_stamp,egs_port).key eco/top_gds.py)
 
 $(call eco_stamp,egs_top).done: $(call eco_stamp,egs_top).key $(call flow_stamps,egs_top)/final.done \
                                 $(call eco_stamp,egs_port).done
@@ -91,11 +95,26 @@ $(call eco_stamp,egs_top).done: $(call eco_stamp,egs_top).key $(call flow_stamps
 	$(call flow_make,egs_top) FLOW_VARIANT=$(ECO) PORT_VIEWS=$(FLOW_ROOT)/$(ECO_PORT) do-6_report do-gds
 	python3 flow/scripts/gds_clear_dates.py $(ECO_TOP)/6_final.gds
 	cmp $(call base_results,egs_top)/6_final.def $(ECO_TOP)/6_final.def
+	$(call eco_top_gds,$(ECO_TOP)/6_final.gds)
 	touch $@
 
 eco-top: $(call eco_stamp,egs_top).done
 
-.PHONY: eco-source eco-port eco-top
+# The GDS comparison must fail on a damaged copy of the ECO top's GDS
+ECO_TOP_GDS_CASE := $(BUILD)/checks-$(ECO)/cases/top_gds_damage
+
+check-eco-top-gds-cases: $(call eco_stamp,egs_top).done
+	@mkdir -p $(dir $(ECO_TOP_GDS_CASE))
+	$(KLAYOUT_PYTHON) tests/cases/top_gds_damage.py $(ECO_TOP)/6_final.gds $(ECO_TOP_GDS_CASE).gds \
+	  egs_top egs_port
+	@if $(call eco_top_gds,$(ECO_TOP_GDS_CASE).gds) > $(ECO_TOP_GDS_CASE).log 2>&1; then \
+	  echo "FAIL  the top's GDS comparison passed its damaged case"; exit 1; \
+	fi
+	$(call expect_lines,tests/cases/top_gds_damage.expected,$(ECO_TOP_GDS_CASE).log)
+	@grep '^FAIL\|^TOP GDS' $(ECO_TOP_GDS_CASE).log
+	@echo "PASS  the top's GDS comparison fails on tests/cases/top_gds_damage.py"
+
+.PHONY: eco-source eco-port eco-top check-eco-top-gds-cases
 
 # ----------------------------------------------------------------------------
 # Reference netlists
@@ -133,7 +152,7 @@ signoff-eco-top: signoff-eco-port eco-top
 # with their own output folders. The floorplan checks read the routed
 # layouts, since an ECO has no placement stage of its own.
 ECO_CHECKS := check-flat check-clock-levels check-scan-port-final check-scan-top-final \
-              check-reset-final bist-final ir-port ir-top check-slvt
+              check-reset-final bist-final ir-port ir-top check-slvt check-eco-top-gds-cases
 
 ECO_SETTINGS := FLOW_VARIANT=$(ECO) PORT_VIEWS=$(FLOW_ROOT)/$(ECO_PORT) \
                 FLAT_TOP_DIR=$(ECO_SIGNOFF_TOP) FLAT_PORT_DIR=$(ECO_SIGNOFF_PORT) \
