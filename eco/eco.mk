@@ -210,4 +210,12 @@ ECO_DRC_RUNS ?= $(ECO_SIGNOFF_PORT)
 eco-drc-windows:
 	$(KLAYOUT_PYTHON) eco/$(ECO)/drc_windows.py $(ECO_SIGNOFF_PORT)/frozen $(addsuffix /drc,$(ECO_DRC_RUNS))
 
-.PHONY: eco-drc-windows
+# The same in the four partition instances of the top, for the top's runs:
+# make eco-drc-windows-top ECO_DRC_TOP_RUNS="build/signoff/... ..."
+ECO_DRC_TOP_RUNS ?= $(ECO_SIGNOFF_TOP)
+
+eco-drc-windows-top:
+	$(KLAYOUT_PYTHON) eco/$(ECO)/drc_windows.py $(ECO_SIGNOFF_PORT)/frozen --top $(ECO_TOP)/6_final.def \
+	  $(addsuffix /drc,$(ECO_DRC_TOP_RUNS))
+
+.PHONY: eco-drc-windows eco-drc-windows-top

@@ -7,8 +7,10 @@
 # its boundary on the cell outline layer, and a rerouted wire by a window
 # whose clip has metal of that layer along it. The cells are the new ones,
 # and the wires are those of every net whose wiring differs between the
-# frozen check's start and final DEF.
-# Usage: drc_windows.py FROZEN_DIR DRC_DIR [DRC_DIR ...]
+# frozen check's start and final DEF. With --top, the cells and wires are
+# taken into each partition instance of the top's DEF, and the windows are
+# those of the top's DRC runs.
+# Usage: drc_windows.py FROZEN_DIR [--top TOP_DEF] DRC_DIR [DRC_DIR ...]
 
 import glob
 import re
@@ -55,16 +57,61 @@ def wire_points(block, units):
     return points
 
 
+def instances(path, master):
+    """Places of a block's instances in a DEF: name, x, y (um), orientation."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    found = [(match.group(1), int(match.group(2)) / units, int(match.group(3)) / units, match.group(4))
+             for match in re.finditer(rf"- (\S+) {master} \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\S+) ;", text)]
+    if not found:
+        sys.exit(f"drc_windows: no instance of {master} in {path}")
+    return found
+
+
+def place(x, y, width, height, left, bottom, orientation):
+    """A point of the block in the parent, for DEF's orientations."""
+    if orientation == "N":
+        return left + x, bottom + y
+    if orientation == "S":
+        return left + width - x, bottom + height - y
+    if orientation == "FN":
+        return left + width - x, bottom + y
+    if orientation == "FS":
+        return left + x, bottom + height - y
+    sys.exit(f"drc_windows: orientation {orientation} is not handled")
+
+
 def main():
-    frozen, folders = sys.argv[1], sys.argv[2:]
+    arguments = sys.argv[1:]
+    frozen = arguments.pop(0)
+    top_def = None
+    if arguments and arguments[0] == "--top":
+        top_def = arguments[1]
+        arguments = arguments[2:]
+    folders = arguments
     start, _ = net_blocks(f"{frozen}/start.def")
     final, text = net_blocks(f"{frozen}/final.def")
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     changed = sorted(name for name in final if start.get(name) != final[name])
     points = [point for name in changed for point in wire_points(final[name], units)]
-    cells = [(match.group(1), int(match.group(2)) / units, int(match.group(3)) / units)
+    # A cell is probed at a point just inside its lower left corner
+    cells = [(match.group(1), int(match.group(2)) / units + 0.1, int(match.group(3)) / units + 0.1)
              for match in re.finditer(r"- (aging_floor_\S+) \S+ \+ PLACED \( (\d+) (\d+) \)", text)]
     print(f"nets rerouted: {len(changed)}, wire points every {STEP_UM} um: {len(points)}, new cells: {len(cells)}")
+    if top_def is not None:
+        die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+        width = (int(die.group(3)) - int(die.group(1))) / units
+        height = (int(die.group(4)) - int(die.group(2))) / units
+        design = re.search(r"DESIGN (\S+) ;", text).group(1)
+        places = instances(top_def, design)
+        # A probe point inside a cell stays inside it in every instance
+        cells = [(f"{inst}/{name}", *place(x, y, width, height, left, bottom, orientation))
+                 for inst, left, bottom, orientation in places for name, x, y in cells]
+        points = [(layer, *place(x, y, width, height, left, bottom, orientation))
+                  for _, left, bottom, orientation in places for layer, x, y in points]
+        print(f"in the top: {len(places)} instances of {design} "
+              f"({' '.join(f'{inst} {orientation}' for inst, _, _, orientation in places)}), "
+              f"{len(points)} wire points, {len(cells)} new cells")
 
     held_points = set()
     held_cells = set()
@@ -105,7 +152,7 @@ def main():
             for layer, number in STREAM.items():
                 found_points |= held(number, [(index, x, y) for index, (name, x, y) in enumerate(points)
                                               if name == layer])
-            found_cells |= held(OUTLINE, [(name, x + 0.1, y + 0.1) for name, x, y in cells])
+            found_cells |= held(OUTLINE, cells)
         held_points |= found_points
         held_cells |= found_cells
         print(f"{folder}: {len(files)} windows hold {len(found_cells)} new cells "
