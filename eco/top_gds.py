@@ -139,9 +139,10 @@ def main():
 
     # The partition's hierarchy in the ECO top against the ECO partition.
     # The top's stream-out merges the kit's cells from the kit and again
-    # from the partition's GDS, so in the top's GDS every kit cell holds
-    # each of its shapes twice; shapes repeated in place are therefore
-    # counted once here. Release and ECO tops are compared exactly below.
+    # from the partition's GDS, so in the top's GDS each kit cell that the
+    # partition places holds every one of its shapes twice; shapes repeated
+    # in place are therefore counted once here. Release and ECO tops are
+    # compared exactly below.
     label = f"{partition} in {top}"
     problems += compare(label, ("ECO top", "ECO partition"), eco, cell_of(eco, partition, eco_path),
                         own, cell_of(own, partition, partition_path),
