@@ -20,7 +20,8 @@ stores a written AGING interval of 1 to 4 as 5 (Karst-EGS Interface,
 section 3.1). The ECO adds 11 cells to the routed partition in fill sites
 and reroutes 31 of its nets. Nothing else moves, the partition's pins,
 outline and clock tree are those of release 1.4, and the top's own
-database is release 1.4's file. The hand-off views of release 1.5 are
+database is release 1.4's file; its GDS equals release 1.4's on every
+layer but for the partition's cell (run 021). The hand-off views of release 1.5 are
 taken from the ECO partition and from the top's database with the ECO
 partition's GDS, LEF and Liberty (section 1). Every other figure of these
 notes is unchanged by the ECO, unless a section names run 020.
@@ -121,7 +122,7 @@ egs_port    12       375           VDD, VSS      M6               182.6 MB
 egs_top     12       825           VDD, VSS      M9               375.4 MB
 =========== ======== ============= ============= ================ ==========
 
-The release run of release 1.5 (run 020) built the views with
+The release runs of release 1.5 (runs 020 and 021) built the views with
 ``make views-eco`` from the ECO layouts, and the check passed with the
 same files and pins for both levels.
 
@@ -459,7 +460,11 @@ arcs, which need it, and its setup and hold arcs a second time
 
 Sign-off's DRC deck ran on a sample of windows, 36 of 144 in the
 partition and 172 of 858 in the top, and found no violation there. The
-other windows have not been run. Markers in rules that the kit's own
+other windows have not been run. Of release 1.5's ECO, draws 1 to 5 of
+the partition hold all 11 new cells and all of the rerouted wiring (run
+020), and draws 1 to 5 of the top hold 12 of the 44 new cells that the
+four partitions place, none of ``u_port0`` or ``u_port3`` (run 021); all
+passed. Markers in rules that the kit's own
 cells break (16,288 in the partition and 191,587 in the top) are not
 judged by sign-off, and a chip run of the same deck will report them.
 The largest share of the top's lies in V7.M8.AUX.2 at the V7 arrays

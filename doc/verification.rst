@@ -805,8 +805,12 @@ Enqueue rate at written interval 3, paced       at least 666   666
 
 The top's frozen start is the release's routed netlist, because sign-off
 refuses a start DEF whose content equals the final one, and the top's DEF
-is release 1.4's file. Its layout items rest on the byte comparison of
-the ECO stage (run 020, section 5).
+is release 1.4's file. Its layout items rest on two comparisons of the ECO
+top stage: the DEF byte for byte with release 1.4's (run 020, section 5),
+and the GDS cell by cell on every layer with release 1.4's, with the
+partition's cell against the ECO partition's GDS (``eco/top_gds.py``, run
+021, section 2). ``make check-eco-top-gds-cases`` shows the GDS
+comparison failing on a damaged copy of the ECO top's GDS.
 
 10.3 Status
 -----------

@@ -35,3 +35,5 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 019,egs_top,signoff,24252,0.0422,0.000,0.0249,0,0,80207,52.4
 020,egs_port_aging_floor,eco,22542,0.0327,0.000,0.0174,0,0,13150,54.3
 020,egs_top_aging_floor,eco,24252,0.0422,0.000,0.0249,0,0,80207,52.4
+021,egs_port_aging_floor,signoff,22542,0.0327,0.000,0.0174,0,0,13150,54.3
+021,egs_top_aging_floor,signoff,24252,0.0422,0.000,0.0249,0,0,80207,52.4

@@ -60,16 +60,20 @@ configurations (`signoff/egs_port_aging_floor.toml`,
 `signoff/egs_top_aging_floor.toml`) with the same locked limits, a
 `[frozen]` table and the ECO's goals ([runs/020-eco-aging-floor.rst](runs/020-eco-aging-floor.rst)).
 
-Release 1.5 is commit `7a3ed45`. A clean clone of it ran
-`make signoff SIGNOFF_FLAGS="--release -j 12"` in 71 minutes: both levels
-of release 1.4 to GDS with their release sign-off and own checks, then
-the ECO on the rebuilt databases, the release sign-off of both ECO levels,
-the own checks on the ECO layouts and the hand-off views. All four
-configurations gave SIGNOFF PASS under the release bars, and every own
-check passed (the one row of signoff/pending is the project's own item on
-the floorplan checks of the routed layouts, listed below) ([run 020](runs/020-eco-aging-floor.rst),
-section 9). The clone's layouts equal those of the step-by-step build by
-sha256.
+Release 1.5 is commit `b592c6a`. A clean clone of it, with the lock
+folder beside it, ran `make signoff SIGNOFF_FLAGS="--release -j 12"` in
+81 minutes: both levels of release 1.4 to GDS with their release sign-off
+and own checks, then the ECO on the rebuilt databases, the release
+sign-off of both ECO levels, the own checks on the ECO layouts and the
+hand-off views. All four configurations gave SIGNOFF PASS under the
+release bars, the lock check included, and every own check passed (the
+one row of signoff/pending is the project's own item on the floorplan
+checks of the routed layouts, listed below) ([run 021](runs/021-eco-top-gds-drc.rst),
+section 4). The clone's netlists, DEF and GDS equal those of the
+step-by-step build and of release 1.5's first build at commit `7a3ed45`
+([run 020](runs/020-eco-aging-floor.rst), section 9) by sha256; commit
+`b592c6a` adds the comparison of the ECO top's GDS with release 1.4's
+and a search of the top's DRC windows for the ECO cells.
 
 ![Partition after the ECO, run 020](runs/egs_port-aging_floor.png)
 
@@ -87,7 +91,8 @@ made as ECOs.
 
 ## Targets and results
 
-Figures come from run 020 (release 1.5, commit `7a3ed45`): the whole
+Figures come from run 020 (release 1.5, first built at commit `7a3ed45`
+and rebuilt byte for byte at `b592c6a` in run 021): the whole
 sign-off runs of both ECO levels
 (`build/signoff/NAME_aging_floor/report.json`), `make own-checks-eco` on
 the ECO layouts and the patched testbench that sign-off runs. The
@@ -142,7 +147,8 @@ die-area targets of both levels (runs 011 and 012 hold the attempts); the
 ECO `aging_floor` as patches and a script on release 1.4's databases,
 both ECO levels signed off with their `[frozen]` tables and goals, and
 the project's checks of the routed levels passing on the ECO layouts
-(run 020); the project's own checks, each with a case on which it fails;
+(run 020), the ECO top's GDS compared with release 1.4's on every layer
+(run 021); the project's own checks, each with a case on which it fails;
 the hand-off views of both levels, taken from the ECO layouts
 (`make views-eco`); reproducible builds.
 
@@ -154,15 +160,23 @@ Open:
   is 55.7% (52% within 3 points). Their targets are set for the placed
   database, where both levels pass (signoff/pending, run 020).
 - The top's `[frozen]` table compares ports, netlist, clock tree and logic
-  only: sign-off refuses a start DEF equal to the final one, and the top's
-  DEF is release 1.4's file. The ECO stage's byte comparison of the DEF
-  stands in for the layout items.
+  only: sign-off refuses a start DEF equal to the final one, the top's DEF
+  is release 1.4's file, and sign-off cannot read the flow's databases
+  (a newer schema). Two comparisons of the ECO top stage stand in for the
+  layout items and layers: the DEF byte for byte with release 1.4's, and
+  the GDS cell by cell on every layer with release 1.4's, the partition's
+  cell with the ECO partition's GDS (`eco/top_gds.py`, with its failing
+  case in `make own-checks-eco`, run 021).
 - The enqueue-rate bound of 666 at written AGING intervals 1 and 3 has no
   margin: with other bench seeds one window of 1,500 cycles read 665, and
   windows of 3,000 cycles read 664 or 665 in three of twelve seeds.
 - The ECO's DRC windows: draws 1 to 5 of the ECO partition passed and
   together hold all 11 new cells and every rerouted wire
-  (`make eco-drc-windows`); the top's ECO layout ran its first draw only.
+  (`make eco-drc-windows`). Draws 1 to 5 of the ECO top passed and hold
+  12 of the 44 new cells that the four partitions place (7 in `u_port1`,
+  5 in `u_port2`) and 8,641 of 23,232 points along the rerouted wiring
+  (`make eco-drc-windows-top`, run 021); the other 32 cells were not run
+  in the top's context.
 - Mutant 24 of the partition survives with the ECO's bench: with the
   sweep at 5 or slower it delays one packet by one lookup cycle, which no
   bound of the interface limits (Karst-EGS Verification Plan, section
