@@ -44,9 +44,7 @@ def main():
     shape = next(partition.shapes(layout.layer(20, 0)).each())
     partition.shapes(layout.layer(20, 0)).erase(shape)
 
-    options = db.SaveLayoutOptions()
-    options.gds2_write_timestamps = False
-    layout.write(target, options)
+    layout.write(target)
     print(f"top_gds_damage: wrote {target}")
 
 
