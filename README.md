@@ -73,7 +73,9 @@ section 4). The clone's netlists, DEF and GDS equal those of the
 step-by-step build and of release 1.5's first build at commit `7a3ed45`
 ([run 020](runs/020-eco-aging-floor.rst), section 9) by sha256; commit
 `b592c6a` adds the comparison of the ECO top's GDS with release 1.4's
-and a search of the top's DRC windows for the ECO cells.
+and a search of the top's DRC windows for the ECO cells. Later commits
+change documents and records, and the writer of the GDS comparison's
+damaged case.
 
 ![Partition after the ECO, run 020](runs/egs_port-aging_floor.png)
 
