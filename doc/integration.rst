@@ -462,9 +462,8 @@ Sign-off's DRC deck ran on a sample of windows, 36 of 144 in the
 partition and 172 of 858 in the top, and found no violation there. The
 other windows have not been run. Of release 1.5's ECO, draws 1 to 5 of
 the partition hold all 11 new cells and all of the rerouted wiring (run
-020), and draws 1 to 5 of the top hold 12 of the 44 new cells that the
-four partitions place, none of ``u_port0`` or ``u_port3`` (run 021); all
-passed. In the top's GDS each of the 163 kit cells that the partition
+020), and draws 1 to 11 of the top hold 19 of the 44 new cells that the
+four partitions place, none of ``u_port3`` (run 021); all passed. In the top's GDS each of the 163 kit cells that the partition
 places holds every shape twice, since the stream-out merges those cells
 from the kit and again from the partition's GDS (run 021, section 2); the
 shapes coincide, and sign-off's DRC and LVS passed on that file. Markers in rules that the kit's own

@@ -76,11 +76,11 @@ unchanged.
 3 DRC windows of the ECO top
 ============================
 
-Draws 2 to 5 of sign-off's DRC windows (``signoff run
-signoff/egs_top_aging_floor.toml --only drc --seed N -j 7``, two at a time)
-ran on the ECO top of this build, and each passed with 0 violations in
-the judged rules, in 1,043 to 1,099 s. Each draw runs the deck on 172 of
-the die's 858 windows.
+Draws 2 to 11 of sign-off's DRC windows (``signoff run
+signoff/egs_top_aging_floor.toml --only drc --seed N -j 7``, two at a
+time) ran on the ECO top of this build, and each passed with 0
+violations in the judged rules, in 1,043 to 1,265 s. Each draw runs the
+deck on 172 of the die's 858 windows.
 
 ``make eco-drc-windows-top`` takes the 11 new cells and the 5,808 points
 along the 31 rerouted nets into each of the four partition instances (44
@@ -88,24 +88,29 @@ cells, 23,232 points, with each instance's orientation; the transform was
 checked against the GDS instances' own) and finds which of them the
 windows' clips hold:
 
-===== ============ ============= ==========================================
-Draw  New cells    Wire points   Passed
-===== ============ ============= ==========================================
-1     0 of 44      1,821         yes (run 020's whole run)
-2     5 of 44      2,755         yes
-3     2 of 44      2,942         yes
-4     0 of 44      403           yes
-5     5 of 44      2,852         yes
-1-5   12 of 44     8,641         32 cells and 14,591 points in none
-===== ============ ============= ==========================================
+====== ============ ============= ==========================================
+Draw   New cells    Wire points   Passed
+====== ============ ============= ==========================================
+1      0 of 44      1,821         yes (run 020's whole run)
+2      5 of 44      2,755         yes
+3      2 of 44      2,942         yes
+4      0 of 44      403           yes
+5      5 of 44      2,852         yes
+6      10 of 44     5,882         yes
+7      0 of 44      1,338         yes
+8      0 of 44      524           yes
+9      2 of 44      1,689         yes
+10     0 of 44      263           yes
+11     10 of 44     5,617         yes
+1-11   19 of 44     13,404        25 cells and 9,828 points in none
+====== ============ ============= ==========================================
 
-The draws hold 7 new cells of ``u_port1`` and 5 of ``u_port2``, and none
-of ``u_port0`` or ``u_port3``. The
-partition's own draws 1 to 5 hold all 11 cells and every point in the
-partition's context (run 020, section 7); in the top the context adds
-only the top's own shapes over and around the partitions. Further draws
-were not run: five draws reached 12 of the 44 placed cells, and the
-windows favour those with more signal wires.
+The draws hold 5 new cells of ``u_port0``, 7 of ``u_port1``, 7 of
+``u_port2`` and none of ``u_port3``. The partition's own draws 1 to 5
+hold all 11 cells and every point in the partition's context (run 020,
+section 7); in the top the context adds only the top's own shapes over
+and around the partitions. Draws 6 to 11 added 7 cells; further draws
+were not run.
 
 4 Release 1.5, again from a clean clone
 =======================================
@@ -156,6 +161,7 @@ hand-off views of run 020.
 
 - The top's ``[frozen]`` table still holds only ports, netlist, clock tree
   and logic; the comparisons of section 2 stand in for the rest.
-- 32 of the 44 placed ECO cells lie in no top DRC window that has run.
+- 25 of the 44 placed ECO cells, all 11 of ``u_port3`` among them, lie in
+  no top DRC window that has run.
 - The floorplan checks on the routed ECO layouts fail as in run 020
   (signoff/pending).

@@ -174,11 +174,11 @@ Open:
   windows of 3,000 cycles read 664 or 665 in three of twelve seeds.
 - The ECO's DRC windows: draws 1 to 5 of the ECO partition passed and
   together hold all 11 new cells and every rerouted wire
-  (`make eco-drc-windows`). Draws 1 to 5 of the ECO top passed and hold
-  12 of the 44 new cells that the four partitions place (7 in `u_port1`,
-  5 in `u_port2`) and 8,641 of 23,232 points along the rerouted wiring
-  (`make eco-drc-windows-top`, run 021); the other 32 cells were not run
-  in the top's context.
+  (`make eco-drc-windows`). Draws 1 to 11 of the ECO top passed and hold
+  19 of the 44 new cells that the four partitions place (5 in `u_port0`,
+  7 in `u_port1`, 7 in `u_port2`, none in `u_port3`) and 13,404 of 23,232
+  points along the rerouted wiring (`make eco-drc-windows-top`, run 021);
+  the other 25 cells were not run in the top's context.
 - Mutant 24 of the partition survives with the ECO's bench: with the
   sweep at 5 or slower it delays one packet by one lookup cycle, which no
   bound of the interface limits (Karst-EGS Verification Plan, section
