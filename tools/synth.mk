@@ -21,9 +21,9 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 PORT_SYNTH_DIR := $(dir $(PORT_NETLIST))
 TOP_SYNTH_DIR  := $(dir $(TOP_NETLIST))
 
-$(PORT_NETLIST): tools/synth.tcl designs/egs_port.json constraints/egs_port_func.sdc $(PORT_RTL)
+$(PORT_NETLIST): tools/synth.tcl designs/egs_port.json $(PORT_SDC) $(PORT_RTL)
 	rm -rf $(PORT_SYNTH_DIR) && mkdir -p $(PORT_SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl -top egs_port -sdc constraints/egs_port_func.sdc -out $(PORT_SYNTH_DIR) \
+	$(GATESYN) tools/synth.tcl -top egs_port -sdc $(PORT_SDC) -out $(PORT_SYNTH_DIR) \
 	  -threads $(SYNTH_THREADS) -reset rst_n $(PORT_RTL) > $(PORT_SYNTH_DIR)synth.log 2>&1 \
 	  || { tail -n 30 $(PORT_SYNTH_DIR)synth.log; exit 1; }
 	cat $(PORT_SYNTH_DIR)summary.txt
@@ -31,9 +31,9 @@ $(PORT_NETLIST): tools/synth.tcl designs/egs_port.json constraints/egs_port_func
 # The partition is a black box here, and synthesis guesses its pins. With
 # the partition's slow view read as well, the routed top missed setup by
 # 96.7 ps in the pool's east queues (run 010), against +9.1 ps without it.
-$(TOP_NETLIST): tools/synth.tcl design.json constraints/egs_top_func.sdc $(TOP_RTL)
+$(TOP_NETLIST): tools/synth.tcl designs/egs_top.json $(TOP_SDC) $(TOP_RTL)
 	rm -rf $(TOP_SYNTH_DIR) && mkdir -p $(TOP_SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl -top egs_top -sdc constraints/egs_top_func.sdc -out $(TOP_SYNTH_DIR) \
+	$(GATESYN) tools/synth.tcl -top egs_top -sdc $(TOP_SDC) -out $(TOP_SYNTH_DIR) \
 	  -threads $(SYNTH_THREADS) -reset rst_n -reset hresetn -reset trst_n -box egs_port $(TOP_RTL) > $(TOP_SYNTH_DIR)synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_SYNTH_DIR)synth.log; exit 1; }
 	cat $(TOP_SYNTH_DIR)summary.txt
@@ -42,14 +42,14 @@ synth-port: $(PORT_NETLIST)
 synth-top: $(TOP_NETLIST)
 
 # The same synthesis of either level from another copy of the RTL, for an
-# ECO's reference netlist: $(1) output folder, $(2) RTL files
+# ECO's reference netlist: $(1) output folder, $(2) RTL files, $(3) SDC
 synth_port_copy = rm -rf $(1) && mkdir -p $(1) && \
-  $(GATESYN) tools/synth.tcl -top egs_port -sdc constraints/egs_port_func.sdc -out $(1) \
+  $(GATESYN) tools/synth.tcl -top egs_port -sdc $(3) -out $(1) \
     -threads $(SYNTH_THREADS) -reset rst_n $(2) > $(1)/synth.log 2>&1 \
   || { tail -n 30 $(1)/synth.log; exit 1; }
 
 synth_top_copy = rm -rf $(1) && mkdir -p $(1) && \
-  $(GATESYN) tools/synth.tcl -top egs_top -sdc constraints/egs_top_func.sdc -out $(1) \
+  $(GATESYN) tools/synth.tcl -top egs_top -sdc $(3) -out $(1) \
     -threads $(SYNTH_THREADS) -reset rst_n -reset hresetn -reset trst_n -box egs_port $(2) > $(1)/synth.log 2>&1 \
   || { tail -n 30 $(1)/synth.log; exit 1; }
 
