@@ -12,9 +12,26 @@ export FLOW_HOME
 
 json_list = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))$(2)))")
 
-TOP_RTL      := $(call json_list,design.json,['files'])
+TOP_RTL      := $(call json_list,designs/egs_top.json,['files'])
 PORT_RTL     := $(call json_list,designs/egs_port.json,['files'])
-BENCH_FILES  := $(call json_list,design.json,['bench']['files'])
+BENCH_FILES  := $(call json_list,designs/egs_top.json,['bench']['files'])
+
+# ============================================================================
+# Speed grades
+# ============================================================================
+
+# GRADE=892 is the specification's 892.9 MHz, GRADE=1000 the 1.0 GHz grade.
+# A grade's sign-off configurations, design descriptions, constraints and
+# sign-off folders carry its suffix.
+GRADES       := 892 1000
+GRADE        ?= 892
+grade_suffix  = $(if $(filter 1000,$(1)),_1000)
+GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
+GRADE_PERIOD := $(if $(filter 1000,$(GRADE)),1.0,1.12)
+
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
 MACRO_MODELS := $(wildcard tb/macros/*.sv)
 
 # ============================================================================
@@ -58,7 +75,8 @@ rtl-lint:
 # Testbench
 # ============================================================================
 
-# Each run of the sign-off bench, built the way sign-off builds it
+# Each run of the sign-off bench, built the way sign-off builds it, at the
+# grade's period
 BENCH_DIR := $(BUILD)/bench-verilator
 
 bench:
@@ -69,13 +87,13 @@ bench:
 	failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \
-	  $(BENCH_DIR)/obj/egs_tb $$plusargs +period_ns=1.12 > $(BENCH_DIR)/$$name.log 2>&1 || true; \
+	  $(BENCH_DIR)/obj/egs_tb $$plusargs +period_ns=$(GRADE_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 || true; \
 	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "pass  $$name"; \
 	  else \
 	    echo "FAIL  $$name (see $(BENCH_DIR)/$$name.log)"; failed=1; \
 	  fi; \
-	done < <(python3 -c "import json; print(*json.load(open('design.json'))['bench']['plusargs'], sep='\n')"); \
+	done < <(python3 -c "import json; print(*json.load(open('designs/egs_top.json'))['bench']['plusargs'], sep='\n')"); \
 	exit $$failed
 
 # ============================================================================
@@ -83,10 +101,15 @@ bench:
 # ============================================================================
 
 check-port:
-	signoff run signoff/egs_port.toml --only lock,design,bench --out $(BUILD)/signoff-port-check
+	signoff run signoff/egs_port$(GRADE_SUFFIX).toml --only lock,design,bench \
+	  --out $(BUILD)/signoff-port$(GRADE_SUFFIX)-check
 
 check-top:
-	signoff run signoff/egs_top.toml --only lock,design,bench --out $(BUILD)/signoff-top-check
+	signoff run signoff/egs_top$(GRADE_SUFFIX).toml --only lock,design,bench \
+	  --out $(BUILD)/signoff-top$(GRADE_SUFFIX)-check
+
+check-port-1000 check-top-1000:
+	$(MAKE) $(@:-1000=) GRADE=1000
 
 SIGNOFF_JOBS ?= 4
 
@@ -98,12 +121,17 @@ mutants-top:
 
 # The partition is judged on its placed layout, the top on its netlist
 early-port: $(PORT_EARLY_FROM)
-	signoff run signoff/egs_port.toml --early $(PORT_EARLY_FROM) --out $(BUILD)/signoff-port-early
+	signoff run signoff/egs_port$(GRADE_SUFFIX).toml --early $(PORT_EARLY_FROM) \
+	  --out $(BUILD)/signoff-port$(GRADE_SUFFIX)-early
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/egs_top.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff-top-early
+	signoff run signoff/egs_top$(GRADE_SUFFIX).toml --early $(TOP_NETLIST) \
+	  --out $(BUILD)/signoff-top$(GRADE_SUFFIX)-early
 
-signoff-early: early-port early-top
+early-port-1000 early-top-1000:
+	$(MAKE) $(@:-1000=) GRADE=1000
+
+signoff-early: early-port early-top early-port-1000 early-top-1000
 
 equiv-placed-port: $(PORT_PLACED_NETLIST)
 	@test -n "$(PORT_PLACED_NETLIST)" || { echo "$@: the flow names no placed netlist" >&2; exit 1; }
@@ -133,14 +161,12 @@ check-slvt-cases:
 # ============================================================================
 
 # Both levels of the release from a clean tree to GDS, the command on each
-# and the project's own checks, which read the sign-off runs' exports. Then
-# the ECO on the release's databases, the command on both ECO levels, the
-# own checks of the ECO layouts and the hand-off views, which are the ECO's.
-signoff: signoff-port signoff-top
-	$(MAKE) own-checks
-	$(MAKE) signoff-eco-top
-	$(MAKE) own-checks-eco
-	$(MAKE) views-eco
+# level at both grades, the project's own checks of both grades, which read
+# the sign-off runs' exports, and the hand-off views
+signoff: signoff-port signoff-top signoff-port-1000 signoff-top-1000
+	$(MAKE) own-checks GRADE=892
+	$(MAKE) own-checks GRADE=1000
+	$(MAKE) views
 
 own-checks: check-floorplan check-floorplan-top check-cases check-cases-top \
             check-flat check-clock-levels check-flat-cases \
@@ -158,6 +184,12 @@ signoff-port: final-port
 signoff-top: signoff-port final-top sources-top
 	signoff run signoff/egs_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/egs_top
 
+signoff-port-1000: final-port
+	signoff run signoff/egs_port_1000.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/egs_port_1000
+
+signoff-top-1000: signoff-port-1000 final-top sources-top
+	signoff run signoff/egs_top_1000.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/egs_top_1000
+
 # ============================================================================
 # Help
 # ============================================================================
@@ -172,9 +204,9 @@ help:
 	@echo "ci             the steps that CI runs"
 	@echo "signoff        both levels to GDS, their sign-off and the own checks"
 	@echo "own-checks     flat timing, clocks, scan, reset, drop and SLVT on the routed levels"
-	@echo "eco-port       the ECO on the routed partition (eco-top: the top with it)"
-	@echo "own-checks-eco the own checks of the routed levels on the ECO layouts"
+	@echo "GRADE=1000     the 1.0 GHz grade for the bench, checks and own checks (892 by default)"
 
 .PHONY: help rtl-lint bench check-port check-top mutants-port mutants-top early-port early-top \
         signoff-early equiv-placed-port ci signoff own-checks signoff-port signoff-top \
+        signoff-port-1000 signoff-top-1000 check-port-1000 check-top-1000 early-port-1000 early-top-1000 \
         check-slvt check-slvt-cases

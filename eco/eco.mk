@@ -7,7 +7,14 @@
 # under build/eco/NAME, and its layout change is a script on the routed
 # partition, written as the flow variant NAME of both levels.
 
-ECO          := aging_floor
+# No ECO is open on this release. ECO=NAME on make's command line takes
+# eco/NAME to the routed databases of this tree. eco/aging_floor is the ECO
+# of release 1.5 on release 1.4's databases, and is built from that
+# release's commit.
+ECO          ?=
+
+ifneq ($(ECO),)
+
 ECO_SOURCE   := $(BUILD)/eco/$(ECO)
 ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_SCRIPT   := eco/$(ECO)/eco.tcl
@@ -25,7 +32,7 @@ eco_stamp     = $(call flow_stamps,$(1))/eco_$(ECO)
 ECO_KEY := $(ECO_SOURCE)/source.key
 
 $(ECO_KEY): flow-force
-	$(call stage_key,$@,$(ECO_PATCHES) eco/design_json.py design.json designs/egs_port.json \
+	$(call stage_key,$@,$(ECO_PATCHES) eco/design_json.py designs/egs_top.json designs/egs_port.json \
 	  $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/macros/*.sv))
 
 $(ECO_SOURCE)/source.done: $(ECO_KEY)
@@ -33,7 +40,7 @@ $(ECO_SOURCE)/source.done: $(ECO_KEY)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
 	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(patch) &&) true
-	python3 eco/design_json.py design.json $(ECO_SOURCE) > $(ECO_SOURCE)/design.json
+	python3 eco/design_json.py designs/egs_top.json $(ECO_SOURCE) > $(ECO_SOURCE)/design.json
 	python3 eco/design_json.py designs/egs_port.json $(ECO_SOURCE) > $(ECO_SOURCE)/egs_port.json
 	touch $@
 
@@ -125,11 +132,11 @@ check-eco-top-gds-cases: $(call eco_stamp,egs_top).done
 ECO_PORT_SYNTH := $(ECO_SOURCE)/synth/egs_port
 ECO_TOP_SYNTH  := $(ECO_SOURCE)/synth/egs_top
 
-$(ECO_PORT_SYNTH)/egs_port.v: $(ECO_SOURCE)/source.done tools/synth.tcl constraints/egs_port_func.sdc
-	$(call synth_port_copy,$(ECO_PORT_SYNTH),$(addprefix $(ECO_SOURCE)/,$(PORT_RTL)))
+$(ECO_PORT_SYNTH)/egs_port.v: $(ECO_SOURCE)/source.done tools/synth.tcl $(PORT_SDC)
+	$(call synth_port_copy,$(ECO_PORT_SYNTH),$(addprefix $(ECO_SOURCE)/,$(PORT_RTL)),$(PORT_SDC))
 
-$(ECO_TOP_SYNTH)/egs_top.v: $(ECO_SOURCE)/source.done tools/synth.tcl constraints/egs_top_func.sdc
-	$(call synth_top_copy,$(ECO_TOP_SYNTH),$(addprefix $(ECO_SOURCE)/,$(TOP_RTL)))
+$(ECO_TOP_SYNTH)/egs_top.v: $(ECO_SOURCE)/source.done tools/synth.tcl $(TOP_SDC)
+	$(call synth_top_copy,$(ECO_TOP_SYNTH),$(addprefix $(ECO_SOURCE)/,$(TOP_RTL)),$(TOP_SDC))
 
 eco-synth: $(ECO_PORT_SYNTH)/egs_port.v $(ECO_TOP_SYNTH)/egs_top.v
 
@@ -219,3 +226,5 @@ eco-drc-windows-top:
 	  $(addsuffix /drc,$(ECO_DRC_TOP_RUNS))
 
 .PHONY: eco-drc-windows eco-drc-windows-top
+
+endif

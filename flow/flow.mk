@@ -8,8 +8,10 @@ endif
 
 FLOW_ROOT     := $(CURDIR)
 FLOW_CORES    ?= 8
-PORT_SDC      ?= constraints/egs_port_func.sdc
-TOP_SDC       ?= constraints/egs_top_func.sdc
+# Both levels are laid out against the 1.0 GHz constraints, and signed off
+# at both speed grades
+PORT_SDC      ?= constraints/egs_port_1000_func.sdc
+TOP_SDC       ?= constraints/egs_top_1000_func.sdc
 
 # The platform's config.mk sets these after the design's, so they are given
 # on the command line. DFFHQx4 has no scan twin.

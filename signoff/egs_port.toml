@@ -2,7 +2,7 @@
 # egs_port.toml   Sign-off configuration of the port partition
 # ============================================================================
 
-include = ["signoff/egs_port.limits.toml", "signoff/egs_port_common.toml"]
+include = ["signoff/egs_port.limits.toml", "signoff/egs_port_modes.toml", "signoff/egs_port_common.toml"]
 design  = "designs/egs_port.json"
 
 [vars]
@@ -13,56 +13,3 @@ layout = "build/egs_port/results/asap7/egs_port/base"
 synth = "$synth/egs_port.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
-
-# ============================================================================
-# Partition bench
-# ============================================================================
-
-# The partition alone on the top's pool, which shows its pool pins. It checks
-# the bucket in every next-pointer tag, which no pin of the top carries.
-[[extra_bench]]
-top       = "egs_port_tb"
-files     = ["rtl/egs_sram_256x32.sv",
-             "rtl/egs_pool_round_robin.sv",
-             "rtl/egs_pool_write_queue.sv",
-             "rtl/egs_pool_read_queue.sv",
-             "rtl/egs_pool_free_list.sv",
-             "rtl/egs_pool_free_queue.sv",
-             "rtl/egs_pool_allocator.sv",
-             "rtl/egs_pool_desc_arbiter.sv",
-             "rtl/egs_pool_next_arbiter.sv",
-             "rtl/egs_west_slice.sv",
-             "rtl/egs_east_queue.sv",
-             "rtl/egs_pool.sv",
-             "tb/egs_model.sv",
-             "tb/egs_stimulus_pkg.sv",
-             "tb/egs_port_tb.sv"]
-inc       = []
-plusargs  = ["+test=rotation", "+test=rotation +seed=2"]
-defines   = []
-timescale = "1ns/1ps"
-
-# ============================================================================
-# Faults
-# ============================================================================
-
-# Bit 63 of one counter word is never set by traffic, so only the memory
-# BIST of the bench can find it stuck
-[[fault]]
-name  = "counter_bank_stuck_bit"
-patch = "tests/cases/fault_port_stuck_bit.patch"
-fails = "bench:run/test=bist"
-
-# An append in the cycle that drains the head bucket is left out of the
-# head's rotation, against the append-at-rotation rule
-[[fault]]
-name  = "drain_append_off_rotation"
-patch = "tests/cases/fault_port_append_rotation.patch"
-fails = "bench:run/test=order"
-
-# In the cycle after a drain moves the head, an append takes its bucket
-# from the old head (design review S1)
-[[fault]]
-name  = "append_from_old_head"
-patch = "tests/cases/s1_append_rotation.patch"
-fails = "bench:run/test=order"

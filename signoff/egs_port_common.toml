@@ -1,81 +1,6 @@
 # ============================================================================
-# egs_port_common.toml   Modes, budgets and macros of the partition
+# egs_port_common.toml   Macros, scan, bench and faults of the partition
 # ============================================================================
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/egs_port_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/egs_port_bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/egs_port_shift.sdc"]
-
-# ============================================================================
-# Port budgets
-# ============================================================================
-
-# The partition's share of each boundary path through the top. The
-# next-pointer response comes late from the top's next banks, every other
-# input from a top register, and every output goes to top logic.
-[[timing.port]]
-name       = "pool_nrsp_*"
-modes      = ["func", "bist", "shift"]
-input_ns   = [0.0, 0.700]
-
-[[timing.port]]
-name       = "scan_*"
-modes      = ["func", "bist", "shift"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name       = "enq_*"
-modes      = ["func", "bist", "shift"]
-input_ns   = [0.0, 0.400]
-output_ns  = [0.0, 0.600]
-
-[[timing.port]]
-name       = "deq_credit"
-modes      = ["func", "bist", "shift"]
-input_ns   = [0.0, 0.400]
-
-[[timing.port]]
-name       = "pool_*"
-modes      = ["func", "bist", "shift"]
-input_ns   = [0.0, 0.400]
-output_ns  = [0.0, 0.600]
-
-[[timing.port]]
-name       = "cfg_*"
-modes      = ["func", "bist", "shift"]
-input_ns   = [0.0, 0.400]
-output_ns  = [0.0, 0.600]
-
-[[timing.port]]
-name       = "bist_*"
-modes      = ["func", "bist", "shift"]
-input_ns   = [0.0, 0.400]
-output_ns  = [0.0, 0.600]
-
-[[timing.port]]
-name       = "rst_n"
-modes      = ["func", "bist", "shift"]
-input_ns   = [0.0, 0.400]
-
-# Drive and load of every port, the clock included
-[[timing.port]]
-name       = "*"
-modes      = ["func", "bist", "shift"]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 10
 
 # ============================================================================
 # Macros
@@ -106,3 +31,62 @@ reason = "Flops become scan flops after the floorplan and are stitched after glo
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Partition bench
+# ============================================================================
+
+# The partition alone on the top's pool, which shows its pool pins. It checks
+# the bucket in every next-pointer tag, which no pin of the top carries.
+[[extra_bench]]
+top       = "egs_port_tb"
+files     = ["rtl/egs_sram_256x32.sv",
+             "rtl/egs_pool_round_robin.sv",
+             "rtl/egs_pool_write_queue.sv",
+             "rtl/egs_pool_read_queue.sv",
+             "rtl/egs_pool_free_list.sv",
+             "rtl/egs_pool_free_queue.sv",
+             "rtl/egs_pool_allocator.sv",
+             "rtl/egs_pool_desc_arbiter.sv",
+             "rtl/egs_pool_next_arbiter.sv",
+             "rtl/egs_west_slice.sv",
+             "rtl/egs_east_queue.sv",
+             "rtl/egs_pool.sv",
+             "tb/egs_model.sv",
+             "tb/egs_stimulus_pkg.sv",
+             "tb/egs_port_tb.sv"]
+inc       = []
+plusargs  = ["+test=rotation", "+test=rotation +seed=2"]
+defines   = []
+timescale = "1ns/1ps"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Bit 63 of one counter word is never set by traffic, so only the memory
+# BIST of the bench can find it stuck
+[[fault]]
+name  = "counter_bank_stuck_bit"
+patch = "tests/cases/fault_port_stuck_bit.patch"
+fails = "bench:run/test=bist"
+
+# An append in the cycle that drains the head bucket is left out of the
+# head's rotation, against the append-at-rotation rule
+[[fault]]
+name  = "drain_append_off_rotation"
+patch = "tests/cases/fault_port_append_rotation.patch"
+fails = "bench:run/test=order"
+
+# In the cycle after a drain moves the head, an append takes its bucket
+# from the old head (design review S1)
+[[fault]]
+name  = "append_from_old_head"
+patch = "tests/cases/s1_append_rotation.patch"
+fails = "bench:run/test=order"
+
+# A written 4 is stored as 4, against the floor of the AGING interval
+[[fault]]
+name  = "aging_four_kept"
+patch = "tests/cases/fault_port_aging_four.patch"
+fails = "bench:run/test=registers"

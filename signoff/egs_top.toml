@@ -2,8 +2,9 @@
 # egs_top.toml   Sign-off configuration of the shared top
 # ============================================================================
 
-include = ["signoff/egs_top.limits.toml", "signoff/egs_top_sources.toml", "signoff/egs_top_common.toml"]
-design  = "design.json"
+include = ["signoff/egs_top.limits.toml", "signoff/egs_top_modes.toml", "signoff/egs_top_sources.toml",
+           "signoff/egs_top_common.toml"]
+design  = "designs/egs_top.json"
 
 [vars]
 synth  = "build/synth/egs_top"
@@ -25,31 +26,4 @@ name = "egs_port"
 lef  = "$port/egs_port.lef"
 gds  = "$port/6_final.gds"
 lib  = { slow = "$port/egs_port_slow.lib", typical = "$port/egs_port_typical.lib", fast = "$port/egs_port_fast.lib" }
-
-# ============================================================================
-# Faults
-# ============================================================================
-
-# Bits 31:11 of a next word are written 0 and never read by traffic, so
-# only the memory BIST of the bench can find bit 31 stuck at 1
-[[fault]]
-name  = "next_bank_stuck_bit"
-patch = "tests/cases/fault_top_stuck_bit.patch"
-fails = "bench:run/test=bist"
-
-# An append to an empty level leaves the head where it was, against the
-# append-at-rotation rule. A break of the free-list rule is not planted,
-# because with the pop's wait for queued link writes removed no bench run
-# started a pop while one was queued.
-[[fault]]
-name  = "empty_append_off_rotation"
-patch = "tests/cases/fault_top_append_empty.patch"
-fails = "bench:run/test=order"
-
-# Next bank 6 keeps port 3 first among link writes after its own grant, as
-# mutant 17 of the first draw does. No pin shows the bank of a link write,
-# so only the round robin's turn assertions see it.
-[[fault]]
-name  = "next_bank_turn"
-patch = "tests/cases/fault_top_turn.patch"
-fails = "bench:run/test=backlog"
+report = "build/signoff/egs_port/report.json"

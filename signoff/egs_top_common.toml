@@ -1,22 +1,6 @@
 # ============================================================================
-# egs_top_common.toml   Modes, macros and crossings of the top
+# egs_top_common.toml   Macros, crossings, scan and faults of the top
 # ============================================================================
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/egs_top_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/egs_top_bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/egs_top_shift.sdc"]
 
 # ============================================================================
 # Macros
@@ -114,3 +98,31 @@ workload = "test=workload"
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE. The slave takes every SEQ transfer as NONSEQ and answers BUSY as IDLE, so it reads HTRANS[1] alone."
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Bits 31:11 of a next word are written 0 and never read by traffic, so
+# only the memory BIST of the bench can find bit 31 stuck at 1
+[[fault]]
+name  = "next_bank_stuck_bit"
+patch = "tests/cases/fault_top_stuck_bit.patch"
+fails = "bench:run/test=bist"
+
+# An append to an empty level leaves the head where it was, against the
+# append-at-rotation rule. A break of the free-list rule is not planted,
+# because with the pop's wait for queued link writes removed no bench run
+# started a pop while one was queued.
+[[fault]]
+name  = "empty_append_off_rotation"
+patch = "tests/cases/fault_top_append_empty.patch"
+fails = "bench:run/test=order"
+
+# Next bank 6 keeps port 3 first among link writes after its own grant, as
+# mutant 17 of the first draw does. No pin shows the bank of a link write,
+# so only the round robin's turn assertions see it.
+[[fault]]
+name  = "next_bank_turn"
+patch = "tests/cases/fault_top_turn.patch"
+fails = "bench:run/test=backlog"
