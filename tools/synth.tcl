@@ -19,8 +19,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # Libraries
 # ============================================================================
 
-# RVT and LVT at the slow corner. SLVT is left out, which keeps its share of
-# the cells at zero against the ceiling of 28%.
+# RVT and LVT at the slow corner. SLVT is left to the layout's repair,
+# which swaps it in only on paths that miss the clock.
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT} {
   read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
@@ -68,6 +68,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # ============================================================================
 # Build
 # ============================================================================
+
+# Paths between registers are built 5% short of the period, which leaves
+# room for the wires and the clock skew that placement adds.
+set_layout_estimate -figures {derate 0.05}
 
 set_thread_count [lindex [dict get $settings -threads] end]
 synthesize -stages $out_dir/stages
