@@ -15,7 +15,9 @@ export FLOW_SCRIPTS         = $(FLOW_ROOT)/flow/scripts
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-export ASAP7_USE_VT         = RVT LVT
+# SLVT is open to the repair after the tree, which swaps it in on the paths
+# that miss 1.0 ns (run 023)
+export ASAP7_USE_VT         = RVT LVT SLVT
 export CORNER               = WC
 export CORNERS              = slow fast
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef

@@ -16,7 +16,9 @@ export PORT_VIEWS           = $(FLOW_ROOT)/build/egs_port/results/asap7/egs_port
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-export ASAP7_USE_VT         = RVT LVT
+# SLVT is open to the repair after the tree, which swaps it in on the paths
+# that miss 1.0 ns (run 023)
+export ASAP7_USE_VT         = RVT LVT SLVT
 export CORNER               = WC
 export CORNERS              = slow fast
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -69,6 +71,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 export PLACE_DENSITY        = 0.60
 export TNS_END_PERCENT      = 100
+
+# Timing-driven placement at 1.0 ns pulled the crossbar's nets into the
+# mouth of the east corridor, and global routing overflowed by 7,829 tracks
+# there (run 022). Placed for wire alone the top overflowed by 240, and the
+# repair after the tree met the clock on every path but two (run 023).
+export GPL_TIMING_DRIVEN    = 0
 
 # ----------------------------------------------------------------------------
 # Clock tree

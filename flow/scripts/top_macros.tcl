@@ -125,14 +125,16 @@ dict for {bank macros} $banks {
 }
 
 # ----------------------------------------------------------------------------
-# East output registers
+# East output and credit registers
 # ----------------------------------------------------------------------------
 
-# The dequeue outputs have 390 ps inside the top against a 730 ps budget
-# outside it. Left to the placer, some of their registers stayed in the
-# spine, 150 um from the east pins, and missed by up to 131 ps. A region
-# at the corridor's east end holds them next to their pins, so the long
-# wire falls in the full-cycle path from the banks instead.
+# The dequeue outputs have 236 ps inside the top at 1.0 ns against a 730 ps
+# budget outside it. Left to the placer, some of their registers stayed in
+# the spine, 150 um from the east pins, and missed by up to 131 ps. A
+# region at the corridor's east end holds them next to their pins, so the
+# long wire falls in the full-cycle path from the banks instead. The
+# credit inputs have the same 236 ps, and their registers missed by up to
+# 49.8 ps outside the region (run 022), so they are held there too.
 set region_width 16.0
 set region [odb::dbRegion_create $block east_outputs]
 $region setRegionType EXCLUSIVE
@@ -141,11 +143,11 @@ odb::dbBox_create $region [expr { round(($core_x1 - $region_width) * $dbu) }] \
 set group [odb::dbGroup_create $region east_outputs]
 set members 0
 foreach inst [$block getInsts] {
-  if { [regexp {^u_pool\.g_port\\?\[\d\\?\]\.u_east\.deq_(data|valid)_q} [$inst getName]] } {
+  if { [regexp {^u_pool\.g_port\\?\[\d\\?\]\.u_east\.(deq_(data|valid)_q|credit_q)} [$inst getName]] } {
     $group addInst $inst
     incr members
   }
 }
-utl::info FLW 933 [format "%d dequeue output registers held in %.1f x %.1f um at the corridor's east end" \
+utl::info FLW 933 [format "%d dequeue output and credit registers held in %.1f x %.1f um at the corridor's east end" \
   $members $region_width [expr { $corridor_y1 - $corridor_y0 }]]
 
