@@ -50,7 +50,7 @@ set_load 10 [all_outputs]
 #   inputs        top flop and wire to the pin            400        686
 #   pool_nrsp_*   next bank read and return mux           700        386
 #   outputs       wire and logic into a top flop          600        486
-#   scan_*        40% of the clock                        448        638
+#   scan_*        40% at the top's pins and its wire      698        388
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
@@ -108,10 +108,11 @@ set_input_delay  {*}$core_edge -min 0   $bist_inputs
 set_output_delay {*}$core_edge -max 600 $bist_outputs
 set_output_delay {*}$core_edge -min 0   $bist_outputs
 
-# Scan at 40% of the clock
+# Scan at 40% of the clock at the top's north pins, and 250 ps for the
+# top's wire from there, which runs up to 290 um to a south partition
 set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$core_edge -max 448 $scan_inputs
+set_input_delay  {*}$core_edge -max 698 $scan_inputs
 set_input_delay  {*}$core_edge -min 0   $scan_inputs
-set_output_delay {*}$core_edge -max 448 $scan_outputs
+set_output_delay {*}$core_edge -max 698 $scan_outputs
 set_output_delay {*}$core_edge -min 0   $scan_outputs
