@@ -836,23 +836,35 @@ the output registers and the credit registers are placed at the east pins.
 6.1 Clocks
 ----------
 
-The block has the three clocks below, asynchronous to each other.
+The core clock has two speed grades, the specification's 892.9 MHz and
+the 1000 grade at 1.0 GHz. Function, throughput and latency in cycles are
+the same in both. One layout of each level is built against the 1.0 GHz
+constraints and serves both grades. It is signed off against the 892.9 MHz
+limits, which are unchanged, and against the limits of the 1000 grade.
 
-====== ========= ========== =====================================================
-Clock  Period    Pin edge   Domain
-====== ========= ========== =====================================================
-clk    1.12 ns   north      scheduler, pool, edge logic, register targets, BIST
-hclk   2.0 ns    north      AHB-Lite slave and the bridge's host side
-tck    20 ns     north      TAP
-====== ========= ========== =====================================================
+The block has the three clocks below, asynchronous to each other. Only
+``clk`` differs between the grades.
+
+====== ========== ========== ========== =====================================================
+Clock  892.9 MHz  1000 grade Pin edge   Domain
+====== ========== ========== ========== =====================================================
+clk    1.12 ns    1.0 ns     north      scheduler, pool, edge logic, register targets, BIST
+hclk   2.0 ns     2.0 ns     north      AHB-Lite slave and the bridge's host side
+tck    20 ns      20 ns      north      TAP
+====== ========== ========== ========== =====================================================
+
+These are the periods of the ``func`` and ``bist`` modes. The modes of
+section 6.2 are given at 892.9 MHz, and in the 1000 grade they differ only
+in ``clk``, which is 1.0 ns in ``func`` and ``bist``. The shift mode runs
+``clk`` and ``hclk`` at 10 ns in both grades.
 
 Setup uncertainty is 34 ps and hold uncertainty 8 ps for each clock.
 Setup and hold are met at SS (0.63 V, 100 C) and at FF, with 5% OCV, in
-each mode. The top's tree balances its port registers and the
-partitions' clock pins against the insertion delay that the partition's
-timing view gives. The mean clock arrival at a partition's port registers
-and at the top registers they exchange data with must differ by at most
-30 ps at each corner.
+each mode and at each grade. The top's tree balances its port registers
+and the partitions' clock pins against the insertion delay that the
+partition's timing view gives. The mean clock arrival at a partition's port
+registers and at the top registers they exchange data with must differ by
+at most 30 ps at each corner.
 
 The mean clock arrival at the port registers of each routed level is
 listed below, from the sign-off runs of run 010.
@@ -1386,58 +1398,87 @@ Power Plan, sections 5 and 6.
 --------
 
 The top's port budgets are those of the requirements, counted from the
-mean clock arrival. They are listed below with the time left inside the
-block after the setup uncertainty.
+mean clock arrival at the registers. They are kept in ps at both grades.
+Most of the east budget is wire across the die, which a faster clock does
+not shorten. Scaled by the period, the west and east budgets would leave
+only 451 ps (505 x 1.0/1.12) and 652 ps outside the block, which that wire
+can not meet. The shorter period is taken from the time inside the block
+instead. The budgets are listed below with the time left inside after the
+setup uncertainty at each grade.
 
-============ =================================== ============ ============
-Edge         Ports                               Budget       Left inside
-============ =================================== ============ ============
-West         ``enqP_*``                          505 ps       581 ps
-East         ``deqP_*``                          730 ps       356 ps
-North        ``ahb_*``                           1.0 ns       966 ps
-North        ``jtag_*``                          40% of tck   11.97 ns
-North        ``scan_en``, chains 0 to 32         40% of clk   638 ps
-North        chain 33                            40% of hclk  1.17 ns
-============ =================================== ============ ============
+============ =================================== ============ ============ ============
+Edge         Ports                               Budget       Left inside  Left inside
+                                                              1.12 ns      1.0 ns
+============ =================================== ============ ============ ============
+West         ``enqP_*``                          505 ps       581 ps       461 ps
+East         ``deqP_*``                          730 ps       356 ps       236 ps
+North        ``ahb_*``                           1.0 ns       966 ps       966 ps
+North        ``jtag_*``                          40% of tck   11.97 ns     11.97 ns
+North        ``scan_en``, chains 0 to 32         40% of clk   638 ps       566 ps
+North        chain 33                            40% of hclk  1.17 ns      1.17 ns
+============ =================================== ============ ============ ============
 
 The time left inside for the scan ports is given at the functional clocks.
+The 236 ps left at the east edge at 1.0 GHz hold no wire across the die,
+so the dequeue output registers and the credit registers are held together
+in the east output region of section 8.2, next to their pins. The
+asynchronous inputs ``rst_n``, ``hresetn`` and ``trst_n`` and the
+clock-domain crossings of section 6.4 are bounded to one core period,
+1,120 ps at 892.9 MHz and 1,000 ps at 1.0 GHz.
 
 10.2 Partition
 --------------
 
 Each partition output is driven from a flop. The partition's budgets are
 shares of the top's paths through its pins. Each path must fit one period
-less the setup uncertainty, 1,086 ps, with the planning figures of section
-5.8 and the lengths of section 8.2. The shares are derived below.
+less the setup uncertainty, 1,086 ps at 892.9 MHz and 966 ps at 1.0 GHz,
+with the planning figures of section 5.8 and the lengths of section 8.2.
+The top's side of each path is wire and SRAM time, which the faster clock
+does not shorten. At 1.0 ns the 120 ps that the grade removes therefore
+come out of the partition's share and out of the margin that the top held
+over its estimates, and the top keeps some margin on every path. The
+shares are derived below for both grades.
 
-===================== ================================================== ========= =========
-Ports                 Other end in the top                               Budget    Left here
-===================== ================================================== ========= =========
-inputs from top flops 60 ps flop and up to 290 um of wire, 350 ps        400 ps    686 ps
-``pool_nrsp_*``       264 ps SRAM, 195 ps return select, 158 um, 617 ps  700 ps    386 ps
-pool requests         158 um, 325 ps crossbar select, 55 ps setup,       600 ps    486 ps
+===================== ================================================== ========= ========= ========= =========
+Ports                 Other end in the top                               Budget    Left here Budget    Left here
+                                                                         1.12 ns   1.12 ns   1.0 ns    1.0 ns
+===================== ================================================== ========= ========= ========= =========
+inputs from top flops 60 ps flop and up to 290 um of wire, 350 ps        400 ps    686 ps    400 ps    566 ps
+``pool_nrsp_*``       264 ps SRAM, 195 ps return select, 158 um, 617 ps  700 ps    386 ps    640 ps    326 ps
+pool requests         158 um, 325 ps crossbar select, 55 ps setup,       600 ps    486 ps    590 ps    376 ps
                       about 30 ps of hold buffers, 568 ps
-other outputs         up to 278 um, 195 ps read select, 30 ps setup      600 ps    486 ps
-``scan_*``            40% of the clock at the top's pins                 40%       638 ps
-===================== ================================================== ========= =========
+other outputs         up to 278 um, 195 ps read select, 30 ps setup,     600 ps    486 ps    530 ps    436 ps
+                      about 503 ps
+``scan_*``            40% of the clock at the top's north pins, and      698 ps    388 ps    650 ps    316 ps
+                      250 ps of wire from there to a south partition
+                      (up to 290 um)
+===================== ================================================== ========= ========= ========= =========
 
 The inputs from top flops are ``rst_n``, ``enq_valid``, ``enq_data``,
 ``deq_credit``, ``pool_alloc_*``, ``pool_free_count``, the pool readies,
 ``cfg_*`` inputs and ``bist_start``. The pool requests are
-``pool_dwr_*``, ``pool_lwr_*``, ``pool_nrd_*`` and ``pool_pick_*``. The
-top takes descriptor and link writes into queue registers, while a
-next-pointer read or a pick that finds its queue empty passes the crossbar
-to a bank in the same cycle, which is the path budgeted above. The other
-outputs are ``enq_ready``, ``pool_alloc_take``, ``cfg_ack``,
-``cfg_rdata``, ``bist_done`` and ``bist_fail``. The minimum delay of each
-port is 0.
+``pool_dwr_*``, ``pool_lwr_*``, ``pool_nrd_*`` and ``pool_pick_*``, and
+``pool_alloc_take`` is constrained with them. The top takes descriptor and
+link writes into queue registers, while a next-pointer read or a pick that
+finds its queue empty passes the crossbar to a bank in the same cycle,
+which is the path budgeted above. The other outputs are ``enq_ready``,
+``cfg_ack``, ``cfg_rdata``, ``bist_done`` and ``bist_fail``. The minimum
+delay of each port is 0.
 
 ``pool_nrsp_next`` comes from the next bank in the cycle after the read,
-which is why the response is late. The 386 ps left in the partition carry
-its fanout to the 144 sub-list head registers and their setup. The scan
-ports keep the top's 40% of the clock although the top adds up to 290 um
-of wire. The partition's scan paths from pin to first flop and from last
-flop to pin hold no logic, about 100 ps, which leaves room for that wire.
+which is why the response is late. The 386 ps left in the partition at
+892.9 MHz, and 326 ps at 1.0 GHz, carry its fanout to the 144 sub-list
+head registers and their setup.
+
+The scan ports take 40% of the clock at the top's north pins and 250 ps
+more for the top's wire from those pins to a south partition. Up to release
+1.5 the partition took 40% of the clock alone, and its scan paths were
+taken to be short enough to leave room for that wire. They were not, in
+release 1.5's layout either. In run 023 the partition met its 40% with
+395 ps from its last chain flop to ``scan_out``, the top added up to 148 ps
+of wire from a south partition to the north pins, and at 1.0 ns the routed
+top missed ``scan_out[22]`` and ``scan_out[15]`` by 14.2 and 11.3 ps. The
+250 ps cover that wire at both grades.
 
 
 11 Figures from runs
