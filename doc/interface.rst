@@ -743,3 +743,41 @@ The top serves the requests under the rules below.
 - A descriptor read for dequeue returns the data of the descriptor write
   of the same ID.
 - Each port's descriptors leave east in pick order.
+
+11 Port timing
+==============
+
+Karst-EGS has two speed grades, the specification's 892.9 MHz and the 1000
+grade at 1.0 GHz. They differ only in the period of ``clk``, and function,
+throughput and latency in cycles are the same in both. The clocks of each
+grade are listed below.
+
+====== ========== ========== ========== ==========
+Clock  892.9 MHz  1000 grade Shift mode Domain
+====== ========== ========== ========== ==========
+clk    1.12 ns    1.0 ns     10 ns      core
+hclk   2.0 ns     2.0 ns     10 ns      AHB-Lite
+tck    20 ns      20 ns      20 ns      JTAG
+====== ========== ========== ========== ==========
+
+The budgets of the top's edges are counted from the mean clock arrival at
+the registers. The west, east and AHB-Lite budgets are given in ps and are
+the same in both grades. The time left inside the block is the period less
+the budget and the 34 ps setup uncertainty, and is listed below for each
+grade.
+
+======= ================================ ======= ============ ============ ============
+Edge    Ports                            Clock   Budget       Left inside  Left inside
+                                                              1.12 ns      1.0 ns
+======= ================================ ======= ============ ============ ============
+West    ``enqP_*``                       clk     505 ps       581 ps       461 ps
+East    ``deqP_*``                       clk     730 ps       356 ps       236 ps
+North   ``ahb_*``                        hclk    1.0 ns       966 ps       966 ps
+North   ``jtag_*``                       tck     40% of tck   11.97 ns     11.97 ns
+North   ``scan_en``, chains 0 to 32      clk     40% of clk   638 ps       566 ps
+North   chain 33                         hclk    40% of hclk  1.17 ns      1.17 ns
+======= ================================ ======= ============ ============ ============
+
+The time left for the scan ports is given at the functional clocks. The
+port budgets of ``egs_port`` at both grades are derived in Karst-EGS
+Specification, section 10.2.
