@@ -443,3 +443,60 @@ F7               The outline's figure is reported as an estimate      ``floorpla
                  from synthesized cells; the check gives the
                  verdict.
 ================ ==================================================== ==========================================
+
+4 Review of the 1000 grade
+==========================
+
+The 1000 grade runs ``clk`` at 1.0 GHz (1.0 ns). One layout of each level
+is built against the 1.0 GHz constraints and is signed off at both grades,
+against the 892.9 MHz limits of the specification and against the limits
+of the 1000 grade. Function, throughput, latency in cycles and the outlines
+are unchanged. The change was reviewed against the requirements and the
+plan as the earlier reviews were, and each finding came with a case that
+fails. The findings are listed below.
+
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| Finding          | Failing case                                   | Severity | Fix, or reason for none                      | Covered by                       |
++==================+================================================+==========+==============================================+==================================+
+| G1 Grade's       | The bench, the power analysis or one of the    | high     | Each grade has its own design descriptions   | sign-off ``bench`` and ``power`` |
+| period in every  | project's own checks reads the other grade's   |          | and sign-off configurations. Each of the     | at each grade's period in each   |
+| check            | constraints or sign-off run. It then judges    |          | project's own checks takes ``GRADE`` and     | configuration, ``make own-checks |
+|                  | the 1000 grade at 1.12 ns, or the 892.9 MHz    |          | fails on the other grade's inputs.           | GRADE=1000``, the failing cases  |
+|                  | grade at 1.0 ns, and its verdict holds for the |          |                                              | of each check run with the other |
+|                  | wrong period.                                  |          |                                              | grade's inputs                   |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| G2 Static drop   | Power grows with the clock, so release 1.5's   | medium   | The top's 1000 configuration names the       | sign-off ``ir`` in               |
+| at 1.0 GHz       | top drop of 1.58% becomes about 1.77% against  |          | partition's 1000 run as the report of its    | ``egs_top_1000``, ``make ir-top  |
+|                  | the top's share of 1.9%. A top run that takes  |          | macro. The project's drop analysis takes the | GRADE=1000``                     |
+|                  | the partition's power from the partition's     |          | SRAM figures scaled by 1.12, 2.24 and 1.344  |                                  |
+|                  | 892.9 MHz run counts the partitions at their   |          | mW.                                          |                                  |
+|                  | 892.9 MHz power.                               |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| G3 Release gate  | One class of path still misses 1.0 ns after    | medium   | The 892.9 MHz grade is then the gate and     | ``make signoff``                 |
+| with the grade   | three recorded attempts. A release run with    |          | runs with ``--release``. The 1000 grade runs |                                  |
+| open             | ``--release`` on all four configurations then  |          | without it and reports OPEN with its items   |                                  |
+|                  | stops on the 1000 grade, and the 892.9 MHz     |          | in ``signoff/pending``. Its constraints join |                                  |
+|                  | grade is not released either.                  |          | the hand-off views only once it passes.      |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| G4 Edge budgets  | Scaled by the period, the west and east        | high     | The budgets stay in ps at both grades. The   | sign-off ``timing`` in           |
+| kept in ps       | budgets would leave 505 x 1.0/1.12 = 451 ps    |          | east output and credit registers are held in | ``egs_top_1000`` (port budgets,  |
+|                  | and 652 ps outside the block, which the chip's |          | an exclusive region at the east end of the   | slack in every mode)             |
+|                  | wire across the die can not meet. Kept in ps,  |          | corridor, next to their pins.                |                                  |
+|                  | they leave only 461 and 236 ps inside the      |          |                                              |                                  |
+|                  | block.                                         |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| G5 Area inside   | The die-area goals of 13,230 and 80,550 um2    | medium   | Threshold swaps, which take no area, come    | ``make check-floorplan``, ``make |
+| the fixed        | fix the outlines. Any fix for speed must fit   |          | first. Synthesis builds with a 5% derate     | check-floorplan-top``, sign-off  |
+| outlines         | the same rows at 54% and 52% utilization,      |          | (0.1% of the partition's area), and the      | ``goals`` (die_area_um2)         |
+|                  | within 3 points at placement, or the floorplan |          | counter's update uses a carry-select add     |                                  |
+|                  | checks fail.                                   |          | (2.3 um2). The floorplan checks judge the    |                                  |
+|                  |                                                |          | utilization at placement.                    |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| G6 Partition     | The partition met its 40% of the clock with    | high     | The partition's scan budget is 40% of the    | sign-off slack of the            |
+| scan budget      | 395 ps from its last chain flop to             |          | clock plus 250 ps, 698 ps at 892.9 MHz and   | ``scan_out`` ports in            |
+|                  | ``scan_out``. The top adds up to 148 ps of     |          | 650 ps at 1.0 GHz (Karst-EGS Specification,  | ``egs_top_1000`` and             |
+|                  | wire from a south partition to the north pins, |          | section 10.2).                               | ``egs_top``, run 023 and the run |
+|                  | and at 1.0 ns the routed top missed            |          |                                              | after it                         |
+|                  | ``scan_out[22]`` and ``scan_out[15]`` by 14.2  |          |                                              |                                  |
+|                  | and 11.3 ps (run 023).                         |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
