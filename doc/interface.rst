@@ -20,7 +20,8 @@ written to be verified from.
 All signals are active high unless the name ends in ``_n``. Every stream
 signal of the core is sampled on the rising edge of ``clk``. A transfer on
 a valid/ready stream happens in a cycle in which both are high. A cycle is
-one period of ``clk`` (1.12 ns). ``BUCKETS`` is the number of buckets in
+one period of ``clk`` (1.12 ns at 892.9 MHz, 1.0 ns in the 1000 grade,
+section 11). ``BUCKETS`` is the number of buckets in
 each level (6 in this design, 4 to 12 accepted). ``D`` is the number of
 descriptors in the pool (2,048).
 
@@ -32,7 +33,7 @@ The table below lists every port of ``egs_top``.
 ================== ===== ====== ======= ==================================================
 Port               Dir   Width  Clock   Function
 ================== ===== ====== ======= ==================================================
-clk                in    1      --      core clock, 892.9 MHz
+clk                in    1      --      core clock, 892.9 MHz or 1.0 GHz
 rst_n              in    1      async   core reset, active low
 hclk               in    1      --      AHB-Lite clock, 500 MHz, asynchronous to clk
 hresetn            in    1      async   AHB-Lite reset, active low

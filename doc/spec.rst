@@ -7,7 +7,8 @@ Karst-EGS Specification
 =========================
 
 Karst-EGS is a four-port calendar-queue egress scheduler in ASAP7 at
-892.9 MHz (1.12 ns). One port partition, ``egs_port``, is hardened once and
+892.9 MHz (1.12 ns), with a second speed grade at 1.0 GHz (1.0 ns) on the
+same layout. One port partition, ``egs_port``, is hardened once and
 placed four times (``u_port0`` to ``u_port3``) under the shared top,
 ``egs_top``. A partition counts the bytes of each flow, turns the count into
 one of eight strict levels and a bucket of that level's calendar, and picks
@@ -522,7 +523,8 @@ access word held stable until it is acknowledged. On ``clk`` it reaches the
 top registers, or a partition over ``cfg_*``, where it completes two cycles
 after ``cfg_req``. Counted from the RTL's registers with the clocks at 2.0
 and 1.12 ns, a legal access holds HREADYOUT low for 8 or 9 ``hclk``
-cycles to a partition register and for about 7 to a top register. The
+cycles (at 1.0 ns the core side takes fewer nanoseconds, and the count can
+only fall) to a partition register and for about 7 to a top register. The
 testbench does not measure it.
 
 Each reset is also synchronised into the other domain. The bridge clears
@@ -600,7 +602,8 @@ Two operations in three cycles at 1.12 ns give
    (2 / 3) / 1.12 ns = 595.2 Mpps
 
 which is the minimum-frame rate of 400GbE. The clock is 1.5 times that
-rate, 892.9 MHz. The testbench's sustained workload measured 666 enqueues
+rate, 892.9 MHz. The 1000 grade gives the same rate with 12% to spare,
+since throughput is counted in cycles. The testbench's sustained workload measured 666 enqueues
 and 666 dequeues per 1,000 cycles on its slowest port (run 010).
 
 5.2 Bank loads
@@ -1014,7 +1017,7 @@ March C- makes ten accesses to each word (w0, r0 w1, r1 w0, r0 w1, r1 w0,
 r0), so one engine needs 10 x 256 = 2,560 cycles with its macros in
 parallel. Each engine takes one cycle to start and four to drain its last
 compare, 2,565 in all, within the interface bound of 2,600 cycles. At
-1.12 ns a run takes 2.9 us. The engines run in the ``bist`` mode at the
+1.12 ns a run takes 2.9 us, and 2.6 us at 1.0 ns. The engines run in the ``bist`` mode at the
 functional clock. Each compares every read with the expected bit over two
 cycles, the next banks' upper 32 bits aside. The gate-level testbench of
 sign-off, memory BIST among its runs, passed on both netlists (run 010).
@@ -1201,10 +1204,11 @@ East         201.768 to 319.032 um  ``deq*`` pins, east queues, two thirds of th
 
 The east output region is an exclusive placement region of 16.0 x 23.76
 um at the corridor's east end (x 303.032 to 319.032 um). It holds the 260
-dequeue output registers (``deq_data_q``, ``deq_valid_q``) 1.1 to 17.1 um
-from their pins, because the outputs have 390 ps inside the top against
-730 ps outside. The long wire from the banks then falls in their
-full-cycle path.
+dequeue output registers (``deq_data_q``, ``deq_valid_q``) and the four
+credit registers (``credit_q``, from release 2.0) 1.1 to 17.1 um
+from their pins, because those ports have 356 ps inside the top at
+892.9 MHz and 236 ps at 1.0 GHz against 730 ps outside. The long wire
+from the banks then falls in the full-cycle path behind the registers.
 
 The west slices are left to the placer. A region for them inside the
 spine, where the corridor meets it, took 570 um2 of the rows between the
