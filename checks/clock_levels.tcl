@@ -22,8 +22,9 @@
 #     within the bar of the mean over all flops of all levels;
 #   - so does the mean of each group of flops, which is where a partition
 #     whose tree is offset from the top's shows whole.
-# For clk at 1120 ps the bar is 56 ps, for hclk at 2000 ps 100 ps. SRAM
-# clock pins are reported, with their offset, and not held, as in sign-off.
+# For clk at 1120 ps the bar is 56 ps, at 1000 ps 50 ps, and for hclk at
+# 2000 ps 100 ps. SRAM clock pins are reported, with their offset, and not
+# held, as in sign-off.
 #
 # Printed per clock, the offset of a group being its mean less the mean of
 # all flops, and between_groups the largest gap between two groups' means:
@@ -191,7 +192,10 @@ proc main {} {
   set mode [lindex [dict keys $::flat::modes] 0]
   set clocks [flat::env FLAT_CLOCKS]
   puts "clock levels at the $::flat::corner corner, $mode mode: [join $clocks {, }]"
-  flat::load_mode $mode
+  if { ![flat::load_mode $mode] } {
+    puts "  $::flat::corner $mode not measured: an input is of another speed grade"
+    return
+  }
   set ports [port_flops]
   foreach clock $clocks {
     if { [get_clocks -quiet $clock] eq "" } {

@@ -11,8 +11,10 @@
 #
 #   FLAT_ROOT       project root; the SDCs are sourced from there
 #   FLAT_CORNER     slow (the kit's SS libraries, SS.spef) or fast (FF, FF.spef)
-#   FLAT_TOP        the top's sign-off exports (layout/final.v, parasitics/)
-#   FLAT_PORT       the partition's sign-off exports, the same way
+#   FLAT_TOP        the top's sign-off run (report.json, layout/final.v, parasitics/)
+#   FLAT_PORT       the partition's sign-off run, the same way
+#   FLAT_TOP_RUN, FLAT_PORT_RUN   the names that their report.json must hold
+#   FLAT_PERIOD_NS  the grade's core clock period, which each SDC must carry
 #   FLAT_TOP_MODULE, FLAT_PORT_MODULE   module names, egs_top and egs_port
 #   FLAT_INSTANCES  the partition's instances that the top must hold
 #   FLAT_LIB_DIR    the kit's NLDM folder
@@ -24,7 +26,8 @@
 #
 # Anything missing or unread ends the session with exit 1. A warning of the
 # router while the libraries, netlists or parasitics are read counts as
-# unread, except the few named in flat::harmless.
+# unread, except the few named in flat::harmless. A run or SDC of another
+# speed grade fails the session, and no mode is timed on it.
 
 namespace eval flat {
   variable problems {}
@@ -38,6 +41,12 @@ namespace eval flat {
 
   # The SRAM macros that the levels hold, each with one Liberty file
   variable macros {fakeram_256x64 fakeram7_256x32}
+
+  # Set when an input is of another speed grade
+  variable wrong_grade 0
+
+  # The one-period bounds of the SDC being read
+  variable bounds {}
 }
 
 proc flat::env { name } {
@@ -127,6 +136,8 @@ proc flat::setup {} {
   set kit_corner [dict get {slow SS fast FF} $corner]
   set top [env FLAT_TOP]
   set port [env FLAT_PORT]
+  check_run $top [env FLAT_TOP_RUN] top
+  check_run $port [env FLAT_PORT_RUN] partition
   set ::flat::netlists [list [readable $port/layout/final.v "partition netlist"] \
                              [readable $top/layout/final.v "top netlist"]]
   set spefs [list "" [readable $top/parasitics/$kit_corner.spef "top parasitics"]]
@@ -141,6 +152,74 @@ proc flat::setup {} {
     dict set ::flat::modes $mode $sdc
   }
   file mkdir [env FLAT_OUT]
+}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A sign-off run's report.json holds the name of its configuration, which
+# carries the grade
+proc flat::check_run { folder expected what } {
+  set report [readable $folder/report.json "$what sign-off report"]
+  set script {import json, sys; print(json.load(open(sys.argv[1]))["name"])}
+  if { [catch { exec python3 -c $script $report } name] } {
+    stop "cannot read the name in $report: $name"
+  }
+  if { $name ne $expected } {
+    set ::flat::wrong_grade 1
+    problem "the $what sign-off run is $name, not $expected ($folder)"
+  }
+}
+
+# clk runs at the grade's period in every mode but shift. In shift mode
+# clk runs at 10 ns at both grades, so the grade shows only in the bounds
+# of one core period (set_max_delay -ignore_clock_latency), which are kept
+# while the SDC is read.
+proc flat::check_period { mode sdc } {
+  set grade [expr { 1000.0 * [env FLAT_PERIOD_NS] }]
+  if { $mode eq "shift" } {
+    set values [lsort -unique -real $::flat::bounds]
+    set what "bounds one core period at"
+    if { [llength $values] == 0 } {
+      stop "$::flat::corner $mode: $sdc sets no set_max_delay -ignore_clock_latency"
+    }
+  } else {
+    if { [get_clocks -quiet clk] eq "" } {
+      stop "$::flat::corner $mode: $sdc makes no clock clk"
+    }
+    set values [list [get_property [get_clocks clk] period]]
+    set what "runs clk at"
+  }
+  foreach value $values {
+    if { abs($value - $grade) > 0.5 } {
+      set ::flat::wrong_grade 1
+      problem [format "%s %s: %s %s %g ps, not at the grade's %g ps" \
+                 $::flat::corner $mode $sdc $what $value $grade]
+    }
+  }
+}
+
+# Wraps set_max_delay while the SDC is read
+proc flat::keep_bounds { state } {
+  if { $state eq "on" } {
+    set ::flat::bounds {}
+    rename ::set_max_delay ::flat::real_set_max_delay
+    proc ::set_max_delay { args } {
+      if { "-ignore_clock_latency" in $args } {
+        foreach word $args {
+          if { [string is double -strict $word] } {
+            lappend ::flat::bounds $word
+            break
+          }
+        }
+      }
+      ::flat::real_set_max_delay {*}$args
+    }
+  } elseif { [info commands ::flat::real_set_max_delay] ne "" } {
+    rename ::set_max_delay {}
+    rename ::flat::real_set_max_delay ::set_max_delay
+  }
 }
 
 proc flat::load_libraries {} {
@@ -264,7 +343,8 @@ proc flat::loaded_untied { name } {
 # from the root with the tree taken as built, propagated clocks and
 # sign-off's analysis settings, then the parasitics again, because a
 # reduced net kept from an arrival asked for in the SDC does not see a
-# later set_load.
+# later set_load. Returns 0, with the load left there, when a run or this
+# mode's SDC is of another grade.
 proc flat::load_mode { mode } {
   if { ![info exists ::flat::libraries_read] } {
     load_libraries
@@ -278,11 +358,17 @@ proc flat::load_mode { mode } {
   set here [pwd]
   cd [env FLAT_ROOT]
   budget_registers on
+  keep_bounds on
   set failed [catch { reading "SDC $sdc" [list source $sdc] } message]
+  keep_bounds off
   budget_registers off
   cd $here
   if { $failed } {
     error $message
+  }
+  check_period $mode $sdc
+  if { $::flat::wrong_grade } {
+    return 0
   }
   foreach clock [all_clocks] {
     if { ![get_property $clock is_virtual] } {
@@ -298,6 +384,7 @@ proc flat::load_mode { mode } {
     puts "damage: [env FLAT_DAMAGE]"
     source [env FLAT_DAMAGE]
   }
+  return 1
 }
 
 # Port budgets count from the mean clock arrival at the registers, which the

@@ -16,7 +16,8 @@
 # where class is crossing (through a pin of a partition instance), an
 # instance name (all of its pins inside that partition) or top (none inside
 # a partition). The last line is FLAT TIMING PASS or FLAT TIMING FAIL.
-# Exit 1 on any negative slack, missing input or input that can't be read.
+# Exit 1 on any negative slack, missing input, input that can't be read or
+# input of another speed grade.
 
 namespace eval flat {
   variable title "FLAT TIMING"
@@ -98,7 +99,10 @@ proc time_mode { mode } {
   set corner $::flat::corner
   set out [flat::env FLAT_OUT]
   set started [clock milliseconds]
-  flat::load_mode $mode
+  if { ![flat::load_mode $mode] } {
+    puts "  $corner $mode not timed: an input is of another speed grade"
+    return
+  }
   report_references
   set ::boundary [get_pins [lmap instance $::flat::instances { string cat $instance /* }]]
   set ::top_cells [get_cells -quiet * -filter "is_hierarchical == false"]
