@@ -268,16 +268,28 @@ clocks-top: $(call flow_stamps,egs_top)/cts.done
 	    RUN_LOG_NAME_STEM=clock_balance_$(corner) BALANCE_STAGE=4_cts CORNERS=$(corner) &&) true
 
 # Static drop of the routed top at 1.25 times the sign-off workload's power,
-# with the specification's bank figures (2.0 mW a 256x64, 1.2 mW a 256x32),
-# fed at points under its bump pads. The limit is the top's 1.9% share at
-# the workload's power, times 1.25.
-IR_TOP_POWER  ?= $(BUILD)/signoff/egs_top/power/instances.tsv
-IR_PORT_POWER ?= $(BUILD)/signoff/egs_port/power/instances.tsv
+# with the specification's bank figures, fed at points under its bump pads.
+# The limit is the top's 1.9% share at the workload's power, times 1.25.
+# The power tables are those of the grade's sign-off runs, and the bank
+# figures are at the grade's clock: 2.0 mW a 256x64 and 1.2 mW a 256x32 at
+# 892.9 MHz, 1.12 times those at 1.0 GHz.
+IR_TOP_POWER  ?= $(BUILD)/signoff/egs_top$(GRADE_SUFFIX)/power/instances.tsv
+IR_PORT_POWER ?= $(BUILD)/signoff/egs_port$(GRADE_SUFFIX)/power/instances.tsv
+ir_wide_mw     = $(if $(filter 1000,$(1)),2.24,2.0)
+ir_narrow_mw   = $(if $(filter 1000,$(1)),1.344,1.2)
 
+# Each grade writes its own reports and logs. At 892.9 MHz they stay where
+# the drop maps and earlier runs have them.
+IR_TOP_REPORTS = $(FLOW_ROOT)/$(call flow_reports,egs_top)$(if $(GRADE_SUFFIX),/margin$(GRADE_SUFFIX))
+
+# $(1) scale, $(2) grade of the run's settings, GRADE if not given
 IR_CHECK = $(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/top_ir.tcl \
   IR_STAGE=6_final CORNERS=slow IR_VOLTS=0.70 IR_SCALE=$(1) IR_LIMIT_PCT=2.375 \
-  IR_SRAM_WIDE_MW=2.0 IR_SRAM_NARROW_MW=1.2 \
+  IR_SRAM_WIDE_MW=$(call ir_wide_mw,$(or $(2),$(GRADE))) \
+  IR_SRAM_NARROW_MW=$(call ir_narrow_mw,$(or $(2),$(GRADE))) \
   IR_TOP_POWER=$(abspath $(IR_TOP_POWER)) IR_PORT_POWER=$(abspath $(IR_PORT_POWER)) \
+  IR_TOP_RUN=$(call signoff_run,egs_top,$(or $(2),$(GRADE))) \
+  IR_PORT_RUN=$(call signoff_run,egs_port,$(or $(2),$(GRADE))) \
   IR_SOURCES=$(FLOW_ROOT)/signoff/egs_top_sources.toml
 
 # Sign-off feeds the top at these points, five under each bump pad
@@ -285,17 +297,28 @@ sources-top: $(call flow_stamps,egs_top)/final.done
 	python3 flow/scripts/bump_sources.py $(call flow_results,egs_top)/6_final.def signoff/egs_top_sources.toml
 
 ir-top: $(call flow_stamps,egs_top)/final.done
-	$(call IR_CHECK,1.25) RUN_LOG_NAME_STEM=ir
+	$(call IR_CHECK,1.25) RUN_LOG_NAME_STEM=ir$(GRADE_SUFFIX) REPORTS_DIR=$(IR_TOP_REPORTS)
 
 # The check must fail at five times the power. The case writes its own
 # report folder, so that the drop maps still read the run at 1.25 times.
+# The check of the other grade must refuse this grade's power tables.
+IR_TOP_CASE = build/egs_top/case_ir$(GRADE_SUFFIX)
+
 ir-top-cases: $(call flow_stamps,egs_top)/final.done
-	@if $(call IR_CHECK,5.0) RUN_LOG_NAME_STEM=case_ir \
-	  REPORTS_DIR=$(FLOW_ROOT)/$(call flow_reports,egs_top)/case > build/egs_top/case_ir.log 2>&1; then \
+	@if $(call IR_CHECK,5.0) RUN_LOG_NAME_STEM=case_ir$(GRADE_SUFFIX) \
+	  REPORTS_DIR=$(FLOW_ROOT)/$(call flow_reports,egs_top)/case$(GRADE_SUFFIX) > $(IR_TOP_CASE).log 2>&1; then \
 	  echo "FAIL  drop check passed at 5.0 x"; exit 1; \
 	fi
-	$(call expect_lines,tests/cases/ir_overload.expected,build/egs_top/case_ir.log)
+	$(call expect_lines,tests/cases/ir_overload.expected,$(IR_TOP_CASE).log)
 	@echo "PASS  drop check fails at 5.0 x"
+	@if $(call IR_CHECK,1.25,$(OTHER_GRADE)) RUN_LOG_NAME_STEM=case_ir_inputs_$(GRADE) \
+	  REPORTS_DIR=$(FLOW_ROOT)/$(call flow_reports,egs_top)/case_inputs_$(GRADE) \
+	  > build/egs_top/case_ir_inputs_$(GRADE).log 2>&1; then \
+	  echo "FAIL  drop check at GRADE=$(OTHER_GRADE) passed the power tables of GRADE=$(GRADE)"; exit 1; \
+	fi
+	$(call expect_lines,tests/cases/ir_top_inputs_$(GRADE).expected,build/egs_top/case_ir_inputs_$(GRADE).log)
+	@grep '^FAIL' build/egs_top/case_ir_inputs_$(GRADE).log
+	@echo "PASS  drop check at GRADE=$(OTHER_GRADE) refuses the power tables of GRADE=$(GRADE)"
 
 check-floorplan: $(call flow_stamps,egs_port)/place.done
 	$(call flow_make,egs_port) run RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan.tcl \

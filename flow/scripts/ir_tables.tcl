@@ -2,6 +2,31 @@
 # ir_tables.tcl   Power table and node voltages of the drop runs
 # ============================================================================
 
+# Each table must sit in the power folder of the sign-off run named with
+# it, whose report.json holds that name, so that a table of another speed
+# grade is refused. Every table is looked at before the run stops.
+# pairs: table path, run name, ...
+proc check_power_runs { pairs } {
+  set script {import json, sys; print(json.load(open(sys.argv[1]))["name"])}
+  set wrong 0
+  foreach {path run} $pairs {
+    set report [file join [file dirname [file dirname $path]] report.json]
+    if { ![file exists $report] } {
+      puts "FAIL  power table in no sign-off run, not $run: no $report"
+      incr wrong
+    } elseif { [catch { exec python3 -c $script $report } name] } {
+      puts "FAIL  power table of an unnamed sign-off run, not $run: $report: $name"
+      incr wrong
+    } elseif { $name ne $run } {
+      puts "FAIL  power table of the sign-off run $name, not $run: $path"
+      incr wrong
+    }
+  }
+  if { $wrong } {
+    error "a power table is not of the sign-off run named with it"
+  }
+}
+
 # Sign-off's power table of the workload: instance name to cell and watts
 proc read_power_table { path } {
   if { ![file exists $path] } {

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/ir_tables.tcl
+check_power_runs [list $::env(IR_PORT_POWER) $::env(IR_PORT_RUN)]
 load_design $::env(IR_STAGE).odb $::env(IR_STAGE).sdc
 
 set block [ord::get_db_block]
