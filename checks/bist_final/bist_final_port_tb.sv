@@ -21,7 +21,27 @@ module bist_final_port_tb;
   logic bist_done;
   logic bist_fail;
 
-  always #0.56 clk = ~clk;
+  // The core clock runs at the period that the run gives (+period_ns), and
+  // its measured period is printed for the run's grade check.
+  real clk_period = 0.0;
+  real first_edge;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $fatal(1, "BIST FINAL FAIL: no +period_ns given for clk");
+    end
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    @(posedge clk);
+    first_edge = $realtime;
+    @(posedge clk);
+    $display("CLOCK clk period %.3f ns", $realtime - first_edge);
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;

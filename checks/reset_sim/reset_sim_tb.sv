@@ -10,7 +10,6 @@ module reset_sim_tb;
 
   localparam int    RESET_CYCLES   = 16;
   localparam int    OBSERVE_CYCLES = 400;
-  localparam int    HCLK_CYCLES    = OBSERVE_CYCLES * 112 / 200;
   localparam string CONTROL_NAMES [11] = '{
     "enq0_ready", "enq1_ready", "enq2_ready", "enq3_ready",
     "deq0_valid", "deq1_valid", "deq2_valid", "deq3_valid",
@@ -28,8 +27,29 @@ module reset_sim_tb;
   logic hresetn = 1'b1;
   logic trst_n  = 1'b1;
 
-  always #0.56 clk  = ~clk;
-  always #1.0  hclk = ~hclk;
+  // The core clock runs at the period that the run gives (+period_ns), and
+  // its measured period is printed for the run's grade check.
+  real clk_period = 0.0;
+  real first_edge;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $fatal(1, "RESET SIM FAIL: no +period_ns given for clk");
+    end
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    @(posedge clk);
+    first_edge = $realtime;
+    @(posedge clk);
+    $display("CLOCK clk period %.3f ns", $realtime - first_edge);
+  end
+
+  always #1.0 hclk = ~hclk;
 
   // The resets fall just after time 0, because a reset that is low from
   // the start gives an asynchronous flop no edge to act on. tck then stays
@@ -120,6 +140,7 @@ module reset_sim_tb;
 
   int          unknown [11];
   int          first_cycle [11];
+  int          hclk_cycles;
   logic [63:0] trace;
 
   // Each output is sampled mid-cycle of its own clock. jtag_tdo has no
@@ -149,7 +170,8 @@ module reset_sim_tb;
     rst_n   = 1'b1;
     hresetn = 1'b1;
 
-    // Observe
+    // Observe, hclk at 2 ns for as long as clk
+    hclk_cycles = int'(OBSERVE_CYCLES * clk_period / 2.0);
     fork
       begin
         for (int cycle = 1; cycle <= OBSERVE_CYCLES; cycle++) begin
@@ -160,7 +182,7 @@ module reset_sim_tb;
         end
       end
       begin
-        for (int cycle = 1; cycle <= HCLK_CYCLES; cycle++) begin
+        for (int cycle = 1; cycle <= hclk_cycles; cycle++) begin
           @(negedge hclk);
           sample(8, 9, cycle);
         end
