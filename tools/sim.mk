@@ -22,6 +22,22 @@ $(FLAVOUR_MODELS): checks/scan_shift/flavour_cells.tcl
 	mkdir -p $(dir $@)
 	tclsh $< $@ $(KIT_MODELS)
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The BIST and reset benches run clk at the grade's period. Scan shift runs
+# at 10 ns at both grades, so its runs take nothing of the grade but their
+# output folders.
+SIM_PERIOD ?= $(GRADE_PERIOD)
+
+# A bench prints the period that clk ran at, which must be the grade's.
+# $(1) log
+sim_period = awk -v grade=$(GRADE_PERIOD) -v file=$(1) '/^CLOCK clk period / { ran = $$4 } \
+  END { if (ran == "") { print "FAIL  no clk period printed: " file; exit 1 } \
+        if (ran - grade > 0.0005 || grade - ran > 0.0005) { \
+          printf "FAIL  clk ran at %s ns, not at the %s ns of GRADE=$(GRADE): %s\n", ran, grade, file; exit 1 } }' $(1)
+
 # The case files list the lines that a failing run must print
 define expect_lines
 	@grep -v '^#\|^$$' $(1) | while read -r line; do \
@@ -29,6 +45,24 @@ define expect_lines
 	    echo "FAIL  $(2) does not report '$$line'"; exit 1; \
 	  fi; \
 	done
+endef
+
+# The check $(1) of the other grade, run at this grade's period, must fail
+# with the lines of tests/cases/$(2)_inputs_$(GRADE).expected. Its output
+# folder, named by $(3), is the case's own. The flow's final stamps are
+# taken as they stand, so that the case never starts a layout run.
+SIM_GRADE_CASES = $(SIM_DIR)/cases_final$(GRADE_SUFFIX)
+
+define sim_grade_case
+	@mkdir -p $(SIM_GRADE_CASES)
+	@if $(MAKE) --no-print-directory -o $(call flow_stamps,egs_port)/final.done \
+	    -o $(call flow_stamps,egs_top)/final.done $(1) GRADE=$(OTHER_GRADE) SIM_PERIOD=$(SIM_PERIOD) \
+	    $(3)=$(SIM_GRADE_CASES)/$(2)_inputs_$(GRADE) > $(SIM_GRADE_CASES)/$(2)_inputs_$(GRADE).log 2>&1; then \
+	  echo "FAIL  $(1) at GRADE=$(OTHER_GRADE) passed a run at the period of GRADE=$(GRADE)"; exit 1; \
+	fi
+	@grep '^FAIL' $(SIM_GRADE_CASES)/$(2)_inputs_$(GRADE).log
+	$(call expect_lines,tests/cases/$(2)_inputs_$(GRADE).expected,$(SIM_GRADE_CASES)/$(2)_inputs_$(GRADE).log)
+	@echo "PASS  $(1) at GRADE=$(OTHER_GRADE) refuses a run at the period of GRADE=$(GRADE)"
 endef
 
 # ============================================================================
@@ -102,20 +136,20 @@ need_netlists = for netlist in $(1); do \
 
 check-scan-port-final: $(call flow_stamps,egs_port)/final.done $(FLAVOUR_MODELS)
 	@$(call need_netlists,$(PORT_FINAL_NETLIST))
-	@mkdir -p $(SIM_DIR)/scan_port_final
-	$(call scan_report,scan_shift_port_tb,egs_port,$(PORT_FINAL_NETLIST),$(SIM_DIR)/scan_port_final/sim.log)
+	@mkdir -p $(SIM_DIR)/scan_port_final$(GRADE_SUFFIX)
+	$(call scan_report,scan_shift_port_tb,egs_port,$(PORT_FINAL_NETLIST),$(SIM_DIR)/scan_port_final$(GRADE_SUFFIX)/sim.log)
 
 # The top's netlist holds the partitions as instances of egs_port, which
 # the partition's own routed netlist defines
 check-scan-top-final: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done $(FLAVOUR_MODELS)
 	@$(call need_netlists,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST))
-	@mkdir -p $(SIM_DIR)/scan_top_final
-	$(call scan_report,scan_shift_top_tb,egs_top,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST),$(SIM_DIR)/scan_top_final/sim.log)
+	@mkdir -p $(SIM_DIR)/scan_top_final$(GRADE_SUFFIX)
+	$(call scan_report,scan_shift_top_tb,egs_top,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST),$(SIM_DIR)/scan_top_final$(GRADE_SUFFIX)/sim.log)
 
 # A chain cut in a copy of the routed partition must fail under the routed
 # top once in each partition instance, and print the lines of
 # tests/cases/scan_final_port_cut.expected
-SCAN_FINAL_CASE := $(SIM_DIR)/cases_final/scan_port_cut
+SCAN_FINAL_CASE := $(SIM_DIR)/cases_final$(GRADE_SUFFIX)/scan_port_cut
 
 check-scan-cases-final: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done $(FLAVOUR_MODELS)
 	@$(call need_netlists,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST))
@@ -144,23 +178,25 @@ RESET_STARTS ?= unknown 1 random:1 random:2
 # dropped, because they fire on unknown state in the first cycles before
 # the reset arrives, and the bench runs judge them.
 reset_sim = $(SIM) --no-assert $(2) --top reset_sim_tb $(1) $(RESET_BENCH) $(MACRO_MODELS) $(SIM_CELLS) \
-    > $(3) 2>&1 && \
+    +period_ns=$(SIM_PERIOD) > $(3) 2>&1 && \
   grep -q '^RESET SIM PASS' $(3)
 
 # Sources $(1), work folder $(2), starts $(3), title $(4). The start
 # "unknown" runs in four states, every other start runs the top in two
-# states from that value. Every run must pass and trace the same outputs
-# after the release.
+# states from that value. Every run must pass at the grade's period and
+# trace the same outputs after the release.
 reset_runs = rm -rf $(2) && mkdir -p $(2) && failed=0; \
   for start in $(3); do \
     options=$$([ $$start = unknown ] || echo "--two-state=$$start --two-state-module egs_top"); \
     log=$(2)/start_$${start/:/_}.log; \
-    if $(call reset_sim,$(1),$$options,$$log); then \
-      echo "pass  start $$start  $$(grep '^TRACE' $$log)"; \
-    else \
+    if ! { $(call reset_sim,$(1),$$options,$$log); }; then \
       echo "FAIL  start $$start  see $$log"; \
       grep '^ERROR' $$log | sed 's/^ERROR: [^ ]* /  /' || tail -n 30 $$log; \
       failed=1; \
+    elif ! $(call sim_period,$$log); then \
+      failed=1; \
+    else \
+      echo "pass  start $$start  $$(grep '^TRACE' $$log)"; \
     fi; \
   done; \
   if [ $$failed -eq 0 ] && [ $$(cat $(2)/start_*.log | grep '^TRACE' | sort -u | wc -l) -ne 1 ]; then \
@@ -170,14 +206,16 @@ reset_runs = rm -rf $(2) && mkdir -p $(2) && failed=0; \
   [ $$failed -eq 0 ]
 
 check-reset: $(FLAVOUR_MODELS)
-	@$(call reset_runs,$(TOP_RTL),$(SIM_DIR)/reset_rtl,$(RESET_STARTS),RTL from every start)
+	@$(call reset_runs,$(TOP_RTL),$(SIM_DIR)/reset_rtl$(GRADE_SUFFIX),$(RESET_STARTS),RTL from every start)
 
 check-reset-netlist: $(TOP_NETLIST) $(PORT_NETLIST) $(FLAVOUR_MODELS)
-	@$(call reset_runs,rtl/egs_pkg.sv $(TOP_NETLIST) $(PORT_NETLIST),$(SIM_DIR)/reset_netlist,$(RESET_STARTS),netlists from every start)
+	@$(call reset_runs,rtl/egs_pkg.sv $(TOP_NETLIST) $(PORT_NETLIST),$(SIM_DIR)/reset_netlist$(GRADE_SUFFIX),$(RESET_STARTS),netlists from every start)
+
+RESET_FINAL_DIR ?= $(SIM_DIR)/reset_final$(GRADE_SUFFIX)
 
 check-reset-final: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done $(FLAVOUR_MODELS)
 	@$(call need_netlists,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST))
-	@$(call reset_runs,rtl/egs_pkg.sv $(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST),$(SIM_DIR)/reset_final,$(RESET_STARTS),routed netlists from every start)
+	@$(call reset_runs,rtl/egs_pkg.sv $(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST),$(RESET_FINAL_DIR),$(RESET_STARTS),routed netlists from every start)
 
 # ----------------------------------------------------------------------------
 # Reset failing cases
@@ -185,16 +223,18 @@ check-reset-final: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,eg
 
 # Patch $(1) on a copy of the RTL, run from starts $(2), must fail with the
 # lines of tests/cases/$(1).expected
+RESET_CASE_DIR := $(SIM_DIR)/cases$(GRADE_SUFFIX)
+
 define reset_case
-	@rm -rf $(SIM_DIR)/cases/$(1) && mkdir -p $(SIM_DIR)/cases/$(1)/rtl
-	@cp $(TOP_RTL) $(SIM_DIR)/cases/$(1)/rtl/
-	patch -s -p1 -d $(SIM_DIR)/cases/$(1) < tests/cases/$(1).patch
-	@if ( $(call reset_runs,$(addprefix $(SIM_DIR)/cases/$(1)/,$(TOP_RTL)),$(SIM_DIR)/cases/$(1)/runs,$(2),) ) \
-	    > $(SIM_DIR)/cases/$(1).log; then \
+	@rm -rf $(RESET_CASE_DIR)/$(1) && mkdir -p $(RESET_CASE_DIR)/$(1)/rtl
+	@cp $(TOP_RTL) $(RESET_CASE_DIR)/$(1)/rtl/
+	patch -s -p1 -d $(RESET_CASE_DIR)/$(1) < tests/cases/$(1).patch
+	@if ( $(call reset_runs,$(addprefix $(RESET_CASE_DIR)/$(1)/,$(TOP_RTL)),$(RESET_CASE_DIR)/$(1)/runs,$(2),) ) \
+	    > $(RESET_CASE_DIR)/$(1).log; then \
 	  echo "FAIL  reset simulation passed tests/cases/$(1).patch"; exit 1; \
 	fi
-	@grep -E 'FAIL' $(SIM_DIR)/cases/$(1).log
-	$(call expect_lines,tests/cases/$(1).expected,$(SIM_DIR)/cases/$(1).log)
+	@grep -E 'FAIL' $(RESET_CASE_DIR)/$(1).log
+	$(call expect_lines,tests/cases/$(1).expected,$(RESET_CASE_DIR)/$(1).log)
 	@echo "PASS  reset simulation fails on tests/cases/$(1).patch"
 endef
 
@@ -207,7 +247,7 @@ check-reset-cases: $(FLAVOUR_MODELS)
 # The reset input of a copy of the routed partition is left open, and the
 # copy runs under the routed top in four states. The run must fail with the
 # lines of tests/cases/reset_final_open_input.expected.
-RESET_FINAL_CASE := $(SIM_DIR)/cases_final/reset_open_input
+RESET_FINAL_CASE := $(SIM_DIR)/cases_final$(GRADE_SUFFIX)/reset_open_input
 
 check-reset-cases-final: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done $(FLAVOUR_MODELS)
 	@$(call need_netlists,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST))
@@ -220,6 +260,7 @@ check-reset-cases-final: $(call flow_stamps,egs_port)/final.done $(call flow_sta
 	@grep -E 'FAIL' $(RESET_FINAL_CASE).log
 	$(call expect_lines,tests/cases/reset_final_open_input.expected,$(RESET_FINAL_CASE).log)
 	@echo "PASS  reset simulation fails on the routed partition with its reset input open"
+	$(call sim_grade_case,check-reset-final,reset,RESET_FINAL_DIR)
 
 .PHONY: check-scan-port check-scan-top check-scan-cases check-scan-cases-top
 .PHONY: check-scan-port-final check-scan-top-final check-scan-cases-final
@@ -231,7 +272,7 @@ check-reset-cases-final: $(call flow_stamps,egs_port)/final.done $(call flow_sta
 
 BIST_BENCH        := rtl/egs_pkg.sv checks/bist_final/bist_final_pkg.sv checks/bist_final/bist_macro_monitor.sv
 BIST_MACRO_MODELS ?= $(MACRO_MODELS)
-BIST_DIR          ?= $(SIM_DIR)/bist_final
+BIST_DIR          ?= $(SIM_DIR)/bist_final$(GRADE_SUFFIX)
 
 # The engine's RTL names its March and lists the elements, which every bank
 # must be seen to receive
@@ -245,18 +286,20 @@ bist_final = name=$$($(bist_march_name)) && march=$$($(bist_march)) && \
     echo "FAIL  rtl/egs_mbist.sv names no March or lists no elements" > $(3); false; \
   else \
     $(SIM) --top $(1) $(BIST_BENCH) checks/bist_final/$(1).sv $(2) $(BIST_MACRO_MODELS) $(SIM_CELLS) \
-      "+march_name=$$name" "+march=$$march" > $(3) 2>&1 && \
+      "+march_name=$$name" "+march=$$march" +period_ns=$(SIM_PERIOD) > $(3) 2>&1 && \
     grep -q '^BIST FINAL PASS' $(3); \
   fi
 
-# Title $(1), bench $(2), netlists $(3), log $(4)
+# Title $(1), bench $(2), netlists $(3), log $(4). A run at another
+# grade's period fails as well.
 bist_run = if $(call bist_final,$(2),$(3),$(4)); then \
     echo "pass  $(1)"; grep '^engine' $(4); \
   else \
     echo "FAIL  $(1)  see $(4)"; \
     grep -E '^engine|^ERROR|^FAIL' $(4) | sed 's/^ERROR: [^ ]* /  /' || tail -n 30 $(4); \
     failed=1; \
-  fi
+  fi; \
+  $(call sim_period,$(4)) || failed=1
 
 # The routed netlists are taken as they stand, without the flow's stamps as
 # prerequisites, which would start the layout flow wherever they look stale.
@@ -279,7 +322,7 @@ bist-final: $(FLAVOUR_MODELS)
 
 # Patch $(1) on a copy of the macro models, run through bist-final with
 # those models, must fail with the lines of tests/cases/bist_$(1).expected
-BIST_CASE_DIR ?= $(SIM_DIR)/cases_final/bist
+BIST_CASE_DIR ?= $(SIM_DIR)/cases_final$(GRADE_SUFFIX)/bist
 
 define bist_case
 	@rm -rf $(BIST_CASE_DIR)/$(1) && mkdir -p $(BIST_CASE_DIR)/$(1)
@@ -302,5 +345,6 @@ bist-final-cases: $(FLAVOUR_MODELS)
 	$(call bist_case,stuck_256x64)
 	$(call bist_case,stuck_256x32)
 	$(call bist_case,unknown_read)
+	$(call sim_grade_case,bist-final,bist,BIST_DIR)
 
 .PHONY: bist-final bist-final-cases
