@@ -144,6 +144,8 @@ ci:
 # SLVT share
 # ============================================================================
 
+# Both grades share one layout, so the share takes nothing of GRADE and
+# writes no file of its own
 SLVT_INPUTS ?= $(call flow_results,egs_port)/6_final.v $(call flow_results,egs_top)/6_final.v
 
 check-slvt: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done
