@@ -8,6 +8,11 @@ endif
 
 FLOW_ROOT     := $(CURDIR)
 FLOW_CORES    ?= 8
+
+# Setup slack that the closing threshold swaps aim for on the routed levels,
+# in ps. On the routed top of run 024 the closing stage read the worst
+# path 3.9 ps below the flow's final report, so the aim keeps a margin.
+ECO_SETUP_MARGIN ?= 10
 # Both levels are laid out against the 1.0 GHz constraints, and signed off
 # at both speed grades
 PORT_SDC      ?= constraints/egs_port_1000_func.sdc
@@ -61,7 +66,7 @@ egs_port_SCRIPTS   = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scrip
                      flow/scripts/port_pdn.tcl
 egs_port_PLACING   = flow/scripts/port_pins.tcl flow/scripts/scan_stitch.tcl
 egs_port_CLOCKING  = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
-egs_port_FINISHING = flow/scripts/final_corners.tcl flow/scripts/gds_clear_dates.py
+egs_port_FINISHING = flow/scripts/eco_closure.tcl flow/scripts/final_corners.tcl flow/scripts/gds_clear_dates.py
 egs_port_BLOCKS    =
 
 egs_top_NETLIST    = $(TOP_NETLIST)
@@ -71,7 +76,7 @@ egs_top_SCRIPTS    = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scrip
                      flow/scripts/top_pdn.tcl
 egs_top_PLACING    = flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
 egs_top_CLOCKING   = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
-egs_top_FINISHING  = flow/scripts/final_corners.tcl flow/scripts/upper_layers.tcl \
+egs_top_FINISHING  = flow/scripts/eco_closure.tcl flow/scripts/final_corners.tcl flow/scripts/upper_layers.tcl \
                      flow/scripts/gds_clear_dates.py
 egs_top_BLOCKS     = $(call flow_stamps,egs_port)/abstract.key
 
@@ -129,9 +134,15 @@ $(call flow_stamps,$(1))/grt.done: $(call flow_stamps,$(1))/route.key $(call flo
 	touch $$@
 
 # The stream writer dates the GDS at every run, so the dates are cleared
-# to give one file for one layout.
+# to give one file for one layout. Between fill and the final report, the
+# closing stage swaps cells on paths short of ECO_SETUP_MARGIN (in ps) to a
+# faster threshold voltage.
 $(call flow_stamps,$(1))/final.done: $(call flow_stamps,$(1))/route.key $(call flow_stamps,$(1))/grt.done
-	$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_closure.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_closure ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(call flow_make,$(1)) do-6_report elapsed do-gds
 	python3 flow/scripts/gds_clear_dates.py $(call flow_results,$(1))/6_final.gds
 	touch $$@
 

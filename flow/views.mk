@@ -7,8 +7,9 @@ VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEWS_KEYS    := $(VIEWS_WORK)/keys
 VIEWS_LEVELS  := egs_port egs_top
 VIEWS_CORNERS := slow typical fast
-VIEWS_MODES   := func bist shift
-VIEWS_CHECK   := tclsh flow/scripts/views_check.tcl
+VIEWS_GRADES  ?= 892 1000
+VIEWS_MODES   := func bist shift $(if $(filter 1000,$(VIEWS_GRADES)),1000_func 1000_bist 1000_shift)
+VIEWS_CHECK   := VIEWS_MODES="$(VIEWS_MODES)" tclsh flow/scripts/views_check.tcl
 
 # Sign-off run of each level whose layouts the views are taken from, as
 # $(BUILD)/signoff/LEVEL$(VIEWS_RUN); an ECO names its own runs
@@ -78,10 +79,16 @@ endef
 egs_port_SIGNED := $(call flow_results,egs_port)/ constraints/
 egs_top_SIGNED  := $(call flow_results,egs_top)/ $(call flow_results,egs_port)/ constraints/
 
+# The 1000 grade's constraints are taken only from its own sign-off runs,
+# on the same layouts. VIEWS_GRADES=892 leaves them out while that grade is
+# open.
+egs_port_1000_SIGNED := $(call flow_results,egs_port)/ constraints/
+egs_top_1000_SIGNED  := $(call flow_results,egs_top)/ $(call flow_results,egs_port)/ constraints/
+
 # Keys made by pattern rules are named here, or make would remove them as
 # intermediate files and redo every view on the next call.
 .SECONDARY: $(foreach file,$(VIEWS_FILES),$(VIEWS_KEYS)/$(notdir $(file)).key) \
-            $(VIEWS_LEVELS:%=$(VIEWS_KEYS)/%.signoff)
+            $(VIEWS_LEVELS:%=$(VIEWS_KEYS)/%.signoff) $(VIEWS_LEVELS:%=$(VIEWS_KEYS)/%_1000.signoff)
 
 $(VIEWS_KEYS)/%.signoff: flow-force
 	@mkdir -p $(@D)
@@ -107,9 +114,12 @@ $(VIEWS_KEYS)/$(1).v.key: $(VIEWS_KEYS)/$(1).signoff flow-force
 $(VIEWS_DIR)/$(1)/$(1).v: $(VIEWS_KEYS)/$(1).v.key
 	$$(call views_copy,$(call flow_results,$(1))/6_final.v)
 
-# Constraints of each mode
+# Constraints of each mode and grade
 $(VIEWS_KEYS)/$(1)_%.sdc.key: $(VIEWS_KEYS)/$(1).signoff flow-force
 	$$(call stage_key,$$@,$$< constraints/$(1)_$$*.sdc)
+
+$(VIEWS_KEYS)/$(1)_1000_%.sdc.key: $(VIEWS_KEYS)/$(1)_1000.signoff flow-force
+	$$(call stage_key,$$@,$$< constraints/$(1)_1000_$$*.sdc)
 
 $(VIEWS_DIR)/$(1)/$(1)_%.sdc: $(VIEWS_KEYS)/$(1)_%.sdc.key
 	$$(call views_copy,constraints/$(1)_$$*.sdc)

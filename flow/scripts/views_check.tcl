@@ -13,7 +13,11 @@ set corners {
   typical {0.70 25}
   fast    {0.77 0}
 }
+# Modes of both grades, as views.mk lists them
 set modes {func bist shift}
+if { [info exists ::env(VIEWS_MODES)] } {
+  set modes $::env(VIEWS_MODES)
+}
 set estimate {/\* Estimate: *}
 
 set problems 0
