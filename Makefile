@@ -170,11 +170,16 @@ signoff: signoff-port signoff-top signoff-port-1000 signoff-top-1000
 	$(MAKE) own-checks GRADE=1000
 	$(MAKE) views
 
-own-checks: check-floorplan check-floorplan-top check-cases check-cases-top \
-            check-flat check-clock-levels check-flat-cases \
-            check-scan-port-final check-scan-top-final check-scan-cases-final \
-            check-reset-final check-reset-cases-final bist-final bist-final-cases \
-            ir-port ir-port-cases ir-top ir-top-cases check-slvt
+OWN_CHECKS := check-floorplan check-floorplan-top check-floorplan-routed check-cases check-cases-top \
+              check-flat check-clock-levels check-flat-cases \
+              check-scan-port-final check-scan-top-final check-scan-cases-final \
+              check-reset-final check-reset-cases-final bist-final bist-final-cases \
+              ir-port ir-port-cases ir-top ir-top-cases check-slvt
+
+# Each check runs whatever the others give, and one listed in
+# signoff/pending counts as open
+own-checks:
+	GRADE=$(GRADE) bash checks/own_checks.sh $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--release applies the release bars, --record renews
 # runs/signoff.csv from the run

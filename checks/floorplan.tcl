@@ -194,8 +194,27 @@ run_item utilisation {
   puts [format "      utilisation %.1f%% of %.0f um2 (target %s%%)" $percent $core_area \
     [dict get $target utilization]]
   set problems {}
-  if { abs($percent - [dict get $target utilization]) > $tolerance } {
-    lappend problems [format "%.1f%% is more than %.0f points from %s%%" $percent $tolerance \
+
+  # The target holds for the placed database. A later stage reports its
+  # growth over the placed figure, which the placed check leaves behind.
+  set placed_file $::env(REPORTS_DIR)/floorplan_utilisation.txt
+  if { $stage eq "3_place" } {
+    set placed $percent
+    if { ![info exists ::env(CHECK_DAMAGE)] } {
+      set handle [open $placed_file w]
+      puts $handle $percent
+      close $handle
+    }
+  } elseif { [catch { open $placed_file } handle] } {
+    set placed ""
+    lappend problems "no placed utilisation in $placed_file: run the check on 3_place first"
+  } else {
+    set placed [string trim [read $handle]]
+    close $handle
+    puts [format "      placed %.1f%%, grown by %.1f points to $stage" $placed [expr { $percent - $placed }]]
+  }
+  if { $placed ne "" && abs($placed - [dict get $target utilization]) > $tolerance } {
+    lappend problems [format "%.1f%% at placement is more than %.0f points from %s%%" $placed $tolerance \
       [dict get $target utilization]]
   }
   report_item utilisation $problems

@@ -215,7 +215,7 @@ $(PORT_SLOW_LIB): $(call flow_stamps,egs_port)/abstract.done
 .PHONY: floorplan-port place-port floorplan-top place-top abstract-port
 .PHONY: cts-port grt-port final-port cts-top grt-top final-top paths-port paths-top pictures
 .PHONY: unit-pictures
-.PHONY: check-floorplan check-floorplan-top check-cases check-cases-top ir-top ir-top-cases sources-top clocks-top
+.PHONY: check-floorplan check-floorplan-top check-floorplan-routed check-floorplan-stage check-cases check-cases-top ir-top ir-top-cases sources-top clocks-top
 
 floorplan-port: $(call flow_stamps,egs_port)/floorplan.done
 
@@ -338,6 +338,21 @@ check-floorplan: $(call flow_stamps,egs_port)/place.done
 check-floorplan-top: $(call flow_stamps,egs_top)/place.done
 	$(call flow_make,egs_top) run RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan
+
+# The same checks on the routed levels. Utilisation is judged at placement
+# and its growth reported, so check-floorplan and check-floorplan-top must
+# have run on the placed levels first. Both levels run whatever either
+# finds.
+check-floorplan-routed: $(call flow_stamps,egs_port)/final.done $(call flow_stamps,egs_top)/final.done
+	@status=0; \
+	for level in egs_port egs_top; do \
+	  $(MAKE) --no-print-directory -f Makefile check-floorplan-stage CHECK_LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+check-floorplan-stage:
+	$(call flow_make,$(CHECK_LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_routed CHECK_STAGE=6_final
 
 # ----------------------------------------------------------------------------
 # Failing cases of the checks
