@@ -15,33 +15,14 @@ module bist_final_port_tb;
   // Clock and reset
   // ==========================================================================
 
-  logic clk        = 1'b0;
+  logic clk;
   logic rst_n      = 1'b1;
   logic bist_start = 1'b0;
   logic bist_done;
   logic bist_fail;
 
-  // The core clock runs at the period that the run gives (+period_ns), and
-  // its measured period is printed for the run's grade check.
-  real clk_period = 0.0;
-  real first_edge;
-
-  initial begin
-    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
-      $fatal(1, "BIST FINAL FAIL: no +period_ns given for clk");
-    end
-    forever begin
-      #(clk_period / 2.0);
-      clk = ~clk;
-    end
-  end
-
-  initial begin
-    @(posedge clk);
-    first_edge = $realtime;
-    @(posedge clk);
-    $display("CLOCK clk period %.3f ns", $realtime - first_edge);
-  end
+  // Core clock at the run's period
+  grade_clock #(.CHECK("BIST FINAL")) u_clock (.clk(clk));
 
   always @(posedge clk) begin
     cycle <= cycle + 1;

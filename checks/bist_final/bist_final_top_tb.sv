@@ -26,7 +26,7 @@ module bist_final_top_tb;
   // Clocks and resets
   // ==========================================================================
 
-  logic clk      = 1'b0;
+  logic clk;
   logic hclk     = 1'b0;
   logic tck      = 1'b0;
   logic rst_n    = 1'b1;
@@ -36,27 +36,8 @@ module bist_final_top_tb;
   logic jtag_tdi = 1'b0;
   logic jtag_tdo;
 
-  // The core clock runs at the period that the run gives (+period_ns), and
-  // its measured period is printed for the run's grade check.
-  real clk_period = 0.0;
-  real first_edge;
-
-  initial begin
-    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
-      $fatal(1, "BIST FINAL FAIL: no +period_ns given for clk");
-    end
-    forever begin
-      #(clk_period / 2.0);
-      clk = ~clk;
-    end
-  end
-
-  initial begin
-    @(posedge clk);
-    first_edge = $realtime;
-    @(posedge clk);
-    $display("CLOCK clk period %.3f ns", $realtime - first_edge);
-  end
+  // Core clock at the run's period
+  grade_clock #(.CHECK("BIST FINAL")) u_clock (.clk(clk));
 
   always #1.0 hclk = ~hclk;
 

@@ -20,34 +20,15 @@ module reset_sim_tb;
   // Clocks and resets
   // ==========================================================================
 
-  logic clk     = 1'b0;
+  logic clk;
   logic hclk    = 1'b0;
   logic tck     = 1'b0;
   logic rst_n   = 1'b1;
   logic hresetn = 1'b1;
   logic trst_n  = 1'b1;
 
-  // The core clock runs at the period that the run gives (+period_ns), and
-  // its measured period is printed for the run's grade check.
-  real clk_period = 0.0;
-  real first_edge;
-
-  initial begin
-    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
-      $fatal(1, "RESET SIM FAIL: no +period_ns given for clk");
-    end
-    forever begin
-      #(clk_period / 2.0);
-      clk = ~clk;
-    end
-  end
-
-  initial begin
-    @(posedge clk);
-    first_edge = $realtime;
-    @(posedge clk);
-    $display("CLOCK clk period %.3f ns", $realtime - first_edge);
-  end
+  // Core clock at the run's period
+  grade_clock #(.CHECK("RESET SIM")) u_clock (.clk(clk));
 
   always #1.0 hclk = ~hclk;
 
@@ -171,7 +152,7 @@ module reset_sim_tb;
     hresetn = 1'b1;
 
     // Observe, hclk at 2 ns for as long as clk
-    hclk_cycles = int'(OBSERVE_CYCLES * clk_period / 2.0);
+    hclk_cycles = int'(OBSERVE_CYCLES * u_clock.period / 2.0);
     fork
       begin
         for (int cycle = 1; cycle <= OBSERVE_CYCLES; cycle++) begin
