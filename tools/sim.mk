@@ -171,7 +171,7 @@ check-scan-cases-final: $(call flow_stamps,egs_port)/final.done $(call flow_stam
 # Four-state reset
 # ============================================================================
 
-RESET_BENCH  := checks/reset_sim/reset_sim_tb.sv
+RESET_BENCH  := checks/grade_clock.sv checks/reset_sim/reset_sim_tb.sv
 RESET_STARTS ?= unknown 1 random:1 random:2
 
 # Sources $(1), start options $(2), log $(3). The RTL's own assertions are
@@ -270,7 +270,7 @@ check-reset-cases-final: $(call flow_stamps,egs_port)/final.done $(call flow_sta
 # Memory BIST on the routed netlists
 # ============================================================================
 
-BIST_BENCH        := rtl/egs_pkg.sv checks/bist_final/bist_final_pkg.sv checks/bist_final/bist_macro_monitor.sv
+BIST_BENCH        := rtl/egs_pkg.sv checks/grade_clock.sv checks/bist_final/bist_final_pkg.sv checks/bist_final/bist_macro_monitor.sv
 BIST_MACRO_MODELS ?= $(MACRO_MODELS)
 BIST_DIR          ?= $(SIM_DIR)/bist_final$(GRADE_SUFFIX)
 
