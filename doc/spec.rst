@@ -809,29 +809,98 @@ SRAM clock to output, with 10% derate       264 ps
 SRAM setup, with 10% derate                 55 ps
 =========================================== ==========
 
-The loop from the bank is the longest path of the counter, and the worst
-setup path of the routed partition at the slow corner, with +12.5 ps of
-slack (run 010). Its budget is listed below against that
-path, from the bank's data output to a write buffer entry.
+At 892.9 MHz the loop from the bank was the worst setup path of the routed
+partition, with +12.5 ps of slack (run 010), and its 32-bit add of a
+14-bit length took 537 ps of the 1,042 ps path. The add is now split at
+the length's 14 bits. The upper 18 bits and the upper bits plus one are
+formed beside the low add, whose carry picks them, and a carry that
+overflows the upper bits saturates the count as before. The loop's
+longest path then runs through the aging decay's shift and subtract. Its
+budget at 1.0 ns is listed below against that path on the routed
+partition of run 025, from the bank's data output to a write buffer
+entry.
 
 =========================================== ========== ==========
 Step                                        Budget     Routed
 =========================================== ========== ==========
 SRAM clock to output                        264 ps     240 ps
-Operand select (bank, buffer, forward)      130 ps     128 ps
-32-bit add of a 14-bit length               390 ps     537 ps
-Saturation and sum register input           130 ps     73 ps
-Setup and setup uncertainty                 64 ps      64 ps
-Total, against 1,120 ps                     978 ps     1,042 ps
+Operand select (bank, buffer, forward)      130 ps     88 ps
+Decay shift and 32-bit subtract             440 ps     442 ps
+Word select into the entry                  60 ps      46 ps
+Setup and setup uncertainty                 70 ps      68 ps
+Clock, bank after entry, less common path   --         72 ps
+Total, against 1,000 ps                     964 ps     955 ps
 =========================================== ========== ==========
 
-The bank's clock also arrives 74 ps after the entry's, less 8.5 ps of
-common path, which takes the slack to +12.5 ps. The decision to forward is
-made from the word addresses one cycle earlier, so it is not on this path.
+The decision to forward is made from the word addresses one cycle
+earlier, so it is not on this path.
 
-The east interface leaves 1,120 - 730 - 34 = 356 ps inside the block, so
-the output registers and the credit registers are placed at the east pins.
+The east interface leaves 1,000 - 730 - 34 = 236 ps inside the block at
+1.0 GHz (356 ps at 892.9 MHz), so the output registers and the credit
+registers are placed at the east pins.
 
+Timing plan at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's RTL and scripts were first laid out against the 1.0 GHz
+constraints (run 022). Each class of path that failed there is listed
+below with its worst slack after placement, after the tree and on the
+routed database of run 022, its fix, the area that the fix was allowed,
+and its routed slack on the layout of run 025. Slacks are read by the
+flow at the slow corner, with placement parasitics up to the tree and
+extracted ones after routing. The partition's classes come first.
+
+============================================ ========= ========= ========= ===================================== ========= =========
+Class of path                                Placed    Tree      Routed    Fix                                   Area      Run 025
+============================================ ========= ========= ========= ===================================== ========= =========
+Next-pointer response (``pool_nrsp_tag``)    --        -36.9 ps  -34.8 ps  SLVT on the tag decode and the        none      +5.6 ps
+to the 144 sub-list head gates                                             head gates
+Counter loop, bank into a buffer entry       --        -24.2 ps  -19.1 ps  Add split at 14 bits, synthesis       2.3 um2   +45.0 ps
+                                                                           derate of 5%, SLVT
+Counter result to the classifier's level     --        -34.5 ps  -8.3 ps   Synthesis derate of 5%, SLVT          0.1%      +18.0 ps
+Classifier to an append slot's class         --        -23.1 ps  -16.1 ps  Synthesis derate of 5%, SLVT          0.1%      +16.9 ps
+Level heads to the link write's head gate    --        --        -17.4 ps  SLVT                                  none      +46.2 ps
+Picker over the 48 bucket lists              -8.7 ps   --        --        SLVT                                  none      +48.3 ps
+============================================ ========= ========= ========= ===================================== ========= =========
+
+The top's classes are listed below in the same way. The top of run 022
+did not route (section 8.2 and run 022), so its routed column is empty.
+
+============================================ ========= ========= ========= ===================================== ========= =========
+Class of path                                Placed    Tree      Routed    Fix                                   Area      Run 025
+============================================ ========= ========= ========= ===================================== ========= =========
+Partition pool requests to the pool queues   -73.7 ps  --        --        Repair after the tree, SLVT           none      +48.4 ps
+Pool pick to the descriptor banks' address   -41.0 ps  --        --        Repair after the tree, SLVT           none      +29.1 ps
+and write data (crossbar between macros)
+Next bank to a partition's                   -68.0 ps  --        --        Repair after the tree, SLVT           none      +66.3 ps
+``pool_nrsp_next``
+East edge, credit inputs (236 ps inside)     -64.1 ps  -49.8 ps  --        Credit registers in the east region,  none      +14.0 ps
+                                                                           closing swaps
+East edge, dequeue outputs (236 ps inside)   --        --        --        East region as before                 none      +38.1 ps
+West edge, enqueue (461 ps inside)           --        --        --        None needed                           none      +65.8 ps
+Partition ``scan_out`` to the north pins     -95.1 ps  --        --        Partition scan budget of 40% and      none      +97.5 ps
+                                                                           250 ps (section 10.2)
+============================================ ========= ========= ========= ===================================== ========= =========
+
+Timing-driven placement at 1.0 ns pulled the crossbar's critical nets
+into the mouth of the east corridor, and the top of run 022 overflowed
+global routing by 7,829 tracks there and did not route. The top is now
+placed for wire alone, and its timing is repaired after the tree. It
+overflowed by 751 tracks in run 025 and routed clean.
+
+Threshold-voltage plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT. SLVT is left to the layout: the repair
+after the tree may swap any cell on a path that misses the clock, and the
+closing stage on the routed database swaps cells on paths with less than
+10 ps of setup slack (``flow/scripts/eco_closure.tcl``). A swap keeps the
+cell's footprint, so no area is spent. The SLVT cells of the routed
+partition of run 025 lie on the classes above: about 830 in the bucket
+lists behind the next-pointer response and the picker, 190 in the counter
+loop, 150 buffers on scan paths and 50 in the classifier. The share at
+each level, against the specification's 28%, is given in section 11.
+RVT is kept wherever slack allows.
 
 6 Clocks, resets and modes
 ==========================
@@ -927,7 +996,7 @@ rst_n     scheduler, pool, registers,     AHB-Lite slave, TAP, BIST      ``enqP_
           credit, BIST engines, bridge    start                          low, register accesses get ERROR
           state
 hresetn   AHB-Lite slave, bridge state    traffic, registers, BIST       no transfer taken, one in progress
-                                                                         is abandoned
+                                                                           is abandoned
 trst_n    TAP, BIST start                 traffic, registers             TAP in Test-Logic-Reset
 BIST hold scheduler, pool, credit,        writable port registers, BIST  ``enqP_ready`` and ``deqP_valid``
           counters, statistics            engines, register access       low
@@ -1041,16 +1110,19 @@ A 256x64 macro is 16.72 x 42.0 um (702 um2).
 
 .. code-block:: text
 
-   cells     3,888 um2 from synthesis
+   cells     3,915 um2 from synthesis
    taps        102 um2 estimated
    SRAMs     4 x 702 um2                           = 2,809 um2
-   core      (3,888 + 102 + 2,809) / 0.54          = 12,591 um2
-   shape     height over width 0.957               = 114.70 x 109.77 um
-   grid      0.432 um sites, 2.16 um row pairs     = 114.912 x 110.160 um, 12,659 um2
-   die       core and a 1.08 um margin             = 117.072 x 112.320 um, 13,150 um2
-   placed    (4,030.3 + 38.3 + 2,809.0) / 12,659   = 54.3%
+   core      (3,915 + 102 + 2,809) / 0.54          = 12,641 um2
+   shape     height over width 0.957               = 114.93 x 109.99 um
+   grid      0.432 um sites, 2.16 um row pairs     = 115.344 x 110.160 um, 12,706 um2
+   die       core and a 1.08 um margin             = 117.504 x 112.320 um, 13,198 um2
+   placed    make check-floorplan, run 025         = 54.2%
 
-The shape is set by the top. A lower partition shortens the spine, whose
+These are the figures of release 2.0's synthesis. Release 1.5's synthesis
+gave 3,888 um2 of cells and a die one site narrower (117.072 um wide,
+13,150 um2), so the derate of section 5.8 and the counter's add widened
+the partition by 0.432 um. The shape is set by the top. A lower partition shortens the spine, whose
 north end held almost no cells with run 010's partition of 104.976 x
 125.280 um. Near 117 x 112 um the top's die meets its area goal with both
 dies' aspects within 1.3 (run 012).
@@ -1095,7 +1167,7 @@ the placed cells. A 256x32 macro is 8.36 x 42.0 um (351 um2).
    taps           73.5 um2 placed
    SRAMs       8 x 702 + 8 x 351 um2                     = 8,426.9 um2
    outside     (5,332.8 + 73.5 + 8,426.9) / 0.52         = 26,602 um2
-   partitions  4 x 117.072 x 112.320 um                  = 52,598 um2
+   partitions  4 x 117.504 x 112.320 um                  = 52,792 um2
    core        26,602 + 52,598                           = 79,200 um2
 
 The outline is the smallest cross, which comes within half a point of
@@ -1111,31 +1183,34 @@ moved onto the top's tracks.
 
    spine       2 x (4.32 + 16.72 + 4.32 + 8.36 + 2.16) + 10.8  = 82.56 um
    corridor    392 / (0.5 x 36.46 tracks a um)                 = 21.50 um
-   width       2 x (117.072 + 0.192) + 82.56                   = 317.088 um
+   width       2 x (117.504 + 0.192) + 82.56                   = 317.952 um
    height      2 x (112.320 + 0.192) + 21.50 = 246.52 um       -> 248.400 um
-   bump pad    die edge 319.248 um in the pad at x 312 um      -> 317.952 um
+   bump pad    die edge 319.248 um clears the pad at x 312 um  -> 317.952 um
    core        317.952 x 248.400 um                            = 78,979 um2
    die         320.112 x 250.560 um                            = 80,207 um2
-   placed      (5,332.8 + 73.5 + 8,426.9) / (78,979 - 52,598)  = 52.4%
+   placed      make check-floorplan-top, run 025               = 51.0% of 26,187 um2
 
-The height is taken up to the 2.16 um row pairs. The width grows by two
-0.432 um steps until the east edge clears the bump pad of the column at
-x 312 um (section 9.1). The cross is 221 um2 below the core at 52%, so the
-top is placed at 52.4%. A narrower spine crowds the crossbar lane and lost
-25 ps at global routing (run 011). The outline script's own estimate
-counts the synthesized cells and reads 48.3%, because placement's repairs
-add about a third to the cell area. The outlines of both levels are listed
+The height is taken up to the 2.16 um row pairs. With release 1.5's
+narrower partition the width grew by two 0.432 um steps until the east
+edge cleared the bump pad of the column at x 312 um (section 9.1). With
+release 2.0's partition the cross reaches that width itself, so the top's
+outline is unchanged. The larger partitions leave 194 um2 less around
+them, and the top is placed at 51.0%, within the 3 points of its 52%
+target. A narrower spine crowds the crossbar lane and lost 25 ps at
+global routing (run 011). The outline script's own estimate counts the
+synthesized cells and reads 48.7%, because placement's repairs add about
+a third to the cell area. The outlines of both levels are listed
 below.
 
 ================================ ======================= =======================
 Figure                           ``egs_port``            ``egs_top``
 ================================ ======================= =======================
-Die                              117.072 x 112.320 um    320.112 x 250.560 um
-Die area and goal                13,150 and 13,230 um2   80,207 and 80,550 um2
-Core                             114.912 x 110.160 um    317.952 x 248.400 um
-Aspect, long side over short     1.042                   1.278
-Utilization, placed              54.3% of 12,659 um2     52.4% of 26,381 um2
-Utilization, routed              56.3%                   55.8%
+Die                              117.504 x 112.320 um    320.112 x 250.560 um
+Die area and goal                13,198 and 13,230 um2   80,207 and 80,550 um2
+Core                             115.344 x 110.160 um    317.952 x 248.400 um
+Aspect, long side over short     1.046                   1.278
+Utilization, placed              54.2% of 12,706 um2     51.0% of 26,187 um2
+Utilization, routed              56.6%                   55.0%
 ================================ ======================= =======================
 
 The partitions fill the quadrants, placed as listed below so that each pin
@@ -1368,7 +1443,7 @@ requirement's SRAM figures. Their worst nodes are listed below.
 
 =============================== ====== ================ ================ ==========
 Figure                          Net    At 1.0x          At 1.25x         Limit at
-                                                                         1.25x
+                                                                           1.25x
 =============================== ====== ================ ================ ==========
 ``egs_port``                    VDD    0.324%           0.405%           0.625%
 ``egs_port``                    VSS    0.172%           0.215%           0.625%
@@ -1445,7 +1520,7 @@ shares are derived below for both grades.
 
 ===================== ================================================== ========= ========= ========= =========
 Ports                 Other end in the top                               Budget    Left here Budget    Left here
-                                                                         1.12 ns   1.12 ns   1.0 ns    1.0 ns
+                                                                           1.12 ns   1.12 ns   1.0 ns    1.0 ns
 ===================== ================================================== ========= ========= ========= =========
 inputs from top flops 60 ps flop and up to 290 um of wire, 350 ps        400 ps    686 ps    400 ps    566 ps
 ``pool_nrsp_*``       264 ps SRAM, 195 ps return select, 158 um, 617 ps  700 ps    386 ps    640 ps    326 ps

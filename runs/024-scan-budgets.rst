@@ -2,9 +2,9 @@
 .. 024-scan-budgets.rst   Partition scan budgets with the top's wire
 .. ============================================================================
 
-=================================================
+===================================================
 Run 024: Partition Scan Budgets with the Top's Wire
-=================================================
+===================================================
 
 1 Cause and change
 ==================
