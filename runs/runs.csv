@@ -37,3 +37,12 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 020,egs_top_aging_floor,eco,24252,0.0422,0.000,0.0249,0,0,80207,52.4
 021,egs_port_aging_floor,signoff,22542,0.0327,0.000,0.0174,0,0,13150,54.3
 021,egs_top_aging_floor,signoff,24252,0.0422,0.000,0.0249,0,0,80207,52.4
+022,egs_port,route,22463,-0.0274,-2.507,0.0067,,0,13198,
+022,egs_top,cts,24290,-0.0498,-0.058,0.0256,,,80207,
+022,egs_top,route,24290,,,,7829,42,80207,
+023,egs_port,route,22378,0.0080,0.000,0.0171,,0,13198,
+023,egs_top,route,24859,-0.0142,-0.028,0.0161,638,0,80207,
+024,egs_port,route,22378,0.0016,0.000,0.0163,,0,13198,
+024,egs_top,route,24859,0.0004,0.000,0.0183,932,0,80207,
+025,egs_port,route,22378,0.0018,0.000,0.0163,1,0,13198,54.2
+025,egs_top,route,24859,0.0169,0.000,0.0120,751,0,80207,51.0
