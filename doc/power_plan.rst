@@ -10,19 +10,25 @@ Karst-EGS has one supply, VDD at 0.70 V, and its ground VSS. Both enter
 only at the package's bump array over the top, ``egs_top``, which is
 320.112 x 250.560 um. The top carries the grid from the bumps down to the
 rails of its own cells, to its 16 pool SRAMs and to the four copies of the
-port partition, ``egs_port`` (117.072 x 112.320 um), whose own grid ends in
+port partition, ``egs_port`` (117.504 x 112.320 um), whose own grid ends in
 M6 supply pins. Each partition holds four counter SRAMs on its grid.
 
-Every figure below is taken from the layouts of commit ``7e2ff48``
-(release 1.2, run 017), the second floorplan of run 012 with the top's
-first M6 strap centred on the offset found from the bank edges and its
-M8 and M9 pairs every 12 um. The partition's layout is that of release 1.0
-byte for byte. The project's build and the clean build of run 017 hold the
-same GDS of both levels, as two builds of one commit did in run 014
-(section 5). The
-static drop is required to stay within 3% of the supply (21 mV) on each
-net at every instance, at 1.25 times the peak workload's power and with
-the SRAMs at 2.0 mW for a 256x64 and 1.2 mW for a 256x32. The drops of the two levels add. How that
+Release 2.0 has one layout of each level, built against the 1.0 GHz
+constraints and signed off at both speed grades, 892.9 MHz and 1.0 GHz
+(Karst-EGS Specification, section 6.1). The power and drop figures below
+are those of run 025 on these layouts, from its four sign-off runs and
+from the project's own drop checks of both grades. The grid scripts and
+the bump plan are those of release 1.2 (run 017), with the top's first M6
+strap centred on the offset found from the bank edges and its M8 and M9
+pairs every 12 um. The partition is one site (0.432 um) wider than in
+release 1.5, and the top's outline is unchanged.
+
+The static drop is required to stay within 3% of the supply (21 mV) on
+each net at every instance, at 1.25 times the peak workload's power, with
+the SRAMs at 2.0 mW for a 256x64 and 1.2 mW for a 256x32. These SRAM
+figures hold at 892.9 MHz. An SRAM's power grows with its access rate, so
+at 1.0 GHz they are taken 1.12 times, 2.24 and 1.344 mW (Karst-EGS Design
+Review, section 4, finding G2). The drops of the two levels add. How the
 limit is shared between the levels is derived in Karst-EGS Specification,
 section 9.2.
 
@@ -73,7 +79,11 @@ above the north edge.
 ----------
 
 The partition's grid is built by ``flow/scripts/port_pdn.tcl``. The straps
-are listed below as the routed DEF holds them (``make straps``). Positions
+and vias of sections 2 and 3 were counted on the routed layouts of run 017
+(``make straps``). The grid scripts have not changed since, and the counts
+were not taken again on the layouts of run 025, whose partition core is one
+site wider. The straps are listed below as the routed DEF of run 017 holds
+them. Positions
 are the centres of the first strap of each net, from the partition's
 lower-left corner. Each layer has one VSS and one VDD strap in every pitch.
 
@@ -87,8 +97,8 @@ M6     horizontal 0.288    0.096    8.640    3.240, 3.624     13         supply 
 ====== ========== ======== ======== ======== ================ ========== ==================================
 
 Widths, gaps and pitches are in um. The M5 straps are cut at the banks and
-their halo. The 13 M6 straps of each net run the partition's width
-(1.08 to 115.992 um) and are its VDD and VSS pins. The rails reach M5
+their halo. The 13 M6 straps of each net run the width of the core
+(1.08 to 115.992 um in run 017) and are its VDD and VSS pins. The rails reach M5
 through stacked V2 to V4 vias at every crossing (4,050 on VDD, 4,077 on
 VSS), and M5 reaches M6 through 431 V5 arrays on each net.
 
@@ -119,8 +129,8 @@ rails inside is not known, so the rail is listed in section 7.
 ----------
 
 The top's grid is built by ``flow/scripts/top_pdn.tcl``. Its straps are
-listed below as the routed DEF holds them (``make straps``), with
-positions from the die's lower-left corner.
+listed below as the routed DEF of run 017 holds them (``make straps``),
+with positions from the die's lower-left corner.
 
 ====== ========== ======== ======== ======== ================ ========== ===========================================
 Layer  Direction  Width    Gap      Pitch    First VSS, VDD   Per net    Use
@@ -145,8 +155,8 @@ below (M8) or west of (M9) the bump centre and a VSS strap 3.0 um above or
 east of it, both under the pad. Three more pairs run between neighbouring
 bump lines, so a pair follows every 12 um, the least pitch that pdngen
 takes for two 2.0 um straps 4.0 um apart. Release 1.1 had a pair every
-16 um (3.2 um off the centre), and its top passed on VSS by 0.7 mV
-(section 6.5). M7 meets M8 with 1,180 V7 arrays on VDD and 1,121 on VSS,
+16 um (3.2 um off the centre), and its top passed sign-off's drop check on
+VSS by 0.7 mV (run 016). M7 meets M8 with 1,180 V7 arrays on VDD and 1,121 on VSS,
 and M8 meets M9 at each crossing of the same net with an array of
 17 x 18 cuts at 0.114 um (500 on VDD, 475 on VSS).
 
@@ -164,8 +174,9 @@ M6 offset on a 0.024 um step for the largest clearance from every bank's
 lower and upper edge, and stops below 0.3 um. The offset places the centre
 of a pair's first strap, so the pair spans 0.144 um below it to 0.528 um
 above it. On this floorplan the search chose 4.512 um from the core's
-lower edge and logs a clearance of 0.500 um (FLW-0950). The routed DEF of
-run 017 gives the clearances below (``make straps``).
+lower edge and logs a clearance of 0.500 um (FLW-0950), in run 017 and
+again in run 025. The routed DEF of run 017 gives the clearances below
+(``make straps``).
 
 ================ ================================ ======================
 Bank edge, y     Banks                            Nearest M6 strap edge
@@ -194,7 +205,7 @@ The top's grid stops at M6 around each partition. Its M7 straps run over
 the partitions and join the partition's M6 pins with V6 arrays of 4 x 7
 cuts at 0.078 um, one at each crossing of a strap and a pin of the same
 net. The table below counts them from the routed DEF of the top
-(``make straps``).
+of run 017 (``make straps``).
 
 =========== ============ ============== ============== ===============
 Partition   Orientation  M7 straps      V6 on VDD      V6 on VSS
@@ -232,7 +243,8 @@ egs_top     VSS     M9 strap at x = bump + 3.0 um, the same five points    85
 The top's points are written by ``make sources-top``
 (``flow/scripts/bump_sources.py``) from the routed die into
 ``signoff/egs_top_sources.toml``, which sign-off's ``[power]`` table
-includes and ``make ir-top`` reads. A pad feeds only its own net's strap,
+includes and ``make ir-top`` reads. The bump plan and the die are those of
+release 1.2, and so are the points. A pad feeds only its own net's strap,
 not whole straps, so the spread from each bump across M9 and M8 is part
 of the top's drop.
 
@@ -240,33 +252,42 @@ of the top's drop.
 5 Power
 =======
 
-The currents of both drop analyses come from sign-off's power table of the
-workload (``+test=workload``, typical corner), one row for each instance.
-The table below gives the loads with the SRAMs at their Liberty's figure,
-as sign-off takes them, and at the figures of the requirement. The Liberty
-figures of the SRAMs rest on their typical-only models and are estimates.
+The currents of every drop analysis come from sign-off's power table of
+the workload (``+test=workload``, typical corner), one row for each
+instance, in the sign-off run of the grade. The bench runs the workload at
+the grade's period, 4,372 cycles in 4,896 ns at 892.9 MHz and 4,431
+cycles in 4,431 ns at 1.0 GHz. The table below gives the loads of run 025
+with the SRAMs at their Liberty's figure, as sign-off takes them, and at
+the figures of the requirement for the grade. The Liberty figures of the
+SRAMs rest on their typical-only models and are estimates.
 
-================================ ================= ================= =================
-Load                             Workload,         Workload,         1.25 x,
-                                 Liberty SRAMs     2.0 and 1.2 mW    2.0 and 1.2 mW
-================================ ================= ================= =================
-Partition cells                  4.42 mW           4.42 mW           5.53 mW
-Counter SRAM, each               2.55 mW           2.00 mW           2.50 mW
-Partition, each                  14.63 mW          12.42 mW          15.53 mW
-Top cells                        10.74 mW          10.74 mW          13.42 mW
-Pool 256x64, each                2.56 mW           2.00 mW           2.50 mW
-Pool 256x32, each                2.53 mW           1.20 mW           1.50 mW
-Whole block                      110.0 mW          86.0 mW           107.5 mW
-Current at 0.70 V                157 mA            123 mA            154 mA
-================================ ================= ================= =================
+=========================== ========== ========== ========== ========== ========== ==========
+Load                        892.9 MHz  892.9 MHz  892.9 MHz  1.0 GHz    1.0 GHz    1.0 GHz
+                            Liberty    2.0 and    1.25 x     Liberty    2.24 and   1.25 x
+                            SRAMs      1.2 mW                SRAMs      1.344 mW
+=========================== ========== ========== ========== ========== ========== ==========
+Partition cells             4.39 mW    4.39 mW    5.49 mW    4.86 mW    4.86 mW    6.08 mW
+Counter SRAM, each          2.55 mW    2.00 mW    2.50 mW    2.84 mW    2.24 mW    2.80 mW
+Partition, each             14.60 mW   12.39 mW   15.49 mW   16.24 mW   13.82 mW   17.28 mW
+Top cells                   10.53 mW   10.53 mW   13.16 mW   12.02 mW   12.02 mW   15.02 mW
+Pool 256x64, each           2.56 mW    2.00 mW    2.50 mW    2.85 mW    2.24 mW    2.80 mW
+Pool 256x32, each           2.53 mW    1.20 mW    1.50 mW    2.82 mW    1.34 mW    1.68 mW
+Whole block                 109.7 mW   85.7 mW    107.1 mW   122.3 mW   96.0 mW    120.0 mW
+Current at 0.70 V           157 mA     122 mA     153 mA     175 mA     137 mA     171 mA
+=========================== ========== ========== ========== ========== ========== ==========
 
-The Liberty figures are the power tables of the whole sign-off runs of
-both levels in run 017. The top's cells draw 0.11 mW less than on the
-layout of release 1.1, and the partition's power is unchanged. The two
-right columns are the totals that ``make ir-top-workload``
-and ``make ir-top`` print, and ``make ir-port`` for the partition. The
-Liberty gives a 256x32 twice the requirement's figure, so the banks' share
-of the sign-off analysis is the larger one.
+The Liberty columns are the power tables of the sign-off runs of both
+levels at each grade, in which each partition counts in the top with the
+power of its own run of the same grade. The other columns are the totals
+that ``make ir-port`` and ``make ir-top`` print at each grade. The
+workload's energy is nearly the same at both grades (71.5 and 71.9 nJ in
+a partition, 536.9 and 542.0 nJ in the block), so its power grows with the
+clock, by 11.2% in the partition and 11.6% in the block against the
+clock's 12%. Leakage is 0.55 mW in a partition and 2.18 mW in the block at
+both grades. Against release 1.2 (run 017), the top's cells draw 0.21 mW
+less at 892.9 MHz and a partition 0.03 mW less. The Liberty gives a 256x32
+more than twice the requirement's figure at both grades, so the banks'
+share of the sign-off analysis is the larger one.
 
 
 6 Static drop
@@ -275,46 +296,190 @@ of the sign-off analysis is the larger one.
 6.1 Analyses
 ------------
 
-Three analyses give the figures of this section.
+Three analyses give the figures of this section, each at either grade.
 
 ========================== =================================================================
 Analysis                   What it does
 ========================== =================================================================
+Sign-off ``ir``            Sign-off's own check at the workload, with the SRAMs at their
+                           Liberty's power and the kit's resistances, fed at the points of
+                           section 4. Its limits are 0.5% for the partition and 1.9% for
+                           the top at both grades.
 ``make ir-port``           ``flow/scripts/port_ir.tcl`` on the routed partition, at 1.00
                            and 1.25 times. Cells take their power from the partition's
-                           sign-off table, the four banks 2.0 mW each, and each net is fed
-                           over its M6 pins. It fails when a net's worst node is over the
-                           partition's share (0.5% at 1.00 times, 0.625% at 1.25 times),
-                           and ``make ir-port-cases`` sees it fail at 5.0 times. Both are
-                           own checks of ``make signoff``.
-``make ir-top``,           ``flow/scripts/top_ir.tcl`` on the routed top, at 1.25 and 1.00
-``make ir-top-workload``   times, fed at the points of section 4. Cells take the top's
-                           sign-off table, banks 2.0 and 1.2 mW, and each partition its own
-                           cells' power and four banks at 2.0 mW, drawn at one node.
-Sign-off ``ir``            Sign-off's own check at the workload, with the SRAMs at their
-                           Liberty's power and the kit's resistances, fed at the same
-                           points. Its limits are 0.5% for the partition and 1.9% for the
-                           top.
+                           sign-off table of the grade, the four banks the grade's figure,
+                           and each net is fed over its M6 pins. It fails when a net's
+                           worst node is over the partition's share (0.5% at 1.00 times,
+                           0.625% at 1.25 times).
+``make ir-top``            ``flow/scripts/top_ir.tcl`` on the routed top at 1.25 times,
+                           fed at the points of section 4, against 2.375%. Cells take the
+                           top's sign-off table of the grade, the banks the grade's
+                           figures, and each partition its own cells' power and four banks,
+                           drawn at one node. ``make ir-top-workload`` runs it at 1.00
+                           times.
 ========================== =================================================================
 
-The figures of ``make ir-port`` and ``make ir-top`` below are those of
-the own checks of run 017. The other analyses were run afterwards on the
-same layouts and power tables, together with ``make ir-port`` and
-``make ir-top`` once more, which gave the same worst nodes to the last
-digit of their logs.
+The project's analyses take ``GRADE=892`` (the default) or ``GRADE=1000``,
+and write their reports and logs to folders of the grade. Each refuses a
+power table whose sign-off run is of the other grade before it loads the
+layout. ``make ir-port-cases`` and ``make ir-top-cases`` see each check
+fail at 5.0 times and see the check of the other grade refuse this
+grade's tables. All four are own checks of ``make signoff``.
 
 Static drop is linear in the currents, so each figure at 1.25 times is the
 one at 1.00 times scaled by 1.25, to the rounding of the solver. An SRAM
-or a partition draws its whole current at one node in all three
-analyses, which overstates the drop at that load.
+or a partition draws its whole current at one node in the project's
+analyses, which overstates the drop at that load. The project's analyses
+take the flow's layer and via resistances, with M8 and M9 at the
+extraction rules' figures, and sign-off takes the kit's.
 
-The project's analyses take the flow's layer and via resistances, with M8
-and M9 at the extraction rules' figures, and sign-off takes the kit's.
-The table below sets them side by side on the same powers, the SRAMs at
-their Liberty figure (``make ir-port-liberty``, ``make ir-top-liberty``
-with the banks at 2.556 and 2.532 mW, against a mean Liberty power of
-2.558 and 2.532 mW in run 017) and the partitions at 14.63 mW in sign-off
-(section 6.5).
+6.2 Sign-off's drop
+-------------------
+
+Sign-off's ``ir`` check passed in all four runs of run 025. Its figures
+are listed below.
+
+=========== ===== ================== ================== ========== =============================================
+Level       Net   892.9 MHz          1.0 GHz            Share      Worst node
+=========== ===== ================== ================== ========== =============================================
+egs_port    VDD   1.82 mV, 0.260%    2.04 mV, 0.291%    0.5%       ``clkbuf_sram_0`` at (41.34, 42.93) um
+egs_port    VSS   1.39 mV, 0.199%    1.56 mV, 0.222%    0.5%       ``clkbuf_leaf_16_clk`` at (70.25, 28.62) um
+egs_top     VDD   9.98 mV, 1.426%    11.13 mV, 1.591%   1.9%       ``u_pool.g_bank[7].u_next_ram``
+egs_top     VSS   10.85 mV, 1.550%   12.07 mV, 1.724%   1.9%       ``u_port2``
+=========== ===== ================== ================== ========== =============================================
+
+Each level has the same worst nodes at both grades. At 1.0 GHz the top
+passes on VSS by 1.23 mV (0.18% of the supply), at the node of a west
+partition, which lies under two bumps of each net, and on VDD by 2.17 mV.
+The partition passes by 1.46 mV on VDD. The drop grows with the power, by
+about 12%, and the grid needed no change for the 1000 grade. It is the
+grid of release 1.2, on which the top read 11.09 mV (1.58%) on VSS at the
+workload of 892.9 MHz (run 017).
+
+6.3 Partition
+-------------
+
+The worst nodes of ``make ir-port`` in run 025 are listed below. The M6
+pins are ideal sources in this analysis, and the banks' current leaves
+through their own M5 straps.
+
+======= ==================== ==================== ==================== ====================
+Net     892.9 MHz, 1.00 x    892.9 MHz, 1.25 x    1.0 GHz, 1.00 x      1.0 GHz, 1.25 x
+======= ==================== ==================== ==================== ====================
+VDD     2.26 mV, 0.322%      2.82 mV, 0.403%      2.52 mV, 0.360%      3.15 mV, 0.451%
+VSS     1.90 mV, 0.271%      2.37 mV, 0.339%      2.12 mV, 0.303%      2.65 mV, 0.379%
+Limit   0.5%                 0.625%               0.5%                 0.625%
+======= ==================== ==================== ==================== ====================
+
+The worst node on VDD is the row end cap at (41.09, 42.93) um, beside the
+SRAM clock buffer that is sign-off's worst node, in the row between the
+lower and the upper banks at the banks' pin edge. On VSS it is
+``clkbuf_leaf_0_clk`` at (65.72, 34.56) um. The analysis warns that the
+VSS pins of two banks have metal that no wire or via joins to a source,
+which is the rail of section 2.2.
+
+6.4 Top
+-------
+
+The worst nodes of ``make ir-top`` at 1.25 times in run 025 are listed
+below by kind of load. A partition's figure is the drop at its node, where
+its current is drawn.
+
+======= ============ ================== ================== ==========================================
+Net     Load         892.9 MHz, 1.25 x  1.0 GHz, 1.25 x    Worst node
+======= ============ ================== ================== ==========================================
+VDD     cells        8.21 mV, 1.17%     9.16 mV, 1.31%     ``clkbuf_sram_7`` at (165.1, 236.3) um
+VDD     SRAMs        8.54 mV, 1.22%     9.57 mV, 1.37%     ``u_pool.g_bank[7].u_next_ram``
+VDD     partitions   5.48 mV, 0.78%     6.11 mV, 0.87%     ``u_port2``
+VSS     cells        7.55 mV, 1.08%     8.47 mV, 1.21%     ``clkbuf_sram_15`` at (164.9, 44.8) um
+VSS     SRAMs        9.91 mV, 1.42%     11.10 mV, 1.59%    ``u_pool.g_bank[5].u_desc_ram``
+VSS     partitions   8.14 mV, 1.16%     9.08 mV, 1.30%     ``u_port2``
+Limit                2.375%             2.375%
+======= ============ ================== ================== ==========================================
+
+The worst SRAMs sit at the spine's south end, under the pads of the other
+net's bumps, as in release 1.2. Bank 7's 256x32, with the VDD figure,
+lies under the VSS bump at (168, 24) um, and bank 5's 256x64, with the VSS
+figure, beside the VDD bump at (120, 24) um. The worst cells are SRAM
+clock buffers of the spine, at its north end (VDD) and at the upper edge
+of banks 5 and 7 (VSS).
+
+6.5 Both levels
+---------------
+
+A cell of a partition sees the top's drop at that partition's node plus
+the partition's own drop. The table below adds the worst of each at
+1.25 times, which takes both worst nodes as coinciding, and sets the sum
+beside the top's own worst load.
+
+======= ========== ============== ============== ============== ============== ============
+Net     Grade      Top at         Partition      Sum            Top's own      Limit
+                   ``u_port2``                                  worst
+======= ========== ============== ============== ============== ============== ============
+VDD     892.9 MHz  5.48 mV        2.82 mV        8.30 mV        8.54 mV        21.0 mV
+VSS     892.9 MHz  8.14 mV        2.37 mV        10.51 mV       9.91 mV        21.0 mV
+VDD     1.0 GHz    6.11 mV        3.15 mV        9.26 mV        9.57 mV        21.0 mV
+VSS     1.0 GHz    9.08 mV        2.65 mV        11.73 mV       11.10 mV       21.0 mV
+======= ========== ============== ============== ============== ============== ============
+
+The project's analyses give the block's worst instance 11.73 mV (1.68%)
+at 1.0 GHz and 10.51 mV (1.50%) at 892.9 MHz, both on VSS at the cells of
+``u_port2``, against 21 mV (3%). Each level also stays within its own
+share at 1.25 times at both grades.
+
+On release 1.2's layouts the project's analysis of the top read the
+partitions' nodes 30 to 46% below sign-off on the same powers (section
+6.7), so it is no bound on the drop of a partition's cells. Sign-off's own
+figures bound the requirement's case from above. Every load draws at
+least as much current with the SRAMs' Liberty power as with the
+requirement's figures of the same grade, and in a resistive grid fed at
+fixed points no node's drop falls when a load current rises. The table
+below scales sign-off's figures of section 6.2 by 1.25 and adds the worst
+of the two levels in the same way.
+
+======= ========== ============== ============== ================== ==============
+Net     Grade      Top's worst    Partition      Sum at 1.25 x      Left of 21 mV
+======= ========== ============== ============== ================== ==============
+VDD     892.9 MHz  12.48 mV       2.28 mV        14.76 mV, 2.11%    6.24 mV
+VSS     892.9 MHz  13.56 mV       1.74 mV        15.30 mV, 2.19%    5.70 mV
+VDD     1.0 GHz    13.92 mV       2.55 mV        16.47 mV, 2.35%    4.53 mV
+VSS     1.0 GHz    15.08 mV       1.95 mV        17.03 mV, 2.43%    3.97 mV
+======= ========== ============== ============== ================== ==============
+
+The worst case of the block stays 4.0 mV under 21 mV on VSS even at
+1.0 GHz, at the cells of ``u_port2``.
+
+6.6 Drop maps
+-------------
+
+``make drop-maps`` (``flow/scripts/drop_map.py``) draws the voltage files
+of the project's runs at 1.25 times of the grade, ``make ir-port`` and
+``make ir-top``, and writes ``runs/egs_port-drop_1000.png`` and
+``runs/egs_top-drop_1000.png`` at ``GRADE=1000``. Each pixel takes the
+worst node of its bin, two cell rows high. An SRAM or a partition is
+shaded by the drop at its one node, a ring marks each net's worst node,
+and white dots mark the top's feed points of that net.
+``DROP_TOP_IR`` and ``DROP_TOP_TITLE`` draw a sign-off run's ``ir``
+folder instead. The maps below were drawn on the layouts of release 1.2
+(run 017) at 892.9 MHz, and have not been drawn again on those of
+run 025.
+
+.. figure:: ../runs/egs_port-drop.png
+
+   Partition at 1.25 times, fed at its M6 pins (release 1.2, run 017).
+
+.. figure:: ../runs/egs_top-drop.png
+
+   Top at 1.25 times, fed under the bump pads (release 1.2, run 017).
+
+6.7 Release 1.2's comparison of the analyses
+--------------------------------------------
+
+On the layouts of release 1.2 (run 017) the project's analyses were set
+beside sign-off's on the same powers, with the SRAMs at their Liberty
+figure (``make ir-port-liberty``, ``make ir-top-liberty``) and the
+partitions at 14.63 mW in sign-off. The figures below are history. The
+comparison has not been run on the layouts of run 025.
 
 ====================================== ============ ============ ==========
 Node                                   Project's    Sign-off     Ratio
@@ -328,164 +493,19 @@ Top, ``u_port2``, VDD                  5.29 mV      9.82 mV      0.54
 Top, ``u_port2``, VSS                  7.77 mV      11.09 mV     0.70
 ====================================== ============ ============ ==========
 
-The project's figures lie above sign-off's at the partition's cells and
-at the SRAMs, but well below them at the partitions' nodes of the top.
-They are therefore no bound on the drop of a partition's cells, and
-section 6.4 bounds the requirement's case with sign-off's own figures as
-well.
-
-6.2 Partition
--------------
-
-The partition's worst nodes are listed below. The requirement's bank
-figures change nothing at the worst node, because the M6 pins are ideal
-sources in this analysis and the banks' current leaves through their own
-M5 straps. The run at the banks' Liberty power gives the same 2.27 and
-1.21 mV.
-
-============== ============================ ============================ ===========================
-Net            Workload, 2.0 mW banks       1.25 x, 2.0 mW banks         Sign-off, workload,
-               (``make ir-port``)           (``make ir-port``)           Liberty SRAMs (estimate)
-============== ============================ ============================ ===========================
-VDD            2.27 mV, 0.324%              2.83 mV, 0.405%              1.70 mV, 0.243%
-VSS            1.21 mV, 0.172%              1.51 mV, 0.215%              1.04 mV, 0.149%
-Limit          0.5%                         0.625%                       0.5%
-============== ============================ ============================ ===========================
-
-Every one of these worst nodes is an SRAM clock buffer, ``clkbuf_sram_0``
-(VDD) and ``clkbuf_sram_2`` (VSS) at (41.47, 42.93) um and (41.47, 43.20)
-um. They stand beside the banks' pin edge, in the row between the lower
-and the upper banks.
-
-6.3 Top
--------
-
-The top's worst node of each kind of load is listed below. A partition's
-figure is the drop at its node, where its current is drawn. Against
-release 1.0, the top's worst cell on VSS moves to the upper edge of banks
-0 and 2 and loses 0.26 mV at 1.25 times, the SRAMs and the cells on VDD
-change by at most 0.02 mV, and the partitions' nodes are unchanged.
-
-======= ============ ================= ================= ==========================================
-Net     Load         Workload          1.25 x            Worst node at 1.25 x
-======= ============ ================= ================= ==========================================
-VDD     cells        6.40 mV, 0.91%    8.00 mV, 1.14%    row end cap at (166.0, 236.8) um
-VDD     SRAMs        6.74 mV, 0.96%    8.43 mV, 1.20%    ``u_pool.g_bank[7].u_next_ram``
-VDD     partitions   4.40 mV, 0.63%    5.50 mV, 0.79%    ``u_port2``
-VSS     cells        5.95 mV, 0.85%    7.44 mV, 1.06%    ``clkbuf_sram_13`` at (165.2, 92.9) um
-VSS     SRAMs        7.90 mV, 1.13%    9.88 mV, 1.41%    ``u_pool.g_bank[5].u_desc_ram``
-VSS     partitions   6.56 mV, 0.94%    8.20 mV, 1.17%    ``u_port2``
-Limit                1.9%              2.375%
-======= ============ ================= ================= ==========================================
-
-The worst SRAMs sit at the spine's south end, under the pads of the other
-net's bumps. Bank 7's 256x32, with the VDD figure, lies under the VSS bump
-at (168, 24) um, and its node is 43 um or more from a VDD bump. Bank 5's
-256x64, with the VSS figure, lies beside the VDD bump at (120, 24) um, and
-its node is 37 um or more from a VSS bump. The worst cells of the top lie
-likewise about 20 um from a bump of the other net, at the spine's north
-end (VDD) and at the upper edge of banks 4 and 6 (VSS).
-
-6.4 Both levels
----------------
-
-A cell of a partition sees the top's drop at that partition's node plus
-the partition's own drop. The table below adds the worst of each, which
-takes both worst nodes as coinciding, and sets the sum beside the top's
-own worst load.
-
-======= ============== ============== ============== ============== ============== ============
-Net     Scale          Top at         Partition      Sum            Top's own      Limit
-                       ``u_port2``                                  worst
-======= ============== ============== ============== ============== ============== ============
-VDD     1.00           4.40 mV        2.27 mV        6.67 mV        6.74 mV        16.8 mV
-VSS     1.00           6.56 mV        1.21 mV        7.77 mV        7.90 mV        16.8 mV
-VDD     1.25           5.50 mV        2.83 mV        8.33 mV        8.43 mV        21.0 mV
-VSS     1.25           8.20 mV        1.51 mV        9.71 mV        9.88 mV        21.0 mV
-======= ============== ============== ============== ============== ============== ============
-
-At 1.25 times the project's analyses give the block's worst instance
-9.88 mV (1.41%) on VSS and 8.43 mV (1.20%) on VDD, against 21 mV (3%).
-Each level also stays within its own share at 1.25 times, with 6.7 mV left
-at the top (VSS) and 1.5 mV at the partition (VDD).
-
-Sign-off's own figures bound the requirement's case from above. Every
-load draws at least as much current with the SRAMs' Liberty power as with
-the requirement's figures, and in a resistive grid fed at fixed points no
-node's drop falls when a load current rises. The table below scales
-sign-off's figures of section 6.5 by 1.25 and adds the two levels in the
-same way.
-
-======= ================== ================== ================== ==================
-Net     Top at             Partition          Sum at 1.25 x      Top's own worst
-        ``u_port2``                                              at 1.25 x
-======= ================== ================== ================== ==================
-VDD     12.27 mV           2.13 mV            14.40 mV, 2.06%    12.35 mV, 1.76%
-VSS     13.86 mV           1.30 mV            15.16 mV, 2.17%    13.86 mV, 1.98%
-======= ================== ================== ================== ==================
-
-The worst case of the block stays 5.8 mV under 21 mV on VSS even so, at
-the cells of ``u_port2``.
-
-6.5 Sign-off's own figure
--------------------------
-
-Sign-off's ``ir`` check passed in the whole runs of both levels on these
-layouts (run 017), at the workload with the SRAMs' Liberty power. Each
-partition counts in the top's run with the 14.63 mW of its own run,
-110.0 mW in all. The figures are listed below.
-
-=========== ===== ================= ================================= ==========
-Level       Net   Drop              Worst node                        Limit
-=========== ===== ================= ================================= ==========
-egs_port    VDD   1.70 mV, 0.243%   ``clkbuf_sram_0``                 0.5%
-egs_port    VSS   1.04 mV, 0.149%   ``clkbuf_sram_2``                 0.5%
-egs_top     VDD   9.88 mV, 1.41%    ``u_pool.g_bank[7].u_next_ram``   1.9%
-egs_top     VSS   11.09 mV, 1.58%   ``u_port2``                       1.9%
-=========== ===== ================= ================================= ==========
-
-The top passes on VSS by 2.2 mV, at the node of a west partition, which
-lies under two bumps of each net. With M8 and M9 pairs every 16 um
-(release 1.1) the same node read 12.57 mV (1.80%), 0.7 mV under the
-share. Both levels added come to 12.13 mV (1.73%) on VSS at the workload,
-against the 2.4% of Karst-EGS Specification, section 9.2. The figures are estimates, because the SRAMs'
-power rests on their typical-only models. On the layout of release 1.0,
-a run of the top's ``ir`` check with the partitions' power set by hand in
-its ``[power]`` table gave the same figures as the whole run. The top's
-run of release 1.2 also passed ``grid``, ``macros`` and ``drc``, whose
-deck ran on 172 of the die's 858 windows.
-
-6.6 Drop maps
--------------
-
-The maps below are drawn by ``make drop-maps``
-(``flow/scripts/drop_map.py``) from the voltage files of the project's
-own runs at 1.25 times (``make ir-port`` and ``make ir-top``), so they
-show the requirement's case. Each pixel takes the worst node of its bin,
-two cell rows high. An SRAM or a partition is shaded by the drop at its
-one node, a ring marks each net's worst node, and white dots mark the
-top's feed points of that net. The top's map carries the project's
-analysis, which reads the partitions low against sign-off (section 6.1).
-``DROP_TOP_IR`` and ``DROP_TOP_TITLE`` draw a sign-off run's ``ir``
-folder instead, in which the partitions carry the top's largest drop on VSS.
-Both maps were drawn again on the layouts of run 017. The partition's
-map came out byte for byte as before, because its layout and power are
-unchanged.
-
-.. figure:: ../runs/egs_port-drop.png
-
-   Partition at 1.25 times, fed at its M6 pins.
-
-.. figure:: ../runs/egs_top-drop.png
-
-   Top at 1.25 times, fed under the bump pads.
+The project's figures lay above sign-off's at the partition's cells and at
+the SRAMs, but well below them at the partitions' nodes of the top.
 
 
 7 Open items
 ============
 
-- The project's analysis of the top reads the partitions' nodes 30 to 46%
-  below sign-off on the same powers (section 6.1). Until that is
-  resolved, the requirement's case rests on the bound of section 6.4.
+- The project's analysis of the top read the partitions' nodes 30 to 46%
+  below sign-off on the same powers on release 1.2's layouts (section
+  6.7), and the comparison has not been repeated on run 025's. Until that
+  is resolved, the requirement's case rests on the bound of section 6.5.
 - The lowest VSS rail of counter banks 1 and 3 meets no V4 array
-  (section 2.2).
+  (section 2.2), and the partition's analysis of run 025 still warns of
+  it.
+- The strap and via counts of sections 2 and 3 and the drop maps are
+  those of run 017's layouts and have not been taken again on run 025's.
