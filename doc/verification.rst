@@ -10,13 +10,18 @@ Karst-EGS is verified at the ports of ``egs_top``. One self-checking
 testbench (``egs_tb``) drives the four enqueue streams, consumes the four
 dequeue streams under credit, and acts as AHB-Lite master and JTAG
 controller. Its reference model (``egs_model``) follows Karst-EGS
-Interface alone, not the RTL.
-The partition is tested where it stands, inside the top, so the same
-bench serves both levels. A second, smaller testbench places the partition
-alone on the top's pool to check what only its pins show (section 1.1).
-Assertions in the RTL cover the pool's ordering
-rules, the turns at its banks and the calendar's invariants. Sign-off and the project's
-scripts cover the rest.
+Interface alone, not the RTL. The partition is tested where it stands,
+inside the top, so the same bench serves both levels. A second, smaller
+testbench places the partition alone on the top's pool to check what only
+its pins show (section 1.1). Assertions in the RTL cover the pool's
+ordering rules, the turns at its banks and the calendar's invariants.
+Sign-off and the project's scripts cover the rest.
+
+Release 2.0 has two speed grades on one layout, 892.9 MHz (``clk`` at
+1.12 ns) and the 1000 grade at 1.0 GHz (1.0 ns). Sign-off runs the same
+locked testbench at each grade's period, and the project's own checks run
+at the grade that they are given. The AGING interval floor of release 1.5
+is folded into the RTL and the testbench (section 10).
 
 1 Testbench
 ===========
@@ -36,6 +41,18 @@ The bench ends with BENCH PASS or BENCH FAIL as its last line and has a
 watchdog. It reaches nothing inside ``dut``, writes no files and
 overrides no parameter. All runs together must finish within 40 seconds,
 because sign-off repeats them for netlists and mutants.
+
+The bench takes the period of ``clk`` as ``+period_ns``. Sign-off gives it
+the period of the design description's clock, 1.12 ns in
+``designs/egs_top.json`` and ``designs/egs_port.json`` and 1.0 ns in
+``designs/egs_top_1000.json`` and ``designs/egs_port_1000.json``, and
+checks that every run applied it. ``hclk`` and ``tck`` keep their periods
+at both grades. Every bound of the bench is counted in ``clk`` cycles and
+is the same at both grades, so throughput and latency in cycles are held
+to the same figures. The runs are not the same cycle for cycle, because
+register accesses and JTAG take the same time in ns at both grades. The
+workload run, for example, takes 4,372 cycles at 892.9 MHz and 4,431 at
+1.0 GHz (run 025).
 
 1.1 Partition testbench
 -----------------------
@@ -84,19 +101,18 @@ Run                          Rounds   Packets   Cycles   Wall time
 ``+test=rotation +seed=2``   24       1,536     4,438    0.6 s
 ============================ ======== ========= ======== ==========
 
-The partition's sign-off configuration lists the bench as an extra bench.
-Its runs count for the coverage and mutants checks of ``egs_port``, but
+The partition's sign-off configurations of both grades list the bench as
+an extra bench, which runs at the grade's period. Its runs count for the
+coverage and mutants checks of ``egs_port`` and ``egs_port_1000``, but
 sign-off does not count them at a release, where only ``egs_tb`` with the
 partition inside the top binds. The top's sign-off does not run it.
 
-With the bench added, sign-off's design, bench and coverage checks of the
-partition pass. Lines stay at 99.4% and branches at 99.1%, the figures of
-``egs_tb`` alone. The partition's mutant bench was rebuilt with this
-testbench from sign-off's mutated partition. Both runs pass on the
-unmutated partition, also from random starts, and the first run fails on
-mutant 28 (section 9.5) and on 32 more of the 50 drawn mutants. Among them
-are mutants 1, 7, 18, 23, 25, 27, 95 and 96 in the calendar. The whole
-mutants check was not run again.
+In both partition runs of run 025, both runs of the bench passed on the
+unmutated partition in the coverage and mutants checks, and the mutants
+check counted mutant 28 (section 9.5) as caught by ``+test=rotation``.
+It is the one mutant of the draw that ``egs_tb`` misses and the partition
+testbench catches. Lines stay at 99.4% and branches at 99.1%, the figures
+of ``egs_tb`` alone.
 
 2 Bench runs
 ============
@@ -145,31 +161,38 @@ the findings of Karst-EGS Design Review.
 |                        |                                                  | descriptors in the 64 cycles from its first.     |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=order``        | The cases of Karst-EGS Interface, section 8, one | Scoreboard in full, with the order left free     | R2, R3,    |
-|                        | at a time: pop and append on a one-entry         | where the interface says so.                     | R5, S1, S3 |
-|                        | sub-list, in every level and bucket with the     |                                                  |            |
+|                        | at a time: pop and append on a one-entry         | where the interface says so, and the sweep at    | R5, S1, S3 |
+|                        | sub-list, in every level and bucket with the     | the stored interval.                             |            |
 |                        | append from the cycle before the pop to two      |                                                  |            |
 |                        | cycles after it, append in a rotation cycle at   |                                                  |            |
-|                        | seven distances and offsets, aging decay and     |                                                  |            |
+|                        | seven distances and offsets, aging decay (port 1 |                                                  |            |
+|                        | writes interval 3, which is stored as 5) and     |                                                  |            |
 |                        | threshold writes on a live flow, descriptors     |                                                  |            |
 |                        | crowded on few banks, back-to-back packets of    |                                                  |            |
 |                        | one flow.                                        |                                                  |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=registers``    | All registers of the top and of each port over   | Reset values, read and write, writes to          |            |
-|                        | AHB-Lite, and each TAP instruction.              | read-only registers ignored, ERROR for a wrong   |            |
-|                        |                                                  | size, a misaligned address or an address outside |            |
-|                        |                                                  | the map, zero-wait OKAY for IDLE and BUSY.       |            |
+|                        | AHB-Lite, and each TAP instruction. Nine writes  | read-only registers ignored, ERROR for a wrong   |            |
+|                        | of interval and decay shift to every port's      | size, a misaligned address or an address outside |            |
+|                        | AGING (0, 1, 65,535, 2, 0xA5C3, 3, 5, 0 and 4),  | the map, zero-wait OKAY for IDLE and BUSY. Each  |            |
+|                        | every other one with bits 31:21 set.             | AGING write reads back with its shift, 1, 2, 3   |            |
+|                        |                                                  | and 4 as 5 and the others as written, bits 31:21 |            |
+|                        |                                                  | as 0.                                            |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=counter_bank`` | All packets on different words of one counter    | At least 500 enqueues in 1,000 cycles and no     |            |
 |                        | bank.                                            | packet lost.                                     |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=calendar``     | Every level and bucket filled, then rotations    | Scoreboard in full. Each level serves its        | R2, R5, S2 |
 |                        | from every head. A count of 6,400 bytes on       | buckets in rotation order, every threshold edge  |            |
-|                        | counter word 256 of each port, AGING at interval | selects the level the interface gives, the probe |            |
-|                        | 3, and a probe packet of that flow 640 cycles    | still finds its count whole (the sweep has not   |            |
-|                        | later. Threshold writes on counts with low bits  | reached its word), the credit count stays 0      |            |
-|                        | set, aging down to zero, aging intervals of 1, 3 | until CREDIT is written, and the slowest port    |            |
-|                        | and 5, a core reset with every bucket full, and  | takes at least 666 per 1,000 cycles at interval  |            |
-|                        | credits returned before the first CREDIT write.  | 5 under full load.                               |            |
+|                        | counter word 256 of each port, AGING written     | selects the level the interface gives, the probe |            |
+|                        | with interval 3, and a probe packet of that flow | still finds its count whole (the sweep has not   |            |
+|                        | 1,152 cycles later (256 words at the stored 5,   | reached its word), the credit count stays 0      |            |
+|                        | less 128). Threshold writes on counts with low   | until CREDIT is written, and the slowest port    |            |
+|                        | bits set, aging down to zero (interval 5, 5,600  | takes at least 666 per 1,000 cycles at written   |            |
+|                        | cycles), written aging intervals of 1 and 3 and  | intervals 1 and 3, each in a window of 1,500     |            |
+|                        | interval 5 under full load, a core reset with    | cycles, and at interval 5 under full load.       |            |
+|                        | every bucket full, and credits returned before   |                                                  |            |
+|                        | the first CREDIT write.                          |                                                  |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 | ``+test=contention``   | Sixteen rounds with bench seed 2, each port in   | Scoreboard in full, the strict priority of level |            |
 |                        | turn the victim. The other three ports build a   | 0 over level 7 among its checks, and every port  |            |
@@ -191,20 +214,50 @@ the findings of Karst-EGS Design Review.
 3 Figures
 =========
 
-The bench prints the figures below as FIGURE lines, and sign-off holds
-them to the goals of the top's limits.
+The bench prints the figures below as FIGURE lines. Sign-off records each
+with the prefix ``bench_`` and holds some of them to the goals of the
+top's limits, which differ between the grades. The limits of the 1000
+grade also hold the enqueue rates at AGING intervals 1 and 3, which the
+interval floor serves. At 892.9 MHz the calendar run checks those rates by
+assertion.
 
-======================= =========== ============================== ========
-FIGURE line             Run         Sign-off figure                Goal
-======================= =========== ============================== ========
-enq_rate_permille       workload    bench_enq_rate_permille        >= 666
-deq_rate_permille       workload    bench_deq_rate_permille        >= 666
-empty_latency_cycles    latency     bench_empty_latency_cycles     <= 14
-======================= =========== ============================== ========
+============================================= =========== ============ ============
+FIGURE line                                   Run         Goal,        Goal,
+                                                          892.9 MHz    1.0 GHz
+============================================= =========== ============ ============
+``enq_rate_permille``                         workload    >= 666       >= 666
+``deq_rate_permille``                         workload    >= 666       >= 666
+``empty_latency_cycles``                      latency     <= 14        <= 14
+``aging_interval_1_enq_rate_permille``        calendar    --           >= 666
+``aging_interval_3_enq_rate_permille``        calendar    --           >= 666
+============================================= =========== ============ ============
 
 Sign-off takes a figure from the workload run, or else from the first run
 that prints it. The latency figure is therefore printed by the latency run
 alone, and the other runs check their rates by assertion.
+
+The runs of run 025 on the RTL measured the figures below. Both levels
+give the same figures at a grade, since they run the same bench on the
+same RTL.
+
+============================================= ================= =================
+Figure                                        892.9 MHz         1.0 GHz
+============================================= ================= =================
+Enqueue and dequeue rate, slowest port        666 and 666       666 and 666
+Dequeue rate, two and three ports stalled     666 and 666       666 and 666
+Dequeue rate from one bucket                  738               749
+Descriptors from one bucket, one port alone   62 in 64 cycles   64 in 64 cycles
+Enqueue rate on one counter bank              504               504
+Enqueue rate at aging intervals 1 and 3       666 and 666       666 and 666
+Enqueue rate at aging interval 5, full load   736               731
+Empty-port latency                            10 cycles         10 cycles
+Latency after a returned credit               5 cycles          5 cycles
+============================================= ================= =================
+
+Rates are given per 1,000 cycles. Three figures differ between the
+grades, each well within its bound. The runs are not the same cycle for
+cycle at both grades (section 1), and the cause of each difference was
+not traced further.
 
 4 Assertions
 ============
@@ -234,48 +287,101 @@ bridge                      request and acknowledge alternate
 
 The project's scripts cover what sign-off does not measure. They are
 listed below. Each must be seen to fail once on a bad input before its
-pass counts, and a script that can not run fails.
+pass counts, and a script that can not run fails. ``make own-checks`` runs
+every check on the routed levels at the grade that ``GRADE`` gives (892 by
+default, or 1000), counts a check whose target starts a row of
+signoff/pending as open, and fails on any other failure
+(``checks/own_checks.sh``). ``make signoff`` runs it at both grades.
 
 +------------------------+----------------------------------------------------------------+----------------+
 | Script                 | Checks                                                         | Runs in        |
 +========================+================================================================+================+
-| Floorplan and scan     | Run by ``make check-floorplan`` on the placed design and the   | CI             |
-| check                  | flow's settings. Utilization, keep-outs and channels, pin      |                |
-|                        | sides, macro orientation, routing layers and scan chains       |                |
-|                        | (count, length, one clock each, all flops chained, no chain    |                |
-|                        | ending on a synchroniser's first stage), against Karst-EGS     |                |
+| Floorplan and scan     | Run by ``make check-floorplan`` and ``make                     | CI             |
+| check                  | check-floorplan-top`` on the placed levels and the flow's      | (partition),   |
+|                        | settings. Utilization, keep-outs and channels, pin sides,      | own checks     |
+|                        | macro orientation, routing layers and scan chains (count,      |                |
+|                        | length, one clock each, all flops chained, no chain ending on  |                |
+|                        | a synchroniser's first stage), against Karst-EGS               |                |
 |                        | Specification, sections 7.1 and 8.                             |                |
 +------------------------+----------------------------------------------------------------+----------------+
-| Shift simulation       | Shifts a pattern through each of the 34 chains of the routed   | make signoff   |
+| Routed floorplan check | ``make check-floorplan-routed`` runs the same checks on both   | own checks     |
+|                        | routed levels. Utilization is judged on the placed database,   |                |
+|                        | and its growth to the routed stage is reported.                |                |
++------------------------+----------------------------------------------------------------+----------------+
+| Shift simulation       | Shifts a pattern through each of the 34 chains of the routed   | own checks     |
 |                        | netlists with ``scan_en`` and ``test_mode`` high, and compares |                |
-|                        | it at ``scan_out`` allowing for one inversion a flop.          |                |
+|                        | it at ``scan_out`` allowing for one inversion a flop. Shift    |                |
+|                        | runs at 10 ns at both grades.                                  |                |
 +------------------------+----------------------------------------------------------------+----------------+
-| Reset simulation       | A short four-state simulation of the final netlist with        | make signoff   |
-|                        | ``tck`` stopped. After each reset, no control output           |                |
+| Reset simulation       | A short four-state simulation with ``tck`` stopped and ``clk`` | CI, own checks |
+|                        | at the grade's period. After each reset, no control output     |                |
 |                        | (``enqP_ready``, ``deqP_valid``, ``ahb_hreadyout``,            |                |
-|                        | ``ahb_hresp``) is unknown.                                     |                |
+|                        | ``ahb_hresp``) is unknown. Runs on the RTL in CI and on the    |                |
+|                        | routed netlists in the own checks.                             |                |
 +------------------------+----------------------------------------------------------------+----------------+
-| Flat timing            | Both levels' final netlists with their parasitics in one       | make signoff   |
-|                        | timing session. Setup and hold slack are not negative in any   |                |
+| Memory BIST of the     | Section 5.2, with ``clk`` at the grade's period.               | own checks     |
+| routed netlists        |                                                                |                |
++------------------------+----------------------------------------------------------------+----------------+
+| Flat timing            | Both levels' final netlists with the parasitics of the grade's | own checks     |
+|                        | sign-off runs in one timing session, read with the grade's SDC |                |
+|                        | of each mode. Setup and hold slack are not negative in any     |                |
 |                        | mode at SS and FF.                                             |                |
 +------------------------+----------------------------------------------------------------+----------------+
-| Clock skew across      | Compares the mean clock arrival at a partition's port          | make signoff   |
+| Clock skew across      | Compares the mean clock arrival at a partition's port          | own checks     |
 | levels                 | registers with that at the top registers they exchange data    |                |
-|                        | with, against the bound of Karst-EGS Specification, section    |                |
-|                        | 6.1. Records the insertion delay of each level.                |                |
+|                        | with, at the grade's sign-off runs. The bar is 5% of the       |                |
+|                        | period, 56 ps at 892.9 MHz and 50 ps at 1.0 GHz. Records the   |                |
+|                        | insertion delay of each level.                                 |                |
 +------------------------+----------------------------------------------------------------+----------------+
-| IR at specification    | Static drop of each rail, both levels added, at 1.25 times the | make signoff   |
-| figures                | workload's power with the SRAM figures of Karst-EGS            |                |
-|                        | Specification, section 9.3, against the limit of section 9.2.  |                |
+| IR at specification    | Static drop of each level at 1.25 times the workload's power   | own checks     |
+| figures                | of the grade's sign-off runs, with the SRAM figures of         |                |
+|                        | Karst-EGS Specification, section 9.3, taken 1.12 times at 1.0  |                |
+|                        | GHz, against the shares of section 9.2 (Karst-EGS Power Plan,  |                |
+|                        | section 6).                                                    |                |
 +------------------------+----------------------------------------------------------------+----------------+
-| SLVT share             | SLVT cells are at most 28% of the cells of each level and of   | make signoff   |
-|                        | the block.                                                     |                |
+| SLVT share             | SLVT cells are at most 28% of the cells of each level and of   | own checks     |
+|                        | the block. Both grades share the netlists, so the check takes  |                |
+|                        | no grade.                                                      |                |
 +------------------------+----------------------------------------------------------------+----------------+
-| Cell count             | Cells of each synthesis against the estimates of 22,000 and    | each synthesis |
-|                        | 15,000, written to the runs table.                             |                |
+| Cell count             | Cells of each synthesis against the estimates of 22,000 and    | CI, each       |
+|                        | 15,000, written to the runs table.                             | synthesis      |
 +------------------------+----------------------------------------------------------------+----------------+
 
-5.1 Memory BIST of the routed netlists
+signoff/pending holds two rows, both on the top's floorplan: the cells
+that read ``u_pool.g_bank[2].u_desc_ram`` lie 0.4 um behind its pin edge
+on average on the placed and on the routed top of run 025, so
+``check-floorplan-top`` and ``check-floorplan-routed`` count as open. The
+partition passes both checks.
+
+5.1 Speed grades
+----------------
+
+Each check that reads a grade's inputs writes its results to folders of
+that grade (``build/checks/flat_1000``, for example), and refuses the
+inputs of the other grade before it judges anything. A flat session
+refuses a sign-off run whose report names the other configuration and an
+SDC whose ``clk`` period, or one-period bound in the shift mode, is not
+the grade's. A drop run refuses a power table of the other grade's run,
+and a BIST or reset run fails if ``clk`` ran at another period. Each
+grade's failing cases run the check of the other grade on this grade's
+inputs and expect its refusal with every line of
+``tests/cases/NAME_inputs_892.expected`` or
+``tests/cases/NAME_inputs_1000.expected``, as listed below.
+
+================== ================================ ============================================
+Case               Target                           Lines expected of the other grade's check
+================== ================================ ============================================
+``flat_inputs``    ``make check-flat-cases``        both sign-off runs refused, each mode's SDC
+                                                    refused, FLAT TIMING FAIL
+``clock_inputs``   ``make check-flat-cases``        both sign-off runs refused, the ``func`` SDC
+                                                    refused, CLOCK LEVELS FAIL
+``ir_port_inputs`` ``make ir-port-cases``           the partition's power table refused
+``ir_top_inputs``  ``make ir-top-cases``            the power tables of both levels refused
+``bist_inputs``    ``make bist-final-cases``        ``clk`` at the other period, BIST FINAL FAIL
+``reset_inputs``   ``make check-reset-cases-final`` ``clk`` at the other period, RESET SIM FAIL
+================== ================================ ============================================
+
+5.2 Memory BIST of the routed netlists
 --------------------------------------
 
 ``make bist-final`` runs memory BIST on the routed netlists in the
@@ -294,78 +400,127 @@ copies of the SRAM models with a stuck bit or an unknown read.
 ==========
 
 The ``signoff`` command judges each level with its configuration in
-signoff/, the partition first. The project writes no copy, wrapper or
-test of its checks. The groups are listed below with what they cover in
-this design.
+signoff/, the partition first. There are four configurations, one for
+each level and grade, listed below. The two grades of a level read the
+same layout, netlists and testbench, and differ in their limits, their
+modes' SDC files and the period of ``clk`` in the design description.
+The project writes no copy, wrapper or test of the command's checks.
+
+================= ========= ========= ================================ =================
+Configuration     Level     Grade     Design description               Partition run
+                                                                       read by the top
+================= ========= ========= ================================ =================
+``egs_port``      partition 892.9 MHz ``designs/egs_port.json``        --
+``egs_port_1000`` partition 1.0 GHz   ``designs/egs_port_1000.json``   --
+``egs_top``       top       892.9 MHz ``designs/egs_top.json``         ``egs_port``
+``egs_top_1000``  top       1.0 GHz   ``designs/egs_top_1000.json``    ``egs_port_1000``
+================= ========= ========= ================================ =================
+
+The top's configuration takes the partition's power and its levels
+verdict from the partition's run of the same grade. The groups of checks
+are listed below with what they cover in this design.
 
 ========== ==================================================================
 Group      Covers here
 ========== ==================================================================
 function   the bench runs on RTL, both netlists from three random starts and
            from all ones (memory BIST on the final netlist among them),
-           coverage from RTL freeze, mutants
+           coverage, mutants, planted faults, all at the grade's period
 logic      size, equivalence with synthesis and with the RTL, structure,
            the crossings of Karst-EGS Specification, section 6.4
 timing     setup, hold, port budgets, clocks, slew, capacitance and fanout
            in ``func``, ``bist`` and ``shift`` at the slow and fast corners,
-           with extracted parasitics and 5% OCV
+           with extracted parasitics and 5% OCV, against the grade's SDC
 layout     placement, macros, grid, routing, power of the workload and the
-           static drop (0.5% partition, 1.9% top)
+           static drop (0.5% partition, 1.9% top, at both grades)
 decks      DRC and LVS of the GDS
 project    lock, the goals of section 3, the partition's pass at the top,
            the runs table
 ========== ==================================================================
 
-A level is signed off when a whole run ends with SIGNOFF PASS. Each miss
-stands in signoff/pending with its figure until it is fixed.
+A level is signed off at a grade when a whole run of that grade's
+configuration ends with SIGNOFF PASS. Each miss stands in signoff/pending
+with its figure until it is fixed.
 
 7 Continuous integration
 ========================
 
 ``make ci`` runs on each landing and aims at 20 minutes. It runs the
-steps below and fails if any fails.
+steps below (``.ci/steps``), counts a failing step whose target starts a
+row of signoff/pending as open, and fails if any other step fails.
 
-- Sign-off of lock, design and bench for each level, and mutants once the
-  bench passes. Coverage joins at RTL freeze.
+- Lint of the RTL of both levels.
+- Sign-off of lock, design and bench for each level at both grades
+  (``check-port``, ``check-top``, ``check-port-1000``,
+  ``check-top-1000``), and the mutants of each level at 892.9 MHz.
 - The partition's flow through global placement, which fails on an
   unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply.
 - Equivalence checking of the placed partition's netlist against the RTL.
-- The floorplan and scan check.
+- The floorplan and scan checks of the placed partition and their cases.
 - Early sign-off of the placed partition and of the top's synthesized
-  netlist.
+  netlist at both grades (``early-port``, ``early-port-1000``,
+  ``early-top``, ``early-top-1000``), and the cell counts with their
+  cases.
+- The reset simulation of the RTL with its cases, and the failing case of
+  the SLVT share.
 
-``make signoff`` rebuilds both levels from a clean checkout to GDS, runs
-sign-off at each level and the scripts of section 5. It runs outside CI.
+CI runs no step of an ECO. ``make signoff`` rebuilds both levels from a
+clean checkout to GDS, runs the four sign-off configurations, the own
+checks of both grades (section 5) and the hand-off views. It runs outside
+CI.
 
 8 Status
 ========
 
-The results of run 019, the release sign-off of commit ``dcb88e7``
-(release 1.4), are listed below. Those of the ECO of release 1.5 stand in
-section 10.3. The partition's mutants with its extra bench and the second
-draw come from run 018, whose RTL differs only by the turn assertion,
-which the mutants check does not read, and whose bench and layouts are
-the same.
+The results of run 025, the sign-off runs of all four configurations on
+release 2.0's RTL, bench and layouts, are listed below. The runs used
+``--record`` and not the release bars. Where sign-off gives a release
+figure of the partition, that of ``egs_tb`` alone, it is given in
+brackets.
 
-=============================================== ==============================
-Item                                            Result (run 019)
-=============================================== ==============================
-Bench runs on RTL                               12 of 12 pass at each level
-Partition testbench runs                        2 of 2 pass
-Gate-level runs, both netlists, four starts     24 of 24 at each level
-Coverage, lines and branches                    99.4%, 99.1% partition;
-                                                97.3%, 94.1% top
-Mutants, all and control, release bars          29/30, 18/20 partition;
-                                                29/30, 19/20 top
-Mutants of the partition with its extra bench   30/30, 18/20
-Mutants of the second draw (``--seed 2``)       29/30, 17/20 partition;
-                                                29/30, 19/20 top (9.7)
-Planted faults (sign-off's faults check)        3 of 3 partition, 3 of 3 top
-Project scripts, with their failing inputs      pass
-Sign-off of ``egs_port``                        SIGNOFF PASS, release bars
-Sign-off of ``egs_top``                         SIGNOFF PASS, release bars
-=============================================== ==============================
+=============================================== ============= ============= ============= =============
+Item                                            ``egs_port``  ``egs_port_   ``egs_top``   ``egs_top_
+                                                              1000``                      1000``
+=============================================== ============= ============= ============= =============
+Bench runs on RTL                               12 of 12      12 of 12      12 of 12      12 of 12
+Partition testbench runs                        2 of 2        2 of 2        --            --
+Gate-level runs, both netlists, four starts     24 of 24      24 of 24      24 of 24      24 of 24
+Coverage, lines                                 99.4%         99.4%         97.3%         97.3%
+Coverage, branches                              99.1%         99.1%         94.1%         94.1%
+Mutants, all                                    29/30 (28)    29/30 (28)    29/30         28/30
+Mutants, control                                18/20 (18)    18/20 (18)    19/20         18/20
+Planted faults                                  4 of 4        4 of 4        3 of 3        3 of 3
+Worst setup slack, SS                           +67.6 ps      +7.6 ps       +141.5 ps     +21.5 ps
+Worst hold slack                                +18.0 ps      +18.0 ps      +10.0 ps      +10.0 ps
+Static drop, worst net                          0.260%        0.291%        1.550%        1.724%
+Verdict                                         SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS
+=============================================== ============= ============= ============= =============
+
+Each top run took the partition's PASS from the partition's run of its
+grade. The project's own checks ran at both grades on the same layouts
+after the sign-off runs, with the results below.
+
+=============================================== ============================ ============================
+Check                                           892.9 MHz                    1.0 GHz
+=============================================== ============================ ============================
+Floorplan, placed and routed, partition         pass                         pass
+Floorplan, placed and routed, top               open (signoff/pending)       open (signoff/pending)
+Flat timing, worst setup at SS and hold at FF   +142.5 ps, +9.9 ps           +22.5 ps, +9.9 ps
+Clock levels, worst port flop, bar              +31.2 ps, 56 ps              +31.2 ps, 50 ps
+Scan shift, routed netlists                     34 chains, 27,966 flops      34 chains, 27,966 flops
+Reset simulation, routed netlists               pass from 4 starts           pass from 4 starts
+Memory BIST, routed netlists                    5 engines within 2,570       5 engines within 2,570
+                                                cycles                       cycles
+Partition drop at 1.25 x                        0.403%                       0.451%
+Top drop at 1.25 x                              1.42%                        1.59%
+=============================================== ============================ ============================
+
+Every grade case of section 5.1 printed its refusal, each drop check
+failed at 5.0 times, and the cases of the scan and reset checks failed on
+their damaged netlists. The SLVT share writes no file, and its result was
+not read for this plan. The runs of the second draw (section 9.7) and the
+hand-off views were not run on release 2.0.
 
 9 Mutants
 =========
@@ -381,26 +536,38 @@ inside the top, and outside a release also with the partition testbench
 hand to a copy of the RTL outside the repository, on the named instance
 only, and the bench was built and run on that copy as sign-off builds it,
 or the mutant was run on sign-off's mutant bench rebuilt with the new
-bench. The whole mutants check of both levels then ran in runs 016 and
-017 with the bench of release 1.1, and in run 018 with that of release
-1.3, and in the release run of run 019. Each left the top's 17 and 91 and
-the partition's 28, 102 and 104 at the release, and the partition's
-whole runs without the release bars caught 28 with the partition testbench (runs 016 and 018). Both levels run
-the same twelve runs of ``egs_tb``. Their run times add up to between 28
-and 41 s, as the load of the machine varies: 31.7 s at the top and 40.6 s
-at the partition in the release sign-off of run 019, with the turn
-assertion of section 9.5, 34.2 s and 34.8 s in that of run 018, 28.6 s
-and 32.7 s in run 018's whole runs with ``--record``, 30.1 s at the top in
-the release sign-off of run 017 (bench of release 1.2), and 29.0 s for a
-bench check of that bench at the top alone on an idle machine. Sign-off
-advises 40 s at most, and the partition's release run of run 019 went
-0.6 s over.
+bench. The whole mutants check of both levels then ran in runs 016 and 017
+with the bench of release 1.1, in run 018 with that of release 1.3, in the
+release run of run 019, and in run 020 on the ECO's patched copy. In
+run 025 it ran in all four configurations of release 2.0, with the folded RTL
+and bench, each grade at its own period. Every configuration drew the same
+mutants as the ECO's run of its level in run 020, at the lines that the
+counter's split add moved. ``egs_port``, ``egs_port_1000`` and ``egs_top``
+gave each the verdict of run 020. The survivors are the top's 17 and 91
+and the partition's 24, 102 and 104, and the partition testbench caught 28
+in both partition runs. ``egs_top_1000`` also left 21 and 100, which the
+contention run catches at 892.9 MHz (section 9.5). The mutants check was
+not run with ``--seed 2`` after run 018 (section 9.7).
+
+Both levels run the same twelve runs of ``egs_tb``. Their run times add up
+to between 28 and 41 s, as the load of the machine varies. In run 025 they
+took 41.2 s at the partition and 40.5 s at the top at 892.9 MHz, and
+35.1 s and 39.8 s at 1.0 GHz. Earlier figures were 31.7 s at the top and 40.6 s
+at the partition in the release sign-off of run 019, 34.2 s and 34.8 s in
+that of run 018, and 29.0 s for a bench check of release 1.2's bench at
+the top alone on an idle machine. Sign-off advises 40 s at most, and the
+runs at 892.9 MHz of run 025 went up to 1.2 s over.
 
 9.2 Mutants proved equivalent
 -----------------------------
 
 Sign-off proved two control mutants of the top equivalent and drew others
-in their place. The arguments are given below.
+in their place. The arguments are given below. It also set control mutant
+106 of the top aside by its own rule, without proof, and drew another.
+That mutant holds the chip enable of bank 1's next RAM at 1
+(``u_pool.g_bank[1].u_next_ram.ce``), which the rule takes as a change of
+a RAM's idle pins only. It was set aside in run 020 and in both top runs
+of run 025.
 
 Mutant 103 clears the write flag of the register bus of port 1
 (``bus_we`` in the port registers) in every cycle without a request, where
@@ -424,15 +591,18 @@ counter first. Done, fail and every macro access keep their timing.
 9.3 Survivors
 -------------
 
-The survivors of runs 010 and 013 are listed below with the run that now
-catches each one, or the section that gives the argument or the reason for
-a miss. Every catch of the top was confirmed by the whole mutants checks
-of runs 016 and 017, and the catch of 28 by the partition's mutants run without the
-release bars.
+The survivors of runs 010, 013 and 020 are listed below with the run that
+now catches each one, or the section that gives the argument or the
+reason for a miss. Every catch of the top was confirmed by the whole
+mutants checks of runs 016 and 017, and the catch of 28 by the partition's
+mutants runs without the release bars. Run 025 gave every mutant the same
+verdict at 892.9 MHz.
 
 ========= ====== ======= ===================================================== ================================
 Level     Number Draw    Change                                                Result
 ========= ====== ======= ===================================================== ================================
+egs_port  24     all     a packet held behind a sweep visit no longer goes     miss, see below
+                         ahead of the next visit
 egs_port  28     all     level 2 sees the bucket before the head as occupied   caught by ``egs_port_tb``,
                                                                                ``+test=rotation`` (section 9.5)
 egs_port  102    control pop-turn sub-list of level 7, bucket 1 always valid   equivalent, section 9.4
@@ -443,11 +613,13 @@ egs_top   9      all     port 2 read hold compares the skid link ID without    c
 egs_top   17     all     next bank 6 keeps port 3 first among link writes      miss at the pins; caught by the
                                                                                turn assertion (section 9.5)
 egs_top   21     all     port 3 free queue ignores the read count of entry 1   caught by ``+test=contention``
-                         at its head and waits on it elsewhere                 with bench seed 2 (section 9.5)
+                         at its head and waits on it elsewhere                 with bench seed 2 at 892.9 MHz,
+                                                                               missed at 1.0 GHz (section 9.5)
 egs_top   91     control pop-turn sub-list of port 3, level 3, bucket 4        equivalent, section 9.4
                          always valid
 egs_top   100    control port 3 free queue reads a count of 2 or 3 in entry    caught by ``+test=contention``
-                         2 as 0 or 1                                           with bench seed 2 (section 9.5)
+                         2 as 0 or 1                                           with bench seed 2 at 892.9 MHz,
+                                                                               missed at 1.0 GHz (section 9.5)
 egs_top   107    control port 2 BIST engine ends DRAIN after one cycle, so     caught by ``+test=bist_length``
                          done rises three cycles early                         (runs 3 and 4)
 egs_top   112    control port 1 output queue never reads a bank in the cycle   caught by ``+test=latency``,
@@ -457,6 +629,16 @@ egs_top   112    control port 1 output queue never reads a bank in the cycle   c
 On mutant 107, run 3 of ``+test=bist_length`` reports that one read of
 BIST_STATUS finds the port engines done as 0100, with the port 2 engine
 done and the others not.
+
+Mutant 24 leaves ``lookup_after_aging`` at 0, so that a packet that waited
+behind a sweep visit no longer goes ahead of the next visit (Karst-EGS
+Interface, the table of section 8). Release 1.4 caught it at an interval
+of 1, where a visit was due every cycle and starved the port. From a
+stored interval of 5, the least since the interval floor, a second visit
+is pending in the cycle after a visit only when a lookup hold ends just
+before the next tick, and the waiting packet is then one lookup cycle
+late. No bound of the interface limits that, so it is a miss, and the
+partition's bars pass without it (run 020, and run 025 at both grades).
 
 9.4 Equivalent survivors
 ------------------------
@@ -607,13 +789,22 @@ descriptor ee2db02040004340 has a handle that is not queued (lost,
 duplicate or foreign)``. Mutant 100 fails at cycle 7,076 with ``port 1
 cycle 7076: level 7 served while level 0 held handle 001e7a since cycle
 7035``, which is the scoreboard's check of strict priority, and no other
-check fails. The delay behind it was not traced to a bank access. The catch depends on the seed. With bench seeds 1 to 4 the run
+check fails. The delay behind it was not traced to a bank access. The
+catch depends on the seed. With bench seeds 1 to 4 the run
 fails on mutant 21 with seeds 2 and 3 and on mutant 100 with seeds 1 and
 2, and it passes on each with the other two. The unmutated RTL passes the
 run with seeds 1 to 4, and with seed 2 it also passes when the model's
 allowance from the west transfer to the bucket is cut from 20 to 14
 cycles. Mutant 21 also delays the free of IDs in the other entries, which
 changes only timing.
+
+The catch depends on the grade in the same way. In run 025 the run with
+bench seed 2 failed on both mutants at 892.9 MHz, as above, and passed on
+both at 1.0 GHz (``egs_top_1000``), where the bench's runs are not the
+same cycle for cycle (section 1). That configuration therefore counts 21
+and 100 as survivors, and still passes its bars with 28 of 30 and 18 of
+20 (at least 85% and 70%). Other seeds at 1.0 GHz were not tried, and the
+run was not extended for the grade.
 
 9.6 Credit round trip
 ---------------------
@@ -748,50 +939,37 @@ how early a descriptor may leave, so the mutant stays a miss.
 10 ECO aging_floor
 ==================
 
-Release 1.5 adds the ECO ``aging_floor`` to release 1.4: a written AGING
-interval of 1 to 4 is stored as 5 (Karst-EGS Interface, section 3.1). The
-release's RTL and testbench stay as they are, and the ECO's changes are
-patches in ``eco/aging_floor/`` that make applies to a copy under
-``build/eco/aging_floor``. The ECO's sign-off configurations read that
-copy, so every check of section 6 runs on the patched RTL and bench.
+10.1 Fold into the source
+-------------------------
 
-10.1 Changed runs
------------------
+Release 1.5 was release 1.4 with the ECO ``aging_floor`` (run 020), which
+stores a written AGING interval of 1 to 4 as 5 (Karst-EGS Interface,
+section 3.1). Its RTL and testbench changes were patches in
+``eco/aging_floor/``, applied to a copy of the source. Release 2.0 folds
+them into ``rtl/egs_port_regs.sv`` and ``tb/`` (commit ``1d2e0a0``), so the
+testbench is the locked testbench of release 1.5 and the ECO's changed
+runs are those of section 2.
 
-The patch changes the reference model and the runs below. The model
-stores a written interval of 1 to 4 as 5 and times every sweep from the
-stored interval.
+The fold was shown exact in two ways. The folded RTL, synthesized with
+release 1.5's settings, gave a netlist equal by sha256 to the ECO's
+reference netlist, which is the patched RTL synthesized by release 1.5's
+script. Sign-off's lock, design and bench checks then passed on the folded
+RTL at both levels. The ECO's planted fault, a written 4 kept as 4
+(``aging_four_kept``), is now one of the partition's faults. In run 025
+the register run caught it at both grades, with ``port 0 AGING written
+with interval 4 at 0128 reads 001f0004, expected 001f0005``.
 
-+------------------------+--------------------------------------------------+--------------------------------------------------+
-| Run                    | Change                                           | Check                                            |
-+========================+==================================================+==================================================+
-| ``+test=registers``    | Nine writes of interval and decay shift to every | Each reads back with its shift: 1, 2, 3 and 4 as |
-|                        | port's AGING: 0, 1, 65,535, 2, 0xA5C3, 3, 5, 0   | 5, the others as written, bits 31:21 as 0. Each  |
-|                        | and 4, every other one with bits 31:21 set.      | 1 to 4 follows a value other than 5.             |
-+------------------------+--------------------------------------------------+--------------------------------------------------+
-| ``+test=calendar``     | The probe packet is sent 1,152 cycles after the  | The probe still finds its count whole, and the   |
-|                        | write of interval 3 (256 words at the stored 5,  | slowest port takes at least 666 per 1,000 cycles |
-|                        | less 128). The decay to zero writes 5 and waits  | at written intervals 1 and 3, each in a window   |
-|                        | 5,600 cycles. Intervals 1 and 3 are measured in  | of 1,500 cycles.                                 |
-|                        | windows of 1,500 cycles.                         |                                                  |
-+------------------------+--------------------------------------------------+--------------------------------------------------+
-| ``+test=order``        | Port 1 still writes 3, which is stored as 5.     | The model expects the sweep at 5.                |
-+------------------------+--------------------------------------------------+--------------------------------------------------+
-
-On the RTL of release 1.4 with the patched bench, the register, calendar
-and order runs fail. With a written 4 stored as 4 (``aging_four_kept``,
-the faults check of both ECO configurations) the register run fails on
-every port and the other runs pass.
+``eco/aging_floor/`` stays as the record of the ECO on release 1.4's
+databases, and release 1.5 is rebuilt from its commit, ``b592c6a``.
+``make signoff`` runs no ECO, and ``eco/eco.mk`` takes one only when
+``ECO=NAME`` is given. The ECO's sign-off configurations and CI steps are
+removed.
 
 10.2 Sign-off of the ECO
 ------------------------
 
-``signoff/egs_port_aging_floor.toml`` and
-``signoff/egs_top_aging_floor.toml`` include the locked limits of their
-level and the common settings of the release's configurations. Their
-reference netlist is the patched RTL synthesized with the release's
-script. Beyond the checks of section 6 they hold the layout to release
-1.4's with ``[frozen]`` and set the goals below.
+The ECO's configurations held the layout to release 1.4's with
+``[frozen]`` and set the goals below, which run 020 met.
 
 =============================================== ============== ===========
 Goal                                            Bound          Run 020
@@ -803,43 +981,16 @@ Enqueue rate at written interval 1, paced       at least 666   666
 Enqueue rate at written interval 3, paced       at least 666   666
 =============================================== ============== ===========
 
-The top's frozen start is the release's routed netlist, because sign-off
-refuses a start DEF whose content equals the final one, and the top's DEF
-is release 1.4's file. Its layout items rest on two comparisons of the ECO
-top stage: the DEF byte for byte with release 1.4's (run 020, section 5),
-and the GDS cell by cell on every layer with release 1.4's, with the
-partition's cell against the ECO partition's GDS (``eco/top_gds.py``, run
-021, section 2). ``make check-eco-top-gds-cases`` shows the GDS
-comparison failing on a damaged copy of the ECO top's GDS.
+The top's layout items rested on two comparisons of the ECO top stage,
+the DEF byte for byte with release 1.4's (run 020, section 5) and the GDS
+cell by cell on every layer (``eco/top_gds.py``, run 021, section 2).
 
 10.3 Status
 -----------
 
-The results of run 020, the whole sign-off runs of both ECO
-configurations on the patched copy, are listed below.
-
-=============================================== ==============================
-Item                                            Result (run 020)
-=============================================== ==============================
-Bench runs on RTL                               12 of 12 pass at each level
-Partition testbench runs                        2 of 2 pass
-Gate-level runs, both netlists, four starts     24 of 24 at each level
-Coverage, lines and branches                    99.4%, 99.1% partition;
-                                                97.3%, 94.1% top
-Mutants, all and control, release bars          28/30, 18/20 partition;
-                                                29/30, 19/20 top
-Planted fault ``aging_four_kept``               caught at both levels
-Sign-off of ``egs_port_aging_floor``            SIGNOFF PASS
-Sign-off of ``egs_top_aging_floor``             SIGNOFF PASS
-=============================================== ==============================
-
-The partition's new survivor is mutant 24, which leaves
-``lookup_after_aging`` at 0, so that a packet that waited behind a sweep
-visit no longer goes ahead of the next visit (Karst-EGS Interface, the
-table of section 8). Release 1.4 caught it at an interval of 1, where a
-visit was due every cycle and starved the port. From a stored interval of
-5 a second visit is pending in the cycle after a visit only when a
-lookup hold ends just before the next tick, and the waiting packet is
-then one lookup cycle late. No bound of the interface limits that, so it
-is a miss, and the release bars pass without it. The other survivors are
-those of release 1.4 (section 9).
+Both ECO configurations ended SIGNOFF PASS in run 020, with 12 of 12
+bench runs and 24 of 24 gate-level runs at each level, coverage of 99.4%
+and 99.1% (partition) and 97.3% and 94.1% (top), and mutants at 28 of 30
+and 18 of 20 (partition) and 29 of 30 and 19 of 20 (top) under the
+release bars. The planted fault ``aging_four_kept`` was caught at both
+levels. The partition's new survivor was mutant 24 (section 9.3).
