@@ -1563,49 +1563,52 @@ top missed ``scan_out[22]`` and ``scan_out[15]`` by 14.2 and 11.3 ps. The
 11 Figures from runs
 ====================
 
-The figures below come from run 017, the sign-off of release 1.2 on the
-layouts of commit ``7e2ff48`` and the RTL of commit ``2b8d961``. Both
-levels were built from an empty build folder. The figures are read from
-the whole sign-off run of each level under the release bars, which ended
-SIGNOFF PASS, from the synthesis reports and from the project's own checks
-named. The partition's layout is that of release 1.0 byte for byte, so
-its figures are those of run 013.
+The figures below come from run 025, the layout of release 2.0 at commit
+``4ae3ee4``, built against the 1.0 GHz constraints. They are read from the
+whole sign-off runs of the four configurations on that layout, each of
+which ended SIGNOFF PASS, from the synthesis reports and from the
+project's own checks named, run with ``GRADE=892`` and ``GRADE=1000``.
 
-============================================ ===================== =====================
-Figure                                       ``egs_port``          ``egs_top``
-============================================ ===================== =====================
-Cells and flops of the synthesis             22,531 and 5,628      24,252 and 5,524
-Mean cell area of the synthesis              0.154 um2             0.147 um2
-Cells after layout                           26,720                48,141
-Outline                                      117.072 x 112.320 um  320.112 x 250.560 um
-Utilization (``make check-floorplan``,       54.3%                 52.4%
-``make check-floorplan-top``)
-Clock insertion, SS                          241 ps                392 ps
-Setup slack, worst mode, SS                  +32.7 ps              +42.2 ps
-Hold slack, worst mode and corner            +17.4 ps              +24.9 ps
-Power of the sustained workload              14.6 mW               110.0 mW, whole block
-Static drop at that power, VDD and VSS       0.24% and 0.15%       1.41% and 1.58%
-Static drop at 1.25 times, SRAM figures of   0.40%                 1.41%
-the specification (``make ir-port``,
-``make ir-top``)
-============================================ ===================== =====================
+================================================ ===================== =====================
+Figure                                           ``egs_port``          ``egs_top``
+================================================ ===================== =====================
+Cells and flops of the synthesis                 22,378 and 5,628      24,859 and 5,524
+Cells after layout                               27,081                45,789
+Outline                                          117.504 x 112.320 um  320.112 x 250.560 um
+Utilization at placement (floorplan checks)      54.2%                 51.0%
+SLVT share (``make check-slvt``)                 5.4%                  14.0%, 7.9% flat
+Clock insertion, SS                              242 ps                353 ps
+Setup slack, worst mode, SS, at 892.9 MHz        +67.6 ps              +141.5 ps
+Setup slack, worst mode, SS, at 1.0 GHz          +7.6 ps               +21.5 ps
+Hold slack, worst mode and corner                +18.0 ps              +10.0 ps
+Flat timing at 892.9 MHz and 1.0 GHz, setup      --                    +142.5 and +22.5 ps
+(``make check-flat``)
+Power of the sustained workload at 892.9 MHz     14.6 mW               109.7 mW, whole block
+Power of the sustained workload at 1.0 GHz       16.2 mW               122.3 mW, whole block
+Static drop at that power, 892.9 MHz             0.26%                 1.55%
+Static drop at that power, 1.0 GHz               0.29%                 1.72%
+Static drop at 1.25 times, SRAM figures of the   0.40% and 0.45%       1.42% and 1.59%
+specification at each grade (own drop checks),
+892.9 MHz and 1.0 GHz
+================================================ ===================== =====================
 
-The testbench of release 1.3, run by sign-off on the RTL in the whole
-runs of run 018, measured the rates and the latencies below, the same at
-both levels.
+The locked testbench, run by sign-off on the RTL at each grade's period,
+measured the rates and the latencies below, the same at both levels.
+Throughput and latency are counted in cycles. Three figures moved with the
+period, because some of the bench's waits are timed in nanoseconds.
 
-============================================ ==============================
-Figure                                       Result
-============================================ ==============================
-Enqueue and dequeue rate, slowest port       666 and 666 per 1,000 cycles
-Dequeue rate, two and three ports stalled    666 and 666 per 1,000 cycles
-Dequeue rate from one bucket                 738 per 1,000 cycles
-Descriptors from one bucket, one port alone  62 in 64 cycles
-Enqueue rate on one counter bank             504 per 1,000 cycles
-Enqueue rate at aging intervals 1 and 3      477 and 614 per 1,000 cycles
-                                             (666 and 666 in release 1.5)
-Enqueue rate at aging interval 5, full load  727 per 1,000 cycles
-                                             (736 in release 1.5)
-Empty-port latency                           10 cycles
-Latency after a returned credit              5 cycles
-============================================ ==============================
+============================================ ================== ==================
+Figure                                       892.9 MHz          1.0 GHz
+============================================ ================== ==================
+Enqueue and dequeue rate, slowest port       666 and 666        666 and 666
+Dequeue rate, two and three ports stalled    666 and 666        666 and 666
+Dequeue rate from one bucket                 738                749
+Descriptors from one bucket, one port alone  62 in 64 cycles    64 in 64 cycles
+Enqueue rate on one counter bank             504                504
+Enqueue rate at aging intervals 1 and 3      666 and 666        666 and 666
+Enqueue rate at aging interval 5, full load  736                731
+Empty-port latency                           10 cycles          10 cycles
+Latency after a returned credit              5 cycles           5 cycles
+============================================ ================== ==================
+
+Rates are given per 1,000 cycles.

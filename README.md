@@ -6,21 +6,22 @@ README.md   Karst-EGS overview, targets and status
 
 # Karst-EGS
 
-Karst-EGS is a four-port calendar-queue egress scheduler in ASAP7 at
-892.9 MHz (1.12 ns). It schedules four 400GbE ports of a 25.6 Tb/s switch.
-Each arriving packet's flow is hashed into 2,048 byte counters, the count
-selects one of eight strict levels, and each level is a rotating calendar
-of buckets from which the scheduler picks the next descriptor under
-credit. One port partition (`egs_port`) is hardened once and placed four
-times under a shared top (`egs_top`), which holds the pool of 2,048
-descriptors, the crossbar to its 16 SRAM banks, AHB-Lite registers, memory
-BIST and a JTAG port. The RTL is SystemVerilog, the layout is built with
-OpenROAD-flow-scripts and the project's Tcl hooks, and the `signoff`
-command judges both levels.
+Karst-EGS is a four-port calendar-queue egress scheduler in ASAP7 at the
+specification's 892.9 MHz (1.12 ns), with a second speed grade at
+1.0 GHz (1.0 ns) on the same layout. It schedules four 400GbE ports of a
+25.6 Tb/s switch. Each arriving packet's flow is hashed into 2,048 byte
+counters, the count selects one of eight strict levels, and each level is
+a rotating calendar of buckets from which the scheduler picks the next
+descriptor under credit. One port partition (`egs_port`) is hardened once
+and placed four times under a shared top (`egs_top`), which holds the pool
+of 2,048 descriptors, the crossbar to its 16 SRAM banks, AHB-Lite
+registers, memory BIST and a JTAG port. The RTL is SystemVerilog, the
+layout is built with OpenROAD-flow-scripts and the project's Tcl hooks,
+and the `signoff` command judges both levels at both grades.
 
-![Top by unit, run 017](runs/egs_top-units.png)
+![Top by unit, run 025](runs/egs_top-units.png)
 
-The routed top of releases 1.2 to 1.4 (320.112 x 250.560 um), drawn by
+The routed top of release 2.0 (320.112 x 250.560 um, run 025), drawn by
 `make unit-pictures` with the power straps and layout buffers left out.
 The four partitions are hatched and named at the corners and the 16 pool
 SRAM banks are outlined in the spine. The top's own cells are coloured by
@@ -29,196 +30,148 @@ allocator dark green, west slices cyan, east queues and output registers
 magenta, AHB-Lite slave, bridge and registers red, TAP yellow and BIST
 blue.
 
-![Partition by unit, run 017](runs/egs_port-units.png)
+![Partition by unit, run 025](runs/egs_port-units.png)
 
-The routed partition `egs_port` (117.072 x 112.320 um), pins on its east
-edge and its corridor end at the bottom, with the four counter banks in
-teal at the west edge. Calendar buckets are dark green with the level
-heads and picker yellow, hash, counters and aging cyan, classifier
-magenta, ingress and append queue blue, pool interface green, registers
-and statistics red and BIST purple.
+The routed partition `egs_port` of release 2.0 (117.504 x 112.320 um),
+pins on its east edge and its corridor end at the bottom, with the four
+counter banks in teal at the west edge. Calendar buckets are dark green
+with the level heads and picker yellow, hash, counters and aging cyan,
+classifier magenta, ingress and append queue blue, pool interface green,
+registers and statistics red and BIST purple.
 
-## Release 1.5
+## Release 2.0
 
-Release 1.5 is release 1.4 with the ECO `aging_floor`: a write of 1, 2, 3
-or 4 to the AGING interval (bits 15:0) stores 5, so that every value of
-the register leaves each port two enqueues in three cycles. Release 1.4
-held that rate only at an interval of 0 or at least 5, and its bench
-measured 477 and 614 per 1,000 cycles at 1 and 3. The ECO was made the way
-a block owner changes a signed-off block: the release's RTL, testbench,
-constraints and layout scripts are unchanged, and `make` still rebuilds
-release 1.4's databases from them. The RTL and testbench changes are
-patches in [eco/aging_floor](eco/aging_floor) that make applies to a copy
-under `build/eco/aging_floor`, the patched RTL synthesized with the
-release's settings is the equivalence reference, and `eco.tcl` adds 11
-cells to the routed partition in fill sites next to the interval
-registers and reroutes the 31 nets around them. Nothing is placed, clock
-tree built or routed again from scratch. The top's own database is release
-1.4's file and takes the ECO partition's GDS, LEF and Liberty, so the four
-partitions stay identical. Both ECO levels have their own sign-off
-configurations (`signoff/egs_port_aging_floor.toml`,
-`signoff/egs_top_aging_floor.toml`) with the same locked limits, a
-`[frozen]` table and the ECO's goals ([runs/020-eco-aging-floor.rst](runs/020-eco-aging-floor.rst)).
+Release 2.0 builds one layout of each level against the 1.0 GHz
+constraints and signs it off at both grades: against the specification's
+892.9 MHz limits (`signoff/egs_port.toml`, `signoff/egs_top.toml`) and
+against the 1000 grade's limits (`signoff/egs_port_1000.toml`,
+`signoff/egs_top_1000.toml`). Function, throughput and latency in cycles,
+the testbench and the top's outline are those of release 1.5. The
+aging-interval floor of release 1.5's ECO is folded into the RTL and the
+testbench; the folded RTL synthesized with release 1.5's settings equals
+the ECO's reference netlist byte for byte. Each grade has its own
+constraints by mode (`constraints/egs_*_1000_*.sdc` for the 1000 grade),
+design descriptions (`designs/*.json`) and sign-off configurations, and
+the project's own checks take the grade as `GRADE=892` or `GRADE=1000`.
 
-Release 1.5 is commit `b592c6a`. A clean clone of it, with the lock
-folder beside it, ran `make signoff SIGNOFF_FLAGS="--release -j 12"` in
-81 minutes: both levels of release 1.4 to GDS with their release sign-off
-and own checks, then the ECO on the rebuilt databases, the release
-sign-off of both ECO levels, the own checks on the ECO layouts and the
-hand-off views. All four configurations gave SIGNOFF PASS under the
-release bars, the lock check included, and every own check passed (the
-one row of signoff/pending is the project's own item on the floorplan
-checks of the routed layouts, listed below) ([run 021](runs/021-eco-top-gds-drc.rst),
-section 4). The clone's netlists, DEF and GDS equal those of the
-step-by-step build and of release 1.5's first build at commit `7a3ed45`
-([run 020](runs/020-eco-aging-floor.rst), section 9) by sha256; commit
-`b592c6a` adds the comparison of the ECO top's GDS with release 1.4's
-and a search of the top's DRC windows for the ECO cells. Later commits
-change documents and records, and the writer of the GDS comparison's
-damaged case.
+Meeting 1.0 ns took, at each class of path's cause (Karst-EGS
+Specification, section 5.8, runs 022 to 025): the counter's add split at
+the length's 14 bits, synthesis with 5% of each period kept for wires,
+SLVT open to the repair after the clock tree and to a closing stage that
+swaps cells to a faster threshold voltage on the routed database, the top
+placed for wire alone (timing-driven placement overflowed global routing
+by 7,829 tracks at the east corridor's mouth), the credit registers held
+beside the east pins, and partition scan budgets that carry the top's wire
+to the north pins. The partition is one 0.432 um site wider than in
+release 1.5 (13,198 um2, goal 13,230 um2); the top's outline is unchanged.
 
-![Partition after the ECO, run 020](runs/egs_port-aging_floor.png)
-
-The routed partition of release 1.5 with the 11 ECO cells in red and
-their nets in yellow, near the interval registers at the east side
-(`make eco-picture`, which also draws a 30 um detail).
-
-Release 1.4 (commit `dcb88e7`, run 019) added the turn assertion of the
-pool banks. Release 1.3 (`320f124`, run 018) extended five bench runs
-for a second mutant draw, release 1.2 (`7e2ff48`, run 017) changed the
-top's M8 and M9 bump straps, and release 1.0 is commit `7ef7306` (run
-013). RTL freeze is declared at commit `2b8d961`. The RTL and testbench of
-release 1.4 now stand in the lock, and later changes to the design are
-made as ECOs.
+Release 1.5 (commit `b592c6a`, runs 020 and 021) was release 1.4 with the
+ECO `aging_floor` made on release 1.4's signed-off databases. Its patches,
+layout script and records stay in [eco/aging_floor](eco/aging_floor),
+which applies to release 1.4's databases only: release 1.5 is rebuilt from
+its commit `b592c6a`, and `make signoff` no longer runs an ECO.
+[eco/eco.mk](eco/eco.mk) takes an ECO on this release's databases when
+`ECO=NAME` names one. Release 1.4 is commit `dcb88e7` (run 019), release
+1.0 is commit `7ef7306` (run 013), and RTL freeze was declared at commit
+`2b8d961`.
 
 ## Targets and results
 
-Figures come from run 020 (release 1.5, first built at commit `7a3ed45`
-and rebuilt byte for byte at `b592c6a` in run 021): the whole
-sign-off runs of both ECO levels
-(`build/signoff/NAME_aging_floor/report.json`), `make own-checks-eco` on
-the ECO layouts and the patched testbench that sign-off runs. The
-hand-off views of release 1.5 are made from the ECO partition and from
-the top's release 1.4 database with the ECO partition's views
-(`make views-eco`). Figures of the top's own layout equal those of run
-017, and the second mutant draw comes from run 018 (release 1.3).
+Figures come from run 025, the layout of release 2.0 at commit `4ae3ee4`:
+the whole sign-off runs of the four configurations on it
+(`build/signoff/NAME/report.json`, recorded in runs/signoff.csv), and
+`make own-checks GRADE=892` and `GRADE=1000` on the same layout. The 1000
+grade's targets are the specification's with the core clock at 1.0 ns and
+the clock-arrival bar at 5% of it; every other target is the same at both
+grades.
 
-| Target                                  | Specification               | Measured (run 020)                         |
-|-----------------------------------------|-----------------------------|--------------------------------------------|
-| Sign-off, `egs_port_aging_floor`        | SIGNOFF PASS                | SIGNOFF PASS, 30 checks                    |
-| Sign-off, `egs_top_aging_floor`         | SIGNOFF PASS                | SIGNOFF PASS, 31 checks                    |
-| Sign-off, release 1.4 levels            | SIGNOFF PASS                | SIGNOFF PASS, 30 and 31 checks             |
-| ECO cells added, cells moved            | at most 40, none            | 11 and 0 (partition), 0 (top)              |
-| Enqueue rate at AGING intervals 1 and 3 | at least 666 per 1,000      | 666 and 666 (477 and 614 in release 1.4)   |
-| Setup, every mode, slow corner          | not negative                | +32.7 ps partition, +42.2 ps top           |
-| Hold, every mode, fast corner           | not negative                | +17.4 ps partition, +24.9 ps top           |
-| Flat timing across the hierarchy        | not negative                | setup +32.0 ps, hold +17.5 ps (`make check-flat`) |
-| Clock arrival across levels             | within 56 ps of the mean    | 31.4 ps at most (`make check-clock-levels`) |
-| Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)             |
-| Dequeue rate, two and three stalled     | at least 666 per 1,000      | 666 and 666 (`+test=stalls`)               |
-| Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)                       |
-| Credit to dequeue, stalled port         | at most 5 cycles (Interface 3.4) | 5 (`+test=latency`)                   |
-| Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.3% and 94.1% top |
-| Mutants caught, all and control         | 85% and 70%                 | 28/30 and 18/20 partition, 29/30 and 19/20 top |
-| Mutants of a second draw (`--seed 2`)   | 85% and 70%                 | 29/30 and 17/20 partition, 29/30 and 19/20 top (run 018) |
-| Planted faults caught                   | every `[[fault]]`           | 1 of 1 at each ECO level; 3 of 3 at each release 1.4 level |
-| Gate-level bench                        | passes on both netlists     | 24 of 24 runs at each level (`gatesim`)    |
-| Memory BIST of the routed netlists      | every macro passes          | 5 engines, 32 banks, over JTAG (`make bist-final`) |
-| Static drop, workload power             | 0.5% partition, 1.9% top    | 0.24% partition, 1.58% top                 |
-| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.41% + 1.41% = 1.81% (`make ir-port ir-top`) |
-| Scan chains, flops per chain            | at most 1,200               | 34 chains, 1,066 at most, all shift (`make check-scan-top-final`) |
-| Control outputs after reset, `tck` stopped | never unknown            | none unknown from four starts (`make check-reset-final`) |
-| SLVT share of cells                     | at most 28%                 | 0% (`make check-slvt`)                     |
-| Cells, `egs_port`                       | 22,531 (specification, corrected from 22,000) | 22,531 (synthesis), 22,542 after the ECO |
-| Cells, `egs_top` alone                  | 24,252 (corrected from 15,000), at most 30,000 | 24,252 (synthesis)      |
-| Utilization, `egs_port`                 | 54%                         | 54.3% (`make check-floorplan`)             |
-| Utilization, `egs_top`                  | 52%                         | 52.4% (`make check-floorplan-top`)         |
-| Die area, `egs_port` and `egs_top`      | at most 13,230 and 80,550 um2 | 13,150 and 80,207 um2                    |
-| Aspect                                  | 1.0 to 1.3                  | 1.04 partition, 1.28 top                   |
-| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 110.0 mW the block    |
+| Target                                  | Specification (892.9 MHz)   | Measured, 892.9 MHz             | Measured, 1000 grade            |
+|-----------------------------------------|-----------------------------|---------------------------------|---------------------------------|
+| Sign-off, `egs_port` and `egs_port_1000`| SIGNOFF PASS                | SIGNOFF PASS, 29 checks         | SIGNOFF PASS, 29 checks         |
+| Sign-off, `egs_top` and `egs_top_1000`  | SIGNOFF PASS                | SIGNOFF PASS, 30 checks         | SIGNOFF PASS, 30 checks         |
+| Setup, every mode, slow corner          | not negative                | +67.6 ps partition, +141.5 ps top | +7.6 ps partition, +21.5 ps top |
+| Hold, every mode, fast corner           | not negative                | +18.0 ps partition, +10.0 ps top | the same                       |
+| Flat timing across the hierarchy        | not negative                | setup +142.5 ps, hold +9.9 ps   | setup +22.5 ps, hold +9.9 ps (`make check-flat`) |
+| Clock arrival across levels             | within 5% of the period (56 and 50 ps) of the mean | 24.6 ps at most | 31.2 ps at most (`make check-clock-levels`) |
+| Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)  | 666 and 666                     |
+| Enqueue rate at AGING intervals 1 and 3 | at least 666 per 1,000      | 666 and 666                     | 666 and 666                     |
+| Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)            | 10                              |
+| Credit to dequeue, stalled port         | at most 5 cycles (Interface 3.4) | 5                          | 5                               |
+| Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.3% and 94.1% top | the same     |
+| Mutants caught, all and control         | 85% and 70%                 | 96.7% and 90% partition, 96.7% and 95% top | 96.7% and 90% partition, 93.3% and 90% top |
+| Planted faults caught                   | every `[[fault]]`           | 4 of 4 partition, 3 of 3 top    | the same                        |
+| Gate-level bench                        | passes on both netlists     | 24 of 24 runs at each level (`gatesim`) | the same                |
+| Memory BIST of the routed netlists      | every macro passes          | 5 engines, 32 banks, over JTAG (`make bist-final`) | the same at 1.0 ns |
+| Static drop, workload power             | 0.5% partition, 1.9% top    | 0.26% partition, 1.55% top      | 0.29% partition, 1.72% top      |
+| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.40% + 1.42% = 1.82%           | 0.45% + 1.59% = 2.04% (SRAMs at 1.12 x) |
+| Scan chains, flops per chain            | at most 1,200               | 34 chains, all shift (`make check-scan-top-final`) | the same (10 ns shift) |
+| Control outputs after reset, `tck` stopped | never unknown            | none unknown from four starts (`make check-reset-final`) | the same at 1.0 ns |
+| SLVT share of cells                     | at most 28%                 | 5.4% partition, 14.0% top, 7.9% flat (`make check-slvt`) | one layout |
+| Cells, `egs_port`                       | 22,531 (specification, corrected from 22,000) | 22,378 (synthesis), 27,081 placed | one layout |
+| Cells, `egs_top` alone                  | 24,252 (corrected from 15,000), at most 30,000 | 24,859 (synthesis)  | one layout                      |
+| Utilization at placement                | 54% and 52%, within 3 points | 54.2% partition, 51.0% top (56.6% and 55.0% routed) | one layout |
+| Die area, `egs_port` and `egs_top`      | at most 13,230 and 80,550 um2 | 13,198 and 80,207 um2         | one layout                      |
+| Aspect                                  | 1.0 to 1.3                  | 1.05 partition, 1.28 top        | one layout                      |
+| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 109.7 mW the block | 16.2 mW and 122.3 mW    |
 
 ## Status
 
 Closed: the specification, interface, design review (with the review of
-the second floorplan), verification plan, power plan and integration
-notes, all brought to release 1.5; the full RTL of both levels with all
-32 SRAMs; the self-checking bench (12 runs at each level) and the
-partition testbench; both levels of release 1.4 signed off under the
-release bars on the second floorplan, which meets the utilization and
-die-area targets of both levels (runs 011 and 012 hold the attempts); the
-ECO `aging_floor` as patches and a script on release 1.4's databases,
-both ECO levels signed off with their `[frozen]` tables and goals, and
-the project's checks of the routed levels passing on the ECO layouts
-(run 020), the ECO top's GDS compared with release 1.4's on every layer
-(run 021); the project's own checks, each with a case on which it fails;
-the hand-off views of both levels, taken from the ECO layouts
-(`make views-eco`); reproducible builds.
+the 1000 grade), verification plan, power plan and integration notes,
+brought to release 2.0; the full RTL of both levels with all 32 SRAMs;
+the self-checking bench (12 runs at each level) and the partition
+testbench, with `tb/` equal to the locked testbench of release 1.5; the
+aging-interval floor folded into the source and shown exact; constraints,
+design descriptions and sign-off configurations for both grades; one
+layout of each level built against the 1.0 GHz constraints and signed off
+at both grades, every configuration SIGNOFF PASS, with the timing plan of
+every failing class of path and its fix (Karst-EGS Specification, section
+5.8, runs 022 to 025); flat timing, clock levels, static drop, scan, BIST,
+reset and SLVT share passing at both grades, each own check refusing the
+other grade's inputs; the routed partition's `scan_en` tree at 64 pins at
+most; the hand-off views of both levels with both grades' constraints
+(`make views`); reproducible builds.
 
 Open:
 
-- The floorplan checks, run on the routed ECO layouts, each fail one item
-  that release 1.4's routed layouts fail in the same way: the partition's
-  widest `scan_en` net drives 65 pins (bar 64) and the top's utilisation
-  is 55.7% (52% within 3 points). Their targets are set for the placed
-  database, where both levels pass (signoff/pending, run 020).
-- The top's `[frozen]` table compares ports, netlist, clock tree and logic
-  only: sign-off refuses a start DEF equal to the final one, the top's DEF
-  is release 1.4's file, and sign-off cannot read the flow's databases
-  (a newer schema). Two comparisons of the ECO top stage stand in for the
-  layout items and layers: the DEF byte for byte with release 1.4's, and
-  the GDS cell by cell on every layer with release 1.4's, the partition's
-  cell with the ECO partition's GDS (`eco/top_gds.py`, with its failing
-  case in `make own-checks-eco`, run 021).
+- The floorplan check fails the top on one item, at placement and after
+  routing: the cells that read `u_pool.g_bank[2].u_desc_ram` lie 0.4 um
+  behind its pin edge on average. The top is placed for wire alone since
+  run 023, because timing-driven placement at 1.0 ns overflowed global
+  routing (7,829 tracks in run 022); two timing-driven placements that
+  relieved the east corridor's mouth overflowed by 9,080 and 13,774
+  tracks (run 025). The item stands in signoff/pending under the project's
+  own keys `check-floorplan-top` and `check-floorplan-routed`; every other
+  item passes, and utilisation is 51.0% at placement (52% within 3 points).
+- Margins at 1.0 GHz are small: +7.6 ps of setup in the partition (its
+  next-pointer response into the sub-list head gates, on which the closing
+  stage found no cell left to swap), +21.5 ps in the top and +22.5 ps flat.
+  Hold at the top is +10.0 ps at the fast corner at both grades (+24.9 ps
+  in release 1.5). The top's drop at 1.0 GHz is 1.72% against its 1.9%
+  share (12.07 of 13.30 mV), and the grid is unchanged.
+- At the 1000 grade the top's mutant draw leaves mutants 21 and 100 alive
+  (93.3% and 90%, above the bars): the contention run catches them with its
+  seed 2 at 1.12 ns, and at 1.0 ns its timing no longer does. Survivors at
+  both grades: the top's 17 (a miss at the pins) and 91 (argued
+  equivalent), and the partition's 24 (a miss, Karst-EGS Verification
+  Plan, section 10.3), 102 and 104 (argued equivalent). The partition's 28
+  is caught only by the partition testbench, which sign-off does not run
+  at a release. Survivors of the second draw of run 018 are as listed in
+  the Verification Plan, section 9; that draw was not repeated on release
+  2.0.
+- Sign-off's DRC deck ran on the windows that it draws. Draws 1 to 5 of
+  the partition and 1 to 4 of the top passed on release 2.0's layout
+  (runs 025 and 026); the other windows were not run.
 - The enqueue-rate bound of 666 at written AGING intervals 1 and 3 has no
   margin: with other bench seeds one window of 1,500 cycles read 665, and
   windows of 3,000 cycles read 664 or 665 in three of twelve seeds.
-- The ECO's DRC windows: draws 1 to 5 of the ECO partition passed and
-  together hold all 11 new cells and every rerouted wire
-  (`make eco-drc-windows`). Draws 1 to 11 of the ECO top passed and hold
-  19 of the 44 new cells that the four partitions place (5 in `u_port0`,
-  7 in `u_port1`, 7 in `u_port2`, none in `u_port3`) and 13,404 of 23,232
-  points along the rerouted wiring (`make eco-drc-windows-top`, run 021);
-  the other 25 cells were not run in the top's context.
-- Mutant 24 of the partition survives with the ECO's bench: with the
-  sweep at 5 or slower it delays one packet by one lookup cycle, which no
-  bound of the interface limits (Karst-EGS Verification Plan, section
-  10.3).
-- Sign-off's DRC deck ran on the windows that it draws (36 of 144 in the
-  partition, 172 of 858 in the top), which favour windows with more
-  signal wires. Draws 1 to 4 of the top of release 1.2 and draws 1 to 5 of
-  the partition, whose layout is unchanged since release 1.0, passed
-  (runs 017 and 018). The other windows were not run.
-- Mutant survivors at the release: the top's 17 (a miss at the pins:
-  only a grant's timing at one bank changes, and no pin steers link
-  writes to a bank; the turn assertion catches it on a copy of the RTL,
-  but sign-off's mutants check reads the RTL without assertions, so it
-  still counts as a survivor there) and 91 (argued equivalent), and the partition's 102 and 104 (argued
-  equivalent) and 28, which only the partition testbench catches, and
-  sign-off does not run that at a release (Karst-EGS Verification Plan,
-  section 9).
-- Survivors of the second draw (`--seed 2`, run 018): the top's 15 and 106
-  (misses: only the timing of pool accesses changes, which no bound of
-  the interface limits; the turn assertion catches 15 on a copy of the
-  RTL, as for 17), and the partition's 3 and 90 (argued
-  equivalent), 96 (needs four unserved next-pointer reads of one port,
-  which no run reaches) and 101 (shows only with a faulty macro, which
-  the bench never builds).
-- The contention run catches mutants 21 and 100 with its seed 2; other
-  seeds miss one or both.
-- The bench's twelve runs add up to 28 to 41 s with the machine's load
-  (31.7 s at the top and 40.6 s at the partition in the release run of
-  run 019, 34.2 s and 34.8 s in that of run 018), against the 40 s that
-  sign-off advises. The turn assertion added about 8% of CPU time. The
-  runs extended in release 1.3 add 5,791 cycles to the 110,067 of the
-  twelve.
-- Two equivalents proved by sign-off and one mutant set aside by its rule
-  are not counted above.
+- The bench's twelve runs add up to 35 to 41 s (41.2 s at 1.12 ns and
+  35.1 s at 1.0 ns in the partition's runs of run 025), against the 40 s
+  that sign-off advises.
 - Timing that touches an SRAM rests on the macros' typical-only views and
-  is an estimate, as are the hand-off Liberty views. The top's worst
-  setup path ends at a descriptor bank's write data.
-- The routed-layout checks and whole sign-off runs take about 40 minutes
-  with 12 cores and run outside CI. The second mutant draw is not part of
-  sign-off and was run by hand (run 018).
+  is an estimate, as are the hand-off Liberty views.
+- The routed-layout checks and whole sign-off runs take about 75 minutes
+  with 12 cores for the four configurations and run outside CI.
 
 Weaknesses known and not yet addressed:
 
@@ -241,16 +194,15 @@ Weaknesses known and not yet addressed:
 ## Use
 
 `make ci` runs the checks of continuous integration. `make signoff`
-builds both levels of release 1.4 from a clean checkout to GDS, runs
-`signoff run` on the partition and then the top and the project's own
-checks (`make own-checks`), then applies the ECO `aging_floor`
-(`make eco-port eco-top`), runs `signoff run` on both ECO levels, the
-own checks on the ECO layouts (`make own-checks-eco`) and builds the
-hand-off views from them (`make views-eco`). `SIGNOFF_FLAGS=--release`
-applies the release bars, which compare figures with runs/signoff.csv;
-`--record` renews that file in a run of its own. Both levels lay out in
-about 5 minutes, and the ECO stage takes half a minute. `make help` lists
-the other targets.
+builds both levels from a clean checkout to GDS against the 1.0 GHz
+constraints, runs `signoff run` on the partition and the top at 892.9 MHz
+and at 1.0 GHz, then the project's own checks of both grades
+(`make own-checks GRADE=892`, `GRADE=1000`) and the hand-off views
+(`make views`). `SIGNOFF_FLAGS=--release` applies the release bars, which
+compare figures with runs/signoff.csv; `--record` renews that file in a
+run of its own. Both levels lay out in about 15 minutes. `GRADE=1000`
+selects the 1000 grade for `make bench`, the CI checks and the own checks.
+`make help` lists the other targets.
 
 ## Required tools
 
