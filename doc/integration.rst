@@ -126,10 +126,12 @@ ports. ``make check-views-cases`` puts eight faults into a copy of the
 partition's views, and the check must fail on it with every finding that
 the case expects.
 
-The views of release 2.0 had not been built from the layouts of run 025
-when these notes were written, so their sizes and arcs are not given here.
-The sign-off runs of run 025 found 375 signal pins and the two supplies on
-the partition and 825 signal pins and the two supplies on the top.
+Built by ``make views`` from the layouts and sign-off runs of run 025, the
+views of each level held 15 of 15 files, the partition's 375 signal pins
+and the top's 825 with two supplies each, and the check passed. The GDS
+files are 39.0 MB (partition) and 108.2 MB (top), the SPEF files 46.7 and
+84.8 MB, and the Liberty views 1.0 to 2.2 MB. The release run of run 026
+built them again from a clean clone.
 
 A setup arc at a west input can be small or negative and its hold arc
 large, because the models count the clock insertion delay inside the
