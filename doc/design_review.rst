@@ -450,8 +450,10 @@ F7               The outline's figure is reported as an estimate      ``floorpla
 The 1000 grade runs ``clk`` at 1.0 GHz (1.0 ns). One layout of each level
 is built against the 1.0 GHz constraints and is signed off at both grades,
 against the 892.9 MHz limits of the specification and against the limits
-of the 1000 grade. Function, throughput, latency in cycles and the outlines
-are unchanged. The change was reviewed against the requirements and the
+of the 1000 grade. Function, throughput, latency in cycles and the top's
+outline are unchanged. The partition's outline, which follows its
+synthesized area at 54%, became one 0.432 um site wider (13,198 um2,
+under its 13,230 um2 goal). The change was reviewed against the requirements and the
 plan as the earlier reviews were, and each finding came with a case that
 fails. The findings are listed below.
 
