@@ -12,6 +12,9 @@ space := $(subst ,, )
 LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS  := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*) \
                      $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*))
+# The layout swaps cells to SLVT on paths that miss the clock, so the
+# equivalence checker reads the SLVT cells of the placed netlist as well
+EQUIV_LIBS := $(SLOW_LIBS) $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 
 # ============================================================================
@@ -75,7 +78,7 @@ equiv-port: $(PORT_NETLIST) $(EQUIV_NETLIST)
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'egs_port'"; \
 	  echo "verilog_design2_top: 'egs_port'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
