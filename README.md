@@ -65,6 +65,18 @@ beside the east pins, and partition scan budgets that carry the top's wire
 to the north pins. The partition is one 0.432 um site wider than in
 release 1.5 (13,198 um2, goal 13,230 um2); the top's outline is unchanged.
 
+Release 2.0 is commit `5d1f18d`. A clean clone of it, with the lock
+folder beside it, ran `make signoff SIGNOFF_FLAGS="--release -j 12"` in
+89 minutes: both levels to GDS, SIGNOFF PASS under the release bars for
+`egs_port` (30 checks), `egs_top` (31), `egs_port_1000` (30) and
+`egs_top_1000` (31), the own checks of both grades (18 passed and the 2
+open rows of signoff/pending at each grade) and the hand-off views with
+both grades' constraints, VIEWS CHECK PASS
+([run 026](runs/026-release-2.0.rst)). Its netlists, DEF and GDS equal
+those of run 025 by sha256. Later commits change documents and records,
+and commit `53cbad4` adds the SLVT libraries to CI's equivalence job of
+the placed partition, which changes no build output.
+
 Release 1.5 (commit `b592c6a`, runs 020 and 021) was release 1.4 with the
 ECO `aging_floor` made on release 1.4's signed-off databases. Its patches,
 layout script and records stay in [eco/aging_floor](eco/aging_floor),
@@ -161,7 +173,7 @@ Open:
   2.0.
 - Sign-off's DRC deck ran on the windows that it draws. Draws 1 to 5 of
   the partition and 1 to 4 of the top passed on release 2.0's layout
-  (runs 025 and 026); the other windows were not run.
+  (run 026); the other windows were not run.
 - The enqueue-rate bound of 666 at written AGING intervals 1 and 3 has no
   margin: with other bench seeds one window of 1,500 cycles read 665, and
   windows of 3,000 cycles read 664 or 665 in three of twelve seeds.
