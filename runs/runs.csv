@@ -46,3 +46,7 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 024,egs_top,route,24859,0.0004,0.000,0.0183,932,0,80207,
 025,egs_port,route,22378,0.0018,0.000,0.0163,1,0,13198,54.2
 025,egs_top,route,24859,0.0169,0.000,0.0120,751,0,80207,51.0
+026,egs_port,signoff,22378,0.0676,0.000,0.0180,1,0,13198,54.2
+026,egs_port_1000,signoff,22378,0.0076,0.000,0.0180,1,0,13198,54.2
+026,egs_top,signoff,24859,0.1415,0.000,0.0100,751,0,80207,51.0
+026,egs_top_1000,signoff,24859,0.0215,0.000,0.0100,751,0,80207,51.0
