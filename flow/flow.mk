@@ -64,7 +64,7 @@ egs_port_SDC       = $(PORT_SDC)
 egs_port_SCRIPTS   = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl \
                      flow/scripts/port_floorplan.tcl flow/scripts/port_macros.tcl \
                      flow/scripts/port_pdn.tcl
-egs_port_PLACING   = flow/scripts/port_pins.tcl flow/scripts/scan_stitch.tcl
+egs_port_PLACING   = flow/scripts/port_pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_split.tcl
 egs_port_CLOCKING  = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 egs_port_FINISHING = flow/scripts/eco_closure.tcl flow/scripts/final_corners.tcl flow/scripts/gds_clear_dates.py
 egs_port_BLOCKS    =
@@ -74,7 +74,7 @@ egs_top_SDC        = $(TOP_SDC)
 egs_top_SCRIPTS    = flow/scripts/util.tcl flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl \
                      flow/scripts/top_floorplan.tcl flow/scripts/top_macros.tcl \
                      flow/scripts/top_pdn.tcl
-egs_top_PLACING    = flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
+egs_top_PLACING    = flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_split.tcl
 egs_top_CLOCKING   = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 egs_top_FINISHING  = flow/scripts/eco_closure.tcl flow/scripts/final_corners.tcl flow/scripts/upper_layers.tcl \
                      flow/scripts/gds_clear_dates.py

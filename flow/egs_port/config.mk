@@ -52,6 +52,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/port_pins.tcl
 export SCAN_CHAINS          = clk:0-6
 export SCAN_MAX_LENGTH      = 1200
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL      = $(FLOW_SCRIPTS)/scan_enable_split.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

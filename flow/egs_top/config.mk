@@ -64,6 +64,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export SCAN_CHAINS          = clk:28-32 hclk:33-33
 export SCAN_MAX_LENGTH      = 1200
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL      = $(FLOW_SCRIPTS)/scan_enable_split.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
