@@ -60,6 +60,11 @@ lassign [size_um [$block findInst u_port0]] port_width port_height
 # Bank b lies in the north half for b < 4, on the west side for b mod 4 < 2,
 # and next to the corridor for even b. Its descriptor and next macros sit
 # side by side with their pins toward the crossbar lane in the middle.
+#
+# The descriptors' read data goes east, to the dequeue outputs. In the outer
+# column, an east descriptor's readers gathered below its body, behind its
+# pin edge (run 025), so the east side puts the descriptor next to the lane
+# and the next macro outside it.
 set banks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -119,8 +124,8 @@ dict for {bank macros} $banks {
     place $descriptor $spine_x0 $y MY
     place $next [expr { $spine_x0 + $descriptor_width + $channel }] $y MY
   } else {
-    place $descriptor [expr { $spine_x1 - $descriptor_width }] $y R0
-    place $next [expr { $spine_x1 - $descriptor_width - $channel - $next_width }] $y R0
+    place $next [expr { $spine_x1 - $next_width }] $y R0
+    place $descriptor [expr { $spine_x1 - $next_width - $channel - $descriptor_width }] $y R0
   }
 }
 
