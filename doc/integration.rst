@@ -495,10 +495,9 @@ passed on that file. Release 2.0's GDS was not examined for it. Every
 pool bank edge lies at least 0.500 um from an M6 strap of the top
 (Karst-EGS Power Plan, section 3.2).
 
-The project's floorplan check fails one item on the placed and on the
-routed top, which stands in signoff/pending. The cells that read
-``u_pool.g_bank[2].u_desc_ram`` lie 0.4 um behind its pin edge on
-average, because the top is placed for wire alone (run 025, section 3).
+The project's floorplan check passes both levels, placed and routed
+(run 027). The east descriptor banks stand beside the crossbar lane, so
+the spine is not symmetric (Karst-EGS Specification, section 8.2).
 
 8.4 Rebuilds
 ------------

@@ -347,11 +347,11 @@ signoff/pending as open, and fails on any other failure
 |                        | 15,000, written to the runs table.                             | synthesis      |
 +------------------------+----------------------------------------------------------------+----------------+
 
-signoff/pending holds two rows, both on the top's floorplan: the cells
-that read ``u_pool.g_bank[2].u_desc_ram`` lie 0.4 um behind its pin edge
-on average on the placed and on the routed top of run 025, so
-``check-floorplan-top`` and ``check-floorplan-routed`` count as open. The
-partition passes both checks.
+signoff/pending is empty. Up to release 2.0 it held the rows
+``check-floorplan-top`` and ``check-floorplan-routed``: the readers of
+``u_pool.g_bank[2].u_desc_ram`` lay behind its pin edge on the top of run
+025. With the east descriptor banks beside the lane both checks pass on
+both levels (run 027).
 
 5.1 Speed grades
 ----------------
