@@ -502,3 +502,10 @@ fails. The findings are listed below.
 |                  | ``scan_out[22]`` and ``scan_out[15]`` by 14.2  |          |                                              |                                  |
 |                  | and 11.3 ps (run 023).                         |          |                                              |                                  |
 +------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| G7 East bank     | Placed for wire alone (run 023), the readers   | medium   | The east descriptor banks stand beside the   | ``make check-floorplan-top``,    |
+| orientation      | of the east descriptor banks gathered below    |          | crossbar lane and their next banks outside   | ``make check-floorplan-routed``, |
+|                  | their bodies, behind their pin edges, since    |          | them, so that the descriptors' pins face the | run 027                          |
+|                  | their read data goes east. Bank 2 failed the   |          | lane (Karst-EGS Specification, section 8.2). |                                  |
+|                  | floorplan check's orientation item, placed and |          |                                              |                                  |
+|                  | routed (run 025).                              |          |                                              |                                  |
++------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+

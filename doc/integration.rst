@@ -23,11 +23,13 @@ against the 1.0 GHz constraints, and signed off at both grades. The AGING
 interval floor of release 1.5, which stores a written interval of 1 to 4
 as 5 (Karst-EGS Interface, section 3.1), is now part of the RTL.
 
-The figures of these notes are taken from run 025, the sign-off runs of
-both levels at both grades on the layouts of release 2.0, unless a section
-names another run. All four runs ended with SIGNOFF PASS, without the
-release bars. The project's own checks of both grades ran on the same
-layouts.
+The figures of these notes are taken from run 028, the release run of
+release 2.1, with the sign-off runs of both levels at both grades under
+the release bars, unless a section names another run. All four runs ended
+with SIGNOFF PASS, and the project's own checks of both grades ran on the
+same layouts. Release 2.1's partition equals release 2.0's (run 025) byte
+for byte, so the partition's figures are also those of run 025. Its top
+has the east descriptor banks beside the crossbar lane (run 027).
 
 
 1 Hand-off views
@@ -130,8 +132,10 @@ Built by ``make views`` from the layouts and sign-off runs of run 025, the
 views of each level held 15 of 15 files, the partition's 375 signal pins
 and the top's 825 with two supplies each, and the check passed. The GDS
 files are 39.0 MB (partition) and 108.2 MB (top), the SPEF files 46.7 and
-84.8 MB, and the Liberty views 1.0 to 2.2 MB. The release run of run 026
-built them again from a clean clone.
+84.8 MB, and the Liberty views 1.0 to 2.2 MB. The release runs of run 026
+(release 2.0) and run 028 (release 2.1) built them again from a clean
+clone, and the check passed on both; the file sizes were not taken again
+for release 2.1's top.
 
 A setup arc at a west input can be small or negative and its hold arc
 large, because the models count the clock insertion delay inside the
@@ -200,22 +204,24 @@ session, as below at the slow corner and at 892.9 MHz.
 The project runs flat timing of this kind at each grade (``make
 check-flat`` and ``make check-clock-levels`` with ``GRADE=892`` or
 ``GRADE=1000``), with the grade's SDC files and the parasitics of that
-grade's sign-off runs. On the layouts of run 025 it gave the worst slacks
+grade's sign-off runs. On the layouts of run 028 it gave the worst slacks
 below, in the ``func`` and ``bist`` modes.
 
 =========== ============ ==================================================== =========
 Grade       Setup, SS    Setup path                                           Hold, FF
 =========== ============ ==================================================== =========
-892.9 MHz   +142.5 ps    ``deq0_credit`` to its credit register in the top    +9.9 ps
-1.0 GHz     +22.5 ps     the same                                             +9.9 ps
+892.9 MHz   +140.4 ps    ``deq3_credit`` to its credit register in the top    +8.7 ps
+1.0 GHz     +20.4 ps     the same                                             +8.7 ps
 =========== ============ ==================================================== =========
 
 Inside a partition the worst setup path runs from the classifier to an
 append slot's class, with +25.4 ps at 1.0 GHz. The worst hold path at the
-fast corner is ``deq3_credit`` to its credit register, in every mode. At
-every flop on a port or a partition pin, ``clk`` arrived within 24.6 ps
-of the mean of all flops at the slow corner and within 31.2 ps at the fast
-corner, against 56 ps allowed at 892.9 MHz and 50 ps at 1.0 GHz.
+fast corner runs from ``u_port1``'s descriptor write data to the pool's
+write payload register of that port, in every mode. At every flop on a
+port or a partition pin, ``clk`` arrived within 33.7 ps of the mean of all
+flops at the slow corner and within 41.1 ps at the fast corner, against
+56 ps allowed at 892.9 MHz and 50 ps at 1.0 GHz. On release 2.0's top the
+same figures were 24.6 and 31.2 ps (run 025).
 
 The partition's SDC files time it alone, with the budgets that its pins
 take from each path through the top at each grade (Karst-EGS
@@ -256,14 +262,14 @@ its LEF obstructs with the rest, so chip signals do not cross it.
 The block has three clocks, asynchronous to each other, which all enter
 at the north edge. Only ``clk`` differs between the grades. The clocks are
 listed below with the clock arrival at the top's own registers behind each
-pin, as the top's sign-off runs of run 025 recorded it.
+pin, as the top's sign-off runs of run 028 recorded it.
 
 ====== ========== ========== =========== =========== =========== =========== ===========
 Clock  892.9 MHz  1000 grade Setup unc.  Hold unc.   Arrival SS  Arrival TT  Arrival FF
 ====== ========== ========== =========== =========== =========== =========== ===========
-clk    1.12 ns    1.0 ns     34 ps       8 ps        353 ps      274 ps      231 ps
+clk    1.12 ns    1.0 ns     34 ps       8 ps        357 ps      276 ps      232 ps
 hclk   2.0 ns     2.0 ns     34 ps       8 ps        54 ps       41 ps       34 ps
-tck    20 ns      20 ns      34 ps       8 ps        72 ps       53 ps       44 ps
+tck    20 ns      20 ns      34 ps       8 ps        76 ps       56 ps       46 ps
 ====== ========== ========== =========== =========== =========== =========== ===========
 
 The runs of both grades recorded the same arrivals, since they read one
@@ -344,7 +350,7 @@ must be asserted at power-up no later than ``rst_n`` is released. The
 sequence below is the one that the four-state simulation of the routed
 top (``make check-reset-final``) starts from, with ``tck`` stopped and
 ``clk`` at the grade's period. At both
-grades in run 025 it found no control output unknown in the 400 cycles
+grades in runs 025 and 028 it found no control output unknown in the 400 cycles
 after the release, from every start state.
 
 1. Start ``clk`` and ``hclk``. ``tck`` may stay stopped.
@@ -368,7 +374,7 @@ section 5.1.
 6 Power
 =======
 
-Sign-off's power analysis in run 025 gives the figures below, on the
+Sign-off's power analysis in run 028 gives the figures below, on the
 bench's workload run (``+test=workload``) at the typical corner, 4,896 ns
 at 892.9 MHz and 4,431 ns at 1.0 GHz. The top's figure is that of the
 whole block, in which each partition counts with the power of its own run
@@ -379,8 +385,8 @@ Level                        Grade      Total      Macros     Clock      Leakage
 ============================ ========== ========== ========== ========== ==========
 ``egs_port``, one copy       892.9 MHz  14.6 mW    10.2 mW    1.44 mW    0.55 mW
 ``egs_port``, one copy       1.0 GHz    16.2 mW    11.4 mW    1.61 mW    0.55 mW
-``egs_top``, whole block     892.9 MHz  109.7 mW   99.1 mW    2.19 mW    2.18 mW
-``egs_top``, whole block     1.0 GHz    122.3 mW   110.3 mW   2.44 mW    2.18 mW
+``egs_top``, whole block     892.9 MHz  109.6 mW   99.2 mW    2.28 mW    2.16 mW
+``egs_top``, whole block     1.0 GHz    122.2 mW   110.4 mW   2.54 mW    2.16 mW
 ============================ ========== ========== ========== ========== ==========
 
 The macros of the top are its 16 SRAMs and the four partitions. At 0.7 V
@@ -409,7 +415,7 @@ Memory BIST of all 32 SRAMs runs in five engines, as follows.
 5. Write CREDIT for each port.
 
 Memory BIST started and read over JTAG in this way is one of the bench's
-runs (``+test=bist``). In run 025 it passed on the routed netlists of
+runs (``+test=bist``). In runs 025 and 028 it passed on the routed netlists of
 both levels in sign-off's gate-level simulation at both grades, with the
 SRAMs' simulation models, and so did the run that checks the length of
 BIST (``+test=bist_length``). The project's memory BIST of
@@ -431,7 +437,7 @@ Chains       Flops of                           Clock
 ============ ================================== ============
 
 The chains hold 27,966 flops, at most 1,066 in one chain, and every chain
-shifted in the simulation of the routed netlists of run 025
+shifted in the simulation of the routed netlists of runs 025 and 028
 (``make check-scan-top-final``). Shift runs at 10 ns on ``clk`` and
 ``hclk`` at both grades, with ``scan_en`` and ``test_mode`` high, and
 ``test_mode`` then takes the resets straight from the pins. Each flop
@@ -468,9 +474,9 @@ The top's files of the two grades differ in the ``clk`` period of the
 ``func`` and ``bist`` modes, in the scan budget on ``clk`` and in the
 one-period bounds of the resets and the crossings, which are 1,000 ps in
 every mode of the 1000 grade. A chip session must therefore read the files
-of the grade that it times. At 1.0 GHz the top's worst setup path at the
-slow corner is the credit input ``deq0_credit`` to its register, with
-+21.5 ps in sign-off (run 025), and the partition's is the next-pointer
+of the grade that it times. At 1.0 GHz the top's worst setup slack at the
+slow corner is +21.5 ps in sign-off (run 028), where flat timing finds the
+credit input ``deq3_credit`` to its register, and the partition's is the next-pointer
 response to the sub-list head gates, with +7.6 ps.
 
 A chip-level derate set on the block's cell derates its clock-to-output
@@ -482,9 +488,11 @@ arcs, which need it, and its setup and hold arcs a second time
 
 Sign-off's DRC deck ran on a sample of windows, 36 of 144 in the
 partition and 172 of 858 in the top, and found no violation there in any
-of the four runs of run 025. The other windows have not been run. Markers
+of the four runs of run 025 or of run 028, nor in draws 2 to 5 of the
+partition (run 026, on the same partition) and 2 to 4 of release 2.1's top
+(run 028). The other windows have not been run. Markers
 in rules that the kit's own cells break (16,770 in 10 rules in the
-partition and 194,292 in 17 rules in the top) are not judged by sign-off,
+partition and 195,947 in 17 rules in the top in run 028's draw 1) are not judged by sign-off,
 and a chip run of the same deck will report them. The largest share of
 the top's lies in V7.M8.AUX.2 at the V7 arrays under the M8 straps
 (88,675 in the windows run). In the tops of releases 1.4 and 1.5 each of

@@ -13,11 +13,14 @@ rails of its own cells, to its 16 pool SRAMs and to the four copies of the
 port partition, ``egs_port`` (117.504 x 112.320 um), whose own grid ends in
 M6 supply pins. Each partition holds four counter SRAMs on its grid.
 
-Release 2.0 has one layout of each level, built against the 1.0 GHz
+Release 2.1 has one layout of each level, built against the 1.0 GHz
 constraints and signed off at both speed grades, 892.9 MHz and 1.0 GHz
-(Karst-EGS Specification, section 6.1). The power and drop figures below
-are those of run 025 on these layouts, from its four sign-off runs and
-from the project's own drop checks of both grades. The grid scripts and
+(Karst-EGS Specification, section 6.1). Its partition is that of release
+2.0 (run 025) byte for byte, and its top moves the east descriptor banks
+beside the crossbar lane (run 027). The partition's power and drop
+figures below are those of run 025 and the top's those of run 028, the
+release run of release 2.1, each from the four sign-off runs of its run
+and from the project's own drop checks of both grades. The grid scripts and
 the bump plan are those of release 1.2 (run 017), with the top's first M6
 strap centred on the offset found from the bank edges and its M8 and M9
 pairs every 12 um. The partition is one site (0.432 um) wider than in
@@ -175,7 +178,7 @@ lower and upper edge, and stops below 0.3 um. The offset places the centre
 of a pair's first strap, so the pair spans 0.144 um below it to 0.528 um
 above it. On this floorplan the search chose 4.512 um from the core's
 lower edge and logs a clearance of 0.500 um (FLW-0950), in run 017 and
-again in run 025. The routed DEF of run 017 gives the clearances below
+again in runs 025 and 028. The routed DEF of run 017 gives the clearances below
 (``make straps``).
 
 ================ ================================ ======================
@@ -256,7 +259,7 @@ The currents of every drop analysis come from sign-off's power table of
 the workload (``+test=workload``, typical corner), one row for each
 instance, in the sign-off run of the grade. The bench runs the workload at
 the grade's period, 4,372 cycles in 4,896 ns at 892.9 MHz and 4,431
-cycles in 4,431 ns at 1.0 GHz. The table below gives the loads of run 025
+cycles in 4,431 ns at 1.0 GHz. The table below gives the loads of run 028
 with the SRAMs at their Liberty's figure, as sign-off takes them, and at
 the figures of the requirement for the grade. The Liberty figures of the
 SRAMs rest on their typical-only models and are estimates.
@@ -269,10 +272,10 @@ Load                        892.9 MHz  892.9 MHz  892.9 MHz  1.0 GHz    1.0 GHz 
 Partition cells             4.39 mW    4.39 mW    5.49 mW    4.86 mW    4.86 mW    6.08 mW
 Counter SRAM, each          2.55 mW    2.00 mW    2.50 mW    2.84 mW    2.24 mW    2.80 mW
 Partition, each             14.60 mW   12.39 mW   15.49 mW   16.24 mW   13.82 mW   17.28 mW
-Top cells                   10.53 mW   10.53 mW   13.16 mW   12.02 mW   12.02 mW   15.02 mW
+Top cells                   10.38 mW   10.38 mW   12.98 mW   11.82 mW   11.82 mW   14.78 mW
 Pool 256x64, each           2.56 mW    2.00 mW    2.50 mW    2.85 mW    2.24 mW    2.80 mW
 Pool 256x32, each           2.53 mW    1.20 mW    1.50 mW    2.82 mW    1.34 mW    1.68 mW
-Whole block                 109.7 mW   85.7 mW    107.1 mW   122.3 mW   96.0 mW    120.0 mW
+Whole block                 109.6 mW   85.5 mW    106.9 mW   122.2 mW   95.8 mW    119.7 mW
 Current at 0.70 V           157 mA     122 mA     153 mA     175 mA     137 mA     171 mA
 =========================== ========== ========== ========== ========== ========== ==========
 
@@ -281,10 +284,10 @@ levels at each grade, in which each partition counts in the top with the
 power of its own run of the same grade. The other columns are the totals
 that ``make ir-port`` and ``make ir-top`` print at each grade. The
 workload's energy is nearly the same at both grades (71.5 and 71.9 nJ in
-a partition, 536.9 and 542.0 nJ in the block), so its power grows with the
-clock, by 11.2% in the partition and 11.6% in the block against the
-clock's 12%. Leakage is 0.55 mW in a partition and 2.18 mW in the block at
-both grades. Against release 1.2 (run 017), the top's cells draw 0.21 mW
+a partition, 536.4 and 541.4 nJ in the block), so its power grows with the
+clock, by 11.2% in the partition and 11.5% in the block against the
+clock's 12%. Leakage is 0.55 mW in a partition and 2.16 mW in the block at
+both grades. Against release 1.2 (run 017), the top's cells draw 0.36 mW
 less at 892.9 MHz and a partition 0.03 mW less. The Liberty gives a 256x32
 more than twice the requirement's figure at both grades, so the banks'
 share of the sign-off analysis is the larger one.
@@ -336,21 +339,24 @@ extraction rules' figures, and sign-off takes the kit's.
 6.2 Sign-off's drop
 -------------------
 
-Sign-off's ``ir`` check passed in all four runs of run 025. Its figures
-are listed below.
+Sign-off's ``ir`` check passed in all four runs of run 025 and of run
+028. The partition's figures below are run 025's and the top's run
+028's.
 
 =========== ===== ================== ================== ========== =============================================
 Level       Net   892.9 MHz          1.0 GHz            Share      Worst node
 =========== ===== ================== ================== ========== =============================================
 egs_port    VDD   1.82 mV, 0.260%    2.04 mV, 0.291%    0.5%       ``clkbuf_sram_0`` at (41.34, 42.93) um
 egs_port    VSS   1.39 mV, 0.199%    1.56 mV, 0.222%    0.5%       ``clkbuf_leaf_16_clk`` at (70.25, 28.62) um
-egs_top     VDD   9.98 mV, 1.426%    11.13 mV, 1.591%   1.9%       ``u_pool.g_bank[7].u_next_ram``
-egs_top     VSS   10.85 mV, 1.550%   12.07 mV, 1.724%   1.9%       ``u_port2``
+egs_top     VDD   9.66 mV, 1.380%    10.74 mV, 1.535%   1.9%       ``u_port2``
+egs_top     VSS   10.83 mV, 1.548%   12.05 mV, 1.721%   1.9%       ``u_port2``
 =========== ===== ================== ================== ========== =============================================
 
 Each level has the same worst nodes at both grades. At 1.0 GHz the top
-passes on VSS by 1.23 mV (0.18% of the supply), at the node of a west
-partition, which lies under two bumps of each net, and on VDD by 2.17 mV.
+passes on VSS by 1.25 mV (0.18% of the supply), at the node of a west
+partition, which lies under two bumps of each net, and on VDD by 2.56 mV.
+On release 2.0's top the worst VDD node was bank 7's 256x32 with 11.13 mV
+at 1.0 GHz (run 025).
 The partition passes by 1.46 mV on VDD. The drop grows with the power, by
 about 12%, and the grid needed no change for the 1000 grade. It is the
 grid of release 1.2, on which the top read 11.09 mV (1.58%) on VSS at the
@@ -381,28 +387,29 @@ which is the rail of section 2.2.
 6.4 Top
 -------
 
-The worst nodes of ``make ir-top`` at 1.25 times in run 025 are listed
+The worst nodes of ``make ir-top`` at 1.25 times in run 028 are listed
 below by kind of load. A partition's figure is the drop at its node, where
 its current is drawn.
 
 ======= ============ ================== ================== ==========================================
 Net     Load         892.9 MHz, 1.25 x  1.0 GHz, 1.25 x    Worst node
 ======= ============ ================== ================== ==========================================
-VDD     cells        8.21 mV, 1.17%     9.16 mV, 1.31%     ``clkbuf_sram_7`` at (165.1, 236.3) um
-VDD     SRAMs        8.54 mV, 1.22%     9.57 mV, 1.37%     ``u_pool.g_bank[7].u_next_ram``
-VDD     partitions   5.48 mV, 0.78%     6.11 mV, 0.87%     ``u_port2``
-VSS     cells        7.55 mV, 1.08%     8.47 mV, 1.21%     ``clkbuf_sram_15`` at (164.9, 44.8) um
-VSS     SRAMs        9.91 mV, 1.42%     11.10 mV, 1.59%    ``u_pool.g_bank[5].u_desc_ram``
-VSS     partitions   8.14 mV, 1.16%     9.08 mV, 1.30%     ``u_port2``
+VDD     cells        8.12 mV, 1.16%     9.06 mV, 1.29%     ``clkbuf_sram_6`` at (165.2, 236.8) um
+VDD     SRAMs        8.47 mV, 1.21%     9.49 mV, 1.36%     ``u_pool.g_bank[7].u_desc_ram``
+VDD     partitions   5.47 mV, 0.78%     6.11 mV, 0.87%     ``u_port2``
+VSS     cells        7.69 mV, 1.10%     8.65 mV, 1.24%     ``clkbuf_leaf_5_clk`` at (160.5, 158.2) um
+VSS     SRAMs        9.88 mV, 1.41%     11.06 mV, 1.58%    ``u_pool.g_bank[5].u_desc_ram``
+VSS     partitions   8.13 mV, 1.16%     9.07 mV, 1.30%     ``u_port2``
 Limit                2.375%             2.375%
 ======= ============ ================== ================== ==========================================
 
 The worst SRAMs sit at the spine's south end, under the pads of the other
-net's bumps, as in release 1.2. Bank 7's 256x32, with the VDD figure,
-lies under the VSS bump at (168, 24) um, and bank 5's 256x64, with the VSS
-figure, beside the VDD bump at (120, 24) um. The worst cells are SRAM
-clock buffers of the spine, at its north end (VDD) and at the upper edge
-of banks 5 and 7 (VSS).
+net's bumps, as in release 1.2. Bank 7's 256x64, which release 2.1
+moved beside the lane, has the VDD figure and lies under the VSS bump at
+(168, 24) um, and bank 5's 256x64, with the VSS figure, lies beside the
+VDD bump at (120, 24) um. The worst cells are an SRAM clock buffer at the
+spine's north end (VDD) and a clock leaf buffer in the lane beside banks
+0 and 2 (VSS).
 
 6.5 Both levels
 ---------------
@@ -416,14 +423,14 @@ beside the top's own worst load.
 Net     Grade      Top at         Partition      Sum            Top's own      Limit
                    ``u_port2``                                  worst
 ======= ========== ============== ============== ============== ============== ============
-VDD     892.9 MHz  5.48 mV        2.82 mV        8.30 mV        8.54 mV        21.0 mV
-VSS     892.9 MHz  8.14 mV        2.37 mV        10.51 mV       9.91 mV        21.0 mV
-VDD     1.0 GHz    6.11 mV        3.15 mV        9.26 mV        9.57 mV        21.0 mV
-VSS     1.0 GHz    9.08 mV        2.65 mV        11.73 mV       11.10 mV       21.0 mV
+VDD     892.9 MHz  5.47 mV        2.82 mV        8.29 mV        8.47 mV        21.0 mV
+VSS     892.9 MHz  8.13 mV        2.37 mV        10.50 mV       9.88 mV        21.0 mV
+VDD     1.0 GHz    6.11 mV        3.15 mV        9.26 mV        9.49 mV        21.0 mV
+VSS     1.0 GHz    9.07 mV        2.65 mV        11.72 mV       11.06 mV       21.0 mV
 ======= ========== ============== ============== ============== ============== ============
 
-The project's analyses give the block's worst instance 11.73 mV (1.68%)
-at 1.0 GHz and 10.51 mV (1.50%) at 892.9 MHz, both on VSS at the cells of
+The project's analyses give the block's worst instance 11.72 mV (1.67%)
+at 1.0 GHz and 10.50 mV (1.50%) at 892.9 MHz, both on VSS at the cells of
 ``u_port2``, against 21 mV (3%). Each level also stays within its own
 share at 1.25 times at both grades.
 
@@ -440,10 +447,10 @@ of the two levels in the same way.
 ======= ========== ============== ============== ================== ==============
 Net     Grade      Top's worst    Partition      Sum at 1.25 x      Left of 21 mV
 ======= ========== ============== ============== ================== ==============
-VDD     892.9 MHz  12.48 mV       2.28 mV        14.76 mV, 2.11%    6.24 mV
-VSS     892.9 MHz  13.56 mV       1.74 mV        15.30 mV, 2.19%    5.70 mV
-VDD     1.0 GHz    13.92 mV       2.55 mV        16.47 mV, 2.35%    4.53 mV
-VSS     1.0 GHz    15.08 mV       1.95 mV        17.03 mV, 2.43%    3.97 mV
+VDD     892.9 MHz  12.08 mV       2.28 mV        14.36 mV, 2.05%    6.64 mV
+VSS     892.9 MHz  13.54 mV       1.74 mV        15.28 mV, 2.18%    5.72 mV
+VDD     1.0 GHz    13.43 mV       2.55 mV        15.98 mV, 2.28%    5.02 mV
+VSS     1.0 GHz    15.06 mV       1.95 mV        17.01 mV, 2.43%    3.99 mV
 ======= ========== ============== ============== ================== ==============
 
 The worst case of the block stays 4.0 mV under 21 mV on VSS even at
@@ -462,7 +469,7 @@ and white dots mark the top's feed points of that net.
 ``DROP_TOP_IR`` and ``DROP_TOP_TITLE`` draw a sign-off run's ``ir``
 folder instead. The maps below were drawn on the layouts of release 1.2
 (run 017) at 892.9 MHz, and have not been drawn again on those of
-run 025.
+runs 025 and 028.
 
 .. figure:: ../runs/egs_port-drop.png
 
@@ -479,7 +486,7 @@ On the layouts of release 1.2 (run 017) the project's analyses were set
 beside sign-off's on the same powers, with the SRAMs at their Liberty
 figure (``make ir-port-liberty``, ``make ir-top-liberty``) and the
 partitions at 14.63 mW in sign-off. The figures below are history. The
-comparison has not been run on the layouts of run 025.
+comparison has not been run on the layouts of runs 025 and 028.
 
 ====================================== ============ ============ ==========
 Node                                   Project's    Sign-off     Ratio
@@ -502,10 +509,10 @@ the SRAMs, but well below them at the partitions' nodes of the top.
 
 - The project's analysis of the top read the partitions' nodes 30 to 46%
   below sign-off on the same powers on release 1.2's layouts (section
-  6.7), and the comparison has not been repeated on run 025's. Until that
+  6.7), and the comparison has not been repeated since. Until that
   is resolved, the requirement's case rests on the bound of section 6.5.
 - The lowest VSS rail of counter banks 1 and 3 meets no V4 array
   (section 2.2), and the partition's analysis of run 025 still warns of
   it.
 - The strap and via counts of sections 2 and 3 and the drop maps are
-  those of run 017's layouts and have not been taken again on run 025's.
+  those of run 017's layouts and have not been taken again since.

@@ -1172,8 +1172,8 @@ the placed cells. A 256x32 macro is 8.36 x 42.0 um (351 um2).
 
 The outline is the smallest cross, which comes within half a point of
 that. Its spine holds, from each partition's pin edge inward, a side
-channel, the descriptor column, a pin channel, the next column and a
-2.16 um keep-out, and a 10.8 um crossbar lane in the middle. Its corridor
+channel, a descriptor and a next column with a pin channel between them
+and a 2.16 um keep-out, and a 10.8 um crossbar lane in the middle. Its corridor
 leaves half of the M4 and M6 tracks (20.83 and 15.63 a um) to the 392
 enqueue bits of the west arm, which outnumber the east arm's 264. Each
 partition stands 0.192 um inside its core corner, so that its pins can be
@@ -1188,14 +1188,14 @@ moved onto the top's tracks.
    bump pad    die edge 319.248 um clears the pad at x 312 um  -> 317.952 um
    core        317.952 x 248.400 um                            = 78,979 um2
    die         320.112 x 250.560 um                            = 80,207 um2
-   placed      make check-floorplan-top, run 025               = 51.0% of 26,187 um2
+   placed      make check-floorplan-top, run 027               = 50.9% of 26,187 um2
 
 The height is taken up to the 2.16 um row pairs. With release 1.5's
 narrower partition the width grew by two 0.432 um steps until the east
 edge cleared the bump pad of the column at x 312 um (section 9.1). With
 release 2.0's partition the cross reaches that width itself, so the top's
 outline is unchanged. The larger partitions leave 194 um2 less around
-them, and the top is placed at 51.0%, within the 3 points of its 52%
+them, and the top is placed at 50.9%, within the 3 points of its 52%
 target. A narrower spine crowds the crossbar lane and lost 25 ps at
 global routing (run 011). The outline script's own estimate counts the
 synthesized cells and reads 48.7%, because placement's repairs add about
@@ -1209,8 +1209,8 @@ Die                              117.504 x 112.320 um    320.112 x 250.560 um
 Die area and goal                13,198 and 13,230 um2   80,207 and 80,550 um2
 Core                             115.344 x 110.160 um    317.952 x 248.400 um
 Aspect, long side over short     1.046                   1.278
-Utilization, placed              54.2% of 12,706 um2     51.0% of 26,187 um2
-Utilization, routed              56.6%                   55.0%
+Utilization, placed              54.2% of 12,706 um2     50.9% of 26,187 um2
+Utilization, routed              56.6%                   54.8%
 ================================ ======================= =======================
 
 The partitions fill the quadrants, placed as listed below so that each pin
@@ -1220,27 +1220,35 @@ edge faces the spine and its enqueue end faces the corridor.
 Instance     Quadrant     Orientation  Lower-left corner
 ============ ============ ============ ========================
 u_port0      north-west   R0           (1.272, 137.088) um
-u_port1      north-east   MY           (201.768, 137.088) um
+u_port1      north-east   MY           (201.336, 137.088) um
 u_port2      south-west   MX           (1.272, 1.376) um
-u_port3      south-east   R180         (201.768, 1.376) um
+u_port3      south-east   R180         (201.336, 1.376) um
 ============ ============ ============ ========================
 
-The spine is 83.424 um wide between the partitions. Its strips are listed
+The spine is 82.560 um wide between the partitions. Its strips are listed
 below from west to east. Beside the banks only the lane holds rows.
 
 ======================== ========== ========= ==================================================
 Strip                    From x     Width     Holds
 ======================== ========== ========= ==================================================
-Side channel             118.344    4.128     wires from the partition's pins
-West descriptor column   122.472    16.720    256x64 of banks 0, 1, 4 and 5, MY
-Pin channel              139.192    4.320     wires from the descriptor pins
-West next column         143.512    8.360     256x32 of banks 0, 1, 4 and 5, MY
-Crossbar lane            151.872    16.368    12.0 um of rows between the keep-outs
-East next column         168.240    8.360     256x32 of banks 2, 3, 6 and 7, R0
-Pin channel              176.600    4.320     wires from the descriptor pins
-East descriptor column   180.920    16.720    256x64 of banks 2, 3, 6 and 7, R0
-Side channel             197.640    4.128     wires from the partition's pins
+Side channel             118.776    4.128     wires from the partition's pins
+West descriptor column   122.904    16.720    256x64 of banks 0, 1, 4 and 5, MY
+Pin channel              139.624    4.320     wires from the descriptor pins
+West next column         143.944    8.360     256x32 of banks 0, 1, 4 and 5, MY
+Crossbar lane            152.304    15.504    11.2 um of rows between the keep-outs
+East descriptor column   167.808    16.720    256x64 of banks 2, 3, 6 and 7, R0
+Pin channel              184.528    4.320     wires from the next pins
+East next column         188.848    8.360     256x32 of banks 2, 3, 6 and 7, R0
+Side channel             197.208    4.128     wires from the partition's pins
 ======================== ========== ========= ==================================================
+
+The west side puts the descriptor column outside, the east side next to
+the lane. The descriptors' read data goes east, to the dequeue output
+registers and through the crossbar. With the east descriptors outside, as
+up to release 2.0, their readers gathered in the corridor below their
+bodies, behind their pin edges, and the floorplan check failed bank 2 on
+orientation (run 025). Beside the lane the same readers lie in front of
+the pins (run 027).
 
 Bank b lies in the north half for b < 4, on the west side for b mod 4 < 2
 and next to the corridor for even b. Each pair of banks is centred on two
@@ -1250,10 +1258,10 @@ above it. The pairs are placed as listed below.
 ========= ====================== ==================== ===============
 Banks     Descriptor, next x     Lower edge y         Bump rows
 ========= ====================== ==================== ===============
-0, 1      122.472, 143.512 um    147.028, 195.028 um  168, 216 um
-2, 3      180.920, 168.240 um    147.028, 195.028 um  168, 216 um
-4, 5      122.472, 143.512 um    51.028, 3.028 um     72, 24 um
-6, 7      180.920, 168.240 um    51.028, 3.028 um     72, 24 um
+0, 1      122.904, 143.944 um    147.028, 195.028 um  168, 216 um
+2, 3      167.808, 188.848 um    147.028, 195.028 um  168, 216 um
+4, 5      122.904, 143.944 um    51.028, 3.028 um     72, 24 um
+6, 7      167.808, 188.848 um    51.028, 3.028 um     72, 24 um
 ========= ====================== ==================== ===============
 
 The banks of a pair are 6.0 um apart. The north pairs start 9.87 um above
@@ -1271,9 +1279,9 @@ scripts take it as y 113.400 to 137.160 um. Its arms are listed below.
 ============ ====================== ===========================================================
 Arm          x                      Holds
 ============ ====================== ===========================================================
-West         1.080 to 118.344 um    ``enq*`` pins, west slices of ports 0, 1 and 2, allocator,
+West         1.080 to 118.776 um    ``enq*`` pins, west slices of ports 0, 1 and 2, allocator,
                                     two fifths of the free lists
-East         201.768 to 319.032 um  ``deq*`` pins, east queues, two thirds of the bank arbiters,
+East         201.336 to 319.032 um  ``deq*`` pins, east queues, two thirds of the bank arbiters,
                                     east output region
 ============ ====================== ===========================================================
 
@@ -1323,7 +1331,7 @@ Channel                             Width     Cells
 Partition to descriptor column      4.128 um  none, the keep-outs cover it
 Descriptor to next column           4.320 um  none, the keep-outs cover it
 Banks of a pair                     6.000 um  five rows across the spine
-Next column to next column          16.368 um crossbar lane
+West next to east descriptor column 15.504 um crossbar lane
 Partition's bank columns            4.320 um  none
 Partition's bank rows               1.056 um  none
 =================================== ========= =====================================
@@ -1342,7 +1350,8 @@ logic of most of its nets, each net judged by the centroid of its own
 cells. The partitions must also take the orientations of section 8.2. The
 pool banks are MY in the west columns and R0 in the east ones, so that
 every bank's pins face the middle of the spine, and the counter banks are
-MY. The floorplan check passes both levels on this rule.
+MY. The floorplan check passes both levels on this rule, placed and
+routed (run 027).
 
 8.4 Utilization and aspect
 --------------------------
@@ -1563,31 +1572,34 @@ top missed ``scan_out[22]`` and ``scan_out[15]`` by 14.2 and 11.3 ps. The
 11 Figures from runs
 ====================
 
-The figures below come from run 025, the layout of release 2.0 at commit
-``4ae3ee4``, built against the 1.0 GHz constraints. They are read from the
-whole sign-off runs of the four configurations on that layout, each of
-which ended SIGNOFF PASS, from the synthesis reports and from the
-project's own checks named, run with ``GRADE=892`` and ``GRADE=1000``.
+The figures below come from run 028, the release run of release 2.1 at
+commit ``76ed201``, built against the 1.0 GHz constraints. Its partition
+equals that of run 025 byte for byte, and its top has the east descriptor
+banks beside the lane (run 027). They are read from the whole sign-off
+runs of the four configurations on that layout, each of which ended
+SIGNOFF PASS under the release bars, from the synthesis reports and from
+the project's own checks named, run with ``GRADE=892`` and
+``GRADE=1000``.
 
 ================================================ ===================== =====================
 Figure                                           ``egs_port``          ``egs_top``
 ================================================ ===================== =====================
 Cells and flops of the synthesis                 22,378 and 5,628      24,859 and 5,524
-Cells after layout                               27,081                45,789
+Cells after layout                               27,081                45,146
 Outline                                          117.504 x 112.320 um  320.112 x 250.560 um
-Utilization at placement (floorplan checks)      54.2%                 51.0%
-SLVT share (``make check-slvt``)                 5.4%                  14.0%, 7.9% flat
-Clock insertion, SS                              242 ps                353 ps
+Utilization at placement (floorplan checks)      54.2%                 50.9%
+SLVT share (``make check-slvt``)                 5.4%                  11.2%, 7.1% flat
+Clock insertion, SS                              242 ps                357 ps
 Setup slack, worst mode, SS, at 892.9 MHz        +67.6 ps              +141.5 ps
 Setup slack, worst mode, SS, at 1.0 GHz          +7.6 ps               +21.5 ps
-Hold slack, worst mode and corner                +18.0 ps              +10.0 ps
-Flat timing at 892.9 MHz and 1.0 GHz, setup      --                    +142.5 and +22.5 ps
+Hold slack, worst mode and corner                +18.0 ps              +10.5 ps
+Flat timing at 892.9 MHz and 1.0 GHz, setup      --                    +140.4 and +20.4 ps
 (``make check-flat``)
-Power of the sustained workload at 892.9 MHz     14.6 mW               109.7 mW, whole block
-Power of the sustained workload at 1.0 GHz       16.2 mW               122.3 mW, whole block
+Power of the sustained workload at 892.9 MHz     14.6 mW               109.6 mW, whole block
+Power of the sustained workload at 1.0 GHz       16.2 mW               122.2 mW, whole block
 Static drop at that power, 892.9 MHz             0.26%                 1.55%
 Static drop at that power, 1.0 GHz               0.29%                 1.72%
-Static drop at 1.25 times, SRAM figures of the   0.40% and 0.45%       1.42% and 1.59%
+Static drop at 1.25 times, SRAM figures of the   0.40% and 0.45%       1.41% and 1.58%
 specification at each grade (own drop checks),
 892.9 MHz and 1.0 GHz
 ================================================ ===================== =====================

@@ -473,11 +473,13 @@ CI.
 8 Status
 ========
 
-The results of run 025, the sign-off runs of all four configurations on
-release 2.0's RTL, bench and layouts, are listed below. The runs used
-``--record`` and not the release bars. Where sign-off gives a release
-figure of the partition, that of ``egs_tb`` alone, it is given in
-brackets.
+The results of run 028, the release run of release 2.1 from a clean
+clone, with the sign-off runs of all four configurations under the release
+bars, are listed below. Release 2.1's RTL, bench and partition are release
+2.0's, and its top has the east descriptor banks beside the lane (run
+027). Where sign-off gives a release figure of the partition, that of
+``egs_tb`` alone, it is given in brackets; the partition testbench runs
+only outside a release, and its figures are those of run 025.
 
 =============================================== ============= ============= ============= =============
 Item                                            ``egs_port``  ``egs_port_   ``egs_top``   ``egs_top_
@@ -492,8 +494,8 @@ Mutants, all                                    29/30 (28)    29/30 (28)    29/3
 Mutants, control                                18/20 (18)    18/20 (18)    19/20         18/20
 Planted faults                                  4 of 4        4 of 4        3 of 3        3 of 3
 Worst setup slack, SS                           +67.6 ps      +7.6 ps       +141.5 ps     +21.5 ps
-Worst hold slack                                +18.0 ps      +18.0 ps      +10.0 ps      +10.0 ps
-Static drop, worst net                          0.260%        0.291%        1.550%        1.724%
+Worst hold slack                                +18.0 ps      +18.0 ps      +10.5 ps      +10.5 ps
+Static drop, worst net                          0.260%        0.291%        1.548%        1.721%
 Verdict                                         SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS
 =============================================== ============= ============= ============= =============
 
@@ -505,22 +507,23 @@ after the sign-off runs, with the results below.
 Check                                           892.9 MHz                    1.0 GHz
 =============================================== ============================ ============================
 Floorplan, placed and routed, partition         pass                         pass
-Floorplan, placed and routed, top               open (signoff/pending)       open (signoff/pending)
-Flat timing, worst setup at SS and hold at FF   +142.5 ps, +9.9 ps           +22.5 ps, +9.9 ps
-Clock levels, worst port flop, bar              +31.2 ps, 56 ps              +31.2 ps, 50 ps
+Floorplan, placed and routed, top               pass                         pass
+Flat timing, worst setup at SS and hold at FF   +140.4 ps, +8.7 ps           +20.4 ps, +8.7 ps
+Clock levels, worst port flop, bar              +41.1 ps, 56 ps              +41.1 ps, 50 ps
 Scan shift, routed netlists                     34 chains, 27,966 flops      34 chains, 27,966 flops
 Reset simulation, routed netlists               pass from 4 starts           pass from 4 starts
 Memory BIST, routed netlists                    5 engines within 2,570       5 engines within 2,570
                                                 cycles                       cycles
 Partition drop at 1.25 x                        0.403%                       0.451%
-Top drop at 1.25 x                              1.42%                        1.59%
+Top drop at 1.25 x                              1.41%                        1.58%
+SLVT share, partition, top, flat                5.4%, 11.2%, 7.1%            one layout
 =============================================== ============================ ============================
 
 Every grade case of section 5.1 printed its refusal, each drop check
 failed at 5.0 times, and the cases of the scan and reset checks failed on
-their damaged netlists. The SLVT share writes no file, and its result was
-not read for this plan. The runs of the second draw (section 9.7) and the
-hand-off views were not run on release 2.0.
+their damaged netlists. The own checks ended 20 passed, 0 open and 0
+failed at each grade, and the hand-off views passed their check. The runs
+of the second draw (section 9.7) were not run on release 2.0 or 2.1.
 
 9 Mutants
 =========
