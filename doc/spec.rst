@@ -886,7 +886,10 @@ Timing-driven placement at 1.0 ns pulled the crossbar's critical nets
 into the mouth of the east corridor, and the top of run 022 overflowed
 global routing by 7,829 tracks there and did not route. The top is now
 placed for wire alone, and its timing is repaired after the tree. It
-overflowed by 751 tracks in run 025 and routed clean.
+overflowed by 751 tracks in run 025 and routed clean. With the east
+descriptor banks beside the lane (run 027) it overflowed by 330 tracks;
+the table's classes were not read again on that layout, whose worst
+slacks are given in section 11.
 
 Threshold-voltage plan
 ~~~~~~~~~~~~~~~~~~~~~~
