@@ -51,3 +51,7 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 026,egs_top,signoff,24859,0.1415,0.000,0.0100,751,0,80207,51.0
 026,egs_top_1000,signoff,24859,0.0215,0.000,0.0100,751,0,80207,51.0
 027,egs_top,route,24859,0.0189,0.000,0.0125,330,0,80207,50.9
+028,egs_port,signoff,22378,0.0676,0.000,0.0180,1,0,13198,54.2
+028,egs_port_1000,signoff,22378,0.0076,0.000,0.0180,1,0,13198,54.2
+028,egs_top,signoff,24859,0.1415,0.000,0.0105,330,0,80207,50.9
+028,egs_top_1000,signoff,24859,0.0215,0.000,0.0105,330,0,80207,50.9

@@ -19,12 +19,13 @@ registers, memory BIST and a JTAG port. The RTL is SystemVerilog, the
 layout is built with OpenROAD-flow-scripts and the project's Tcl hooks,
 and the `signoff` command judges both levels at both grades.
 
-![Top by unit, run 025](runs/egs_top-units.png)
+![Top by unit, run 027](runs/egs_top-units.png)
 
-The routed top of release 2.0 (320.112 x 250.560 um, run 025), drawn by
+The routed top of release 2.1 (320.112 x 250.560 um, run 027), drawn by
 `make unit-pictures` with the power straps and layout buffers left out.
 The four partitions are hatched and named at the corners and the 16 pool
-SRAM banks are outlined in the spine. The top's own cells are coloured by
+SRAM banks are outlined in the spine, the wide 256x64 descriptor banks
+outside on the west and beside the lane on the east. The top's own cells are coloured by
 unit: crossbar green, request queues purple, arbiters, free lists and
 allocator dark green, west slices cyan, east queues and output registers
 magenta, AHB-Lite slave, bridge and registers red, TAP yellow and BIST
@@ -32,12 +33,34 @@ blue.
 
 ![Partition by unit, run 025](runs/egs_port-units.png)
 
-The routed partition `egs_port` of release 2.0 (117.504 x 112.320 um),
+The routed partition `egs_port` of releases 2.0 and 2.1 (117.504 x 112.320 um),
 pins on its east edge and its corridor end at the bottom, with the four
 counter banks in teal at the west edge. Calendar buckets are dark green
 with the level heads and picker yellow, hash, counters and aging cyan,
 classifier magenta, ingress and append queue blue, pool interface green,
 registers and statistics red and BIST purple.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with the top's east descriptor banks moved
+beside the crossbar lane, which closes the last item of the floorplan
+check ([run 027](runs/027-east-descriptors-inside.rst)). In release 2.0
+the readers of `u_pool.g_bank[2].u_desc_ram` gathered below its body,
+behind its pin edge, and the check failed the top on macro orientation,
+placed and routed. The `scan_en` tree is now also split after the
+placement repair, so that no net of it drives more than 64 loads at any
+stage. The RTL, the testbench, the constraints, the partition's layout
+and every limit are release 2.0's; signoff/pending is empty.
+
+Release 2.1 is commit `76ed201`. A clean clone of it, with the lock
+folder beside it, ran `make signoff SIGNOFF_FLAGS="--release -j 12"` in
+94 minutes: both levels to GDS, SIGNOFF PASS under the release bars for
+`egs_port` (30 checks), `egs_top` (31), `egs_port_1000` (30) and
+`egs_top_1000` (31), the own checks of both grades (20 passed, 0 open, 0
+failed at each grade) and the hand-off views with both grades'
+constraints, VIEWS CHECK PASS ([run 028](runs/028-release-2.1.rst)). Its
+partition equals release 2.0's by sha256. Later commits change documents
+and records only.
 
 ## Release 2.0
 
@@ -65,17 +88,13 @@ beside the east pins, and partition scan budgets that carry the top's wire
 to the north pins. The partition is one 0.432 um site wider than in
 release 1.5 (13,198 um2, goal 13,230 um2); the top's outline is unchanged.
 
-Release 2.0 is commit `5d1f18d`. A clean clone of it, with the lock
-folder beside it, ran `make signoff SIGNOFF_FLAGS="--release -j 12"` in
-89 minutes: both levels to GDS, SIGNOFF PASS under the release bars for
-`egs_port` (30 checks), `egs_top` (31), `egs_port_1000` (30) and
-`egs_top_1000` (31), the own checks of both grades (18 passed and the 2
-open rows of signoff/pending at each grade) and the hand-off views with
-both grades' constraints, VIEWS CHECK PASS
-([run 026](runs/026-release-2.0.rst)). Its netlists, DEF and GDS equal
-those of run 025 by sha256. Later commits change documents and records,
-and commit `53cbad4` adds the SLVT libraries to CI's equivalence job of
-the placed partition, which changes no build output.
+Release 2.0 is commit `5d1f18d`. A clean clone of it ran the same
+command in 89 minutes with every configuration SIGNOFF PASS and the own
+checks of both grades at 18 passed and 2 open: the two rows of
+signoff/pending for the top's floorplan orientation item, which release
+2.1 closes ([run 026](runs/026-release-2.0.rst)). Commit `53cbad4`
+then added the SLVT libraries to CI's equivalence job of the placed
+partition, which changes no build output.
 
 Release 1.5 (commit `b592c6a`, runs 020 and 021) was release 1.4 with the
 ECO `aging_floor` made on release 1.4's signed-off databases. Its patches,
@@ -89,48 +108,50 @@ its commit `b592c6a`, and `make signoff` no longer runs an ECO.
 
 ## Targets and results
 
-Figures come from run 025, the layout of release 2.0 at commit `4ae3ee4`:
-the whole sign-off runs of the four configurations on it
-(`build/signoff/NAME/report.json`, recorded in runs/signoff.csv), and
-`make own-checks GRADE=892` and `GRADE=1000` on the same layout. The 1000
+Figures come from run 028, the release run of release 2.1 at commit
+`76ed201`: the whole sign-off runs of the four configurations under the
+release bars (`build/signoff/NAME/report.json`), and `make own-checks
+GRADE=892` and `GRADE=1000` on the same layout. The partition's layout
+and figures equal those of run 025. The 1000
 grade's targets are the specification's with the core clock at 1.0 ns and
 the clock-arrival bar at 5% of it; every other target is the same at both
 grades.
 
 | Target                                  | Specification (892.9 MHz)   | Measured, 892.9 MHz             | Measured, 1000 grade            |
 |-----------------------------------------|-----------------------------|---------------------------------|---------------------------------|
-| Sign-off, `egs_port` and `egs_port_1000`| SIGNOFF PASS                | SIGNOFF PASS, 29 checks         | SIGNOFF PASS, 29 checks         |
-| Sign-off, `egs_top` and `egs_top_1000`  | SIGNOFF PASS                | SIGNOFF PASS, 30 checks         | SIGNOFF PASS, 30 checks         |
+| Sign-off, `egs_port` and `egs_port_1000`| SIGNOFF PASS                | SIGNOFF PASS, 30 checks, release bars | SIGNOFF PASS, 30 checks, release bars |
+| Sign-off, `egs_top` and `egs_top_1000`  | SIGNOFF PASS                | SIGNOFF PASS, 31 checks, release bars | SIGNOFF PASS, 31 checks, release bars |
 | Setup, every mode, slow corner          | not negative                | +67.6 ps partition, +141.5 ps top | +7.6 ps partition, +21.5 ps top |
-| Hold, every mode, fast corner           | not negative                | +18.0 ps partition, +10.0 ps top | the same                       |
-| Flat timing across the hierarchy        | not negative                | setup +142.5 ps, hold +9.9 ps   | setup +22.5 ps, hold +9.9 ps (`make check-flat`) |
-| Clock arrival across levels             | within 5% of the period (56 and 50 ps) of the mean | 24.6 ps at most | 31.2 ps at most (`make check-clock-levels`) |
+| Hold, every mode, fast corner           | not negative                | +18.0 ps partition, +10.5 ps top | the same                       |
+| Flat timing across the hierarchy        | not negative                | setup +140.4 ps, hold +8.7 ps   | setup +20.4 ps, hold +8.7 ps (`make check-flat`) |
+| Clock arrival across levels             | within 5% of the period (56 and 50 ps) of the mean | 41.1 ps at most | 41.1 ps at most (`make check-clock-levels`) |
 | Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)  | 666 and 666                     |
 | Enqueue rate at AGING intervals 1 and 3 | at least 666 per 1,000      | 666 and 666                     | 666 and 666                     |
 | Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)            | 10                              |
 | Credit to dequeue, stalled port         | at most 5 cycles (Interface 3.4) | 5                          | 5                               |
 | Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.3% and 94.1% top | the same     |
-| Mutants caught, all and control         | 85% and 70%                 | 96.7% and 90% partition, 96.7% and 95% top | 96.7% and 90% partition, 93.3% and 90% top |
+| Mutants caught, all and control         | 85% and 70%                 | 93.3% and 90% partition (96.7% with the partition testbench, run 025), 96.7% and 95% top | 93.3% and 90% partition, 93.3% and 90% top |
 | Planted faults caught                   | every `[[fault]]`           | 4 of 4 partition, 3 of 3 top    | the same                        |
 | Gate-level bench                        | passes on both netlists     | 24 of 24 runs at each level (`gatesim`) | the same                |
 | Memory BIST of the routed netlists      | every macro passes          | 5 engines, 32 banks, over JTAG (`make bist-final`) | the same at 1.0 ns |
 | Static drop, workload power             | 0.5% partition, 1.9% top    | 0.26% partition, 1.55% top      | 0.29% partition, 1.72% top      |
-| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.40% + 1.42% = 1.82%           | 0.45% + 1.59% = 2.04% (SRAMs at 1.12 x) |
+| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.40% + 1.41% = 1.81%           | 0.45% + 1.58% = 2.03% (SRAMs at 1.12 x) |
 | Scan chains, flops per chain            | at most 1,200               | 34 chains, all shift (`make check-scan-top-final`) | the same (10 ns shift) |
 | Control outputs after reset, `tck` stopped | never unknown            | none unknown from four starts (`make check-reset-final`) | the same at 1.0 ns |
-| SLVT share of cells                     | at most 28%                 | 5.4% partition, 14.0% top, 7.9% flat (`make check-slvt`) | one layout |
+| SLVT share of cells                     | at most 28%                 | 5.4% partition, 11.2% top, 7.1% flat (`make check-slvt`) | one layout |
 | Cells, `egs_port`                       | 22,531 (specification, corrected from 22,000) | 22,378 (synthesis), 27,081 placed | one layout |
 | Cells, `egs_top` alone                  | 24,252 (corrected from 15,000), at most 30,000 | 24,859 (synthesis)  | one layout                      |
-| Utilization at placement                | 54% and 52%, within 3 points | 54.2% partition, 51.0% top (56.6% and 55.0% routed) | one layout |
+| Utilization at placement                | 54% and 52%, within 3 points | 54.2% partition, 50.9% top (56.6% and 54.8% routed) | one layout |
+| Floorplan checks, placed and routed     | every item                  | every item at both levels (`make check-floorplan-routed`) | one layout |
 | Die area, `egs_port` and `egs_top`      | at most 13,230 and 80,550 um2 | 13,198 and 80,207 um2         | one layout                      |
 | Aspect                                  | 1.0 to 1.3                  | 1.05 partition, 1.28 top        | one layout                      |
-| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 109.7 mW the block | 16.2 mW and 122.3 mW    |
+| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 109.6 mW the block | 16.2 mW and 122.2 mW    |
 
 ## Status
 
 Closed: the specification, interface, design review (with the review of
 the 1000 grade), verification plan, power plan and integration notes,
-brought to release 2.0; the full RTL of both levels with all 32 SRAMs;
+brought to release 2.1; the full RTL of both levels with all 32 SRAMs;
 the self-checking bench (12 runs at each level) and the partition
 testbench, with `tb/` equal to the locked testbench of release 1.5; the
 aging-interval floor folded into the source and shown exact; constraints,
@@ -140,27 +161,26 @@ at both grades, every configuration SIGNOFF PASS, with the timing plan of
 every failing class of path and its fix (Karst-EGS Specification, section
 5.8, runs 022 to 025); flat timing, clock levels, static drop, scan, BIST,
 reset and SLVT share passing at both grades, each own check refusing the
-other grade's inputs; the routed partition's `scan_en` tree at 64 pins at
-most; the hand-off views of both levels with both grades' constraints
+other grade's inputs; the floorplan checks passing every item on both
+levels, placed and routed, with signoff/pending empty; every `scan_en`
+tree net at 64 loads at most; the hand-off views of both levels with both grades' constraints
 (`make views`); reproducible builds.
 
 Open:
 
-- The floorplan check fails the top on one item, at placement and after
-  routing: the cells that read `u_pool.g_bank[2].u_desc_ram` lie 0.4 um
-  behind its pin edge on average. The top is placed for wire alone since
-  run 023, because timing-driven placement at 1.0 ns overflowed global
-  routing (7,829 tracks in run 022); two timing-driven placements that
-  relieved the east corridor's mouth overflowed by 9,080 and 13,774
-  tracks (run 025). The item stands in signoff/pending under the project's
-  own keys `check-floorplan-top` and `check-floorplan-routed`; every other
-  item passes, and utilisation is 51.0% at placement (52% within 3 points).
 - Margins at 1.0 GHz are small: +7.6 ps of setup in the partition (its
   next-pointer response into the sub-list head gates, on which the closing
-  stage found no cell left to swap), +21.5 ps in the top and +22.5 ps flat.
-  Hold at the top is +10.0 ps at the fast corner at both grades (+24.9 ps
-  in release 1.5). The top's drop at 1.0 GHz is 1.72% against its 1.9%
-  share (12.07 of 13.30 mV), and the grid is unchanged.
+  stage found no cell left to swap), +21.5 ps in the top and +20.4 ps flat.
+  Hold at the top is +10.5 ps at the fast corner at both grades (+24.9 ps
+  in release 1.5), and +8.7 ps flat. The top's drop at 1.0 GHz is 1.72%
+  against its 1.9% share (12.05 of 13.30 mV), and the grid is unchanged.
+  The clock arrives at the worst port flop 41.1 ps from the mean at the
+  fast corner against the 1000 grade's 50 ps (31.2 ps in release 2.0).
+- The orientation rule of the floorplan check passes by small distances:
+  the readers of bank 2's descriptor macro lie 1.5 um in front of its pin
+  edge and those of bank 0's next macro 0.9 um (placed top, run 027). The
+  top is placed for wire alone since run 023, because timing-driven
+  placement at 1.0 ns overflowed global routing (runs 022 and 025).
 - At the 1000 grade the top's mutant draw leaves mutants 21 and 100 alive
   (93.3% and 90%, above the bars): the contention run catches them with its
   seed 2 at 1.12 ns, and at 1.0 ns its timing no longer does. Survivors at
@@ -172,14 +192,15 @@ Open:
   the Verification Plan, section 9; that draw was not repeated on release
   2.0.
 - Sign-off's DRC deck ran on the windows that it draws. Draws 1 to 5 of
-  the partition and 1 to 4 of the top passed on release 2.0's layout
-  (run 026); the other windows were not run.
+  the partition passed on release 2.0's partition (run 026), which release
+  2.1 keeps byte for byte, and draws 1 to 4 of the top on release 2.1's
+  top (run 028); the other windows were not run.
 - The enqueue-rate bound of 666 at written AGING intervals 1 and 3 has no
   margin: with other bench seeds one window of 1,500 cycles read 665, and
   windows of 3,000 cycles read 664 or 665 in three of twelve seeds.
 - The bench's twelve runs add up to 35 to 41 s (41.2 s at 1.12 ns and
-  35.1 s at 1.0 ns in the partition's runs of run 025), against the 40 s
-  that sign-off advises.
+  35.1 s at 1.0 ns in the partition's runs of run 025; 38.2 to 45.3 s in
+  the runs of run 028), against the 40 s that sign-off advises.
 - Timing that touches an SRAM rests on the macros' typical-only views and
   is an estimate, as are the hand-off Liberty views.
 - The routed-layout checks and whole sign-off runs take about 75 minutes
