@@ -151,19 +151,19 @@ egs_top,bench_stall3_window_end_ns,6666
 egs_top,bench_stall3_window_start_ns,4972
 egs_top,bench_workload_window_end_ns,4878
 egs_top,bench_workload_window_start_ns,1505
-egs_top,cell_area_um2,5900.13
+egs_top,cell_area_um2,5838.11
 egs_top,core_area_um2,78979.3
 egs_top,die_area_um2,80207.3
 egs_top,excepted_endpoints,1260
 egs_top,exceptions,36
-egs_top,hold_slack_ns,0.009959
+egs_top,hold_slack_ns,0.010538
 egs_top,max_delays_ns,1.12
 egs_top,period_ns,1.12
-egs_top,power_mw,109.655
-egs_top,setup_slack_ns,0.141502
+egs_top,power_mw,109.552
+egs_top,setup_slack_ns,0.14146
 egs_top,synth_cells,24859
 egs_top,timed_endpoints,39303
-egs_top,wire_length_um,551195
+egs_top,wire_length_um,543347
 egs_top_1000,bench_aging_interval_1_enq_rate_permille,666
 egs_top_1000,bench_aging_interval_1_window_end_ns,19893
 egs_top_1000,bench_aging_interval_1_window_start_ns,18381
@@ -193,19 +193,19 @@ egs_top_1000,bench_stall3_window_end_ns,6015
 egs_top_1000,bench_stall3_window_start_ns,4503
 egs_top_1000,bench_workload_window_end_ns,4413
 egs_top_1000,bench_workload_window_start_ns,1401
-egs_top_1000,cell_area_um2,5900.13
+egs_top_1000,cell_area_um2,5838.11
 egs_top_1000,core_area_um2,78979.3
 egs_top_1000,die_area_um2,80207.3
 egs_top_1000,excepted_endpoints,1260
 egs_top_1000,exceptions,36
-egs_top_1000,hold_slack_ns,0.009959
+egs_top_1000,hold_slack_ns,0.010538
 egs_top_1000,max_delays_ns,1
 egs_top_1000,period_ns,1
-egs_top_1000,power_mw,122.33
-egs_top_1000,setup_slack_ns,0.021502
+egs_top_1000,power_mw,122.187
+egs_top_1000,setup_slack_ns,0.02146
 egs_top_1000,synth_cells,24859
 egs_top_1000,timed_endpoints,39303
-egs_top_1000,wire_length_um,551195
+egs_top_1000,wire_length_um,543347
 egs_top_aging_floor,bench_aging_interval_1_enq_rate_permille,666
 egs_top_aging_floor,bench_aging_interval_1_window_end_ns,21934
 egs_top_aging_floor,bench_aging_interval_1_window_start_ns,20240
