@@ -105,10 +105,10 @@ A second reading of the plan found the cases listed below.
 | Finding          | Failing case                                   | Severity | Fix, or reason for none                      | Covered by                       |
 +==================+================================================+==========+==============================================+==================================+
 | S1 Append in a   | Head 0 drains, buckets 1 to 4 are empty and    | high     | An append takes its bucket from the head as  | ``+test=order``, a flow appended |
-| rotation cycle   | bucket 5 holds packets. Packet B1 of flow F is |          | updated by the rotation of the same cycle    | in the cycles around a drain's   |
-|                  | appended with the old head at offset 2, into   |          | (Karst-EGS Interface, section 5.4).          | rotation to a bucket 1 to 5 on,  |
-|                  | bucket 2, in the cycle that the head moves to  |          |                                              | levels 0 to 3, at offsets below  |
-|                  | 5. B2 of F, at the same offset, lands in       |          |                                              | that distance                    |
+| rotation cycle   | bucket 5 holds packets. Packet B1 of flow F is |          | rotated by the cycles before, and a rotation | in the cycles around a drain's   |
+|                  | appended with the old head at offset 2, into   |          | in the same cycle moves the head to the      | rotation to a bucket 1 to 5 on,  |
+|                  | bucket 2, in the cycle that the head moves to  |          | nearer of the next occupied bucket and the   | levels 0 to 3, at offsets below  |
+|                  | 5. B2 of F, at the same offset, lands in       |          | append's (Karst-EGS Interface, section 5.4). | that distance                    |
 |                  | bucket 7 with head 5 and leaves before B1.     |          |                                              |                                  |
 +------------------+------------------------------------------------+----------+----------------------------------------------+----------------------------------+
 | S2 Credit count  | The block is reset while the packet buffer,    | high     | The count resets to 0 with credit return     | ``+test=resets``, ``+test=bist`` |

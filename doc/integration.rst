@@ -360,13 +360,15 @@ after the release, from every start state.
    clocks must run during the reset.
 4. Release ``rst_n`` and ``hresetn``, in either order. ``trst_n`` may stay
    asserted while JTAG is not in use.
-5. Wait for STATUS bit 0 of each port, which is set at most 260 core
-   cycles after the release of ``rst_n``.
+5. Wait for STATUS bit 0 of each port. It is set at most 265 ``clk``
+   cycles after ``rst_n`` is released at the pin: the core leaves reset
+   four cycles after the release, or five where the synchroniser resolves
+   late, and each port then initialises in at most 260 (Karst-EGS
+   Interface, section 6.4).
 6. Write CREDIT for each port once the packet buffer has drained.
 
 Register accesses get an ERROR response until ``hclk`` sees the core
-leave reset, about 3 ``clk`` and 2 ``hclk`` cycles after the release of
-``rst_n`` (Karst-EGS Interface, section 6.3). A later ``rst_n`` or
+leave reset, within the bound of Karst-EGS Interface, section 6.3. A later ``rst_n`` or
 ``hresetn`` can be asserted alone at any time, with the effects of
 section 5.1.
 

@@ -279,10 +279,13 @@ only happen when the thresholds are not ascending).
 
 Each level is a calendar of ``BUCKETS`` buckets with a head bucket. A
 packet is appended to bucket ``(head + offset) mod BUCKETS`` of its level,
-where head is the head as it stands after any rotation in the same cycle.
-When a level's head bucket is empty and another bucket of the level is
-not, the head moves to the next non-empty bucket in increasing order,
-modulo ``BUCKETS``. A bucket keeps its packets in arrival order.
+where head is the head as rotated by the cycles before. When a level's
+head bucket is empty and another bucket of the level is not, the head
+moves to the next non-empty bucket in increasing order, modulo
+``BUCKETS``. A rotation in the cycle of an append moves the head no
+further than that append's bucket: the head goes to the nearer of the next
+occupied bucket and the append's. A bucket keeps its packets in arrival
+order.
 
 5.5 Pick
 --------
@@ -346,10 +349,13 @@ While the core is in reset, as seen from ``hclk`` after synchronisation,
 every legal transfer gets an ERROR response and a write is dropped. A
 transfer in progress when ``rst_n`` is asserted ends with ERROR, or with
 OKAY if it completed before the reset reached the bridge. The ERROR
-answers last until ``hclk`` sees the core leave reset, about 8 ``clk``
-and 2 ``hclk`` cycles after ``rst_n`` is released. The first transfer
-after that is answered normally, after about 10 more ``hclk`` cycles of
-wait states while the two halves of the bridge clear.
+answers last until ``hclk`` sees the core leave reset, at most 9 ``clk``
+and 3 ``hclk`` cycles after ``rst_n`` is released at the pin: the bridge's
+core reset flag falls eight ``clk`` edges after the release and crosses two
+``hclk`` stages, and each synchroniser on the way can take one cycle more
+to resolve. A transfer whose address phase is sampled later is answered
+normally, after about 10 ``hclk`` cycles of wait states while the two
+halves of the bridge clear.
 
 6.4 Initialisation
 ------------------
@@ -363,9 +369,9 @@ throughout.
 --------------
 
 ``trst_n`` resets the TAP asynchronously, with or without ``tck``
-running, to Test-Logic-Reset with IDCODE selected. It clears the BIST
-start (section 7), so a run in progress stops as if the start were
-cleared.
+running, to Test-Logic-Reset with IDCODE selected. Test-Logic-Reset,
+through ``trst_n`` or TMS, clears the BIST start (section 7), so a run in
+progress stops as if the start were cleared.
 
 7 JTAG and memory BIST
 ======================

@@ -788,8 +788,8 @@ With all ports stalled for credit and s = 0, each port holds o
 descriptors, where o must stay below the free count 2,048 - 4o. Each port
 therefore stops near 2,048 / 5 = 409, and about 400 descriptors stay free
 for a port that has credit again. The free count reaches the ports a cycle
-late and leaves out the IDs in the allocation queues, so the exact stop
-can differ by a few. With two and then three ports stalled, the others
+late and counts the IDs in the allocation queues as free until a port
+takes them (section 3.1), so the exact stop can differ by a few. With two and then three ports stalled, the others
 measured 666 dequeues per 1,000 cycles (run 010).
 
 5.8 Critical paths
