@@ -110,8 +110,9 @@ set_output_delay {*}$host_edge -min 0    $host_scan_outputs
 # ============================================================================
 
 # In test mode rst_n and hresetn pass the synchronisers' bypass muxes to the
-# reset pipelines, and trst_n clears the TAP directly. No clock times them,
-# so they are bounded to one core period and have no hold check.
+# reset pipelines, hresetn also reaches two flops of the AHB-Lite slave, and
+# trst_n clears the TAP directly. No clock times them, so they are bounded to
+# one core period and have no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn trst_n}]
 set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]
 
@@ -119,9 +120,11 @@ set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]
 # Clock domain crossings
 # ============================================================================
 
-# Bridge request, its held access word and the host-side reset clear enter
-# the core through egs_sync. The word is stable for two synchroniser stages
-# before it is read, so one core period bounds its skew.
+# Bridge request and the host-side reset clear enter the core through
+# egs_sync. The bridge loads its access word as the request rises and keeps
+# it, through a host reset as well, until the core acknowledges or echoes the
+# clear. The word is therefore stable for two synchroniser stages before the
+# core reads it, and one core period bounds its skew.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

@@ -19,10 +19,17 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 # ============================================================================
 
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_slave.held", "u_ahb_slave.ahb_hreadyout"]
+modes  = ["func", "bist"]
+reason = "Drops a transfer held in the synchroniser's tail and raises HREADYOUT as soon as hresetn falls, which the synchronised reset cannot tell from the tail. In the cycle of the release the master drives IDLE and both flops load their reset values, so the release needs no synchroniser."
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func", "bist"]
-reason = "Asserted asynchronously at the pins. Each reaches only its own two-flop reset synchroniser."
+reason = "Asserted asynchronously at the pins. Apart from the two slave flops above, each reaches only its own two-flop reset synchroniser."
 
 [[crossing]]
 scheme = "other"
@@ -51,8 +58,8 @@ reason = "Acknowledge, core-side clear and the stretched core reset into hclk."
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_slave.access_write", "u_ahb_slave.access_block", "u_ahb_slave.access_offset", "u_ahb_slave.access_wdata"]
-reason = "The access word is held stable while the request is up, and the core reads it only after the request synchroniser."
+from   = ["u_bridge.word_write", "u_bridge.word_block", "u_bridge.word_offset", "u_bridge.word_wdata"]
+reason = "The bridge loads the access word as the request rises and keeps it, through a host reset as well, until the core acknowledges or echoes the clear. The core reads it only after the request synchroniser."
 
 [[crossing]]
 scheme = "qualified"
