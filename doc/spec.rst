@@ -518,20 +518,30 @@ partition. The 260 output registers are held at the corridor's east end.
 -------------------
 
 The AHB-Lite slave runs on ``hclk``. A legal access is passed to ``clk``
-by a request and acknowledge handshake through ``egs_sync``, with the
-access word held stable until it is acknowledged. On ``clk`` it reaches the
-top registers, or a partition over ``cfg_*``, where it completes two cycles
-after ``cfg_req``. Counted from the RTL's registers with the clocks at 2.0
-and 1.12 ns, a legal access holds HREADYOUT low for 8 or 9 ``hclk``
-cycles (at 1.0 ns the core side takes fewer nanoseconds, and the count can
-only fall) to a partition register and for about 7 to a top register. The
-testbench does not measure it.
+by a request and acknowledge handshake through ``egs_sync``. The bridge
+loads its own copy of the access word as it raises the request and keeps
+it until the next request. On ``clk`` it reaches the top registers, or a
+partition over ``cfg_*``, where it completes two cycles after ``cfg_req``.
+Counted from the RTL's registers with the clocks at 2.0 and 1.12 ns, a
+legal access holds HREADYOUT low for 8 or 9 ``hclk`` cycles (at 1.0 ns the
+core side takes fewer nanoseconds, and the count can only fall) to a
+partition register and for about 7 to a top register. The testbench does
+not measure it.
 
 Each reset is also synchronised into the other domain. The bridge clears
 its request and acknowledge state on both sides while either reset is
 asserted, and the host side raises no new request until the core side has
-echoed that clear. While the core is in reset, as seen from ``hclk``, a
-legal access gets an ERROR response and a write is dropped.
+echoed that clear. The access word has no reset, so a host reset never
+changes it under an access that the core may still start, and a write cut
+by ``hresetn`` is carried out whole or not at all. While the core is in
+reset, as seen from ``hclk``, a legal access gets an ERROR response and a
+write is dropped.
+
+A transfer taken in the synchroniser's tail after ``hresetn`` rises is held
+with HREADYOUT low and served on release. The flop that holds it and the
+HREADYOUT flop are reset at the pin, because the synchronised reset cannot
+tell a new assertion from that tail. A transfer held when ``hresetn`` falls
+again is dropped, and HREADYOUT rises at once.
 
 3.5 JTAG and BIST control
 -------------------------
@@ -983,7 +993,8 @@ asserts at once and releases on the second clock edge. The core reset is
 then pipelined through two more registers to the top's logic and to the
 four partitions, so the whole core leaves reset in one cycle. Logic after
 the synchronisers uses synchronous reset, because ASAP7's scan flops have
-none. The TAP is the exception and resets asynchronously on ``trst_n``.
+none. The TAP is the exception and resets asynchronously on ``trst_n``, as
+do the two AHB-Lite slave flops of section 3.4 on ``hresetn``.
 
 The scheduler reset is the core reset or the BIST hold. Each clock gate
 in front of scheduler state has the scheduler reset in its enable, so that
@@ -1033,13 +1044,23 @@ core reset state                 clk          hclk         synchroniser
 BIST start                       tck          clk          synchroniser
 BIST done and fail (10 bits)     clk          tck          synchroniser
 ``rst_n``, ``hresetn``           pin          its domain   reset
+``hresetn``, slave hold          pin          hclk         asynchronous
 ``trst_n``                       pin          tck          asynchronous
 ================================ ============ ============ ===============
 
-Done and fail change only once in a run, and are read after done is set,
-so the bits may be synchronised one by one. The core reset state is held
-for three cycles after the core reset ends, so that ``hclk`` always samples
-it. Sign-off's crossing check of the top passed (run 010).
+The bridge's access word is loaded as the request rises and is kept, also
+through a host reset, until the next request. That request waits for the
+core's acknowledge or for its echo of the host clear, after which the core
+can no longer start the old access. The read data is loaded with the
+acknowledge and is not changed until the next request. Done and fail are
+synchronised one by one. In a run fail rises at least one ``clk`` cycle
+before done, and the TAP reports done after two samples and fail one sample
+longer, so that a capture taken as a clear arrives never shows done without
+its fail. The core reset state is held for three cycles after the core
+reset ends, so that ``hclk`` always samples it. The slave's hold flag and
+HREADYOUT are cleared and set at the ``hresetn`` pin, and they load their
+reset values in the cycle of the release. Sign-off's crossing check of the
+top passed (run 010).
 
 
 7 Test
@@ -1050,7 +1071,8 @@ it. Sign-off's crossing check of the top passed (run 010).
 
 Full scan covers all flops of ``clk`` and ``hclk``. The chains keep to one
 clock, hold at most 1,200 flops and end on no synchroniser's first stage.
-The TAP and the first two stages of each reset synchroniser are left off.
+The TAP, the first two stages of each reset synchroniser and the two
+AHB-Lite slave flops that reset at the ``hresetn`` pin are left off.
 Flops are swapped to scan flops after the floorplan and stitched by
 location after a first global placement. ASAP7's scan flop has only an
 inverted output, so each flop inverts the bit it passes on.
