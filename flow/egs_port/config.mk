@@ -68,6 +68,15 @@ export TNS_END_PERCENT      = 100
 # Repair waits for the tree, so that port budgets follow the clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
+
+# The top's tree is built mostly of SLVT and LVT buffers. An RVT tree here
+# slowed more than the top's from the fast corner to the slow, so that the
+# partitions' flops came 22 to 46 ps ahead of the top's at the fast corner
+# (run 029). A tree of the same SLVT buffers tracks the top's across corners.
+export CTS_BUF_LIST         = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
+                              BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+                              BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+                              BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export POST_CTS_TCL         = $(FLOW_SCRIPTS)/cts_post.tcl
 export HOLD_SLACK_MARGIN    = 20
 
