@@ -76,7 +76,8 @@
       "+test=registers",
       "+test=calendar",
       "+test=contention +seed=2",
-      "+test=bist_length"
+      "+test=bist_length",
+      "+test=rate_runs"
     ]
   },
   "spec": "doc/interface.rst",
