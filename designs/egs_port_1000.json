@@ -77,7 +77,8 @@
       "+test=calendar",
       "+test=contention +seed=2",
       "+test=bist_length",
-      "+test=rate_runs"
+      "+test=rate_runs",
+      "+test=hreset_write"
     ]
   },
   "spec": "doc/interface.rst",
