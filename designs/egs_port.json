@@ -78,7 +78,8 @@
       "+test=contention +seed=2",
       "+test=bist_length",
       "+test=rate_runs",
-      "+test=hreset_write"
+      "+test=hreset_write",
+      "+test=bridge_reset"
     ]
   },
   "spec": "doc/interface.rst",
