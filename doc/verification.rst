@@ -38,8 +38,9 @@ model. The scoreboard checks the items below in all runs.
 - The picked packet is one that the model allows for that cycle.
 
 The bench ends with BENCH PASS or BENCH FAIL as its last line and has a
-watchdog. It reaches nothing inside ``dut``, writes no files and
-overrides no parameter. All runs together must finish within 40 seconds,
+watchdog. It writes no files and overrides no parameter. Apart from the
+bridge check of section 4, which is bound into ``egs_bridge``, it reaches
+nothing inside ``dut``. All runs together must finish within 40 seconds,
 because sign-off repeats them for netlists and mutants.
 
 The bench takes the period of ``clk`` as ``+period_ns``. Sign-off gives it
@@ -210,6 +211,27 @@ the findings of Karst-EGS Design Review.
 |                        |                                                  | done within 2,600 cycles, with 40 more for the   |            |
 |                        |                                                  | last read, and fail stays clear.                 |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=rate_runs``    | Every port offered exactly two words in three    | Scoreboard in full. Each port takes at least     |            |
+|                        | cycles, with lengths of 60 to 1,600 bytes, each  | 1,998 of the 2,000 words offered in each window, |            |
+|                        | packet on a new counter word and the four        | and no offer finds the source's eight places     |            |
+|                        | counter banks in turn, at OCC_SCALE 7 and decay  | full.                                            |            |
+|                        | shift 3. Banks in runs of three at AGING         |                                                  |            |
+|                        | interval 5, then in runs of four at interval 7,  |                                                  |            |
+|                        | each measured over 3,000 cycles after 1,500 of   |                                                  |            |
+|                        | warm-up.                                         |                                                  |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=hreset_write`` | ``hresetn`` released, a word write of            | ``ahb_hreadyout`` is high after every ``hclk``   | R8         |
+|                        | 0x0009_93C0 to THRESHOLD2 of port 3 in the first | edge that sees ``hresetn`` low. THRESHOLD2 then  |            |
+|                        | cycle after the release, and ``hresetn``         | reads its old value or the written one, and no   |            |
+|                        | asserted again in its wait states for 3, 4 and 5 | other port register changes.                     |            |
+|                        | cycles. HREADY follows the slave in every cycle, |                                                  |            |
+|                        | and HWDATA carries random data from the reset    |                                                  |            |
+|                        | on.                                              |                                                  |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+| ``+test=bridge_reset`` | A write of 0x0005_0400 to AGING of port 2, with  | AGING reads its old value or the written one.    | R8         |
+|                        | ``hresetn`` asserted 1 to 10 ``hclk`` edges      | The bridge check of section 4 acts in this run   |            |
+|                        | after its address phase.                         | as in every other.                               |            |
++------------------------+--------------------------------------------------+--------------------------------------------------+------------+
 
 3 Figures
 =========
@@ -281,6 +303,18 @@ partition and top edges     no ready or valid while the logic behind the
                             port is in reset
 bridge                      request and acknowledge alternate
 =========================== ================================================
+
+The testbench binds one check of its own into ``egs_bridge``. From the
+rise of ``request_host`` until ``acknowledge_host`` or
+``clear_core_in_host`` is seen on ``hclk``, the core side must read the
+access word (write, block, offset and data) as it stood at the rise
+(Karst-EGS Specification, section 6.4). The check compares ``top_offset``
+in every ``clk`` cycle, and ``cfg_req``, ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` at each request to a port, with that word. It watches the
+word where the core reads it, so a bridge that keeps its own copy of the
+word passes while the slave's outputs change. The check is active in
+every run. A netlist keeps no ``egs_bridge``, so it acts on the RTL only,
+and ``+test=bridge_reset`` prints how many bridges it is bound to.
 
 5 Project scripts
 =================
