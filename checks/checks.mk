@@ -52,8 +52,9 @@ flat_env = FLAT_ROOT=$(CURDIR) FLAT_CORNER=$(1) FLAT_MODES="$(2)" FLAT_OUT=$(abs
 
 # One session of a check script for each corner, each printed and kept in
 # its log, then the summary lines of all and one closing line. The target
-# fails if any session does.
-# $(1) script, $(2) log stem, $(3) modes, $(4) summary pattern, $(5) closing words
+# fails if any session does, or if the command $(6), given the logs, fails.
+# $(1) script, $(2) log stem, $(3) modes, $(4) summary pattern, $(5) closing
+# words, $(6) reader of the logs or nothing
 define flat_sessions
 	@mkdir -p $(FLAT_DIR)
 	@status=0; logs=; \
@@ -67,6 +68,7 @@ define flat_sessions
 	done; \
 	echo "==== summary"; \
 	grep -h '$(4)\|^FAIL' $$logs || true; \
+	$(if $(6),$(6) $$logs || status=1;) \
 	if [ $$status -eq 0 ]; then echo "$(5) PASS"; else echo "$(5) FAIL"; fi; \
 	exit $$status
 endef
@@ -74,8 +76,13 @@ endef
 check-flat:
 	$(call flat_sessions,checks/flat_timing.tcl,flat,$(FLAT_MODES),^FLAT [a-z]* [a-z]* setup_ps,FLAT TIMING)
 
+# The levels lines are read back from the logs, so that a line that does
+# not read, or an instance without one, fails the target
+CLOCK_LEVELS_LINES = awk -v corners="$(FLAT_CORNERS)" -v instances="$(FLAT_INSTANCES)" \
+                     -f checks/clock_levels.awk
+
 check-clock-levels:
-	$(call flat_sessions,checks/clock_levels.tcl,clock_levels,$(FLAT_CLOCK_MODE),^CLOCK .* bar_ps,CLOCK LEVELS)
+	$(call flat_sessions,checks/clock_levels.tcl,clock_levels,$(FLAT_CLOCK_MODE),^CLOCK .* bar_ps,CLOCK LEVELS,$(CLOCK_LEVELS_LINES))
 
 # ----------------------------------------------------------------------------
 # Failing cases
@@ -110,7 +117,7 @@ define flat_grade_case
 	  echo "FAIL  $(2) at GRADE=$(OTHER_GRADE) passed the inputs of GRADE=$(GRADE)"; exit 1; \
 	fi
 	$(call expect_lines,tests/cases/$(1)_inputs_$(GRADE).expected,$(FLAT_CASES)/$(1)_inputs_$(GRADE).log)
-	@if grep -q '^FLAT [a-z]* [a-z]* setup_ps\|^CLOCK [a-z]* [a-z]* bar_ps' $(FLAT_CASES)/$(1)_inputs_$(GRADE).log; then \
+	@if grep -q '^FLAT [a-z]* [a-z]* setup_ps\|^CLOCK .* bar_ps' $(FLAT_CASES)/$(1)_inputs_$(GRADE).log; then \
 	  echo "FAIL  $(2) at GRADE=$(OTHER_GRADE) went on to judge the inputs of GRADE=$(GRADE)"; exit 1; \
 	fi
 	@sed -n '/^==== summary/,$$p' $(FLAT_CASES)/$(1)_inputs_$(GRADE).log | grep '^FAIL\|^$(3)'
@@ -128,6 +135,7 @@ check-flat-cases:
 	$(call flat_case,flat_tight,checks/flat_timing.tcl,tight=tests/cases/flat_tight.sdc,$(FLAT_PORT_DIR),,0.9)
 	$(call flat_case,flat_no_spef,checks/flat_timing.tcl,$(FLAT_CLOCK_MODE),$(FLAT_CASES)/port_without_spef,)
 	$(call flat_case,clock_offset,checks/clock_levels.tcl,$(FLAT_CLOCK_MODE),$(FLAT_PORT_DIR),$(abspath tests/cases/clock_offset.tcl))
+	$(call flat_case,clock_port_early,checks/clock_levels.tcl,$(FLAT_CLOCK_MODE),$(FLAT_PORT_DIR),$(abspath tests/cases/clock_port_early.tcl))
 	$(call flat_grade_case,flat,check-flat,FLAT TIMING)
 	$(call flat_grade_case,clock,check-clock-levels,CLOCK LEVELS)
 

@@ -32,6 +32,22 @@
 #   CLOCK <corner> <clock> all n N min_ps A mean_ps B max_ps C spread_ps D between_groups_ps F
 #   CLOCK <corner> <clock> flops n N min_ps A mean_ps B max_ps C spread_ps D
 #   CLOCK <corner> <clock> bar_ps G worst_group <group> E worst_port_flop <pin> H PASS|FAIL
+#
+# Levels. The mean arrival at a partition instance's port registers and
+# the mean at the top registers they exchange data with must differ by at
+# most 30 ps, at every corner and at both grades. A pin of the instance
+# counts for a clock when that clock's registers lie at both ends of a path
+# through it, the instance's flops on one side and the top's flops or SRAMs
+# on the other. Flops of another partition and chip ports are no end, and
+# paths into asynchronous set and clear pins are left out.
+#
+# Top registers are the top's flops only, because sign-off and the port
+# budgets count registers without macros. The SRAM clock pins at those
+# ends are printed and not held. The clock at the instance's clock pin
+# must pair at least one pin, and another clock is measured only where a
+# pin pairs. Printed per instance and clock, with D = A - B and T = A - S:
+#   CLOCK <corner> <clock> levels <instance> port_n N port_mean_ps A top_n M top_mean_ps B difference_ps D bar_ps 30.0 PASS|FAIL
+#   CLOCK <corner> <clock> level_srams <instance> n K mean_ps S difference_ps T
 # and last CLOCK LEVELS PASS or CLOCK LEVELS FAIL. Exit 1 on a failure.
 
 namespace eval flat {
@@ -103,11 +119,10 @@ proc port_flops {} {
   return $found
 }
 
-proc check_clock { clock ports } {
+proc check_clock { clock ports delays } {
   set corner $::flat::corner
   set period [get_property [get_clocks $clock] period]
   set bar [expr { max(0.05 * $period, 30.0) }]
-  set delays [sinks $clock]
   if { [dict size $delays] == 0 } {
     flat::problem "$corner $clock reaches no register"
     return
@@ -187,6 +202,191 @@ proc check_clock { clock ports } {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Port registers against the top registers they exchange data with
+# ----------------------------------------------------------------------------
+
+# Clock pin of each register, by instance
+proc register_clocks {} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    dict set found [string range $name 0 [expr { [string last / $name] - 1 }]] $name
+  }
+  return $found
+}
+
+# The register clock pins behind the data pins that a walk ended on. Set
+# and clear pins are no data pins, so reset recovery paths drop out here.
+proc ends_to_clocks { ends data clocks } {
+  set found {}
+  foreach pin $ends {
+    set name [get_full_name $pin]
+    set register [string range $name 0 [expr { [string last / $name] - 1 }]]
+    if { [dict exists $data $name] && [dict exists $clocks $register] } {
+      lappend found [dict get $clocks $register]
+    }
+  }
+  return $found
+}
+
+# The register clock pins among the start points of a walk back
+proc starts_to_clocks { starts clock_pins } {
+  set found {}
+  foreach pin $starts {
+    set name [get_full_name $pin]
+    if { [dict exists $clock_pins $name] } {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Flops and SRAM clock pins of one level among register clock pins
+proc on_level { names level srams } {
+  set flops {}
+  set macros {}
+  foreach name $names {
+    if { [flat::level_of $name] ne $level } {
+      continue
+    }
+    if { [dict exists $srams [string range $name 0 [expr { [string last / $name] - 1 }]]] } {
+      lappend macros $name
+    } else {
+      lappend flops $name
+    }
+  }
+  list $flops $macros
+}
+
+# For each instance and each of its data pins, the register clock pins at
+# both ends of the paths through the pin, as {instance {pin {flops
+# top_flops top_srams}}} with the instance's flops first. Clock pins of the
+# instance are left out, and the walks take only the arcs that the mode
+# leaves enabled, so that pins held constant (scan_en) reach nothing.
+proc level_ends {} {
+  set clocks [register_clocks]
+  set clock_pins {}
+  foreach name [dict values $clocks] {
+    dict set clock_pins $name 1
+  }
+  set data {}
+  foreach pin [all_registers -data_pins] {
+    dict set data [get_full_name $pin] 1
+  }
+  set srams {}
+  foreach instance [flat::sram_instances] {
+    dict set srams $instance 1
+  }
+  set found {}
+  foreach instance $::flat::instances {
+    dict set found $instance {}
+    foreach pin [get_pins $instance/*] {
+      if { [llength [get_property $pin clocks]] > 0 } {
+        continue
+      }
+      set back [starts_to_clocks [get_fanin -to $pin -startpoints_only -trace_arcs enabled] $clock_pins]
+      set forward [ends_to_clocks [get_fanout -from $pin -endpoints_only -trace_arcs enabled] \
+                     $data $clocks]
+      if { [get_property $pin direction] eq "input" } {
+        set inside $forward
+        set outside $back
+      } else {
+        set inside $back
+        set outside $forward
+      }
+      set inside [lindex [on_level $inside $instance $srams] 0]
+      dict set found $instance [get_full_name $pin] [list $inside {*}[on_level $outside top $srams]]
+    }
+  }
+  return $found
+}
+
+# Those of the pins that the clock reaches
+proc clocked { names delays } {
+  set found {}
+  foreach name $names {
+    if { [dict exists $delays $name] } {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+proc mean { values } {
+  set total 0.0
+  foreach value $values {
+    set total [expr { $total + $value }]
+  }
+  expr { $total / [llength $values] }
+}
+
+proc check_levels { clock ends delays } {
+  set corner $::flat::corner
+  set bar 30.0
+
+  foreach instance $::flat::instances {
+    # Clocks that the instance takes at its clock pins
+    set required 0
+    foreach pin [get_pins $instance/*] {
+      foreach pin_clock [get_property $pin clocks] {
+        if { [get_full_name $pin_clock] eq $clock } {
+          set required 1
+        }
+      }
+    }
+
+    # Pins with this clock's registers at both ends
+    set port {}
+    set top {}
+    set srams {}
+    dict for {pin sides} [dict get $ends $instance] {
+      lassign [lmap names $sides { clocked $names $delays }] inside outside macros
+      if { [llength $inside] == 0 || [llength $outside] + [llength $macros] == 0 } {
+        continue
+      }
+      foreach name $inside {
+        dict set port $name [dict get $delays $name]
+      }
+      foreach name $outside {
+        dict set top $name [dict get $delays $name]
+      }
+      foreach name $macros {
+        dict set srams $name [dict get $delays $name]
+      }
+    }
+    if { !$required && [dict size $port] == 0 } {
+      puts "  $corner $clock: no register path through the pins of $instance"
+      continue
+    }
+
+    set port_count [dict size $port]
+    set top_count [dict size $top]
+    if { $port_count == 0 || $top_count == 0 } {
+      puts [format "CLOCK %s %s levels %s port_n %d port_mean_ps - top_n %d top_mean_ps - difference_ps - bar_ps %.1f FAIL" \
+              $corner $clock $instance $port_count $top_count $bar]
+      flat::problem "$corner $clock: $instance has $port_count port registers and $top_count top registers on paths through its pins"
+      continue
+    }
+    set port_mean [mean [dict values $port]]
+    set top_mean [mean [dict values $top]]
+    set difference [expr { $port_mean - $top_mean }]
+    set failed [expr { abs($difference) > $bar }]
+    puts [format "CLOCK %s %s levels %s port_n %d port_mean_ps %.1f top_n %d top_mean_ps %.1f difference_ps %+.1f bar_ps %.1f %s" \
+            $corner $clock $instance $port_count $port_mean $top_count $top_mean $difference $bar \
+            [expr { $failed ? "FAIL" : "PASS" }]]
+    if { [dict size $srams] > 0 } {
+      set sram_mean [mean [dict values $srams]]
+      puts [format "CLOCK %s %s level_srams %s n %d mean_ps %.1f difference_ps %+.1f" \
+              $corner $clock $instance [dict size $srams] $sram_mean [expr { $port_mean - $sram_mean }]]
+    }
+    if { $failed } {
+      flat::problem [format "%s %s: %s port registers are %+.1f ps from the top registers they exchange data with, over the bar of %.1f ps" \
+                       $corner $clock $instance $difference $bar]
+    }
+  }
+}
+
 proc main {} {
   flat::setup
   set mode [lindex [dict keys $::flat::modes] 0]
@@ -197,11 +397,14 @@ proc main {} {
     return
   }
   set ports [port_flops]
+  set ends [level_ends]
   foreach clock $clocks {
     if { [get_clocks -quiet $clock] eq "" } {
       flat::stop "the $mode SDC makes no clock $clock"
     }
-    check_clock $clock $ports
+    set delays [sinks $clock]
+    check_clock $clock $ports $delays
+    check_levels $clock $ends $delays
   }
 }
 
