@@ -361,11 +361,14 @@ signoff/pending as open, and fails on any other failure
 |                        | of each mode. Setup and hold slack are not negative in any     |                |
 |                        | mode at SS and FF.                                             |                |
 +------------------------+----------------------------------------------------------------+----------------+
-| Clock skew across      | Compares the mean clock arrival at a partition's port          | own checks     |
-| levels                 | registers with that at the top registers they exchange data    |                |
-|                        | with, at the grade's sign-off runs. The bar is 5% of the       |                |
-|                        | period, 56 ps at 892.9 MHz and 50 ps at 1.0 GHz. Records the   |                |
-|                        | insertion delay of each level.                                 |                |
+| Clock skew across      | For each partition instance, the mean clock arrival at its     | own checks     |
+| levels                 | flops on register paths through its pins and the mean at the   |                |
+|                        | top's flops at the other end of those paths, at the grade's    |                |
+|                        | sign-off runs. The two means differ by at most 30 ps at SS and |                |
+|                        | FF at both grades. Each flop on a path through a chip port or  |                |
+|                        | a partition pin also lies within 5% of the period (56 ps at    |                |
+|                        | 892.9 MHz, 50 ps at 1.0 GHz) of the mean of all flops. Records |                |
+|                        | the insertion delay of each level.                             |                |
 +------------------------+----------------------------------------------------------------+----------------+
 | IR at specification    | Static drop of each level at 1.25 times the workload's power   | own checks     |
 | figures                | of the grade's sign-off runs, with the SRAM figures of         |                |

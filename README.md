@@ -124,7 +124,7 @@ grades.
 | Setup, every mode, slow corner          | not negative                | +67.6 ps partition, +141.5 ps top | +7.6 ps partition, +21.5 ps top |
 | Hold, every mode, fast corner           | not negative                | +18.0 ps partition, +10.5 ps top | the same                       |
 | Flat timing across the hierarchy        | not negative                | setup +140.4 ps, hold +8.7 ps   | setup +20.4 ps, hold +8.7 ps (`make check-flat`) |
-| Clock arrival across levels             | within 5% of the period (56 and 50 ps) of the mean | 41.1 ps at most | 41.1 ps at most (`make check-clock-levels`) |
+| Clock arrival across levels             | means at a partition's port registers and at the top registers they exchange data with differ by at most 30 ps | 45.9 ps at most (`u_port0`, fast corner), over the bar | not yet measured (`make check-clock-levels`) |
 | Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)  | 666 and 666                     |
 | Enqueue rate at AGING intervals 1 and 3 | at least 666 per 1,000      | 666 and 666                     | 666 and 666                     |
 | Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)            | 10                              |
