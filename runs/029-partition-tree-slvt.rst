@@ -2,9 +2,9 @@
 .. 029-partition-tree-slvt.rst   Partition clock tree in SLVT buffers
 .. ============================================================================
 
-===========================================
+=====================================
 Run 029: Partition Clock Tree in SLVT
-===========================================
+=====================================
 
 1 Failure
 =========
@@ -12,21 +12,21 @@ Run 029: Partition Clock Tree in SLVT
 Karst-EGS Specification, section 6.1, holds the mean clock arrival at a
 partition's port registers and at the top registers they exchange data
 with to 30 ps at each corner. On release 2.1, rebuilt from a clean tree
-and read flat across the hierarchy (``make check-clock-levels``), the
-groups of flops stood as below. The top's flops came 22 to 46 ps after
-the partitions' at the fast corner, while the slow corner was nearly
-balanced.
+and read flat across the hierarchy on sign-off's extraction (``make
+check-clock-levels``, which measures that figure from this run on), the
+partitions' port registers stood as below against the top's flops on the
+same paths. ``u_port0`` and ``u_port1`` missed the bar at the fast corner,
+while the slow corner was nearly balanced.
 
 =============== ============== ============== ============== ==============
-Top less port   ``u_port0``    ``u_port1``    ``u_port2``    ``u_port3``
+Port less top   ``u_port0``    ``u_port1``    ``u_port2``    ``u_port3``
 =============== ============== ============== ============== ==============
-Slow corner     +17.9 ps       +16.1 ps       +6.5 ps        +4.7 ps
-Fast corner     +45.9 ps       +44.7 ps       +22.1 ps       +23.7 ps
+Slow corner     -17.4 ps       -15.5 ps       -5.8 ps        -3.9 ps
+Fast corner     -45.9 ps       -44.8 ps       -22.0 ps       -23.8 ps
 =============== ============== ============== ============== ==============
 
-These are means over all flops of each group. The figure that the
-specification names, over the registers on the paths through a
-partition's pins, is measured by the same check from release 2.2 on.
+Each mean is over 2,581 port registers of the partition and 2,249 flops
+of the top.
 
 2 Cause
 =======
@@ -60,10 +60,10 @@ The second trial was kept (``flow/egs_port/config.mk``). Read flat on
 the routed levels of the trial, on sign-off's extraction of each:
 
 =============== ============== ============== ============== ==============
-Top less port   ``u_port0``    ``u_port1``    ``u_port2``    ``u_port3``
+Port less top   ``u_port0``    ``u_port1``    ``u_port2``    ``u_port3``
 =============== ============== ============== ============== ==============
-Slow corner     +3.4 ps        +2.8 ps        -11.5 ps       -8.4 ps
-Fast corner     +6.9 ps        +6.4 ps        -16.9 ps       -14.6 ps
+Slow corner     -3.9 ps        -2.5 ps        +11.7 ps       +8.6 ps
+Fast corner     -7.6 ps        -6.6 ps        +16.5 ps       +14.5 ps
 =============== ============== ============== ============== ==============
 
 The shorter partition tree also lowered the insertion that the top's tree
