@@ -290,16 +290,19 @@ the old or the new value of each register, as the interface requires.
 
 The 2,048 counters of 32 bits lie two to a word in four 256x64 banks. Index
 ``h`` selects word ``h[10:1]``, bank ``h[2:1]`` and address ``h[10:3]``.
-A write buffer of four words holds the words that packets and aging visits
-have touched and that are not yet written back. A lookup whose word is in
-the buffer takes it from there and does not read the bank. A miss reads
-the bank and takes a free entry at once, so the packets behind it hit that
-entry. A lookup waits while the buffer is full and does not hold its word.
-The update stage writes its sum into the entry at the end of its cycle,
-which forwards it to the next packet on the same word, so back-to-back
-packets of one flow see each other's lengths. Entries drain into cycles in
-which their bank has no read, those of other banks than the lookup's first.
-Counters saturate at 2^32 - 1.
+A write buffer of eight words holds the words that packets and aging
+visits have touched and that are not yet written back. A lookup whose word
+is in the buffer takes it from there and does not read the bank. A miss
+reads the bank and takes a free entry at once, so the packets behind it
+hit that entry. A lookup waits while all eight entries are taken, even
+when one of them holds its word, which keeps the word compare off the
+take path to the ingress. The update stage writes its sum into the entry
+at the end of its cycle, which forwards it to the next packet on the same
+word, so back-to-back packets of one flow see each other's lengths. One
+entry a cycle drains into a bank that the lookup does not read, those of
+other banks than the lookup's first. An entry on the lookup's own bank
+drains only in a cycle in which the lookup does not proceed. Counters
+saturate at 2^32 - 1.
 
 The aging sweep visits one word every interval, in word order from word 0,
 so the banks take turns. A visit enters the read-modify-write pipeline as
@@ -692,15 +695,15 @@ The aging sweep takes one lookup cycle a visit, and the lookup stage takes
 one request a cycle, a visit or a packet. At an interval of 3 the sweep and
 the sustained rate of two enqueues in three cycles need every cycle, so a
 cycle in which the lookup waits is lost to enqueue for good. The lookup
-waits when it misses while the four entries of the write buffer are taken
-(section 2.2). Every visit misses, because the sweep reads each word once a
-round, and takes an entry that must be written back. At an interval of 3
-the misses therefore rise from 0.63 to 0.9 a cycle, while entries drain
-one a cycle and only into cycles without a read on their bank. The buffer
-fills, and the lookup waited in 4% to 9% of the cycles. No visit was merged
-and the append queue never held the lookup at that interval. A count of
-lookup cycles alone would allow an interval of 3, but it leaves out the
-write buffer.
+waits while the entries of the write buffer are all taken (section 2.2).
+Every visit misses, because the sweep reads each word once a round, and
+takes an entry that must be written back. With the four entries of release
+1.4 at an interval of 3 the misses rose from 0.63 to 0.9 a cycle, while
+entries drained one a cycle and only into cycles without a read on their
+bank. The buffer filled, and the lookup waited in 4% to 9% of the cycles.
+No visit was merged and the append queue never held the lookup at that
+interval. A count of lookup cycles alone would allow an interval of 3, but
+it leaves out the write buffer.
 
 Release 1.5 therefore stores a written interval of 1 to 4 as 5 (the ECO
 ``aging_floor``, run 020), so that no value of the register leaves a port
@@ -751,6 +754,49 @@ margin at stored 5. With bench seeds 1 to 12 (run 020) one seed gave 665 at a
 written 1 in 1,500 cycles, and three gave 664 or 665 in windows of 3,000
 cycles, where one port lost four offers behind the source's eight-word
 buffer. Sign-off runs seed 1.
+
+Four entries were also too few at the floor of 5 for traffic whose
+consecutive packets share a bank. An entry is held for three cycles at
+least, from its lookup to its drain, and longer while the lookups read its
+bank. When all waiting entries lie on the bank that the lookup reads, no
+entry drains in that cycle. Packets on new words sent to the four banks in
+turn, in runs of three to eight on each, then filled the buffer, and the
+lookup waited. The buffer therefore holds eight entries.
+
+The table below gives the words taken by a partition with four entries,
+of 2,000 offered in 3,000 cycles after 1,500 cycles of warm-up. The source
+offers a word in two of every three cycles and holds up to eight words, as
+the testbench's paced source does. Pool and credits answer at once,
+OCC_SCALE is 7, the aging shift is 3 and lengths are 60 to 1,600 bytes.
+Every packet of a run pattern is on a new word. The flow pattern offers 64
+flows in turn, on the counter indices below.
+
+.. code-block:: text
+
+   1682 1159  347 1303  174 1238   85 1133 1077  452  524  413 1033  781   58  723
+   1216  956 1003  807  338  763 1026 1646  827  855  565 1582  783  450 1655 1752
+   1942 1631 1277  589  612  854 1773   36 1922  920 1715  203  436   40  215 1552
+    271  864  863  535  483 1265  458  662 1409  833  558 1544  180 1060   42  519
+
+=============== =========== =========== =========== =========== =========== ===========
+Pattern         Interval 0  Interval 5  Interval 6  Interval 7  Interval 8  Interval 16
+=============== =========== =========== =========== =========== =========== ===========
+64 flows        2,000       1,955       2,001       2,002       2,000       2,000
+Runs of 3       2,000       1,802       2,000       2,000       2,000       2,000
+Runs of 4       2,000       2,000       2,000       1,717       1,934       2,000
+Runs of 6       2,000       1,546       1,563       1,636       1,721       1,821
+Runs of 8       1,845       1,378       1,475       1,474       1,539       1,674
+=============== =========== =========== =========== =========== =========== ===========
+
+With eight entries every cell of the table is 2,000, the counts match a
+model of the counters and no assertion fired. A window can exceed 2,000 by
+words that the source held back before it. The figures come from a
+simulation of the partition of release 2.1 with the pool alone, three seeds
+a cell, and the lowest is given. Longer runs on one bank still fill the
+buffer. Runs of 12 at an interval of 5 took 1,631 and runs of 16 without
+the sweep took 1,845. The testbench's full-load run at an interval of 5
+(``make bench``) took 774 per 1,000 cycles with eight entries, against 736
+with four.
 
 5.5 Output queue
 ----------------
