@@ -31,7 +31,10 @@ export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 
 # Utilisation counts standard cells after the scan swap, taps and macros.
-export CORE_UTILIZATION     = 54
+# The counter's eight-entry write buffer added 181 um2 of cells, and 55.35%
+# keeps the outline of releases 2.0 and 2.1 (117.504 x 112.320 um), whose
+# place the top's floorplan holds.
+export CORE_UTILIZATION     = 55.35
 export CORE_ASPECT_RATIO    = 0.957
 export CORE_MARGIN          = 1.08
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/port_floorplan.tcl
