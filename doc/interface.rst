@@ -91,12 +91,16 @@ BIST is started (section 7), and whenever the port can not take a packet.
 A word offered while ``enqP_ready`` is low is not taken, and the source
 must hold it. Each port sustains two enqueues in every three cycles for
 every traffic pattern whose flows spread over the counter banks (section
-5.2), at every aging interval that AGING can hold. An interval of 1 to 4
+5.2), at every aging interval that AGING can hold. Flows spread when no
+more than eight consecutive packets fall on one counter bank. Longer runs
+on one bank, each packet on a new word, get fewer: runs of 10 took 610 to
+666 enqueues per 1,000 cycles and runs of 16 took 504 to 615, depending on
+the interval (Karst-EGS Specification, section 5.4). An interval of 1 to 4
 cycles would take counter pipeline cycles from enqueue (at 3 a port took
-only about 0.6 enqueues a cycle, Karst-EGS Specification, section 5.4), so
-a write of 1 to 4 stores 5. Releases up to 1.4 stored those values as
-written. The worst pattern, every packet on a different word of one
-counter bank, still gets one enqueue in every two cycles.
+only about 0.6 enqueues a cycle), so a write of 1 to 4 stores 5. Releases
+up to 1.4 stored those values as written. The worst pattern, every packet
+on a different word of one counter bank, still gets one enqueue in every
+two cycles.
 
 3.2 Dequeue
 -----------

@@ -763,40 +763,48 @@ entry drains in that cycle. Packets on new words sent to the four banks in
 turn, in runs of three to eight on each, then filled the buffer, and the
 lookup waited. The buffer therefore holds eight entries.
 
-The table below gives the words taken by a partition with four entries,
-of 2,000 offered in 3,000 cycles after 1,500 cycles of warm-up. The source
-offers a word in two of every three cycles and holds up to eight words, as
-the testbench's paced source does. Pool and credits answer at once,
-OCC_SCALE is 7, the aging shift is 3 and lengths are 60 to 1,600 bytes.
-Every packet of a run pattern is on a new word. The flow pattern offers 64
-flows in turn, on the counter indices below.
+The tables below give the words taken of 2,000 offered in 3,000 cycles
+after 1,500 cycles of warm-up, by the slowest of the four ports, in the
+testbench's rate run at 1.12 ns (``+test=rate_runs +rate_run=N
++rate_interval=K``). The source offers a word in two of every three cycles
+and holds up to eight words. Pool and credits answer at once, OCC_SCALE is
+7, the aging shift is 3, lengths are 60 to 1,600 bytes and every packet of
+a run is on a new word. The first table was measured with the four-entry
+buffer of release 2.1 in the same testbench, the second with the buffer as
+built.
 
-.. code-block:: text
+=========== =========== =========== =========== =========== =========== ===========
+Four        Interval 0  Interval 5  Interval 6  Interval 7  Interval 8  Interval 16
+=========== =========== =========== =========== =========== =========== ===========
+Runs of 3   2,000       1,810       2,000       2,000       2,000       2,000
+Runs of 4   2,000       2,000       2,000       1,728       1,930       2,000
+Runs of 6   1,999       1,542       1,562       1,635       1,718       1,819
+Runs of 8   1,845       1,374       1,474       1,474       1,537       1,678
+Runs of 10  1,765       1,305       1,367       1,429       1,499       1,631
+Runs of 12  1,715       1,273       1,336       1,403       1,499       1,582
+Runs of 16  1,656       1,251       1,304       1,372       1,384       1,520
+=========== =========== =========== =========== =========== =========== ===========
 
-   1682 1159  347 1303  174 1238   85 1133 1077  452  524  413 1033  781   58  723
-   1216  956 1003  807  338  763 1026 1646  827  855  565 1582  783  450 1655 1752
-   1942 1631 1277  589  612  854 1773   36 1922  920 1715  203  436   40  215 1552
-    271  864  863  535  483 1265  458  662 1409  833  558 1544  180 1060   42  519
+=========== =========== =========== =========== =========== =========== ===========
+Eight       Interval 0  Interval 5  Interval 6  Interval 7  Interval 8  Interval 16
+=========== =========== =========== =========== =========== =========== ===========
+Runs of 3   2,000       2,000       2,000       2,000       2,000       2,000
+Runs of 4   2,000       2,000       2,000       2,000       2,000       2,000
+Runs of 6   2,000       2,000       2,000       2,000       2,000       2,000
+Runs of 8   2,000       2,000       1,999       2,000       2,000       2,000
+Runs of 10  2,000       1,830       1,845       1,839       1,875       1,880
+Runs of 12  1,999       1,634       1,710       1,713       1,733       1,887
+Runs of 16  1,845       1,513       1,600       1,559       1,637       1,724
+=========== =========== =========== =========== =========== =========== ===========
 
-=============== =========== =========== =========== =========== =========== ===========
-Pattern         Interval 0  Interval 5  Interval 6  Interval 7  Interval 8  Interval 16
-=============== =========== =========== =========== =========== =========== ===========
-64 flows        2,000       1,955       2,001       2,002       2,000       2,000
-Runs of 3       2,000       1,802       2,000       2,000       2,000       2,000
-Runs of 4       2,000       2,000       2,000       1,717       1,934       2,000
-Runs of 6       2,000       1,546       1,563       1,636       1,721       1,821
-Runs of 8       1,845       1,378       1,475       1,474       1,539       1,674
-=============== =========== =========== =========== =========== =========== ===========
-
-With eight entries every cell of the table is 2,000, the counts match a
-model of the counters and no assertion fired. A window can exceed 2,000 by
-words that the source held back before it. The figures come from a
-simulation of the partition of release 2.1 with the pool alone, three seeds
-a cell, and the lowest is given. Longer runs on one bank still fill the
-buffer. Runs of 12 at an interval of 5 took 1,631 and runs of 16 without
-the sweep took 1,845. The testbench's full-load run at an interval of 5
-(``make bench``) took 774 per 1,000 cycles with eight entries, against 736
-with four.
+With eight entries, runs of up to eight on one bank keep two enqueues in
+three cycles at every interval measured, and that is the limit of spread
+traffic in Karst-EGS Interface, section 3.1. A word offered in the window's
+last cycles can be taken just after it, so 1,999 is a full rate. The
+calendar run's paced windows at written intervals 1 and 3 read 666 with
+bench seeds 1 to 12, in its windows of 1,500 cycles and in a copy of the
+testbench with windows of 3,000 cycles, and its full-load figure at an
+interval of 5 rose from 736 to 757 to 783.
 
 5.5 Output queue
 ----------------

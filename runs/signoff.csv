@@ -5,13 +5,13 @@ egs_port,bench_aging_interval_1_window_start_ns,20240
 egs_port,bench_aging_interval_3_enq_rate_permille,666
 egs_port,bench_aging_interval_3_window_end_ns,24047
 egs_port,bench_aging_interval_3_window_start_ns,22354
-egs_port,bench_aging_interval_5_full_load_enq_rate_permille,736
+egs_port,bench_aging_interval_5_full_load_enq_rate_permille,774
 egs_port,bench_aging_interval_5_window_end_ns,25220
 egs_port,bench_aging_interval_5_window_start_ns,24198
-egs_port,bench_backlog_deq_rate_permille,738
+egs_port,bench_backlog_deq_rate_permille,747
 egs_port,bench_backlog_window_end_ns,3635
 egs_port,bench_backlog_window_start_ns,1942
-egs_port,bench_counter_bank_enq_rate_permille,504
+egs_port,bench_counter_bank_enq_rate_permille,506
 egs_port,bench_counter_bank_window_end_ns,2546
 egs_port,bench_counter_bank_window_start_ns,853
 egs_port,bench_credit_latency_cycles,5
@@ -19,7 +19,7 @@ egs_port,bench_cycles,4372
 egs_port,bench_deq_rate_permille,666
 egs_port,bench_empty_latency_cycles,10
 egs_port,bench_enq_rate_permille,666
-egs_port,bench_lone_bucket_sent,62
+egs_port,bench_lone_bucket_sent,64
 egs_port,bench_stall2_rate_permille,666
 egs_port,bench_stall2_window_end_ns,4260
 egs_port,bench_stall2_window_start_ns,2566
@@ -28,18 +28,18 @@ egs_port,bench_stall3_window_end_ns,6666
 egs_port,bench_stall3_window_start_ns,4972
 egs_port,bench_workload_window_end_ns,4878
 egs_port,bench_workload_window_start_ns,1505
-egs_port,cell_area_um2,4343.05
+egs_port,cell_area_um2,4445.75
 egs_port,core_area_um2,12706.3
 egs_port,die_area_um2,13198
 egs_port,excepted_endpoints,0
 egs_port,exceptions,3
-egs_port,hold_slack_ns,0.017953
+egs_port,hold_slack_ns,0.015985
 egs_port,period_ns,1.12
-egs_port,power_mw,14.6025
-egs_port,setup_slack_ns,0.067597
-egs_port,synth_cells,22378
-egs_port,timed_endpoints,36129
-egs_port,wire_length_um,178228
+egs_port,power_mw,14.7347
+egs_port,setup_slack_ns,0.080487
+egs_port,synth_cells,23131
+egs_port,timed_endpoints,38013
+egs_port,wire_length_um,179708
 egs_port_1000,bench_aging_interval_1_enq_rate_permille,666
 egs_port_1000,bench_aging_interval_1_window_end_ns,19893
 egs_port_1000,bench_aging_interval_1_window_start_ns,18381
