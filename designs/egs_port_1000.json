@@ -76,10 +76,7 @@
       "+test=registers",
       "+test=calendar",
       "+test=contention +seed=2",
-      "+test=bist_length",
-      "+test=rate_runs",
-      "+test=hreset_write",
-      "+test=bridge_reset"
+      "+test=bist_length"
     ]
   },
   "spec": "doc/interface.rst",

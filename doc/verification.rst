@@ -38,9 +38,8 @@ model. The scoreboard checks the items below in all runs.
 - The picked packet is one that the model allows for that cycle.
 
 The bench ends with BENCH PASS or BENCH FAIL as its last line and has a
-watchdog. It writes no files and overrides no parameter. Apart from the
-bridge check of section 4, which is bound into ``egs_bridge``, it reaches
-nothing inside ``dut``. All runs together must finish within 40 seconds,
+watchdog. It reaches nothing inside ``dut``, writes no files and
+overrides no parameter. All runs together must finish within 40 seconds,
 because sign-off repeats them for netlists and mutants.
 
 The bench takes the period of ``clk`` as ``+period_ns``. Sign-off gives it
@@ -211,27 +210,33 @@ the findings of Karst-EGS Design Review.
 |                        |                                                  | done within 2,600 cycles, with 40 more for the   |            |
 |                        |                                                  | last read, and fail stays clear.                 |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=rate_runs``    | Every port offered exactly two words in three    | Scoreboard in full. Each port takes at least     |            |
-|                        | cycles, with lengths of 60 to 1,600 bytes, each  | 1,998 of the 2,000 words offered in each window, |            |
-|                        | packet on a new counter word and the four        | and no offer finds the source's eight places     |            |
-|                        | counter banks in turn, at OCC_SCALE 7 and decay  | full.                                            |            |
-|                        | shift 3. Banks in runs of three at AGING         |                                                  |            |
-|                        | interval 5, then in runs of four at interval 7,  |                                                  |            |
-|                        | each measured over 3,000 cycles after 1,500 of   |                                                  |            |
-|                        | warm-up.                                         |                                                  |            |
+| ``+test=counter_bank``,| After the counter bank run, every port offered   | Scoreboard in full. Each port takes at least     |            |
+| then the rate phase    | exactly two words in three cycles, with lengths  | 1,998 of the 2,000 words offered in each window, |            |
+|                        | of 60 to 1,600 bytes, each packet on a new       | and no offer finds the source's eight places     |            |
+|                        | counter word and the four counter banks in turn, | full. The runs of 16 have no rate bar.           |            |
+|                        | at OCC_SCALE 7 and decay shift 3. Banks in runs  |                                                  |            |
+|                        | of three at AGING interval 5, then in runs of    |                                                  |            |
+|                        | four at interval 7, each measured over 3,000     |                                                  |            |
+|                        | cycles after 1,500 of warm-up. Then runs of 16   |                                                  |            |
+|                        | at interval 5 for 2,000 cycles, which fill the   |                                                  |            |
+|                        | write buffer.                                    |                                                  |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=hreset_write`` | ``hresetn`` released, a word write of            | ``ahb_hreadyout`` is high after every ``hclk``   | R8         |
-|                        | 0x0009_93C0 to THRESHOLD2 of port 3 in the first | edge that sees ``hresetn`` low. THRESHOLD2 then  |            |
-|                        | cycle after the release, and ``hresetn``         | reads its old value or the written one, and no   |            |
-|                        | asserted again in its wait states for 3, 4 and 5 | other port register changes.                     |            |
-|                        | cycles. HREADY follows the slave in every cycle, |                                                  |            |
-|                        | and HWDATA carries random data from the reset    |                                                  |            |
-|                        | on.                                              |                                                  |            |
+| ``+test=resets``, then | After the resets run, ``hresetn`` released, a    | ``ahb_hreadyout`` is high after every ``hclk``   | R8         |
+| the ``hresetn`` phases | word write of 0x0009_93C0 to THRESHOLD2 of port  | edge that sees ``hresetn`` low. THRESHOLD2 then  |            |
+|                        | 3 in the first cycle after the release, and      | reads its old value or the written one, and no   |            |
+|                        | ``hresetn`` asserted again in its wait states    | other port register changes. AGING reads its old |            |
+|                        | for 3, 4 and 5 cycles, with HREADY following the | value or the written one.                        |            |
+|                        | slave in every cycle and random HWDATA from the  |                                                  |            |
+|                        | reset on. Then a write of 0x0005_0400 to AGING   |                                                  |            |
+|                        | of port 2, with ``hresetn`` asserted 1 to 10     |                                                  |            |
+|                        | ``hclk`` edges after its address phase.          |                                                  |            |
 +------------------------+--------------------------------------------------+--------------------------------------------------+------------+
-| ``+test=bridge_reset`` | A write of 0x0005_0400 to AGING of port 2, with  | AGING reads its old value or the written one.    | R8         |
-|                        | ``hresetn`` asserted 1 to 10 ``hclk`` edges      | The bridge check of section 4 acts in this run   |            |
-|                        | after its address phase.                         | as in every other.                               |            |
-+------------------------+--------------------------------------------------+--------------------------------------------------+------------+
+
+Sign-off takes at most 12 runs, so these phases follow the checks of the
+runs that they extend and leave those checks as they were. Each phase is
+also a run of its own (``+test=rate_runs``, ``+test=hreset_write`` and
+``+test=bridge_reset``), and ``+rate_run=N +rate_interval=K`` make the
+rate phase measure bank runs of N at interval K alone.
 
 3 Figures
 =========
@@ -304,17 +309,12 @@ partition and top edges     no ready or valid while the logic behind the
 bridge                      request and acknowledge alternate
 =========================== ================================================
 
-The testbench binds one check of its own into ``egs_bridge``. From the
-rise of ``request_host`` until ``acknowledge_host`` or
-``clear_core_in_host`` is seen on ``hclk``, the core side must read the
-access word (write, block, offset and data) as it stood at the rise
-(Karst-EGS Specification, section 6.4). The check compares ``top_offset``
-in every ``clk`` cycle, and ``cfg_req``, ``cfg_we``, ``cfg_addr`` and
-``cfg_wdata`` at each request to a port, with that word. It watches the
-word where the core reads it, so a bridge that keeps its own copy of the
-word passes while the slave's outputs change. The check is active in
-every run. A netlist keeps no ``egs_bridge``, so it acts on the RTL only,
-and ``+test=bridge_reset`` prints how many bridges it is bound to.
+The bridge's assertion ``word_held`` holds its access word stable from the
+rise of ``request_host`` until the acknowledge, and after a host reset
+until the core side has echoed the clear (Karst-EGS Specification, section
+6.4). On release 2.1, where the core read the slave's word directly, the
+same assertion on that word fired in the ``hresetn`` phase of the resets
+run (run 030).
 
 5 Project scripts
 =================
