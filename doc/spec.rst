@@ -1111,9 +1111,9 @@ core's acknowledge or for its echo of the host clear, after which the core
 can no longer start the old access. The read data is loaded with the
 acknowledge and is not changed until the next request. Done and fail are
 synchronised one by one. In a run fail rises at least one ``clk`` cycle
-before done, and the TAP reports done after two samples and fail one sample
-longer, so that a capture taken as a clear arrives never shows done without
-its fail. The core reset state is held for three cycles after the core
+before done, and the TAP holds fail one ``tck`` sample longer than done as
+they fall, so that a capture taken as a clear arrives never shows done
+without its fail. The core reset state is held for three cycles after the core
 reset ends, so that ``hclk`` always samples it. The slave's hold flag and
 HREADYOUT are cleared and set at the ``hresetn`` pin, and they load their
 reset values in the cycle of the release. Sign-off's crossing check of the
