@@ -139,8 +139,9 @@ foreach inst [$block getInsts] {
 
 run_item settings {
   set problems {}
-  if { $::env(CORE_UTILIZATION) != [dict get $target utilization] } {
-    lappend problems "CORE_UTILIZATION is $::env(CORE_UTILIZATION), target [dict get $target utilization]"
+  if { abs($::env(CORE_UTILIZATION) - [dict get $target utilization]) > $tolerance } {
+    lappend problems [format "CORE_UTILIZATION is %s, more than %.0f points from the target %s" \
+      $::env(CORE_UTILIZATION) $tolerance [dict get $target utilization]]
   }
   if { $::env(MAX_ROUTING_LAYER) ne $top_layer } {
     lappend problems "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), limits give $top_layer"

@@ -15,8 +15,9 @@ proc find_master { name } {
   lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
-# Settings: a routing layer above the limit
+# Settings: a routing layer above the limit, a utilisation far off its target
 set ::env(MAX_ROUTING_LAYER) M7
+set ::env(CORE_UTILIZATION) 60
 
 # Utilisation: 2,000 unplaced buffers
 set buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
