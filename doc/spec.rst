@@ -39,7 +39,7 @@ The first plan was 22,000 cells in the partition and 15,000 in the top.
 The planned counts are now those of the synthesis at RTL freeze, and
 section 1.4 explains the difference in the top. Release 2.2's synthesis
 gives 23,131 cells and 5,940 flops in the partition, whose counter write
-buffer holds eight words, and 25,491 cells and 5,576 flops in the top,
+buffer holds eight words, and 25,114 cells and 5,571 flops in the top,
 with the bridge's own access word and the TAP's status stages.
 
 ``BUCKETS``, the number of buckets in a level, is 6. The requirements plan
