@@ -1006,23 +1006,26 @@ each mode and at each grade. The top's tree balances its port registers
 and the partitions' clock pins against the insertion delay that the
 partition's timing view gives. The mean clock arrival at a partition's port
 registers and at the top registers they exchange data with must differ by
-at most 30 ps at each corner.
+at most 30 ps at each corner. The partition's tree is built of SLVT
+buffers, as most of the top's is, so that the two trees keep that balance
+from the slow corner to the fast one.
 
 The mean clock arrival at the port registers of each routed level is
-listed below, from the sign-off runs of run 010.
+listed below, from the sign-off runs of run 030 at 892.9 MHz.
 
 ========== ====== ========== ========== ==========
 Level      Clock  SS         TT         FF
 ========== ====== ========== ========== ==========
-egs_port   clk    239.6 ps   168.9 ps   129.6 ps
-egs_top    clk    439.9 ps   318.3 ps   247.9 ps
-egs_top    hclk   65.0 ps    44.7 ps    33.8 ps
-egs_top    tck    199.7 ps   148.1 ps   118.4 ps
+egs_port   clk    171.5 ps   127.4 ps   103.6 ps
+egs_top    clk    304.3 ps   223.6 ps   178.5 ps
+egs_top    hclk   60.7 ps    44.2 ps    35.2 ps
+egs_top    tck    71.8 ps    50.9 ps    39.8 ps
 ========== ====== ========== ========== ==========
 
-Timed flat across the hierarchy, the mean arrival at each partition's
-flops lies within 8.2 ps of that at the top's flops at the slow corner and
-within 18.3 ps at the fast corner (run 010, ``make check-clock-levels``).
+Timed flat across the hierarchy, each partition's port registers lie
+within 15.6 ps of the top registers on their paths at the slow corner and
+within 11.4 ps at the fast corner (run 030, ``make check-clock-levels``,
+the same at both grades).
 
 6.2 Modes
 ---------
@@ -1654,39 +1657,37 @@ top missed ``scan_out[22]`` and ``scan_out[15]`` by 14.2 and 11.3 ps. The
 11 Figures from runs
 ====================
 
-The figures below come from run 028, the release run of release 2.1 at
-commit ``76ed201``, built against the 1.0 GHz constraints. Its partition
-equals that of run 025 byte for byte, and its top has the east descriptor
-banks beside the lane (run 027). They are read from the whole sign-off
-runs of the four configurations on that layout, each of which ended
-SIGNOFF PASS under the release bars, from the synthesis reports and from
-the project's own checks named, run with ``GRADE=892`` and
-``GRADE=1000``.
+The figures below come from run 030, the release run of release 2.2 at
+commit ``caf8f3b``, built against the 1.0 GHz constraints. They are
+read from the whole sign-off runs of the four configurations on that
+layout, each of which ended SIGNOFF PASS under the release bars, from the
+synthesis reports and from the project's own checks named, run with
+``GRADE=892`` and ``GRADE=1000``.
 
 ================================================ ===================== =====================
 Figure                                           ``egs_port``          ``egs_top``
 ================================================ ===================== =====================
-Cells and flops of the synthesis                 22,378 and 5,628      24,859 and 5,524
-Cells after layout                               27,081                45,146
+Cells and flops of the synthesis                 23,131 and 5,940      25,114 and 5,571
+Cells after layout                               27,267                45,326
 Outline                                          117.504 x 112.320 um  320.112 x 250.560 um
-Utilization at placement (floorplan checks)      54.2%                 50.9%
-SLVT share (``make check-slvt``)                 5.4%                  11.2%, 7.1% flat
-Clock insertion, SS                              242 ps                357 ps
-Setup slack, worst mode, SS, at 892.9 MHz        +67.6 ps              +141.5 ps
-Setup slack, worst mode, SS, at 1.0 GHz          +7.6 ps               +21.5 ps
-Hold slack, worst mode and corner                +18.0 ps              +10.5 ps
-Flat timing at 892.9 MHz and 1.0 GHz, setup      --                    +140.4 and +20.4 ps
+Utilization at placement (floorplan checks)      55.6%                 50.8%
+SLVT share (``make check-slvt``)                 6.0%                  10.2%, 7.3% flat
+Clock insertion, SS                              172 ps                304 ps
+Setup slack, worst mode, SS, at 892.9 MHz        +80.5 ps              +138.3 ps
+Setup slack, worst mode, SS, at 1.0 GHz          +20.5 ps              +18.4 ps
+Hold slack, worst mode and corner                +16.0 ps              +19.2 ps
+Flat timing at 892.9 MHz and 1.0 GHz, setup      --                    +138.4 and +18.4 ps
 (``make check-flat``)
-Power of the sustained workload at 892.9 MHz     14.6 mW               109.6 mW, whole block
-Power of the sustained workload at 1.0 GHz       16.2 mW               122.2 mW, whole block
-Static drop at that power, 892.9 MHz             0.26%                 1.55%
-Static drop at that power, 1.0 GHz               0.29%                 1.72%
-Static drop at 1.25 times, SRAM figures of the   0.40% and 0.45%       1.41% and 1.58%
+Power of the sustained workload at 892.9 MHz     14.7 mW               110.2 mW, whole block
+Power of the sustained workload at 1.0 GHz       16.4 mW               123.0 mW, whole block
+Static drop at that power, 892.9 MHz             0.28%                 1.56%
+Static drop at that power, 1.0 GHz               0.31%                 1.74%
+Static drop at 1.25 times, SRAM figures of the   0.42% and 0.47%       1.41% and 1.58%
 specification at each grade (own drop checks),
 892.9 MHz and 1.0 GHz
 ================================================ ===================== =====================
 
-The locked testbench, run by sign-off on the RTL at each grade's period,
+The testbench, run by sign-off on the RTL at each grade's period,
 measured the rates and the latencies below, the same at both levels.
 Throughput and latency are counted in cycles. Three figures moved with the
 period, because some of the bench's waits are timed in nanoseconds.
@@ -1696,11 +1697,11 @@ Figure                                       892.9 MHz          1.0 GHz
 ============================================ ================== ==================
 Enqueue and dequeue rate, slowest port       666 and 666        666 and 666
 Dequeue rate, two and three ports stalled    666 and 666        666 and 666
-Dequeue rate from one bucket                 738                749
-Descriptors from one bucket, one port alone  62 in 64 cycles    64 in 64 cycles
-Enqueue rate on one counter bank             504                504
+Dequeue rate from one bucket                 747                762
+Descriptors from one bucket, one port alone  64 in 64 cycles    63 in 64 cycles
+Enqueue rate on one counter bank             506                506
 Enqueue rate at aging intervals 1 and 3      666 and 666        666 and 666
-Enqueue rate at aging interval 5, full load  736                731
+Enqueue rate at aging interval 5, full load  774                777
 Empty-port latency                           10 cycles          10 cycles
 Latency after a returned credit              5 cycles           5 cycles
 ============================================ ================== ==================

@@ -510,29 +510,26 @@ CI.
 8 Status
 ========
 
-The results of run 028, the release run of release 2.1 from a clean
+The results of run 030, the release run of release 2.2 from a clean
 clone, with the sign-off runs of all four configurations under the release
-bars, are listed below. Release 2.1's RTL, bench and partition are release
-2.0's, and its top has the east descriptor banks beside the lane (run
-027). Where sign-off gives a release figure of the partition, that of
-``egs_tb`` alone, it is given in brackets; the partition testbench runs
-only outside a release, and its figures are those of run 025.
+bars, are listed below. Where sign-off gives a release figure of the
+partition, that of ``egs_tb`` alone, it is given in brackets; the
+partition testbench runs only outside a release.
 
 =============================================== ============= ============= ============= =============
 Item                                            ``egs_port``  ``egs_port_   ``egs_top``   ``egs_top_
                                                               1000``                      1000``
 =============================================== ============= ============= ============= =============
 Bench runs on RTL                               12 of 12      12 of 12      12 of 12      12 of 12
-Partition testbench runs                        2 of 2        2 of 2        --            --
 Gate-level runs, both netlists, four starts     24 of 24      24 of 24      24 of 24      24 of 24
-Coverage, lines                                 99.4%         99.4%         97.3%         97.3%
-Coverage, branches                              99.1%         99.1%         94.1%         94.1%
-Mutants, all                                    29/30 (28)    29/30 (28)    29/30         28/30
-Mutants, control                                18/20 (18)    18/20 (18)    19/20         18/20
+Coverage, lines                                 99.4%         99.4%         97.8%         97.8%
+Coverage, branches                              99.1%         99.1%         94.6%         94.6%
+Mutants, all                                    (28/30)       (28/30)       29/30         28/30
+Mutants, control                                (18/20)       (18/20)       18/20         17/20
 Planted faults                                  4 of 4        4 of 4        3 of 3        3 of 3
-Worst setup slack, SS                           +67.6 ps      +7.6 ps       +141.5 ps     +21.5 ps
-Worst hold slack                                +18.0 ps      +18.0 ps      +10.5 ps      +10.5 ps
-Static drop, worst net                          0.260%        0.291%        1.548%        1.721%
+Worst setup slack, SS                           +80.5 ps      +20.5 ps      +138.3 ps     +18.4 ps
+Worst hold slack                                +16.0 ps      +16.0 ps      +19.2 ps      +19.2 ps
+Static drop, worst net                          0.281%        0.314%        1.561%        1.740%
 Verdict                                         SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS
 =============================================== ============= ============= ============= =============
 
@@ -545,22 +542,23 @@ Check                                           892.9 MHz                    1.0
 =============================================== ============================ ============================
 Floorplan, placed and routed, partition         pass                         pass
 Floorplan, placed and routed, top               pass                         pass
-Flat timing, worst setup at SS and hold at FF   +140.4 ps, +8.7 ps           +20.4 ps, +8.7 ps
-Clock levels, worst port flop, bar              +41.1 ps, 56 ps              +41.1 ps, 50 ps
-Scan shift, routed netlists                     34 chains, 27,966 flops      34 chains, 27,966 flops
+Flat timing, worst setup at SS and hold at FF   +138.4 ps, +17.3 ps          +18.4 ps, +17.3 ps
+Clock levels, port registers against the top    15.6 ps, bar 30 ps           15.6 ps, bar 30 ps
+Clock levels, worst port flop, bar              +35.0 ps, 56 ps              +35.0 ps, 50 ps
+Scan shift, routed netlists                     34 chains, 29,254 flops      34 chains, 29,254 flops
 Reset simulation, routed netlists               pass from 4 starts           pass from 4 starts
 Memory BIST, routed netlists                    5 engines within 2,570       5 engines within 2,570
                                                 cycles                       cycles
-Partition drop at 1.25 x                        0.403%                       0.451%
+Partition drop at 1.25 x                        0.423%                       0.473%
 Top drop at 1.25 x                              1.41%                        1.58%
-SLVT share, partition, top, flat                5.4%, 11.2%, 7.1%            one layout
+SLVT share, partition, top, flat                6.0%, 10.2%, 7.3%            one layout
 =============================================== ============================ ============================
 
 Every grade case of section 5.1 printed its refusal, each drop check
 failed at 5.0 times, and the cases of the scan and reset checks failed on
 their damaged netlists. The own checks ended 20 passed, 0 open and 0
 failed at each grade, and the hand-off views passed their check. The runs
-of the second draw (section 9.7) were not run on release 2.0 or 2.1.
+of the second draw (section 9.7) were not run on releases 2.0 to 2.2.
 
 9 Mutants
 =========
@@ -597,6 +595,22 @@ at the partition in the release sign-off of run 019, 34.2 s and 34.8 s in
 that of run 018, and 29.0 s for a bench check of release 1.2's bench at
 the top alone on an idle machine. Sign-off advises 40 s at most, and the
 runs at 892.9 MHz of run 025 went up to 1.2 s over.
+
+Release 2.2's RTL moved the draw at the counter's and the top's new lines
+(run 030). The mutants above keep their changes under new numbers: the
+partition's 24, 28, 102 and 104 are its 2, 27, 103 and 105, and the top's
+17 is its 18, while the top's 91 and 100 keep theirs. The table of section
+9.3 gives the earlier numbers. One mutant of the new draw survived the
+first bench of release 2.2: the top's 7 holds the counter's space flag of
+``u_port2`` at 1, so that a lookup fires into a full write buffer, which
+no run filled. The counter bank run's buffer fill catches it (section 2).
+In the release run the top's 100 survived at both grades, since the
+contention run no longer catches it at 892.9 MHz either, and at 1.0 GHz
+the top also left 21 and 112, which the resets run and the contention run
+catch at 1.12 ns. Mutant 112 of this draw leaves port 3's east queue
+without its forward in the cycle of a pick. No test was added for 21, 100
+or 112 in release 2.2, and the bars pass (top at 1.0 GHz 28 of 30 and 17
+of 20).
 
 9.2 Mutants proved equivalent
 -----------------------------

@@ -57,3 +57,7 @@ run,level,stage,netlist_cells,wns_ns,tns_ns,hold_ns,overflow,drc,die_um2,utilisa
 028,egs_top_1000,signoff,24859,0.0215,0.000,0.0105,330,0,80207,50.9
 029,egs_port,route,22378,0.0174,0.000,0.0147,15,0,13198,
 029,egs_top,route,24859,0.0108,0.000,0.0225,639,0,80207,
+030,egs_port,signoff,23131,0.0805,0.000,0.0160,1,0,13198,55.6
+030,egs_port_1000,signoff,23131,0.0205,0.000,0.0160,1,0,13198,55.6
+030,egs_top,signoff,25114,0.1383,0.000,0.0192,430,0,80207,50.8
+030,egs_top_1000,signoff,25114,0.0184,0.000,0.0192,430,0,80207,50.8

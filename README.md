@@ -19,9 +19,9 @@ registers, memory BIST and a JTAG port. The RTL is SystemVerilog, the
 layout is built with OpenROAD-flow-scripts and the project's Tcl hooks,
 and the `signoff` command judges both levels at both grades.
 
-![Top by unit, run 027](runs/egs_top-units.png)
+![Top by unit, run 030](runs/egs_top-units.png)
 
-The routed top of release 2.1 (320.112 x 250.560 um, run 027), drawn by
+The routed top of release 2.2 (320.112 x 250.560 um, run 030), drawn by
 `make unit-pictures` with the power straps and layout buffers left out.
 The four partitions are hatched and named at the corners and the 16 pool
 SRAM banks are outlined in the spine, the wide 256x64 descriptor banks
@@ -31,36 +31,64 @@ allocator dark green, west slices cyan, east queues and output registers
 magenta, AHB-Lite slave, bridge and registers red, TAP yellow and BIST
 blue.
 
-![Partition by unit, run 025](runs/egs_port-units.png)
+![Partition by unit, run 030](runs/egs_port-units.png)
 
-The routed partition `egs_port` of releases 2.0 and 2.1 (117.504 x 112.320 um),
+The routed partition `egs_port` of release 2.2 (117.504 x 112.320 um),
 pins on its east edge and its corridor end at the bottom, with the four
 counter banks in teal at the west edge. Calendar buckets are dark green
 with the level heads and picker yellow, hash, counters and aging cyan,
 classifier magenta, ingress and append queue blue, pool interface green,
 registers and statistics red and BIST purple.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is release 2.0 with the top's east descriptor banks moved
-beside the crossbar lane, which closes the last item of the floorplan
-check ([run 027](runs/027-east-descriptors-inside.rst)). In release 2.0
-the readers of `u_pool.g_bank[2].u_desc_ram` gathered below its body,
-behind its pin edge, and the check failed the top on macro orientation,
-placed and routed. The `scan_en` tree is now also split after the
-placement repair, so that no net of it drives more than 64 loads at any
-stage. The RTL, the testbench, the constraints, the partition's layout
-and every limit are release 2.0's; signoff/pending is empty.
+Release 2.2 mends four faults of release 2.1 and is laid out anew at both
+levels ([run 030](runs/030-release-2.2.rst)). Each mend has a test in the
+testbench that fails on release 2.1's RTL and passes on this release.
 
-Release 2.1 is commit `76ed201`. A clean clone of it, with the lock
+- Enqueue rate under the aging sweep. The counter's write buffer holds
+  eight words instead of four, and each port keeps two enqueues in three
+  cycles with up to eight consecutive packets on one counter bank at
+  every AGING interval measured (Karst-EGS Interface, section 3.1).
+  Release 2.1 took 1,810 and 1,728 of 2,000 words for runs of three at
+  interval 5 and runs of four at interval 7. The counter bank run now goes
+  on with these cases and with runs of 16 that fill the buffer.
+- A transfer held just after an `hresetn` release survived a new
+  `hresetn`, with HREADYOUT low through it. The slave's hold flag and
+  HREADYOUT are now reset at the `hresetn` pin. The resets run goes on
+  with such a write, HREADY taken from HREADYOUT.
+- The bridge's access word changed under a request that the core could
+  still act on. The bridge keeps its own copy, loaded as the request rises
+  and kept through a host reset, and its assertion `word_held` holds it.
+  The resets run goes on with writes cut 1 to 10 `hclk` edges after their
+  address. The TAP holds BIST fail a sample longer than done as they fall,
+  so that no capture shows done without its fail.
+- The clock levels check now measures the figure of Karst-EGS
+  Specification, section 6.1 (a partition's port registers against the
+  top registers on the same paths, at most 30 ps at each corner and
+  grade), which release 2.1 missed by 15.9 ps at the fast corner. The
+  partition's clock tree is built of SLVT buffers, which track the top's
+  tree across corners ([run 029](runs/029-partition-tree-slvt.rst)).
+
+The documents were corrected where they contradicted the design: the
+append rule in a rotation cycle, the ready and ERROR bounds counted from
+the pins, POOL_FREE, and Test-Logic-Reset through TMS.
+
+Release 2.2 is commit `caf8f3b`. A clean clone of it, with the lock
 folder beside it, ran `make signoff SIGNOFF_FLAGS="--release -j 12"` in
-94 minutes: both levels to GDS, SIGNOFF PASS under the release bars for
+81 minutes: both levels to GDS, SIGNOFF PASS under the release bars for
 `egs_port` (30 checks), `egs_top` (31), `egs_port_1000` (30) and
 `egs_top_1000` (31), the own checks of both grades (20 passed, 0 open, 0
 failed at each grade) and the hand-off views with both grades'
-constraints, VIEWS CHECK PASS ([run 028](runs/028-release-2.1.rst)). Its
-partition equals release 2.0's by sha256. Later commits change documents
-and records only.
+constraints, VIEWS CHECK PASS ([run 030](runs/030-release-2.2.rst)).
+Later commits change documents and records only.
+
+## Release 2.1
+
+Release 2.1 (commit `76ed201`, [run 028](runs/028-release-2.1.rst)) was
+release 2.0 with the top's east descriptor banks beside the crossbar lane,
+which closed the floorplan check's orientation item, and the `scan_en`
+tree split after the placement repair as well.
 
 ## Release 2.0
 
@@ -108,105 +136,122 @@ its commit `b592c6a`, and `make signoff` no longer runs an ECO.
 
 ## Targets and results
 
-Figures come from run 028, the release run of release 2.1 at commit
-`76ed201`: the whole sign-off runs of the four configurations under the
+Figures come from run 030, the release run of release 2.2 at commit
+`caf8f3b`: the whole sign-off runs of the four configurations under the
 release bars (`build/signoff/NAME/report.json`), and `make own-checks
-GRADE=892` and `GRADE=1000` on the same layout. The partition's layout
-and figures equal those of run 025. The 1000
-grade's targets are the specification's with the core clock at 1.0 ns and
-the clock-arrival bar at 5% of it; every other target is the same at both
+GRADE=892` and `GRADE=1000` on the same layout. The 1000 grade's targets
+are the specification's with the core clock at 1.0 ns and the per-flop
+clock-arrival bar at 5% of it; every other target is the same at both
 grades.
 
 | Target                                  | Specification (892.9 MHz)   | Measured, 892.9 MHz             | Measured, 1000 grade            |
 |-----------------------------------------|-----------------------------|---------------------------------|---------------------------------|
 | Sign-off, `egs_port` and `egs_port_1000`| SIGNOFF PASS                | SIGNOFF PASS, 30 checks, release bars | SIGNOFF PASS, 30 checks, release bars |
 | Sign-off, `egs_top` and `egs_top_1000`  | SIGNOFF PASS                | SIGNOFF PASS, 31 checks, release bars | SIGNOFF PASS, 31 checks, release bars |
-| Setup, every mode, slow corner          | not negative                | +67.6 ps partition, +141.5 ps top | +7.6 ps partition, +21.5 ps top |
-| Hold, every mode, fast corner           | not negative                | +18.0 ps partition, +10.5 ps top | the same                       |
-| Flat timing across the hierarchy        | not negative                | setup +140.4 ps, hold +8.7 ps   | setup +20.4 ps, hold +8.7 ps (`make check-flat`) |
-| Clock arrival across levels             | means at a partition's port registers and at the top registers they exchange data with differ by at most 30 ps | 45.9 ps at most (`u_port0`, fast corner), over the bar | not yet measured (`make check-clock-levels`) |
+| Setup, every mode, slow corner          | not negative                | +80.5 ps partition, +138.3 ps top | +20.5 ps partition, +18.4 ps top |
+| Hold, every mode, fast corner           | not negative                | +16.0 ps partition, +19.2 ps top | the same                       |
+| Flat timing across the hierarchy        | not negative                | setup +138.4 ps, hold +17.3 ps  | setup +18.4 ps, hold +17.3 ps (`make check-flat`) |
+| Clock arrival between the levels        | port registers within 30 ps of the top registers on their paths (Specification 6.1) | 15.6 ps at most (SS), 11.4 ps (FF) | the same (`make check-clock-levels`) |
+| Clock arrival at port flops             | within 5% of the period (56 and 50 ps) of the mean of all flops | 35.0 ps at most | 35.0 ps at most |
 | Enqueue and dequeue rate, slowest port  | at least 666 per 1,000      | 666 and 666 (`+test=workload`)  | 666 and 666                     |
 | Enqueue rate at AGING intervals 1 and 3 | at least 666 per 1,000      | 666 and 666                     | 666 and 666                     |
+| Enqueue rate, bank runs of 3 and 4, AGING 5 and 7 | 2,000 of 2,000 words (Interface 3.1) | 2,000 of 2,000 on every port (`+test=counter_bank`) | the same |
 | Empty-port latency                      | at most 14 cycles           | 10 (`+test=latency`)            | 10                              |
 | Credit to dequeue, stalled port         | at most 5 cycles (Interface 3.4) | 5                          | 5                               |
-| Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.3% and 94.1% top | the same     |
-| Mutants caught, all and control         | 85% and 70%                 | 93.3% and 90% partition (96.7% with the partition testbench, run 025), 96.7% and 95% top | 93.3% and 90% partition, 93.3% and 90% top |
+| Coverage, lines and branches            | at least 90%                | 99.4% and 99.1% partition, 97.8% and 94.6% top | the same     |
+| Mutants caught, all and control         | 85% and 70%                 | 93.3% and 90% partition, 96.7% and 90% top | 93.3% and 90% partition, 93.3% and 85% top |
 | Planted faults caught                   | every `[[fault]]`           | 4 of 4 partition, 3 of 3 top    | the same                        |
 | Gate-level bench                        | passes on both netlists     | 24 of 24 runs at each level (`gatesim`) | the same                |
 | Memory BIST of the routed netlists      | every macro passes          | 5 engines, 32 banks, over JTAG (`make bist-final`) | the same at 1.0 ns |
-| Static drop, workload power             | 0.5% partition, 1.9% top    | 0.26% partition, 1.55% top      | 0.29% partition, 1.72% top      |
-| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.40% + 1.41% = 1.81%           | 0.45% + 1.58% = 2.03% (SRAMs at 1.12 x) |
+| Static drop, workload power             | 0.5% partition, 1.9% top    | 0.28% partition, 1.56% top      | 0.31% partition, 1.74% top      |
+| Static drop at 1.25 x, SRAM figures     | at most 3% summed           | 0.42% + 1.41% = 1.83%           | 0.47% + 1.58% = 2.05% (SRAMs at 1.12 x) |
 | Scan chains, flops per chain            | at most 1,200               | 34 chains, all shift (`make check-scan-top-final`) | the same (10 ns shift) |
 | Control outputs after reset, `tck` stopped | never unknown            | none unknown from four starts (`make check-reset-final`) | the same at 1.0 ns |
-| SLVT share of cells                     | at most 28%                 | 5.4% partition, 11.2% top, 7.1% flat (`make check-slvt`) | one layout |
-| Cells, `egs_port`                       | 22,531 (specification, corrected from 22,000) | 22,378 (synthesis), 27,081 placed | one layout |
-| Cells, `egs_top` alone                  | 24,252 (corrected from 15,000), at most 30,000 | 24,859 (synthesis)  | one layout                      |
-| Utilization at placement                | 54% and 52%, within 3 points | 54.2% partition, 50.9% top (56.6% and 54.8% routed) | one layout |
+| SLVT share of cells                     | at most 28%                 | 6.0% partition, 10.2% top, 7.3% flat (`make check-slvt`) | one layout |
+| Cells, `egs_port`                       | 22,531 (specification, corrected from 22,000) | 23,131 (synthesis), 27,267 placed | one layout |
+| Cells, `egs_top` alone                  | 24,252 (corrected from 15,000), at most 30,000 | 25,114 (synthesis)  | one layout                      |
+| Utilization at placement                | 54% and 52%, within 3 points | 55.6% partition, 50.8% top (57.4% and 54.8% routed) | one layout |
 | Floorplan checks, placed and routed     | every item                  | every item at both levels (`make check-floorplan-routed`) | one layout |
 | Die area, `egs_port` and `egs_top`      | at most 13,230 and 80,550 um2 | 13,198 and 80,207 um2         | one layout                      |
 | Aspect                                  | 1.0 to 1.3                  | 1.05 partition, 1.28 top        | one layout                      |
-| Power on the workload                   | about 150 mW planned        | 14.6 mW a partition, 109.6 mW the block | 16.2 mW and 122.2 mW    |
+| Power on the workload                   | about 150 mW planned        | 14.7 mW a partition, 110.2 mW the block | 16.4 mW and 123.0 mW    |
 
 ## Status
 
-Closed: the specification, interface, design review (with the review of
-the 1000 grade), verification plan, power plan and integration notes,
-brought to release 2.1; the full RTL of both levels with all 32 SRAMs;
-the self-checking bench (12 runs at each level) and the partition
-testbench, with `tb/` equal to the locked testbench of release 1.5; the
-aging-interval floor folded into the source and shown exact; constraints,
-design descriptions and sign-off configurations for both grades; one
-layout of each level built against the 1.0 GHz constraints and signed off
-at both grades, every configuration SIGNOFF PASS, with the timing plan of
-every failing class of path and its fix (Karst-EGS Specification, section
-5.8, runs 022 to 025); flat timing, clock levels, static drop, scan, BIST,
-reset and SLVT share passing at both grades, each own check refusing the
-other grade's inputs; the floorplan checks passing every item on both
-levels, placed and routed, with signoff/pending empty; every `scan_en`
-tree net at 64 loads at most; the hand-off views of both levels with both grades' constraints
-(`make views`); reproducible builds.
+Closed: the specification, interface, design review, verification plan
+and integration notes, corrected where they contradicted the design; the
+full RTL of both levels with all 32 SRAMs; the self-checking bench (12
+runs at each level, the counter bank and resets runs extended by the rate
+and `hresetn` phases of release 2.2) and the partition testbench;
+constraints, design descriptions and sign-off configurations for both
+grades; one layout of each level built against the 1.0 GHz constraints
+and signed off at both grades, every configuration SIGNOFF PASS; the
+timing plan of every failing class of path and its fix (Karst-EGS
+Specification, section 5.8); flat timing, clock levels with the
+specification's 30 ps between the levels, static drop, scan, BIST, reset
+and SLVT share passing at both grades, each own check refusing the other
+grade's inputs; the floorplan checks passing every item on both levels,
+placed and routed, with signoff/pending empty; the hand-off views of both
+levels with both grades' constraints (`make views`); reproducible builds.
 
 Open:
 
-- Margins at 1.0 GHz are small: +7.6 ps of setup in the partition (its
-  next-pointer response into the sub-list head gates, on which the closing
-  stage found no cell left to swap), +21.5 ps in the top and +20.4 ps flat.
-  Hold at the top is +10.5 ps at the fast corner at both grades (+24.9 ps
-  in release 1.5), and +8.7 ps flat. The top's drop at 1.0 GHz is 1.72%
-  against its 1.9% share (12.05 of 13.30 mV), and the grid is unchanged.
-  The clock arrives at the worst port flop 41.1 ps from the mean at the
-  fast corner against the 1000 grade's 50 ps (31.2 ps in release 2.0).
-- The orientation rule of the floorplan check passes by small distances:
-  the readers of bank 2's descriptor macro lie 1.5 um in front of its pin
-  edge and those of bank 0's next macro 0.9 um (placed top, run 027). The
-  top is placed for wire alone since run 023, because timing-driven
-  placement at 1.0 ns overflowed global routing (runs 022 and 025).
-- At the 1000 grade the top's mutant draw leaves mutants 21 and 100 alive
-  (93.3% and 90%, above the bars): the contention run catches them with its
-  seed 2 at 1.12 ns, and at 1.0 ns its timing no longer does. Survivors at
-  both grades: the top's 17 (a miss at the pins) and 91 (argued
-  equivalent), and the partition's 24 (a miss, Karst-EGS Verification
-  Plan, section 10.3), 102 and 104 (argued equivalent). The partition's 28
-  is caught only by the partition testbench, which sign-off does not run
-  at a release. Survivors of the second draw of run 018 are as listed in
-  the Verification Plan, section 9; that draw was not repeated on release
-  2.0.
-- Sign-off's DRC deck ran on the windows that it draws. Draws 1 to 5 of
-  the partition passed on release 2.0's partition (run 026), which release
-  2.1 keeps byte for byte, and draws 1 to 4 of the top on release 2.1's
-  top (run 028); the other windows were not run.
-- The enqueue-rate bound of 666 at written AGING intervals 1 and 3 has no
-  margin: with other bench seeds one window of 1,500 cycles read 665, and
-  windows of 3,000 cycles read 664 or 665 in three of twelve seeds.
-- The bench's twelve runs add up to 35 to 41 s (41.2 s at 1.12 ns and
-  35.1 s at 1.0 ns in the partition's runs of run 025; 38.2 to 45.3 s in
-  the runs of run 028), against the 40 s that sign-off advises.
+- Margins at 1.0 GHz stay small: +20.5 ps of setup in the partition,
+  +18.4 ps in the top and +18.4 ps flat; hold +16.0 ps in the partition,
+  +19.2 ps in the top and +17.3 ps flat. The top's drop at 1.0 GHz is
+  1.74% against its 1.9% share (12.18 of 13.30 mV), and the grid is
+  unchanged. The partitions' port registers lie within 15.6 ps of the top
+  registers on their paths, against the specification's 30 ps.
+- The orientation rule of the floorplan check passes, but its distances
+  were not printed on this layout; on release 2.1's top they were 1.5 um
+  (bank 2's descriptor macro) and 0.9 um (bank 0's next macro). The top is
+  placed for wire alone since run 023, because timing-driven placement at
+  1.0 ns overflowed global routing (runs 022 and 025).
+- Mutant survivors of release 2.2's draw (numbers of that draw,
+  Karst-EGS Verification Plan, section 9.1): at both grades the top's 18
+  (a miss at the pins, caught by the turn assertion), 91 (argued
+  equivalent) and 100 (port 3's free queue, which the contention run no
+  longer catches at either grade), and the partition's 2 (a miss), 27
+  (caught only by the partition testbench, which sign-off does not run at
+  a release), 103 and 105 (argued equivalent). At the 1000 grade the top
+  also leaves 21, which the resets run catches at 1.12 ns, and 112, port
+  3's east queue without its forward in the cycle of a pick, which the
+  contention run catches at 1.12 ns; no test was added for either in this
+  release. Every configuration passes its bars (top at 1.0
+  GHz 93.3% and 85%).
+- Sign-off's DRC deck ran on the windows of its first draw only (36 of
+  the partition's 144 and 172 of the top's 858 windows, run 030); the
+  draws 2 to 5 of earlier releases were not repeated on this layout.
+- The bench's twelve runs took 35 to 48 s in the sign-off runs of run
+  030, against the 40 s that sign-off advises.
 - Timing that touches an SRAM rests on the macros' typical-only views and
   is an estimate, as are the hand-off Liberty views.
+- The Power Plan and the Integration Notes give the figures of release
+  2.1 (run 028) for power, drop and timing; they were not recomputed on
+  release 2.2, whose figures are in the table above and in Karst-EGS
+  Specification, section 11. The drop maps and the project-versus-sign-off
+  drop comparison are still those of run 017.
 - The routed-layout checks and whole sign-off runs take about 75 minutes
   with 12 cores for the four configurations and run outside CI.
 
 Weaknesses known and not yet addressed:
+
+- The bridge's access word is held by the RTL assertion `word_held`
+  alone. Sign-off's mutant runs leave assertions out, and the resets run's
+  own check, that AGING reads its old or new value, could not see the
+  fault in zero delay.
+- The two AHB-Lite slave flops reset at the `hresetn` pin are off the scan
+  chains, and sign-off lists their crossing with its reason without
+  verifying it.
+- The clock levels check finds the paths through a partition's pins by a
+  structural walk, so false and multicycle paths count, and the top's
+  side is nearly the same 2,249 flops for every partition.
+- Traffic with more than eight consecutive packets on one counter bank
+  gets fewer than two enqueues in three cycles (runs of 10: 610 to 666 per
+  1,000; runs of 16: 504 to 615), as Karst-EGS Interface, section 3.1,
+  states.
+- The rate phase allows two words outstanding at the end of each window
+  (1,998 of 2,000) and up to eight words of backlog.
 
 - The partition testbench repeats the top bench's clock generator and
   `egs_top`'s wiring of a port. The wait for taken offers stands in the
