@@ -97,6 +97,27 @@ bench:
 	exit $$failed
 
 # ============================================================================
+# Rate probe
+# ============================================================================
+
+# The bench with tests/cases/rate_probe.patch measures the rates of other bank
+# orders and of four backlogs drained at once. Its runs are measurements,
+# with no bar, and no part of sign-off.
+PROBE_DIR  := $(BUILD)/probe-rates
+PROBE_JOBS ?= 8
+
+probe-rates:
+	rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)/logs
+	cp --parents $(BENCH_FILES) $(PROBE_DIR)
+	patch -s -p1 -d $(PROBE_DIR) < tests/cases/rate_probe.patch
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module egs_tb \
+	  -Mdir $(PROBE_DIR)/obj -o egs_tb $(TOP_RTL) $(MACRO_MODELS) $(addprefix $(PROBE_DIR)/,$(BENCH_FILES)) \
+	  -v $(KIT_CELLS) > $(PROBE_DIR)/build.log 2>&1 || { tail -n 30 $(PROBE_DIR)/build.log; exit 1; }
+	grep '^+' tests/cases/rate_probe.cases | xargs -P $(PROBE_JOBS) -I{} bash -c \
+	  'log=$$(echo "{}" | tr -d "+" | tr " " ","); $(PROBE_DIR)/obj/egs_tb {} +period_ns=$(GRADE_PERIOD) > $(PROBE_DIR)/logs/$$log.log 2>&1 || true'
+	python3 tb/rate_probe.py tests/cases/rate_probe.cases $(PROBE_DIR)/logs | tee $(PROBE_DIR)/summary.txt
+
+# ============================================================================
 # Sign-off in CI
 # ============================================================================
 
@@ -204,6 +225,7 @@ signoff-top-1000: signoff-port-1000 final-top sources-top
 help:
 	@echo "rtl-lint       lint the RTL of both levels"
 	@echo "bench          build the testbench and run each of its runs"
+	@echo "probe-rates    rates of other bank orders and of four drained backlogs, for the documents"
 	@echo "synth-port     synthesise the port partition"
 	@echo "synth-top      synthesise the top with the partition as a black box"
 	@echo "equiv-port     prove the partition's netlist equal to its RTL"
@@ -213,7 +235,7 @@ help:
 	@echo "own-checks     flat timing, clocks, scan, reset, drop and SLVT on the routed levels"
 	@echo "GRADE=1000     the 1.0 GHz grade for the bench, checks and own checks (892 by default)"
 
-.PHONY: help rtl-lint bench check-port check-top mutants-port mutants-top early-port early-top \
+.PHONY: help rtl-lint bench probe-rates check-port check-top mutants-port mutants-top early-port early-top \
         signoff-early equiv-placed-port ci signoff own-checks signoff-port signoff-top \
         signoff-port-1000 signoff-top-1000 check-port-1000 check-top-1000 early-port-1000 early-top-1000 \
         check-slvt check-slvt-cases

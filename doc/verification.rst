@@ -238,6 +238,17 @@ also a run of its own (``+test=rate_runs``, ``+test=hreset_write`` and
 ``+test=bridge_reset``), and ``+rate_run=N +rate_interval=K`` make the
 rate phase measure bank runs of N at interval K alone.
 
+The rate probe (``make probe-rates``) measures what the runs do not: other
+orders of the counter banks in the rate phase (``+rate_pattern=NAME``) and
+four backlogs of one bucket drained at once with nothing arriving
+(``+test=drain_backlogs``). It applies ``tests/cases/rate_probe.patch`` to
+a copy of the bench, runs the cases of ``tests/cases/rate_probe.cases``
+eight at a time and prints the tables of Karst-EGS Specification, sections
+5.3 and 5.4 (``tb/rate_probe.py``). It holds no bar and is run neither by
+sign-off nor by CI. It fails when a case's log is missing, ends without the
+bench's verdict or lacks a port's figure, and a drain case must also pass
+the bench's own checks.
+
 3 Figures
 =========
 
@@ -263,7 +274,7 @@ Sign-off takes a figure from the workload run, or else from the first run
 that prints it. The latency figure is therefore printed by the latency run
 alone, and the other runs check their rates by assertion.
 
-The runs of run 025 on the RTL measured the figures below. Both levels
+The runs of run 030 on the RTL measured the figures below. Both levels
 give the same figures at a grade, since they run the same bench on the
 same RTL.
 
@@ -272,11 +283,11 @@ Figure                                        892.9 MHz         1.0 GHz
 ============================================= ================= =================
 Enqueue and dequeue rate, slowest port        666 and 666       666 and 666
 Dequeue rate, two and three ports stalled     666 and 666       666 and 666
-Dequeue rate from one bucket                  738               749
-Descriptors from one bucket, one port alone   62 in 64 cycles   64 in 64 cycles
-Enqueue rate on one counter bank              504               504
+Dequeue rate from one bucket                  747               762
+Descriptors from one bucket, one port alone   64 in 64 cycles   63 in 64 cycles
+Enqueue rate on one counter bank              506               506
 Enqueue rate at aging intervals 1 and 3       666 and 666       666 and 666
-Enqueue rate at aging interval 5, full load   736               731
+Enqueue rate at aging interval 5, full load   774               777
 Empty-port latency                            10 cycles         10 cycles
 Latency after a returned credit               5 cycles          5 cycles
 ============================================= ================= =================
