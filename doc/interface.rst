@@ -91,16 +91,16 @@ BIST is started (section 7), and whenever the port can not take a packet.
 A word offered while ``enqP_ready`` is low is not taken, and the source
 must hold it. Each port sustains two enqueues in every three cycles for
 every traffic pattern whose flows spread over the counter banks (section
-5.2), at every aging interval that AGING can hold. Flows spread when no
-more than eight consecutive packets fall on one counter bank. Longer runs
-on one bank, each packet on a new word, get fewer: runs of 10 took 610 to
-666 enqueues per 1,000 cycles and runs of 16 took 504 to 615, depending on
-the interval (Karst-EGS Specification, section 5.4). An interval of 1 to 4
-cycles would take counter pipeline cycles from enqueue (at 3 a port took
-only about 0.6 enqueues a cycle), so a write of 1 to 4 stores 5. Releases
-up to 1.4 stored those values as written. The worst pattern, every packet
-on a different word of one counter bank, still gets one enqueue in every
-two cycles.
+5.2), at every aging interval that AGING can hold. Flows spread when their
+counter indices are hashed at random, or when packets on new words use the
+four counter banks equally, in turn or in any order, with no more than
+eight consecutive packets on one bank. Traffic in which one bank takes
+half or more of the packets on new words, or more than eight of them in a
+row, can get fewer (Karst-EGS Specification, section 5.4). The worst
+pattern, every packet on a different word of one counter bank, gets one
+enqueue in every two cycles with the sweep off (AGING interval 0), and
+about 0.38 a cycle at an interval of 5. An interval of 1 to 4 cycles would
+take counter pipeline cycles from enqueue, so a write of 1 to 4 stores 5.
 
 3.2 Dequeue
 -----------
@@ -136,6 +136,8 @@ The sequence is the same after ``rst_n`` and after memory BIST.
 With every port offered an enqueue in two of every three cycles and
 credits returned promptly, each port takes at least 666 enqueues and
 sends at least 666 descriptors in every 1,000 cycles of a steady window.
+Four ports that drain backlogs at once, with nothing arriving, send fewer
+(Karst-EGS Specification, section 5.3).
 A packet that enters an empty port, with credit in hand, raises
 ``deqP_valid`` at most 14 cycles after the cycle of its enqueue transfer at
 the west pins, with the other three ports at full load.

@@ -647,7 +647,8 @@ reads, so the next banks stay at about 67%.
 5.3 Bucket pop rate
 -------------------
 
-A port must pop 2/3 of a descriptor a cycle even when all its traffic sits
+A port paced at two enqueues in three cycles (Karst-EGS Interface, section
+3.4) must pop 2/3 of a descriptor a cycle even when all its traffic sits
 in one bucket. A sub-list popped in cycle t loads the read buffer, its
 next-pointer read reaches the bank in t+1 and the response loads the head
 register in t+2, so the sub-list can be popped again in t+3. With a mean
@@ -682,43 +683,64 @@ with the response a cycle later, would leave almost no margin. The
 response therefore comes straight from the bank, and the partition's port
 budget for it is set late (section 10.2). The design has the turnaround of
 three and reads first. The testbench's backlog run, with all of a port's
-traffic in one bucket, measured 742 dequeues per 1,000 cycles on the
-slowest port (run 010).
+traffic in one bucket and every port offered a word in every cycle,
+measured 747 dequeues per 1,000 cycles on the slowest port (run 030).
+
+Four ports that drain backlogs from one bucket each at once, with nothing
+arriving, share the banks unpaced, and the 2/3 above is not promised for
+them. The rate probe (``make probe-rates``, run 031) takes 300 packets on every
+port with credit withheld, and then writes CREDIT 255 to ports 0 to 3 in
+turn, returning each credit a cycle after its descriptor. The figures
+below come from 160 such drains.
+
+================================= ===================================
+Ports draining at once            Descriptors a cycle, each port
+================================= ===================================
+1                                 0.96 to 1.00
+2                                 0.91 to 0.93
+3                                 0.75 to 0.81
+4                                 0.65 to 0.67
+================================= ===================================
+
+A whole drain of 300 descriptors took 430 cycles on average and 481 at
+worst, so each of four ports draining at once pops at least 0.62
+descriptors a cycle.
 
 5.4 Counter banks
 -----------------
 
 Hashed flows load each counter bank at 33%. Traffic whose packets all hit
 different words of one bank needs one read and one write a packet on that
-bank, so it gets one enqueue in two cycles. It meets backpressure on
-``enq_ready`` and is not lost. The testbench measured 504 enqueues per
-1,000 cycles for such traffic (run 010).
+bank, so with the sweep off it gets one enqueue in two cycles. It meets
+backpressure on ``enq_ready`` and is not lost. The testbench's counter
+bank run measured 506 enqueues per 1,000 cycles for such traffic (run
+030).
 
 The aging sweep takes one lookup cycle a visit, and the lookup stage takes
-one request a cycle, a visit or a packet. At an interval of 3 the sweep and
-the sustained rate of two enqueues in three cycles need every cycle, so a
-cycle in which the lookup waits is lost to enqueue for good. The lookup
-waits while the entries of the write buffer are all taken (section 2.2).
-Every visit misses, because the sweep reads each word once a round, and
-takes an entry that must be written back. With the four entries of release
-1.4 at an interval of 3 the misses rose from 0.63 to 0.9 a cycle, while
-entries drained one a cycle and only into cycles without a read on their
-bank. The buffer filled, and the lookup waited in 4% to 9% of the cycles.
-No visit was merged and the append queue never held the lookup at that
-interval. A count of lookup cycles alone would allow an interval of 3, but
-it leaves out the write buffer.
+one request a cycle, a visit or a packet. Every visit misses, because the
+sweep reads each word once a round, and takes an entry of the write
+buffer that must be written back (section 2.2). Entries drain one a
+cycle, and only into cycles without a read on their bank. While every
+entry is taken the lookup waits, and a cycle lost there is lost to enqueue
+for good. A quarter of the visits also fall on any one bank, so traffic
+on new words of one bank gets less than one enqueue in two cycles once the
+sweep runs (section 5.4.2).
 
-Release 1.5 therefore stores a written interval of 1 to 4 as 5 (the ECO
-``aging_floor``, run 020), so that no value of the register leaves a port
-below two enqueues in three cycles. The slowest port's enqueue rate with
-the sustained workload is listed below for each interval as release 1.4
-stored it, in windows of 3,000 cycles. The paced source offers two words
-in three cycles, so 666 is its highest figure, and the full-load source
-offers a word every cycle, which shows the margin. These were measured on
-the RTL of release 1.4 with a copy of the testbench extended by these
-intervals, the paced source with six seeds and the full load with three.
-In release 1.5 the rows of 3 and 4 no longer occur, since those writes
-store 5.
+5.4.1 Aging interval floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At an interval of 3 the sweep and the sustained rate of two enqueues in
+three cycles need every lookup cycle. A written interval of 1 to 4 is
+therefore stored as 5, so that no value of the register leaves a port
+below two enqueues in three cycles. The table below gives the slowest
+port's enqueue rate with the sustained workload for each interval as
+written, in windows of 3,000 cycles. It was measured on the RTL of
+release 1.4, which stored the interval as written and had a four-entry
+write buffer, with a copy of the testbench extended by these intervals,
+the paced source with six seeds and the full load with three. The paced
+source offers two words in three cycles, so 666 is its highest figure,
+and the full-load source offers a word every cycle, which shows the
+margin.
 
 ======== ========================= =========================
 Interval Paced source, per 1,000   Full load, per 1,000
@@ -736,57 +758,34 @@ From an interval of 5 the port holds two enqueues in three cycles with at
 least 6% to spare at full load. At 4 it has only 2% to 4%, and a paced
 window fell to 656, which is why 5 is the floor. The interval of 6 is
 slower than 5 and 8 because the append queue's four slots also filled in
-about 7% of its cycles, which was not analysed further.
+about 7% of its cycles.
 
-The testbench's calendar run of release 1.5 writes intervals of 1 and 3
-with the paced workload and requires at least 666 for each, in windows
-of 1,500 cycles, and requires at least 666 at an interval of 5 under full
-load. The table below gives its figures in the sign-off runs of release
-1.4 (run 019) and of the ECO (run 020).
+The testbench's calendar run writes intervals of 1 and 3 with the paced
+workload and requires at least 666 for each in windows of 1,500 cycles,
+and at least 666 at an interval of 5 under full load. In run 030 it read
+666, 666 and 774. A paced window can show no more than 666, so the bound
+has no margin at stored 5. With bench seeds 1 to 12 the paced windows
+read 666 in windows of 1,500 and of 3,000 cycles (run 030).
 
-================================ ================ ================
-Written interval, source         Release 1.4      Release 1.5
-================================ ================ ================
-1, paced                         477              666
-3, paced                         614              666
-5, full load                     727              736
-================================ ================ ================
+5.4.2 Write buffer and bank order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A paced window can show no more than 666, so the bound of 666 has no
-margin at stored 5. With bench seeds 1 to 12 (run 020) one seed gave 665 at a
-written 1 in 1,500 cycles, and three gave 664 or 665 in windows of 3,000
-cycles, where one port lost four offers behind the source's eight-word
-buffer. Sign-off runs seed 1.
-
-Four entries were also too few at the floor of 5 for traffic whose
-consecutive packets share a bank. An entry is held for three cycles at
-least, from its lookup to its drain, and longer while the lookups read its
-bank. When all waiting entries lie on the bank that the lookup reads, no
-entry drains in that cycle. Packets on new words sent to the four banks in
-turn, in runs of three to eight on each, then filled the buffer, and the
-lookup waited. The buffer therefore holds eight entries.
+An entry of the write buffer is held for three cycles at least, from its
+lookup to its drain, and longer while the lookups read its bank. When all
+waiting entries lie on the bank that the lookup reads, no entry drains in
+that cycle. Four entries filled, and the lookup waited, with packets on
+new words sent to the four banks in turn in runs of three to eight on
+each (run 030). The buffer therefore holds eight entries.
 
 The tables below give the words taken of 2,000 offered in 3,000 cycles
-after 1,500 cycles of warm-up, by the slowest of the four ports, in the
-testbench's rate run at 1.12 ns (``+test=rate_runs +rate_run=N
-+rate_interval=K``). The source offers a word in two of every three cycles
-and holds up to eight words. Pool and credits answer at once, OCC_SCALE is
-7, the aging shift is 3, lengths are 60 to 1,600 bytes and every packet of
-a run is on a new word. The first table was measured with the four-entry
-buffer of release 2.1 in the same testbench, the second with the buffer as
-built.
-
-=========== =========== =========== =========== =========== =========== ===========
-Four        Interval 0  Interval 5  Interval 6  Interval 7  Interval 8  Interval 16
-=========== =========== =========== =========== =========== =========== ===========
-Runs of 3   2,000       1,810       2,000       2,000       2,000       2,000
-Runs of 4   2,000       2,000       2,000       1,728       1,930       2,000
-Runs of 6   1,999       1,542       1,562       1,635       1,718       1,819
-Runs of 8   1,845       1,374       1,474       1,474       1,537       1,678
-Runs of 10  1,765       1,305       1,367       1,429       1,499       1,631
-Runs of 12  1,715       1,273       1,336       1,403       1,499       1,582
-Runs of 16  1,656       1,251       1,304       1,372       1,384       1,520
-=========== =========== =========== =========== =========== =========== ===========
+after 1,500 cycles of warm-up, by the slowest of the four ports, at
+1.12 ns. The source offers a word in two of every three cycles and holds
+up to eight words. Pool and credits answer at once, OCC_SCALE is 7, the
+aging shift is 3, lengths are 60 to 1,600 bytes and every packet is on a
+new counter word. A word offered in the window's last cycles can be taken
+just after it, so 1,999 is a full rate. The first table comes from the
+testbench's rate run (``+test=rate_runs +rate_run=N +rate_interval=K``),
+with the four banks in turn (run 030).
 
 =========== =========== =========== =========== =========== =========== ===========
 Eight       Interval 0  Interval 5  Interval 6  Interval 7  Interval 8  Interval 16
@@ -800,14 +799,37 @@ Runs of 12  1,999       1,634       1,710       1,713       1,733       1,887
 Runs of 16  1,845       1,513       1,600       1,559       1,637       1,724
 =========== =========== =========== =========== =========== =========== ===========
 
-With eight entries, runs of up to eight on one bank keep two enqueues in
-three cycles at every interval measured, and that is the limit of spread
-traffic in Karst-EGS Interface, section 3.1. A word offered in the window's
-last cycles can be taken just after it, so 1,999 is a full rate. The
-calendar run's paced windows at written intervals 1 and 3 read 666 with
-bench seeds 1 to 12, in its windows of 1,500 cycles and in a copy of the
-testbench with windows of 3,000 cycles, and its full-load figure at an
-interval of 5 rose from 736 to 757 to 783.
+The rate probe (``make probe-rates``, run 031) measured the other orders
+below in the same way.
+
+===================================== ======= ======= ======= ======= ======= =======
+Banks of consecutive packets          Int. 0  Int. 5  Int. 7  Int. 8  Int. 16 Int. 32
+===================================== ======= ======= ======= ======= ======= =======
+Four banks in turn, runs of 1 to 8    2,000   2,000   2,000   2,000   2,000   2,000
+Least used bank other than the last,  2,000   2,000   2,000   2,000   2,000   2,000
+runs of 1 to 8 drawn, or of 8
+Random bank other than the last,      2,000   2,000   2,000   2,000   2,000   2,000
+runs of 1 to 8 drawn, or of 8
+Random bank for every packet          2,000   2,000   2,000   2,000   2,000   2,000
+Banks 0 and 1 in turn, runs of 8      2,000   2,000   2,000   2,000   2,000   2,000
+Eight on bank 0, then one on bank     1,606   1,350   1,446   1,450   1,548   1,569
+1, 2 or 3 in turn
+Two on bank 0, then one on bank 1,    1,822   1,809   1,935   1,939   1,830   1,849
+2 or 3 in turn
+Eight on bank 0, then eight single    2,000   1,793   1,873   1,918   2,000   2,000
+packets on banks 1 to 3
+Every packet on bank 0                1,518   1,140   1,248   1,283   1,401   1,459
+===================================== ======= ======= ======= ======= ======= =======
+
+Packets on new words that use the four banks equally, in turn or in any
+order with no more than eight consecutive packets on one bank, keep two
+enqueues in three cycles at every interval measured, and so do hashed
+flows. That is the spread traffic of Karst-EGS Interface, section 3.1.
+A bank that takes half or more of the packets falls short, even in runs
+of eight or fewer, because each of its packets reads and writes it and
+the sweep's visits and the single drain of the write buffer take further
+cycles there. Every packet on one bank gets 0.38 enqueues a cycle at an
+interval of 5.
 
 5.5 Output queue
 ----------------
