@@ -15,21 +15,17 @@ tested over JTAG at its north edge. Its ports and registers are specified
 in Karst-EGS Interface, and its structure and budgets in Karst-EGS
 Specification.
 
-Release 2.0 has two speed grades on one layout. The core clock ``clk``
+Release 2.2 has two speed grades on one layout. The core clock ``clk``
 runs at the specification's 892.9 MHz (1.12 ns) or, in the 1000 grade, at
 1.0 GHz (1.0 ns). Function, throughput and latency in cycles are the same
 in both (Karst-EGS Interface, section 11). Each level is laid out once,
-against the 1.0 GHz constraints, and signed off at both grades. The AGING
-interval floor of release 1.5, which stores a written interval of 1 to 4
-as 5 (Karst-EGS Interface, section 3.1), is now part of the RTL.
+against the 1.0 GHz constraints, and signed off at both grades.
 
-The figures of these notes are taken from run 028, the release run of
-release 2.1, with the sign-off runs of both levels at both grades under
-the release bars, unless a section names another run. All four runs ended
-with SIGNOFF PASS, and the project's own checks of both grades ran on the
-same layouts. Release 2.1's partition equals release 2.0's (run 025) byte
-for byte, so the partition's figures are also those of run 025. Its top
-has the east descriptor banks beside the crossbar lane (run 027).
+The figures of these notes are taken from run 030, the release run of
+release 2.2 (commit ``caf8f3b``), with the sign-off runs of both levels at
+both grades under the release bars, unless a section names another run.
+All four runs ended with SIGNOFF PASS, and the project's own checks of
+both grades ran on the same layouts.
 
 
 1 Hand-off views
@@ -128,14 +124,11 @@ ports. ``make check-views-cases`` puts eight faults into a copy of the
 partition's views, and the check must fail on it with every finding that
 the case expects.
 
-Built by ``make views`` from the layouts and sign-off runs of run 025, the
-views of each level held 15 of 15 files, the partition's 375 signal pins
-and the top's 825 with two supplies each, and the check passed. The GDS
-files are 39.0 MB (partition) and 108.2 MB (top), the SPEF files 46.7 and
-84.8 MB, and the Liberty views 1.0 to 2.2 MB. The release runs of run 026
-(release 2.0) and run 028 (release 2.1) built them again from a clean
-clone, and the check passed on both; the file sizes were not taken again
-for release 2.1's top.
+Built by ``make views`` in run 030, the views of each level held 15 of 15
+files, the partition's 375 signal pins and the top's 825 with two
+supplies each, and the check passed. The GDS files are 39.8 MB
+(partition) and 110.6 MB (top), the SPEF files 47.3 and 87.2 MB, and the
+Liberty views 1.0 to 2.3 MB.
 
 A setup arc at a west input can be small or negative and its hold arc
 large, because the models count the clock insertion delay inside the
@@ -204,24 +197,29 @@ session, as below at the slow corner and at 892.9 MHz.
 The project runs flat timing of this kind at each grade (``make
 check-flat`` and ``make check-clock-levels`` with ``GRADE=892`` or
 ``GRADE=1000``), with the grade's SDC files and the parasitics of that
-grade's sign-off runs. On the layouts of run 028 it gave the worst slacks
+grade's sign-off runs. On the layouts of run 030 it gave the worst slacks
 below, in the ``func`` and ``bist`` modes.
 
 =========== ============ ==================================================== =========
 Grade       Setup, SS    Setup path                                           Hold, FF
 =========== ============ ==================================================== =========
-892.9 MHz   +140.4 ps    ``deq3_credit`` to its credit register in the top    +8.7 ps
-1.0 GHz     +20.4 ps     the same                                             +8.7 ps
+892.9 MHz   +138.4 ps    ``deq3_credit`` to its credit register in the top    +17.3 ps
+1.0 GHz     +18.4 ps     the same                                             +17.3 ps
 =========== ============ ==================================================== =========
 
-Inside a partition the worst setup path runs from the classifier to an
-append slot's class, with +25.4 ps at 1.0 GHz. The worst hold path at the
-fast corner runs from ``u_port1``'s descriptor write data to the pool's
-write payload register of that port, in every mode. At every flop on a
-port or a partition pin, ``clk`` arrived within 33.7 ps of the mean of all
-flops at the slow corner and within 41.1 ps at the fast corner, against
-56 ps allowed at 892.9 MHz and 50 ps at 1.0 GHz. On release 2.0's top the
-same figures were 24.6 and 31.2 ps (run 025).
+Inside a partition the worst setup path runs from a threshold register to
+the classifier's level compare, with +39.2 ps at 1.0 GHz. The worst hold
+path at the fast corner runs inside each partition, from ``bist_done`` to
+the scan input of a counter result flop, in every mode.
+
+Karst-EGS Specification, section 6.1, holds the mean clock arrival at a
+partition's port registers within 30 ps of the mean at the top registers
+that they exchange data with, at each corner and grade. On run 030's
+layouts the partitions' port registers lay 8.6 to 15.6 ps before the top's
+at the slow corner and 5.6 to 11.4 ps after them at the fast corner. At
+every flop on a port or a partition pin, ``clk`` arrived within 35.0 ps of
+the mean of all flops at the slow corner and within 16.7 ps at the fast
+corner, against 56 ps allowed at 892.9 MHz and 50 ps at 1.0 GHz.
 
 The partition's SDC files time it alone, with the budgets that its pins
 take from each path through the top at each grade (Karst-EGS
@@ -262,14 +260,14 @@ its LEF obstructs with the rest, so chip signals do not cross it.
 The block has three clocks, asynchronous to each other, which all enter
 at the north edge. Only ``clk`` differs between the grades. The clocks are
 listed below with the clock arrival at the top's own registers behind each
-pin, as the top's sign-off runs of run 028 recorded it.
+pin, as the top's sign-off runs of run 030 recorded it.
 
 ====== ========== ========== =========== =========== =========== =========== ===========
 Clock  892.9 MHz  1000 grade Setup unc.  Hold unc.   Arrival SS  Arrival TT  Arrival FF
 ====== ========== ========== =========== =========== =========== =========== ===========
-clk    1.12 ns    1.0 ns     34 ps       8 ps        357 ps      276 ps      232 ps
-hclk   2.0 ns     2.0 ns     34 ps       8 ps        54 ps       41 ps       34 ps
-tck    20 ns      20 ns      34 ps       8 ps        76 ps       56 ps       46 ps
+clk    1.12 ns    1.0 ns     34 ps       8 ps        304 ps      224 ps      179 ps
+hclk   2.0 ns     2.0 ns     34 ps       8 ps        61 ps       44 ps       35 ps
+tck    20 ns      20 ns      34 ps       8 ps        72 ps       51 ps       40 ps
 ====== ========== ========== =========== =========== =========== =========== ===========
 
 The runs of both grades recorded the same arrivals, since they read one
@@ -350,7 +348,7 @@ must be asserted at power-up no later than ``rst_n`` is released. The
 sequence below is the one that the four-state simulation of the routed
 top (``make check-reset-final``) starts from, with ``tck`` stopped and
 ``clk`` at the grade's period. At both
-grades in runs 025 and 028 it found no control output unknown in the 400 cycles
+grades in run 030 it found no control output unknown in the 400 cycles
 after the release, from every start state.
 
 1. Start ``clk`` and ``hclk``. ``tck`` may stay stopped.
@@ -376,7 +374,7 @@ section 5.1.
 6 Power
 =======
 
-Sign-off's power analysis in run 028 gives the figures below, on the
+Sign-off's power analysis in run 030 gives the figures below, on the
 bench's workload run (``+test=workload``) at the typical corner, 4,896 ns
 at 892.9 MHz and 4,431 ns at 1.0 GHz. The top's figure is that of the
 whole block, in which each partition counts with the power of its own run
@@ -385,14 +383,14 @@ of the same grade.
 ============================ ========== ========== ========== ========== ==========
 Level                        Grade      Total      Macros     Clock      Leakage
 ============================ ========== ========== ========== ========== ==========
-``egs_port``, one copy       892.9 MHz  14.6 mW    10.2 mW    1.44 mW    0.55 mW
-``egs_port``, one copy       1.0 GHz    16.2 mW    11.4 mW    1.61 mW    0.55 mW
-``egs_top``, whole block     892.9 MHz  109.6 mW   99.2 mW    2.28 mW    2.16 mW
-``egs_top``, whole block     1.0 GHz    122.2 mW   110.4 mW   2.54 mW    2.16 mW
+``egs_port``, one copy       892.9 MHz  14.7 mW    10.2 mW    1.52 mW    0.55 mW
+``egs_port``, one copy       1.0 GHz    16.4 mW    11.4 mW    1.70 mW    0.55 mW
+``egs_top``, whole block     892.9 MHz  110.2 mW   99.7 mW    2.23 mW    2.15 mW
+``egs_top``, whole block     1.0 GHz    123.0 mW   111.1 mW   2.49 mW    2.15 mW
 ============================ ========== ========== ========== ========== ==========
 
 The macros of the top are its 16 SRAMs and the four partitions. At 0.7 V
-the block draws 157 mA on the workload at 892.9 MHz and 175 mA at 1.0 GHz.
+the block draws 157 mA on the workload at 892.9 MHz and 176 mA at 1.0 GHz.
 The bump plan, the power grid and the static drop of both levels at both
 grades are given in Karst-EGS Power Plan.
 
@@ -417,11 +415,11 @@ Memory BIST of all 32 SRAMs runs in five engines, as follows.
 5. Write CREDIT for each port.
 
 Memory BIST started and read over JTAG in this way is one of the bench's
-runs (``+test=bist``). In runs 025 and 028 it passed on the routed netlists of
+runs (``+test=bist``). In run 030 it passed on the routed netlists of
 both levels in sign-off's gate-level simulation at both grades, with the
 SRAMs' simulation models, and so did the run that checks the length of
 BIST (``+test=bist_length``). The project's memory BIST of
-the routed netlists (``make bist-final``) found each engine done 2,566 to
+the routed netlists (``make bist-final``) found each engine done 2,569 to
 2,570 cycles after the start at both grades, within 2,600 cycles.
 
 7.2 Scan
@@ -438,8 +436,8 @@ Chains       Flops of                           Clock
 33           the top                            hclk
 ============ ================================== ============
 
-The chains hold 27,966 flops, at most 1,066 in one chain, and every chain
-shifted in the simulation of the routed netlists of runs 025 and 028
+The chains hold 29,254 flops, at most 1,066 in one chain, and every chain
+shifted in the simulation of the routed netlists of run 030
 (``make check-scan-top-final``). Shift runs at 10 ns on ``clk`` and
 ``hclk`` at both grades, with ``scan_en`` and ``test_mode`` high, and
 ``test_mode`` then takes the resets straight from the pins. Each flop
@@ -477,9 +475,9 @@ The top's files of the two grades differ in the ``clk`` period of the
 one-period bounds of the resets and the crossings, which are 1,000 ps in
 every mode of the 1000 grade. A chip session must therefore read the files
 of the grade that it times. At 1.0 GHz the top's worst setup slack at the
-slow corner is +21.5 ps in sign-off (run 028), where flat timing finds the
-credit input ``deq3_credit`` to its register, and the partition's is the next-pointer
-response to the sub-list head gates, with +7.6 ps.
+slow corner is +18.4 ps in sign-off (run 030), where flat timing finds the
+credit input ``deq3_credit`` to its register, and the partition's is the
+next-pointer response to the sub-list head gates, with +20.5 ps.
 
 A chip-level derate set on the block's cell derates its clock-to-output
 arcs, which need it, and its setup and hold arcs a second time
@@ -490,23 +488,22 @@ arcs, which need it, and its setup and hold arcs a second time
 
 Sign-off's DRC deck ran on a sample of windows, 36 of 144 in the
 partition and 172 of 858 in the top, and found no violation there in any
-of the four runs of run 025 or of run 028, nor in draws 2 to 5 of the
-partition (run 026, on the same partition) and 2 to 4 of release 2.1's top
-(run 028). The other windows have not been run. Markers
-in rules that the kit's own cells break (16,770 in 10 rules in the
-partition and 195,947 in 17 rules in the top in run 028's draw 1) are not judged by sign-off,
+of the four runs of run 030. Only that first draw of windows was run on
+release 2.2's layouts, and the other windows have not been run. Markers
+in rules that the kit's own cells break (17,359 in 10 rules in the
+partition and 197,685 in 17 rules in the top) are not judged by sign-off,
 and a chip run of the same deck will report them. The largest share of
 the top's lies in V7.M8.AUX.2 at the V7 arrays under the M8 straps
-(88,675 in the windows run). In the tops of releases 1.4 and 1.5 each of
+(88,328 in the windows run). In the tops of releases 1.4 and 1.5 each of
 the 163 kit cells that the partition places held every shape twice,
 since the stream-out merges those cells from the kit and again from the
 partition's GDS (run 021). The shapes coincide, and sign-off's DRC and LVS
-passed on that file. Release 2.0's GDS was not examined for it. Every
-pool bank edge lies at least 0.500 um from an M6 strap of the top
+passed on that file. The GDS of later releases was not examined for it.
+Every pool bank edge lies at least 0.500 um from an M6 strap of the top
 (Karst-EGS Power Plan, section 3.2).
 
 The project's floorplan check passes both levels, placed and routed
-(run 027). The east descriptor banks stand beside the crossbar lane, so
+(run 030). The east descriptor banks stand beside the crossbar lane, so
 the spine is not symmetric (Karst-EGS Specification, section 8.2).
 
 8.4 Rebuilds

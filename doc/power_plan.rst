@@ -13,18 +13,14 @@ rails of its own cells, to its 16 pool SRAMs and to the four copies of the
 port partition, ``egs_port`` (117.504 x 112.320 um), whose own grid ends in
 M6 supply pins. Each partition holds four counter SRAMs on its grid.
 
-Release 2.1 has one layout of each level, built against the 1.0 GHz
+Release 2.2 has one layout of each level, built against the 1.0 GHz
 constraints and signed off at both speed grades, 892.9 MHz and 1.0 GHz
-(Karst-EGS Specification, section 6.1). Its partition is that of release
-2.0 (run 025) byte for byte, and its top moves the east descriptor banks
-beside the crossbar lane (run 027). The partition's power and drop
-figures below are those of run 025 and the top's those of run 028, the
-release run of release 2.1, each from the four sign-off runs of its run
-and from the project's own drop checks of both grades. The grid scripts and
-the bump plan are those of release 1.2 (run 017), with the top's first M6
-strap centred on the offset found from the bank edges and its M8 and M9
-pairs every 12 um. The partition is one site (0.432 um) wider than in
-release 1.5, and the top's outline is unchanged.
+(Karst-EGS Specification, section 6.1). The power, drop and grid figures
+below are those of run 030, the release run of release 2.2, from the four
+sign-off runs and from the project's own drop checks of both grades on
+the same layouts. The grid scripts and the bump plan are those of release
+1.2 (run 017), with the top's first M6 strap centred on the offset found
+from the bank edges and its M8 and M9 pairs every 12 um.
 
 The static drop is required to stay within 3% of the supply (21 mV) on
 each net at every instance, at 1.25 times the peak workload's power, with
@@ -82,12 +78,10 @@ above the north edge.
 ----------
 
 The partition's grid is built by ``flow/scripts/port_pdn.tcl``. The straps
-and vias of sections 2 and 3 were counted on the routed layouts of run 017
-(``make straps``). The grid scripts have not changed since, and the counts
-were not taken again on the layouts of run 025, whose partition core is one
-site wider. The straps are listed below as the routed DEF of run 017 holds
-them. Positions
-are the centres of the first strap of each net, from the partition's
+and vias of sections 2 and 3 were counted on the routed layouts of run 030
+(``make straps``), and equal the counts on release 1.2's layouts (run 017).
+The straps are listed below as the routed DEF holds them. Positions are
+the centres of the first strap of each net, from the partition's
 lower-left corner. Each layer has one VSS and one VDD strap in every pitch.
 
 ====== ========== ======== ======== ======== ================ ========== ==================================
@@ -101,7 +95,7 @@ M6     horizontal 0.288    0.096    8.640    3.240, 3.624     13         supply 
 
 Widths, gaps and pitches are in um. The M5 straps are cut at the banks and
 their halo. The 13 M6 straps of each net run the width of the core
-(1.08 to 115.992 um in run 017) and are its VDD and VSS pins. The rails reach M5
+(1.08 to 116.424 um) and are its VDD and VSS pins. The rails reach M5
 through stacked V2 to V4 vias at every crossing (4,050 on VDD, 4,077 on
 VSS), and M5 reaches M6 through 431 V5 arrays on each net.
 
@@ -132,7 +126,7 @@ rails inside is not known, so the rail is listed in section 7.
 ----------
 
 The top's grid is built by ``flow/scripts/top_pdn.tcl``. Its straps are
-listed below as the routed DEF of run 017 holds them (``make straps``),
+listed below as the routed DEF holds them (``make straps``),
 with positions from the die's lower-left corner.
 
 ====== ========== ======== ======== ======== ================ ========== ===========================================
@@ -177,9 +171,8 @@ M6 offset on a 0.024 um step for the largest clearance from every bank's
 lower and upper edge, and stops below 0.3 um. The offset places the centre
 of a pair's first strap, so the pair spans 0.144 um below it to 0.528 um
 above it. On this floorplan the search chose 4.512 um from the core's
-lower edge and logs a clearance of 0.500 um (FLW-0950), in run 017 and
-again in runs 025 and 028. The routed DEF of run 017 gives the clearances below
-(``make straps``).
+lower edge and logs a clearance of 0.500 um (FLW-0950). The routed DEF
+gives the clearances below (``make straps``).
 
 ================ ================================ ======================
 Bank edge, y     Banks                            Nearest M6 strap edge
@@ -208,7 +201,7 @@ The top's grid stops at M6 around each partition. Its M7 straps run over
 the partitions and join the partition's M6 pins with V6 arrays of 4 x 7
 cuts at 0.078 um, one at each crossing of a strap and a pin of the same
 net. The table below counts them from the routed DEF of the top
-of run 017 (``make straps``).
+(``make straps``).
 
 =========== ============ ============== ============== ===============
 Partition   Orientation  M7 straps      V6 on VDD      V6 on VSS
@@ -259,7 +252,7 @@ The currents of every drop analysis come from sign-off's power table of
 the workload (``+test=workload``, typical corner), one row for each
 instance, in the sign-off run of the grade. The bench runs the workload at
 the grade's period, 4,372 cycles in 4,896 ns at 892.9 MHz and 4,431
-cycles in 4,431 ns at 1.0 GHz. The table below gives the loads of run 028
+cycles in 4,431 ns at 1.0 GHz. The table below gives the loads of run 030
 with the SRAMs at their Liberty's figure, as sign-off takes them, and at
 the figures of the requirement for the grade. The Liberty figures of the
 SRAMs rest on their typical-only models and are estimates.
@@ -269,26 +262,25 @@ Load                        892.9 MHz  892.9 MHz  892.9 MHz  1.0 GHz    1.0 GHz 
                             Liberty    2.0 and    1.25 x     Liberty    2.24 and   1.25 x
                             SRAMs      1.2 mW                SRAMs      1.344 mW
 =========================== ========== ========== ========== ========== ========== ==========
-Partition cells             4.39 mW    4.39 mW    5.49 mW    4.86 mW    4.86 mW    6.08 mW
+Partition cells             4.52 mW    4.52 mW    5.65 mW    5.04 mW    5.04 mW    6.30 mW
 Counter SRAM, each          2.55 mW    2.00 mW    2.50 mW    2.84 mW    2.24 mW    2.80 mW
-Partition, each             14.60 mW   12.39 mW   15.49 mW   16.24 mW   13.82 mW   17.28 mW
-Top cells                   10.38 mW   10.38 mW   12.98 mW   11.82 mW   11.82 mW   14.78 mW
-Pool 256x64, each           2.56 mW    2.00 mW    2.50 mW    2.85 mW    2.24 mW    2.80 mW
+Partition, each             14.73 mW   12.52 mW   15.65 mW   16.41 mW   14.00 mW   17.50 mW
+Top cells                   10.51 mW   10.51 mW   13.13 mW   11.93 mW   11.93 mW   14.91 mW
+Pool 256x64, each           2.57 mW    2.00 mW    2.50 mW    2.86 mW    2.24 mW    2.80 mW
 Pool 256x32, each           2.53 mW    1.20 mW    1.50 mW    2.82 mW    1.34 mW    1.68 mW
-Whole block                 109.6 mW   85.5 mW    106.9 mW   122.2 mW   95.8 mW    119.7 mW
-Current at 0.70 V           157 mA     122 mA     153 mA     175 mA     137 mA     171 mA
+Whole block                 110.2 mW   86.2 mW    107.7 mW   123.0 mW   96.6 mW    120.8 mW
+Current at 0.70 V           157 mA     123 mA     154 mA     176 mA     138 mA     173 mA
 =========================== ========== ========== ========== ========== ========== ==========
 
 The Liberty columns are the power tables of the sign-off runs of both
 levels at each grade, in which each partition counts in the top with the
 power of its own run of the same grade. The other columns are the totals
 that ``make ir-port`` and ``make ir-top`` print at each grade. The
-workload's energy is nearly the same at both grades (71.5 and 71.9 nJ in
-a partition, 536.4 and 541.4 nJ in the block), so its power grows with the
-clock, by 11.2% in the partition and 11.5% in the block against the
-clock's 12%. Leakage is 0.55 mW in a partition and 2.16 mW in the block at
-both grades. Against release 1.2 (run 017), the top's cells draw 0.36 mW
-less at 892.9 MHz and a partition 0.03 mW less. The Liberty gives a 256x32
+workload's energy is nearly the same at both grades (72.1 and 72.7 nJ in
+a partition, 539.6 and 545.0 nJ in the block), so its power grows with the
+clock, by 11.4% in the partition and 11.6% in the block against the
+clock's 12%. Leakage is 0.55 mW in a partition and 2.15 mW in the block at
+both grades. The Liberty gives a 256x32
 more than twice the requirement's figure at both grades, so the banks'
 share of the sign-off analysis is the larger one.
 
@@ -339,77 +331,72 @@ extraction rules' figures, and sign-off takes the kit's.
 6.2 Sign-off's drop
 -------------------
 
-Sign-off's ``ir`` check passed in all four runs of run 025 and of run
-028. The partition's figures below are run 025's and the top's run
-028's.
+Sign-off's ``ir`` check passed in all four runs of run 030, with the
+figures below.
 
 =========== ===== ================== ================== ========== =============================================
 Level       Net   892.9 MHz          1.0 GHz            Share      Worst node
 =========== ===== ================== ================== ========== =============================================
-egs_port    VDD   1.82 mV, 0.260%    2.04 mV, 0.291%    0.5%       ``clkbuf_sram_0`` at (41.34, 42.93) um
-egs_port    VSS   1.39 mV, 0.199%    1.56 mV, 0.222%    0.5%       ``clkbuf_leaf_16_clk`` at (70.25, 28.62) um
-egs_top     VDD   9.66 mV, 1.380%    10.74 mV, 1.535%   1.9%       ``u_port2``
-egs_top     VSS   10.83 mV, 1.548%   12.05 mV, 1.721%   1.9%       ``u_port2``
+egs_port    VDD   1.97 mV, 0.281%    2.20 mV, 0.314%    0.5%       ``clkbuf_sram_0`` at (41.31, 42.93) um
+egs_port    VSS   1.68 mV, 0.240%    1.88 mV, 0.269%    0.5%       ``clkbuf_leaf_0_clk`` at (84.19, 75.60) um
+egs_top     VDD   9.73 mV, 1.391%    10.85 mV, 1.549%   1.9%       ``u_port2``
+egs_top     VSS   10.93 mV, 1.561%   12.18 mV, 1.740%   1.9%       ``u_port2``
 =========== ===== ================== ================== ========== =============================================
 
 Each level has the same worst nodes at both grades. At 1.0 GHz the top
-passes on VSS by 1.25 mV (0.18% of the supply), at the node of a west
-partition, which lies under two bumps of each net, and on VDD by 2.56 mV.
-On release 2.0's top the worst VDD node was bank 7's 256x32 with 11.13 mV
-at 1.0 GHz (run 025).
-The partition passes by 1.46 mV on VDD. The drop grows with the power, by
-about 12%, and the grid needed no change for the 1000 grade. It is the
-grid of release 1.2, on which the top read 11.09 mV (1.58%) on VSS at the
-workload of 892.9 MHz (run 017).
+passes on VSS by 1.12 mV (0.16% of the supply), at the node of a west
+partition, which lies under two bumps of each net, and on VDD by 2.45 mV.
+The partition passes by 1.30 mV on VDD. The drop grows with the power, by
+about 12%, and the grid needed no change for the 1000 grade.
 
 6.3 Partition
 -------------
 
-The worst nodes of ``make ir-port`` in run 025 are listed below. The M6
+The worst nodes of ``make ir-port`` in run 030 are listed below. The M6
 pins are ideal sources in this analysis, and the banks' current leaves
 through their own M5 straps.
 
 ======= ==================== ==================== ==================== ====================
 Net     892.9 MHz, 1.00 x    892.9 MHz, 1.25 x    1.0 GHz, 1.00 x      1.0 GHz, 1.25 x
 ======= ==================== ==================== ==================== ====================
-VDD     2.26 mV, 0.322%      2.82 mV, 0.403%      2.52 mV, 0.360%      3.15 mV, 0.451%
-VSS     1.90 mV, 0.271%      2.37 mV, 0.339%      2.12 mV, 0.303%      2.65 mV, 0.379%
+VDD     2.37 mV, 0.338%      2.96 mV, 0.423%      2.65 mV, 0.378%      3.31 mV, 0.473%
+VSS     2.14 mV, 0.306%      2.68 mV, 0.382%      2.40 mV, 0.342%      2.99 mV, 0.428%
 Limit   0.5%                 0.625%               0.5%                 0.625%
 ======= ==================== ==================== ==================== ====================
 
 The worst node on VDD is the row end cap at (41.09, 42.93) um, beside the
 SRAM clock buffer that is sign-off's worst node, in the row between the
 lower and the upper banks at the banks' pin edge. On VSS it is
-``clkbuf_leaf_0_clk`` at (65.72, 34.56) um. The analysis warns that the
+``clkbuf_leaf_2_clk`` at (82.57, 104.76) um, near the partition's north
+edge. The analysis warns that the
 VSS pins of two banks have metal that no wire or via joins to a source,
 which is the rail of section 2.2.
 
 6.4 Top
 -------
 
-The worst nodes of ``make ir-top`` at 1.25 times in run 028 are listed
+The worst nodes of ``make ir-top`` at 1.25 times in run 030 are listed
 below by kind of load. A partition's figure is the drop at its node, where
 its current is drawn.
 
 ======= ============ ================== ================== ==========================================
 Net     Load         892.9 MHz, 1.25 x  1.0 GHz, 1.25 x    Worst node
 ======= ============ ================== ================== ==========================================
-VDD     cells        8.12 mV, 1.16%     9.06 mV, 1.29%     ``clkbuf_sram_6`` at (165.2, 236.8) um
-VDD     SRAMs        8.47 mV, 1.21%     9.49 mV, 1.36%     ``u_pool.g_bank[7].u_desc_ram``
-VDD     partitions   5.47 mV, 0.78%     6.11 mV, 0.87%     ``u_port2``
-VSS     cells        7.69 mV, 1.10%     8.65 mV, 1.24%     ``clkbuf_leaf_5_clk`` at (160.5, 158.2) um
-VSS     SRAMs        9.88 mV, 1.41%     11.06 mV, 1.58%    ``u_pool.g_bank[5].u_desc_ram``
-VSS     partitions   8.13 mV, 1.16%     9.07 mV, 1.30%     ``u_port2``
+VDD     cells        8.25 mV, 1.18%     9.22 mV, 1.32%     row end cap at (165.6, 236.8) um
+VDD     SRAMs        8.47 mV, 1.21%     9.50 mV, 1.36%     ``u_pool.g_bank[7].u_desc_ram``
+VDD     partitions   5.52 mV, 0.79%     6.18 mV, 0.88%     ``u_port2``
+VSS     cells        7.29 mV, 1.04%     8.19 mV, 1.17%     ``clkbuf_sram_12`` at (164.7, 92.9) um
+VSS     SRAMs        9.89 mV, 1.41%     11.08 mV, 1.58%    ``u_pool.g_bank[5].u_desc_ram``
+VSS     partitions   8.22 mV, 1.17%     9.19 mV, 1.31%     ``u_port2``
 Limit                2.375%             2.375%
 ======= ============ ================== ================== ==========================================
 
 The worst SRAMs sit at the spine's south end, under the pads of the other
-net's bumps, as in release 1.2. Bank 7's 256x64, which release 2.1
-moved beside the lane, has the VDD figure and lies under the VSS bump at
-(168, 24) um, and bank 5's 256x64, with the VSS figure, lies beside the
-VDD bump at (120, 24) um. The worst cells are an SRAM clock buffer at the
-spine's north end (VDD) and a clock leaf buffer in the lane beside banks
-0 and 2 (VSS).
+net's bumps. Bank 7's 256x64, beside the lane, has the VDD figure and lies
+under the VSS bump at (168, 24) um, and bank 5's 256x64, with the VSS
+figure, lies beside the VDD bump at (120, 24) um. The worst cells are a
+row end cap at the spine's north end (VDD) and an SRAM clock buffer at the
+upper edge of banks 4 and 6 (VSS).
 
 6.5 Both levels
 ---------------
@@ -423,14 +410,14 @@ beside the top's own worst load.
 Net     Grade      Top at         Partition      Sum            Top's own      Limit
                    ``u_port2``                                  worst
 ======= ========== ============== ============== ============== ============== ============
-VDD     892.9 MHz  5.47 mV        2.82 mV        8.29 mV        8.47 mV        21.0 mV
-VSS     892.9 MHz  8.13 mV        2.37 mV        10.50 mV       9.88 mV        21.0 mV
-VDD     1.0 GHz    6.11 mV        3.15 mV        9.26 mV        9.49 mV        21.0 mV
-VSS     1.0 GHz    9.07 mV        2.65 mV        11.72 mV       11.06 mV       21.0 mV
+VDD     892.9 MHz  5.52 mV        2.96 mV        8.48 mV        8.47 mV        21.0 mV
+VSS     892.9 MHz  8.22 mV        2.68 mV        10.90 mV       9.89 mV        21.0 mV
+VDD     1.0 GHz    6.18 mV        3.31 mV        9.49 mV        9.50 mV        21.0 mV
+VSS     1.0 GHz    9.19 mV        2.99 mV        12.18 mV       11.08 mV       21.0 mV
 ======= ========== ============== ============== ============== ============== ============
 
-The project's analyses give the block's worst instance 11.72 mV (1.67%)
-at 1.0 GHz and 10.50 mV (1.50%) at 892.9 MHz, both on VSS at the cells of
+The project's analyses give the block's worst instance 12.18 mV (1.74%)
+at 1.0 GHz and 10.90 mV (1.56%) at 892.9 MHz, both on VSS at the cells of
 ``u_port2``, against 21 mV (3%). Each level also stays within its own
 share at 1.25 times at both grades.
 
@@ -447,13 +434,13 @@ of the two levels in the same way.
 ======= ========== ============== ============== ================== ==============
 Net     Grade      Top's worst    Partition      Sum at 1.25 x      Left of 21 mV
 ======= ========== ============== ============== ================== ==============
-VDD     892.9 MHz  12.08 mV       2.28 mV        14.36 mV, 2.05%    6.64 mV
-VSS     892.9 MHz  13.54 mV       1.74 mV        15.28 mV, 2.18%    5.72 mV
-VDD     1.0 GHz    13.43 mV       2.55 mV        15.98 mV, 2.28%    5.02 mV
-VSS     1.0 GHz    15.06 mV       1.95 mV        17.01 mV, 2.43%    3.99 mV
+VDD     892.9 MHz  12.17 mV       2.46 mV        14.63 mV, 2.09%    6.37 mV
+VSS     892.9 MHz  13.66 mV       2.10 mV        15.76 mV, 2.25%    5.24 mV
+VDD     1.0 GHz    13.56 mV       2.75 mV        16.31 mV, 2.33%    4.69 mV
+VSS     1.0 GHz    15.22 mV       2.35 mV        17.57 mV, 2.51%    3.43 mV
 ======= ========== ============== ============== ================== ==============
 
-The worst case of the block stays 4.0 mV under 21 mV on VSS even at
+The worst case of the block stays 3.4 mV under 21 mV on VSS even at
 1.0 GHz, at the cells of ``u_port2``.
 
 6.6 Drop maps
@@ -467,17 +454,16 @@ worst node of its bin, two cell rows high. An SRAM or a partition is
 shaded by the drop at its one node, a ring marks each net's worst node,
 and white dots mark the top's feed points of that net.
 ``DROP_TOP_IR`` and ``DROP_TOP_TITLE`` draw a sign-off run's ``ir``
-folder instead. The maps below were drawn on the layouts of release 1.2
-(run 017) at 892.9 MHz, and have not been drawn again on those of
-runs 025 and 028.
+folder instead. The maps below were drawn from the runs of run 030 at
+892.9 MHz.
 
 .. figure:: ../runs/egs_port-drop.png
 
-   Partition at 1.25 times, fed at its M6 pins (release 1.2, run 017).
+   Partition at 1.25 times, fed at its M6 pins (release 2.2, run 030).
 
 .. figure:: ../runs/egs_top-drop.png
 
-   Top at 1.25 times, fed under the bump pads (release 1.2, run 017).
+   Top at 1.25 times, fed under the bump pads (release 2.2, run 030).
 
 6.7 Release 1.2's comparison of the analyses
 --------------------------------------------
@@ -485,8 +471,8 @@ runs 025 and 028.
 On the layouts of release 1.2 (run 017) the project's analyses were set
 beside sign-off's on the same powers, with the SRAMs at their Liberty
 figure (``make ir-port-liberty``, ``make ir-top-liberty``) and the
-partitions at 14.63 mW in sign-off. The figures below are history. The
-comparison has not been run on the layouts of runs 025 and 028.
+partitions at 14.63 mW in sign-off. The comparison has not been run on
+the layouts of release 2.2.
 
 ====================================== ============ ============ ==========
 Node                                   Project's    Sign-off     Ratio
@@ -512,7 +498,4 @@ the SRAMs, but well below them at the partitions' nodes of the top.
   6.7), and the comparison has not been repeated since. Until that
   is resolved, the requirement's case rests on the bound of section 6.5.
 - The lowest VSS rail of counter banks 1 and 3 meets no V4 array
-  (section 2.2), and the partition's analysis of run 025 still warns of
-  it.
-- The strap and via counts of sections 2 and 3 and the drop maps are
-  those of run 017's layouts and have not been taken again since.
+  (section 2.2).

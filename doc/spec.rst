@@ -1210,26 +1210,26 @@ databases.
 8.1 Partition
 -------------
 
-The partition's core holds its standard cells, taps and SRAMs at 54%
-utilization. The outline script derives it from the synthesized cell area,
+The partition's core holds its standard cells, taps and SRAMs at 55.35%
+utilization, within 3 points of the plan's 54%, which keeps the outline
+of release 2.0 with the eight-entry write buffer (section 5.4.2). The
+outline script derives it from the synthesized cell area,
 with every flop counted as its scan flop, and from an estimate of the taps.
 A 256x64 macro is 16.72 x 42.0 um (702 um2).
 
 .. code-block:: text
 
-   cells     3,915 um2 from synthesis
+   cells     4,091 um2 from synthesis
    taps        102 um2 estimated
    SRAMs     4 x 702 um2                           = 2,809 um2
-   core      (3,915 + 102 + 2,809) / 0.54          = 12,641 um2
-   shape     height over width 0.957               = 114.93 x 109.99 um
+   core      (4,091 + 102 + 2,809) / 0.5535        = 12,650 um2
+   shape     height over width 0.957               = 114.97 x 110.03 um
    grid      0.432 um sites, 2.16 um row pairs     = 115.344 x 110.160 um, 12,706 um2
    die       core and a 1.08 um margin             = 117.504 x 112.320 um, 13,198 um2
-   placed    make check-floorplan, run 025         = 54.2%
+   placed    make check-floorplan, run 030         = 55.6%
 
-These are the figures of release 2.0's synthesis. Release 1.5's synthesis
-gave 3,888 um2 of cells and a die one site narrower (117.072 um wide,
-13,150 um2), so the derate of section 5.8 and the counter's add widened
-the partition by 0.432 um. The shape is set by the top. A lower partition shortens the spine, whose
+These are the figures of release 2.2's synthesis. The shape is set by the
+top. A lower partition shortens the spine, whose
 north end held almost no cells with run 010's partition of 104.976 x
 125.280 um. Near 117 x 112 um the top's die meets its area goal with both
 dies' aspects within 1.3 (run 012).
@@ -1295,7 +1295,7 @@ moved onto the top's tracks.
    bump pad    die edge 319.248 um clears the pad at x 312 um  -> 317.952 um
    core        317.952 x 248.400 um                            = 78,979 um2
    die         320.112 x 250.560 um                            = 80,207 um2
-   placed      make check-floorplan-top, run 027               = 50.9% of 26,187 um2
+   placed      make check-floorplan-top, run 030               = 50.8% of 26,187 um2
 
 The height is taken up to the 2.16 um row pairs. With release 1.5's
 narrower partition the width grew by two 0.432 um steps until the east
@@ -1458,7 +1458,7 @@ cells. The partitions must also take the orientations of section 8.2. The
 pool banks are MY in the west columns and R0 in the east ones, so that
 every bank's pins face the middle of the spine, and the counter banks are
 MY. The floorplan check passes both levels on this rule, placed and
-routed (run 027).
+routed (run 030).
 
 8.4 Utilization and aspect
 --------------------------

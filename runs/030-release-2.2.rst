@@ -135,8 +135,8 @@ Specification, section 6.1, a partition's port registers against the top
 registers they exchange data with, and holds it to 30 ps at each corner
 and grade. Release 2.1 missed it by 15.9 ps at the fast corner. The
 partition's tree is now built of SLVT buffers (run 029). A case that
-slows ``u_port0``'s tree buffers to 0.85 of their delay fails the new item
-alone.
+gives ``u_port0``'s tree buffers 0.7 of their delay, so that its port
+registers are clocked early, fails the new item alone.
 
 5 Layout
 ========
