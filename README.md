@@ -48,8 +48,10 @@ testbench that fails on release 2.1's RTL and passes on this release.
 
 - Enqueue rate under the aging sweep. The counter's write buffer holds
   eight words instead of four, and each port keeps two enqueues in three
-  cycles with up to eight consecutive packets on one counter bank at
-  every AGING interval measured (Karst-EGS Interface, section 3.1).
+  cycles for spread traffic at every AGING interval measured: hashed
+  flows, or packets on new words that use the four counter banks equally
+  with no more than eight consecutive packets on one bank (Karst-EGS
+  Interface, section 3.1).
   Release 2.1 took 1,810 and 1,728 of 2,000 words for runs of three at
   interval 5 and runs of four at interval 7. The counter bank run now goes
   on with these cases and with runs of 16 that fill the buffer.
@@ -72,7 +74,10 @@ testbench that fails on release 2.1's RTL and passes on this release.
 
 The documents were corrected where they contradicted the design: the
 append rule in a rotation cycle, the ready and ERROR bounds counted from
-the pins, POOL_FREE, and Test-Logic-Reset through TMS.
+the pins, POOL_FREE, Test-Logic-Reset through TMS, and spread traffic,
+now defined by equal use of the counter banks (Karst-EGS Interface,
+section 3.1). The Integration Notes and the Power Plan give release 2.2's
+figures (run 030), with the drop maps drawn from its runs.
 
 Release 2.2 is commit `caf8f3b`. A clean clone of it, with the lock
 folder beside it, ran `make signoff SIGNOFF_FLAGS="--release -j 12"` in
@@ -81,7 +86,11 @@ folder beside it, ran `make signoff SIGNOFF_FLAGS="--release -j 12"` in
 `egs_top_1000` (31), the own checks of both grades (20 passed, 0 open, 0
 failed at each grade) and the hand-off views with both grades'
 constraints, VIEWS CHECK PASS ([run 030](runs/030-release-2.2.rst)).
-Later commits change documents and records only.
+Later commits change documents and records, and add the rate probe
+(`make probe-rates`, [run 031](runs/031-rate-probe.rst)), which measures
+the rates of other counter bank orders and of four backlogs drained at
+once on a patched copy of the bench, outside sign-off and CI. No input of
+the bench or of either layout has changed since `caf8f3b`.
 
 ## Release 2.1
 
@@ -226,11 +235,9 @@ Open:
   030, against the 40 s that sign-off advises.
 - Timing that touches an SRAM rests on the macros' typical-only views and
   is an estimate, as are the hand-off Liberty views.
-- The Power Plan and the Integration Notes give the figures of release
-  2.1 (run 028) for power, drop and timing; they were not recomputed on
-  release 2.2, whose figures are in the table above and in Karst-EGS
-  Specification, section 11. The drop maps and the project-versus-sign-off
-  drop comparison are still those of run 017.
+- The comparison of the project's drop analyses with sign-off's on the
+  same powers is that of release 1.2's layouts (run 017, Karst-EGS Power
+  Plan, section 6.7) and has not been run on release 2.2.
 - The routed-layout checks and whole sign-off runs take about 75 minutes
   with 12 cores for the four configurations and run outside CI.
 
@@ -246,10 +253,19 @@ Weaknesses known and not yet addressed:
 - The clock levels check finds the paths through a partition's pins by a
   structural walk, so false and multicycle paths count, and the top's
   side is nearly the same 2,249 flops for every partition.
-- Traffic with more than eight consecutive packets on one counter bank
-  gets fewer than two enqueues in three cycles (runs of 10: 610 to 666 per
-  1,000; runs of 16: 504 to 615), as Karst-EGS Interface, section 3.1,
-  states.
+- Traffic in which one counter bank takes half or more of the packets on
+  new words, or more than eight of them in a row, gets fewer than two
+  enqueues in three cycles once the sweep runs, as Karst-EGS Interface,
+  section 3.1, states: eight packets on bank 0 and one elsewhere took
+  1,350 of 2,000 words at interval 5, every packet on one bank 0.38 a
+  cycle, runs of 16 in turn 1,513 (runs 030 and 031, Karst-EGS
+  Specification, section 5.4.2). Only the probe's orders were measured, at 1.12 ns.
+- Four ports that drain backlogs of one bucket each at once, with nothing
+  arriving, pop 0.65 to 0.67 descriptors a cycle each, and a drain of 300
+  took up to 481 cycles (0.62 a cycle), below the 2/3 of paced traffic
+  (run 031, Karst-EGS Specification, section 5.3). Paced traffic and
+  backlogs with arrivals keep their rates (666 and 747 per 1,000). The
+  cause of the lower rate without arrivals was not traced.
 - The rate phase allows two words outstanding at the end of each window
   (1,998 of 2,000) and up to eight words of backlog.
 
