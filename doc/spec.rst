@@ -825,8 +825,8 @@ Packets on new words that use the four banks equally, in turn or in any
 order with no more than eight consecutive packets on one bank, keep two
 enqueues in three cycles at every interval measured, and so do hashed
 flows. That is the spread traffic of Karst-EGS Interface, section 3.1.
-A bank that takes half or more of the packets falls short, even in runs
-of eight or fewer, because each of its packets reads and writes it and
+A bank that takes half or more of the packets can fall short, even in
+runs of eight or fewer, because each of its packets reads and writes it and
 the sweep's visits and the single drain of the write buffer take further
 cycles there. Every packet on one bank gets 0.38 enqueues a cycle at an
 interval of 5.

@@ -58,8 +58,9 @@ probe's summary:
 Every order that uses the four banks equally, with no more than eight
 consecutive packets on one bank, took the full 2,000 at every interval, as
 did hashed flows and two banks alternating in runs of eight. Each order in
-which bank 0 takes half or more of the packets fell short once the sweep
-ran. Interface 3.1 now defines spread traffic by equal use and runs of up
+which bank 0 takes half or more of the packets fell short at interval 5,
+and all of them but eight and eight singles fell short with the sweep off
+too. Interface 3.1 now defines spread traffic by equal use and runs of up
 to eight, which excludes the three short orders of eight and one, two and
 one, and eight and eight singles. The worst pattern, every packet on one
 bank, takes 0.38 enqueues a cycle at interval 5, against one in two with

@@ -254,12 +254,14 @@ Weaknesses known and not yet addressed:
   structural walk, so false and multicycle paths count, and the top's
   side is nearly the same 2,249 flops for every partition.
 - Traffic in which one counter bank takes half or more of the packets on
-  new words, or more than eight of them in a row, gets fewer than two
-  enqueues in three cycles once the sweep runs, as Karst-EGS Interface,
-  section 3.1, states: eight packets on bank 0 and one elsewhere took
-  1,350 of 2,000 words at interval 5, every packet on one bank 0.38 a
-  cycle, runs of 16 in turn 1,513 (runs 030 and 031, Karst-EGS
-  Specification, section 5.4.2). Only the probe's orders were measured, at 1.12 ns.
+  new words, or more than eight of them in a row, can get fewer than two
+  enqueues in three cycles even with the sweep off, and fewer still once
+  it runs, as Karst-EGS Interface, section 3.1, states: eight packets on
+  bank 0 and one elsewhere took 1,606 of 2,000 words with the sweep off
+  and 1,350 at interval 5, runs of 16 in turn 1,845 and 1,513, every
+  packet on one bank one enqueue in two cycles and 0.38 a cycle (runs 030
+  and 031, Karst-EGS Specification, section 5.4.2). Only the probe's
+  orders were measured, at 1.12 ns.
 - Four ports that drain backlogs of one bucket each at once, with nothing
   arriving, pop 0.65 to 0.67 descriptors a cycle each, and a drain of 300
   took up to 481 cycles (0.62 a cycle), below the 2/3 of paced traffic
